@@ -1,0 +1,239 @@
+Ingham-CRU design specification
+===============================
+
+Ingham-CRU is the colored-capability revocation unit of the application
+processor. Every capability carries a 4-bit color, and DRAM tag storage holds
+a 4-bit version for each 16-byte granule. The unit answers each capability
+load from the eight core clusters with keep, when the color equals the
+version of the granule that holds the allocation's base, or revoke. A free of
+an address range increments (bumps) the version of every granule in it, so
+every capability that still carries the old color is revoked from then on.
+
+The unit is built in ASAP7 for 1.4 GHz at the slow corner (SS, 0.63 V,
+100 C) as three hardened levels: the top ``cru``, the check-and-order
+partition ``cru_order`` and the slice ``cru_slice``, which is placed four
+times. Ports and registers are given in the interface document, and the
+signals between the levels in the partition interface document.
+
+Sizes
+-----
+
+======================  =====================================================
+Item                    Value
+======================  =====================================================
+check ports             8, one check a cycle each
+write-hazard ports      2
+slices                  4, each with ``BANKS_PER_SLICE`` banks and one AXI4
+                        port
+``BANKS_PER_SLICE``     2 (allowed 1 to 3), so 8 banks and 24 SRAM macros
+bank                    2 ways of 256 sets of 128-bit version words; two
+                        ``fakeram_256x128`` data SRAMs and one
+                        ``fakeram_256x64`` tag SRAM
+pending-bump queue      24 frees
+miss buffer             8 words and 16 waiting checks or bumps per bank
+writeback buffer        4 words per bank
+hit latency             9 cycles, port register to port register
+throughput              one check per bank per cycle on hits
+======================  =====================================================
+
+Address map
+-----------
+
+Physical addresses have 40 bits. A version word holds the versions of 32
+granules (512 bytes), granule 0 in bits 3:0, so the word index of an address
+is bits 39:9 and the nibble is bits 8:4. The colored region is the range of
+words from REGION_BASE to REGION_LIMIT, and only words inside it have
+versions. The relative word ``rel = word - region_base`` selects the bank and
+the cache line:
+
+=====================  ================================  =====================
+``BANKS_PER_SLICE``    Bank                              Line
+=====================  ================================  =====================
+1 (4 banks)            ``rel mod 4`` (bits 1:0)          ``rel / 4``
+2 (8 banks)            ``rel mod 8`` (bits 2:0)          ``rel / 8``
+3 (12 banks)           ``rel mod 12``                    ``rel / 12``
+=====================  ================================  =====================
+
+The set is bits 7:0 of the line and the tag is bits 28:8 (21 bits, held in
+bits 20:0 of each 32-bit half of the tag SRAM word, with the valid bit in bit
+31). Global bank ``b`` is bank ``b mod BANKS_PER_SLICE`` of slice
+``b / BANKS_PER_SLICE``. Consecutive words go to consecutive banks, so a
+free walks every bank in turn. The version word of ``rel`` is stored in DRAM
+at ``tag_base + 16 * rel``.
+
+Check path
+----------
+
+A check is accepted in cycle 0 into the input port register of its decode
+lane. Decode stage 1 clamps the exponent and forms the shifted address
+fields, and decode stage 2 rebuilds the allocation base (interface document,
+"Capability format"), the word, the nibble, the region test and the bank,
+set and tag. In cycle 3 the pending match compares the base's granule with
+the 24 pending ranges while the bank arbiter grants, from the stage-2
+registers alone, one operation to each bank. The hold then only gates the
+lane's output valid and its credit, so a check that is held in the cycle it
+is granted wastes one bank slot and is never sent.
+
+======  ==========  ====================================================
+Cycle   Level       Register loaded
+======  ==========  ====================================================
+0       cru_order   input port register (check accepted)
+1       cru_order   decode stage 1
+2       cru_order   decode stage 2; the pending match starts
+3       cru_order   hold, bank grant, lane output register
+4       cru         per-bank crossbar register
+5       cru_slice   SRAM inputs (captured by the SRAMs)
+6       cru_slice   SRAM read, tag compare, way and nibble select
+7       cru_slice   color compare, bank response register
+8       cru_order   response input register
+9       cru_order   output port register (response valid)
+======  ==========  ====================================================
+
+A check with its tag bit clear or with its base outside the region is
+answered keep without a lookup, through a delay line that reaches the port
+output register in cycle 9 as well, and is counted in UNCHECKED.
+
+``cru_order`` owns every SRAM slot of every bank. The grant of a bank goes,
+in this order, to a fill the bank has asked for, to the bump sequencer, and
+to the lanes in round-robin order. A bump or fill granted in cycle ``g`` reads
+its word at the read slot of ``g`` and writes it in the slot of ``g+3``, which
+is not granted to anyone, and no other bump or fill of that bank is granted in
+``g+1`` to ``g+3``. Every read-modify-write of a bank therefore reads the
+word after the previous one has written it, which settles both hazards of the
+design review's finding O1 without a forwarding path.
+
+Responses
+~~~~~~~~~
+
+The bank response bus has a scheduled field, which carries hits in cycle 7 of
+their check, and a miss field, which carries the answers of checks that
+missed, under two credits for each bank. ``cru_order`` queues miss responses
+for each bank, and the port output register takes, in this order, the hit of
+the check that its lane sent six cycles earlier, the keep of a check without
+lookup, and a waiting miss response. While a miss response waits for port
+``p``, lane ``p`` skips one grant, so the output slot six cycles later is free
+for it and no miss response waits behind a stream of hits (finding O4).
+
+Bump completions are not scheduled. Each bank gives one ``done`` for every
+bump, with the pending-queue slot of its free, when the AXI4 write response of
+that bump arrives, or at once with an error when the read of its word failed.
+
+Credits
+~~~~~~~
+
+Each bank has 16 waiting credits, which ``cru_order`` spends on each check or
+bump that it sends, so the waiting list never overflows. About seven are in
+flight at full rate on hits. The bump sequencer holds four writeback credits
+for each bank, spends one on each bump grant and gets it back with the bump's
+``done``, so a bump's reserved write never finds the writeback buffer full
+however slowly DRAM answers writes.
+
+Bank
+----
+
+Each bank looks up every granted operation on the fixed schedule of the
+partition interface document.
+
+========  ===================================================================
+Op        What the bank does
+========  ===================================================================
+check     On a hit, answers in the scheduled field. On a miss, puts the check
+          on the waiting list of its word.
+bump      On a hit, adds 1 modulo 16 to each granule of the mask, writes the
+          word back in the reserved slot and puts it into the writeback
+          buffer. On a miss, puts the bump on the waiting list.
+fill      Reads the tags, picks the victim (an invalid way, else the bank's
+          round-robin bit) and writes the word and its tag in the reserved
+          slot.
+========  ===================================================================
+
+A waiter attaches to the miss entry of its word, or allocates a free entry.
+A new entry takes the newest copy of its word from the writeback buffer if
+the word is there, because AXI4 does not order a read after a write, and
+reads DRAM otherwise. Once an entry has its data, its waiters are resolved one
+a cycle: a check is answered in the miss field, and a bump is applied to the
+entry's data and put into the writeback buffer. When no bump waiter is left,
+the entry asks for one fill slot. A fill is abandoned and asked for again if a
+bump has attached since the request, and checks that keep missing on the word
+never delay it. After the fill has written, the entry stays two more cycles
+so that lookups which read the tags before the write still find it.
+
+Bumps are written through, and cached words are never dirty, so an eviction
+writes nothing (finding O2) and a main reset alone loses no acknowledged bump
+(finding L1). A read response other than OKAY installs nothing, answers the
+waiting checks with revoke, ends the waiting bumps with an error and no write,
+and sets the sticky read-error bit and a counter. After reset, and after each
+write of the region or the tag storage base, the bank writes every tag entry
+invalid (256 cycles) before it reports ready.
+
+Frees, holds and acknowledges
+-----------------------------
+
+The free port rounds the range out to whole granules with a 41-bit end and
+clips it to the region. The pending match and the bump sequencer both use
+that one range. A free with nothing left is acknowledged at once. Any other
+free enters the pending queue two cycles after its transfer and is pending,
+that is visible to the match, from then on.
+
+Two epoch counters count the looked-up checks in flight. A sent check carries
+the current epoch, and its response decrements that epoch's counter. A free
+becomes pending only in a cycle in which the other epoch's counter is zero,
+and the current epoch then flips. The free waits for the old epoch's counter
+to reach zero. A free is acknowledged once the sequencer has issued all its
+words, every one of its bumps has its ``done`` and its epoch has drained. The
+acknowledge carries the error flag if any ``done`` had one. Held checks are
+not counted, since they are ordered after the free.
+
+The bump sequencer takes pending frees oldest first and walks their words in
+order, one bump a cycle at most, with the mask of the granules that the range
+covers in each word.
+
+A write-hazard request is held while its 64-byte line overlaps a pending
+range, and grants return in request order on each hazard port.
+
+Clocks and resets
+-----------------
+
+=========  ========  ===================================================
+Clock      Period    Domain
+=========  ========  ===================================================
+clk        714 ps    every level: lanes, banks, crossbar, registers
+pclk       10 ns     the APB side of the bridge at the top
+=========  ========  ===================================================
+
+``clk`` and ``pclk`` are asynchronous. ``rst_n`` is asserted asynchronously
+and released through a two-stage synchronizer at the top, registered once
+more for the top and once per partition instance, and registered again inside
+each partition. Every flip-flop outside the synchronizers resets
+synchronously, because ASAP7 scan flip-flops have no reset pin. The reset thus
+reaches the last flip-flop of a partition within five ``clk`` cycles of the
+synchronizer's output.
+
+The minimum reset lengths of the interface document follow from this.
+``rst_n`` must cover the five-cycle distribution with margin for the longest
+pipeline that must clear (64 cycles cover the tag SRAM walk's start and the
+AXI4 handshakes of the memory fabric), and it must last four ``pclk``
+periods so that the bridge sees the main domain's reset state through its
+synchronizer and ends any access in flight with PSLVERR. ``presetn`` must
+last four ``pclk`` cycles for its own synchronizer and at least four ``clk``
+cycles so that the ``clk`` side of the bridge sees the request fall.
+
+The APB bridge uses a four-phase request and acknowledge handshake. After
+either reset each side waits until the other side's handshake is idle before
+it starts a transfer (finding L4), and while the main domain is in reset every
+access ends at once with PSLVERR. The configuration registers reset with
+``rst_n`` and the enable bit resets to 0, so after a main reset alone the
+traffic ports stay not ready until software has programmed the region and set
+the enable.
+
+Test
+----
+
+Scan uses mux-D flip-flops (SDFH) swapped in after the floorplan and stitched
+by location after global placement, in chains of at most 2,000 flip-flops,
+separate for ``clk`` and ``pclk``. Each level's chains end on its own
+``scan_in`` and ``scan_out`` ports, and the top brings them all out on the
+east edge: 3 chains of the top, 6 of ``cru_order`` and 4 of each slice. Clock
+gates pass the clock in shift through their test enable, which is
+``scan_en``. In ``func`` the constraints hold ``scan_en`` at 0, and in
+``shift`` at 1 with ``rst_n`` inactive and both clocks at 10 ns.
