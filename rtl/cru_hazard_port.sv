@@ -1,0 +1,95 @@
+module cru_hazard_port (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        whz_valid,
+  output logic        whz_ready,
+  input  logic [39:0] whz_addr,
+  output logic        whz_grant,
+  input  logic        accept_enable,
+  output logic        head_valid,
+  output logic [33:0] head_line,
+  input  logic        head_hold
+);
+
+  localparam int QUEUE_DEPTH = 3;
+
+  logic       transfer;
+  logic       head_load;
+  logic [1:0] queue_count;
+  logic [1:0] queue_read;
+  logic [1:0] queue_write;
+  logic       queue_pop;
+  logic       queue_fill;
+  logic [33:0] queue_line [QUEUE_DEPTH];
+
+  assign transfer = whz_valid && whz_ready;
+
+  // head register
+  // head_hold comes late from the pending match, so it loads only the head,
+  // the grant and the queue pointers
+  assign head_load = !head_valid || !head_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      whz_grant <= 1'b0;
+    end else begin
+      whz_grant <= head_valid && !head_hold;
+      if (head_load) begin
+        head_valid <= (queue_count != 2'd0) || transfer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_line <= (queue_count != 2'd0) ? queue_line[queue_read] : whz_addr[39:6];
+    end
+  end
+
+  // requests behind the head
+  assign queue_pop = head_load && (queue_count != 2'd0);
+  assign queue_fill = transfer && !(head_load && (queue_count == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_fill) - 2'(queue_pop);
+      if (queue_pop) begin
+        queue_read <= (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 2'd1;
+      end
+      if (queue_fill) begin
+        queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (transfer && queue_write == 2'(i)) begin
+        queue_line[i] <= whz_addr[39:6];
+      end
+    end
+  end
+
+  // port ready
+  // four requests fit, head included; ready is registered, so it needs room
+  // for two more
+  logic [2:0] occupancy;
+
+  assign occupancy = 3'(head_valid) + 3'(queue_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      whz_ready <= 1'b0;
+    end else begin
+      whz_ready <= accept_enable && (occupancy <= 3'd2);
+    end
+  end
+
+  no_lost_request: assert property (@(posedge clk) disable iff (rst) transfer |-> head_load || queue_count != 2'(QUEUE_DEPTH));
+
+endmodule

@@ -1,0 +1,241 @@
+module cru_lane (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          chk_valid,
+  output logic                          chk_ready,
+  input  logic [127:0]                  chk_cap,
+  input  logic                          chk_tag,
+  input  logic [7:0]                    chk_id,
+  input  logic                          accept_enable,
+  input  logic [30:0]                   cfg_region_base,
+  input  logic [30:0]                   cfg_region_limit,
+  output logic                          s2_valid,
+  output logic                          s2_lookup,
+  output logic [cru_pkg::BANK_BITS-1:0] s2_bank,
+  output logic [7:0]                    s2_set,
+  output logic [20:0]                   s2_tag,
+  output logic [4:0]                    s2_nibble,
+  output logic [3:0]                    s2_color,
+  output logic [7:0]                    s2_id,
+  output logic [35:0]                   s2_granule,
+  input  logic                          s2_advance
+);
+
+  import cru_pkg::*;
+
+  typedef struct packed {
+    logic                 lookup;
+    logic [BANK_BITS-1:0] bank;
+    logic [7:0]           set;
+    logic [20:0]          tag;
+    logic [3:0]           color;
+    logic [7:0]           id;
+    logic [35:0]          granule;
+  } decoded_t;
+
+  localparam logic [30:0] BANK_COUNT = 31'(BANKS);
+  localparam int SKID_DEPTH = 2;
+
+  // pipeline control
+  logic       s0_load;
+  logic       s1_valid;
+  logic       s1_load;
+  logic       s1_push;
+  logic [1:0] skid_count;
+  logic       s2_load;
+
+  // input port register
+  logic        s0_valid;
+  logic [39:0] s0_address;
+  logic [3:0]  s0_color;
+  logic [5:0]  s0_exponent;
+  logic [13:0] s0_base_mantissa;
+  logic        s0_tag;
+  logic [7:0]  s0_id;
+
+  assign s0_load = !s0_valid || s1_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+    end else if (s0_load) begin
+      s0_valid <= chk_valid && chk_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_load) begin
+      s0_address <= chk_cap[CAP_ADDR_LSB +: ADDR_BITS];
+      s0_color <= chk_cap[CAP_COLOR_LSB +: COLOR_BITS];
+      s0_exponent <= chk_cap[CAP_EXP_LSB +: CAP_EXP_BITS];
+      s0_base_mantissa <= chk_cap[CAP_BASE_LSB +: CAP_MANTISSA_BITS];
+      s0_tag <= chk_tag;
+      s0_id <= chk_id;
+    end
+  end
+
+  // exponent clamp and masks
+  logic [4:0]  exponent;
+  logic [25:0] upper_mask;
+  logic [25:0] top_unit;
+  logic [2:0]  middle_top;
+  logic [2:0]  base_top;
+  logic [2:0]  reference;
+  logic        middle_below;
+  logic        base_below;
+  logic [25:0] step;
+  logic [35:0] bottom;
+
+  assign exponent = (s0_exponent > 6'(CAP_MAX_EXP)) ? 5'(CAP_MAX_EXP) : s0_exponent[4:0];
+
+  // masks of address bits 39:14, from bit E+14 up
+  assign upper_mask = {26{1'b1}} << exponent;
+  assign top_unit = 26'd1 << exponent;
+
+  // correction of the upper address bits
+  assign middle_top = 3'(s0_address >> ({1'b0, exponent} + 6'd11));
+  assign base_top = s0_base_mantissa[13:11];
+  assign reference = base_top - 3'd1;
+  assign middle_below = middle_top < reference;
+  assign base_below = base_top < reference;
+
+  // a correction of -1 adds the upper mask, which is -2^(E+14) modulo 2^40
+  always_comb begin
+    step = '0;
+    if (middle_below && !base_below) begin
+      step = top_unit;
+    end else if (!middle_below && base_below) begin
+      step = upper_mask;
+    end
+  end
+
+  assign bottom = 36'((40'(s0_base_mantissa) << exponent) >> 4);
+
+  // decode stage 1
+  logic [25:0] s1_high;
+  logic [25:0] s1_step;
+  logic [35:0] s1_bottom;
+  logic [3:0]  s1_color;
+  logic        s1_tag;
+  logic [7:0]  s1_id;
+
+  assign s1_push = s1_valid && (skid_count != 2'(SKID_DEPTH));
+  assign s1_load = !s1_valid || s1_push;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else if (s1_load) begin
+      s1_valid <= s0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_load) begin
+      s1_high <= s0_address[39:14] & upper_mask;
+      s1_step <= step;
+      s1_bottom <= bottom;
+      s1_color <= s0_color;
+      s1_tag <= s0_tag;
+      s1_id <= s0_id;
+    end
+  end
+
+  // allocation base and region
+  logic [35:0] granule;
+  logic [30:0] word;
+  logic        in_region;
+  logic [30:0] relative_word;
+  logic [28:0] line;
+  decoded_t    decoded;
+
+  assign granule = {s1_high + s1_step, 10'd0} | s1_bottom;
+  assign word = granule[35:5];
+  assign in_region = (word >= cfg_region_base) && (word < cfg_region_limit);
+  assign relative_word = word - cfg_region_base;
+  assign line = 29'(relative_word / BANK_COUNT);
+
+  assign decoded.lookup = s1_tag && in_region;
+  assign decoded.bank = BANK_BITS'(relative_word % BANK_COUNT);
+  assign decoded.set = line[7:0];
+  assign decoded.tag = line[28:8];
+  assign decoded.color = s1_color;
+  assign decoded.id = s1_id;
+  assign decoded.granule = granule;
+
+  // skid buffer in front of stage 2
+  // only the pointers, the count and stage 2 itself depend on s2_advance,
+  // which arrives late; the entries load from registered state
+  logic       skid_read;
+  logic       skid_write;
+  logic       skid_pop;
+  logic       skid_fill;
+  decoded_t   skid_entry [SKID_DEPTH];
+  decoded_t   s2_entry;
+
+  assign s2_load = !s2_valid || s2_advance;
+  assign skid_pop = s2_load && (skid_count != 2'd0);
+  assign skid_fill = s1_push && !(s2_load && (skid_count == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= 2'd0;
+      skid_read <= 1'b0;
+      skid_write <= 1'b0;
+    end else begin
+      skid_count <= skid_count + 2'(skid_fill) - 2'(skid_pop);
+      skid_read <= skid_read ^ skid_pop;
+      skid_write <= skid_write ^ skid_fill;
+    end
+  end
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
+    always_ff @(posedge clk) begin
+      if (skid_count != 2'(SKID_DEPTH) && skid_write == 1'(i)) begin
+        skid_entry[i] <= decoded;
+      end
+    end
+  end
+
+  // decode stage 2
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else if (s2_load) begin
+      s2_valid <= (skid_count != 2'd0) || s1_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_load) begin
+      s2_entry <= (skid_count != 2'd0) ? skid_entry[skid_read] : decoded;
+    end
+  end
+
+  assign s2_lookup = s2_entry.lookup;
+  assign s2_bank = s2_entry.bank;
+  assign s2_set = s2_entry.set;
+  assign s2_tag = s2_entry.tag;
+  assign s2_nibble = s2_entry.granule[4:0];
+  assign s2_color = s2_entry.color;
+  assign s2_id = s2_entry.id;
+  assign s2_granule = s2_entry.granule;
+
+  // port ready
+  // the lane holds five checks: input register, stage 1, two skid entries
+  // and stage 2; ready is registered, so it needs room for two more
+  logic [2:0] occupancy;
+
+  assign occupancy = 3'(s0_valid) + 3'(s1_valid) + 3'(skid_count) + 3'(s2_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chk_ready <= 1'b0;
+    end else begin
+      chk_ready <= accept_enable && (occupancy <= 3'd3);
+    end
+  end
+
+  no_lost_check: assert property (@(posedge clk) disable iff (rst) chk_valid && chk_ready |-> s0_load);
+
+endmodule
