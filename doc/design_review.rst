@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second list of cases came from reading the
+plan and the requirements later. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test=`` argument. The status of each test on
+the current design is kept in the README and in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - Two bumps of one word in flight: the second reads before the first has
+       written and writes back the old granules. A fill into a way that a
+       bump has read is overwritten the same way.
+     - high
+     - A bump or fill reserves its write slot three grants later, and no other
+       bump or fill of that bank is granted in between, so every
+       read-modify-write reads the previous one's result. A fill cannot
+       overlap a bump of its bank.
+     - bank pipeline model; ``frees`` (two adjacent small frees in one word,
+       a bump racing a fill)
+   * - O2
+     - A dirty victim is written back without a bump that came after the miss.
+     - high
+     - Bumps are written through and cached words are never dirty; each
+       writeback entry stays until its write response.
+     - bank pipeline model; ``misses`` (bump, evict, miss again)
+   * - O3
+     - A hit delayed in its bank meets another hit at its port register.
+     - high
+     - ``cru_order`` owns every SRAM slot. Bumps reserve their write slot,
+       fills get a granted slot, and a full waiting list stops credits.
+     - ``misses`` (fills during full-rate hits, every ID answered once)
+   * - O4
+     - A miss response starves behind a stream of hits on its port.
+     - high
+     - Miss responses travel in their own field under credits; while one
+       waits for port ``p``, lane ``p`` skips one grant.
+     - message model (starvation); ``misses`` (a miss under full-rate hits
+       with a bound on its response time)
+   * - O5
+     - A check held in the cycle its hold is computed is still sent.
+     - high
+     - The hold gates the lane's output valid and its credit; the granted
+       slot is wasted.
+     - message model; ``frees`` (a check reaching the match in the cycle a
+       free becomes pending)
+   * - L1
+     - A main reset alone undoes acknowledged frees.
+     - high
+     - Write-through bumps; acknowledge only after every write response;
+       error acknowledge and sticky bit on a write error.
+     - message model (reset); ``resets`` (main reset alone right after an
+       acknowledge)
+   * - L2
+     - Free ranges at their limits: zero length, unaligned, crossing the
+       region base, ending at the top of the address space.
+     - high
+     - Round out to granules with a 41-bit end, clip to the region, one range
+       for match and sequencer, acknowledge at once when nothing is left.
+     - ``frees`` (each limit case)
+   * - L3
+     - AXI4 transactions across a main reset, and AXI4 error responses.
+     - high
+     - ``rst_n`` is the ARESETn of the AXI4 ports; a read response other than
+       OKAY installs nothing, revokes its waiting checks and sets a sticky
+       bit.
+     - ``resets`` (reset in mid-AXI traffic); ``errors`` (injected responses)
+   * - L4
+     - The APB bridge when one domain is reset.
+     - high
+     - The main domain's reset state reaches ``pclk`` through a synchronizer
+       and accesses end at once with PSLVERR; after either reset each side
+       waits for the other's handshake to be idle.
+     - ``apb`` and ``resets`` (access during a main reset, ``presetn``
+       alone in each cycle of a transfer)
+   * - L5
+     - Shift-mode port budgets covered only the scan ports.
+     - medium
+     - Every port has 3.0 ns in ``shift``.
+     - early sign-off run of the top in both modes
+   * - B1
+     - Pending match and bank grant in series in one cycle.
+     - high
+     - The grant is computed from the decode-stage-2 registers without the
+       hold, which then gates only the output valid and the credit.
+     - placed setup timing of ``cru_order`` at SS
+   * - B2
+     - The B0 slice cannot stay under 66%.
+     - high
+     - In B0 the row channels narrow to 4 um and the slice is about 162.8 um
+       tall.
+     - utilization check on the B0 layout (not run yet)
+   * - B3
+     - The floorplan was 1 um wider than the die.
+     - medium
+     - The central channel is 9 um.
+     - floorplan target check
+   * - B4
+     - The locked cell figures are twice the estimates.
+     - medium
+     - None: the locked figure is a ceiling; the machine's capacity per level
+       is watched at the first synthesis.
+     - cell counts at the first synthesis, in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - After a main reset alone the region and enable are cleared, so a
+       revoked capability is kept and a free is acknowledged without a bump
+       before software reprograms the region.
+     - high
+     - The enable resets to 0 and the traffic ports are not ready until it is
+       set, so nothing is accepted before software has programmed the region.
+       The configuring APB manager must not depend on the traffic ports.
+     - ``resets`` (ports not ready after a main reset until the enable is
+       set)
+   * - S2
+     - Bump completions in the scheduled field either acknowledge before
+       DRAM is written or collide with a scheduled hit.
+     - high
+     - Each bank reports a bump's end on its own unscheduled ``done`` signal
+       with an error flag, sent on the AXI4 write response; only it counts
+       towards the acknowledge.
+     - ``frees`` and ``errors`` (acknowledge after the write response)
+   * - S3
+     - A read error on a bump that missed leaves its free pending for ever.
+     - high
+     - On a read error each waiting bump ends at once as failed, without a
+       write; the free is acknowledged with its error flag and the sticky
+       bit.
+     - ``errors`` (a read error on a bump whose word missed)
+   * - S4
+     - A change of the region or tag storage base leaves old cache entries
+       valid and gives false hits.
+     - high
+     - A write of REGION_BASE, REGION_LIMIT or TAG_BASE makes every bank
+       invalidate its tags again, and the ports are not ready until that is
+       done.
+     - ``config``
+   * - S5
+     - Bumps overrun the four-entry writeback buffer when write responses are
+       slow.
+     - high
+     - The bump sequencer holds four writeback credits per bank, spends one
+       on each bump grant and gets it back with the bump's ``done``.
+     - ``frees`` (a 20 KB free of cached words with slow write responses)
