@@ -1,0 +1,2 @@
+../../../rtl/cru_hazard_port.sv
+hazard_tb.sv

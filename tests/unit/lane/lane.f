@@ -1,0 +1,3 @@
+../../../rtl/cru_pkg.sv
+../../../rtl/cru_lane.sv
+lane_tb.sv

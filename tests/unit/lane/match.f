@@ -1,0 +1,2 @@
+../../../rtl/cru_pending_match.sv
+match_tb.sv
