@@ -1,0 +1,365 @@
+module cru_free_queue
+  import cru_pkg::*;
+(
+  input  logic                                         clk,
+  input  logic                                         rst,
+  input  logic                                         scan_en,
+  input  logic                                         accept_enable,
+  input  logic [WORD_BITS-1:0]                         cfg_region_base,
+  input  logic [WORD_BITS-1:0]                         cfg_region_limit,
+
+  input  logic                                         free_valid,
+  output logic                                         free_ready,
+  input  logic [ADDR_BITS-1:0]                         free_base,
+  input  logic [ADDR_BITS-1:0]                         free_len,
+  input  logic [ID_BITS-1:0]                           free_id,
+  output logic                                         free_ack_valid,
+  output logic [ID_BITS-1:0]                           free_ack_id,
+  output logic                                         free_ack_error,
+  output logic                                         evt_free_ack,
+
+  input  logic                                         epoch_current,
+  input  logic [1:0]                                   epoch_drained,
+  output logic                                         epoch_flip,
+
+  output logic [PENDING_ENTRIES-1:0]                   pending_valid,
+  output logic [PENDING_ENTRIES*(GRANULE_BITS+1)-1:0]  pending_start,
+  output logic [PENDING_ENTRIES*(GRANULE_BITS+1)-1:0]  pending_end,
+
+  output logic                                         next_valid,
+  output logic [SLOT_BITS-1:0]                         next_slot,
+  output logic [GRANULE_BITS-1:0]                      next_start,
+  output logic [GRANULE_BITS-1:0]                      next_end,
+  input  logic                                         next_take,
+
+  input  logic                                         issue_valid,
+  input  logic [SLOT_BITS-1:0]                         issue_slot,
+  input  logic                                         issue_last,
+
+  input  logic [BANKS-1:0]                             done_valid,
+  input  logic [BANKS*SLOT_BITS-1:0]                   done_slot,
+  input  logic [BANKS-1:0]                             done_error,
+
+  output logic                                         idle
+);
+
+  localparam int ENTRIES = PENDING_ENTRIES;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int OUTSTANDING_BITS = $clog2(BANKS * WRITEBACK_CREDITS + 1);
+
+  // skid buffer and input register (cycle 0)
+  logic                 skid_valid;
+  logic [ADDR_BITS-1:0] skid_base;
+  logic [ADDR_BITS-1:0] skid_len;
+  logic [ID_BITS-1:0]   skid_id;
+  logic                 in_valid;
+  logic [ADDR_BITS-1:0] in_base;
+  logic [ADDR_BITS-1:0] in_len;
+  logic [ID_BITS-1:0]   in_id;
+  logic                 transfer;
+  logic                 space;
+  logic                 in_open;
+  logic                 in_load;
+  logic                 skid_take;
+  logic                 skid_valid_next;
+
+  // clipped range (cycle 1)
+  logic                    clip_valid;
+  logic [GRANULE_BITS-1:0] clip_start;
+  logic [GRANULE_BITS-1:0] clip_end;
+  logic [ID_BITS-1:0]      clip_id;
+  logic                    clip_empty;
+  logic [GRANULE_BITS-1:0] range_start;
+  logic [GRANULE_BITS:0]   range_end;
+  logic [ADDR_BITS:0]      end_sum;
+  logic [GRANULE_BITS-1:0] region_start;
+  logic [GRANULE_BITS-1:0] region_end;
+
+  // entries
+  logic [ENTRIES-1:0]          allocated;
+  logic [ENTRIES-1:0]          waiting;
+  logic [ENTRIES-1:0]          visible;
+  logic [ENTRIES-1:0]          wait_epoch;
+  logic [ENTRIES-1:0]          drained;
+  logic [ENTRIES-1:0]          issued;
+  logic [ENTRIES-1:0]          error;
+  logic [OUTSTANDING_BITS-1:0] outstanding [ENTRIES];
+  logic [GRANULE_BITS-1:0]     entry_start [ENTRIES];
+  logic [GRANULE_BITS-1:0]     entry_end [ENTRIES];
+  logic [ID_BITS-1:0]          entry_id [ENTRIES];
+  logic [ENTRIES-1:0]          entry_clk;
+  logic [COUNT_BITS-1:0]       allocated_count;
+  logic [ENTRIES-1:0]          free_first;
+  logic [ENTRIES-1:0]          alloc;
+  logic [ENTRIES-1:0]          ackable;
+  logic [ENTRIES-1:0]          ack_select;
+  logic [ENTRIES-1:0]          issue_hit;
+  logic [OUTSTANDING_BITS-1:0] done_count [ENTRIES];
+  logic [ENTRIES-1:0]          done_failed;
+  logic                        becoming_pending;
+
+  // sequencing order
+  logic [INDEX_BITS-1:0] order_slot [ENTRIES];
+  logic [INDEX_BITS-1:0] order_head;
+  logic [INDEX_BITS-1:0] order_tail;
+  logic [COUNT_BITS-1:0] order_count;
+  logic [INDEX_BITS-1:0] alloc_index;
+  logic                  order_push;
+
+  // port
+  assign transfer = free_valid && free_ready;
+  assign space = (allocated_count + COUNT_BITS'(clip_valid)) < COUNT_BITS'(ENTRIES);
+  assign in_open = !in_valid || space;
+  assign in_load = in_open && (skid_valid || transfer);
+  assign skid_take = transfer && (skid_valid || !in_open);
+  assign skid_valid_next = skid_take || (skid_valid && !in_open);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_ready <= 1'b0;
+      skid_valid <= 1'b0;
+      in_valid <= 1'b0;
+    end else begin
+      free_ready <= accept_enable && !skid_valid_next;
+      skid_valid <= skid_valid_next;
+      if (in_open) begin
+        in_valid <= skid_valid || transfer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_take) begin
+      skid_base <= free_base;
+      skid_len <= free_len;
+      skid_id <= free_id;
+    end
+    if (in_load) begin
+      in_base <= skid_valid ? skid_base : free_base;
+      in_len <= skid_valid ? skid_len : free_len;
+      in_id <= skid_valid ? skid_id : free_id;
+    end
+  end
+
+  // round out and clip
+  assign end_sum = {1'b0, in_base} + {1'b0, in_len} + (ADDR_BITS+1)'(15);
+  assign range_start = in_base[ADDR_BITS-1:4];
+  assign range_end = end_sum[ADDR_BITS:4];
+  assign region_start = {cfg_region_base, 5'b0};
+  assign region_end = {cfg_region_limit, 5'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip_valid <= 1'b0;
+    end else begin
+      clip_valid <= in_valid && space;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && space) begin
+      clip_start <= (range_start > region_start) ? range_start : region_start;
+      clip_end <= (range_end > {1'b0, region_end}) ? region_end : range_end[GRANULE_BITS-1:0];
+      clip_id <= in_id;
+    end
+  end
+
+  assign clip_empty = clip_end <= clip_start;
+
+  // allocation (cycle 2)
+  always_comb begin
+    allocated_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      allocated_count = allocated_count + COUNT_BITS'(allocated[i]);
+    end
+  end
+
+  assign free_first = ~allocated & (allocated + ENTRIES'(1));
+  assign alloc = clip_valid ? free_first : '0;
+
+  always_comb begin
+    alloc_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (free_first[i]) begin
+        alloc_index = INDEX_BITS'(i);
+      end
+    end
+  end
+
+  // epoch rule: frees become pending together in a cycle in which the
+  // other epoch has drained, and then wait for the current one
+  assign becoming_pending = |waiting || (clip_valid && !clip_empty);
+  assign epoch_flip = becoming_pending && epoch_drained[!epoch_current];
+
+  // done and issue decode
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      done_count[i] = '0;
+      done_failed[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (done_valid[b] && done_slot[b*SLOT_BITS +: SLOT_BITS] == SLOT_BITS'(i)) begin
+          done_count[i] = done_count[i] + OUTSTANDING_BITS'(1);
+          done_failed[i] = done_failed[i] | done_error[b];
+        end
+      end
+      issue_hit[i] = issue_valid && issue_slot == SLOT_BITS'(i);
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocated <= '0;
+      waiting <= '0;
+      visible <= '0;
+      wait_epoch <= '0;
+      drained <= '0;
+      issued <= '0;
+      error <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        outstanding[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (alloc[i]) begin
+          allocated[i] <= 1'b1;
+          waiting[i] <= !clip_empty && !epoch_flip;
+          visible[i] <= !clip_empty && epoch_flip;
+          wait_epoch[i] <= epoch_current;
+          drained[i] <= clip_empty;
+          issued[i] <= clip_empty;
+          error[i] <= 1'b0;
+          outstanding[i] <= '0;
+        end else begin
+          if (ack_select[i]) begin
+            allocated[i] <= 1'b0;
+            visible[i] <= 1'b0;
+          end
+          if (waiting[i] && epoch_flip) begin
+            waiting[i] <= 1'b0;
+            visible[i] <= 1'b1;
+            wait_epoch[i] <= epoch_current;
+          end
+          if (visible[i] && epoch_drained[wait_epoch[i]]) begin
+            drained[i] <= 1'b1;
+          end
+          if (issue_hit[i] && issue_last) begin
+            issued[i] <= 1'b1;
+          end
+          if (done_failed[i]) begin
+            error[i] <= 1'b1;
+          end
+          outstanding[i] <= outstanding[i] + OUTSTANDING_BITS'(issue_hit[i]) - done_count[i];
+        end
+      end
+    end
+  end
+
+  // entry range and id, loaded only on allocation
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic [GRANULE_BITS-1:0] start_q;
+    logic [GRANULE_BITS-1:0] end_q;
+    logic [ID_BITS-1:0]      id_q;
+
+    cru_clock_gate u_gate (
+      .clk(clk),
+      .enable(alloc[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      start_q <= clip_start;
+      end_q <= clip_end;
+      id_q <= clip_id;
+    end
+
+    assign entry_start[i] = start_q;
+    assign entry_end[i] = end_q;
+    assign entry_id[i] = id_q;
+
+    assign pending_valid[i] = visible[i];
+    assign pending_start[i*(GRANULE_BITS+1) +: GRANULE_BITS+1] = {1'b0, entry_start[i]};
+    assign pending_end[i*(GRANULE_BITS+1) +: GRANULE_BITS+1] = {1'b0, entry_end[i]};
+  end
+
+  // acknowledge, one a cycle
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      ackable[i] = allocated[i] && issued[i] && drained[i] && outstanding[i] == '0;
+    end
+  end
+
+  cru_round_robin #(
+    .WIDTH(ENTRIES)
+  ) u_ack_arbiter (
+    .clk(clk),
+    .rst(rst),
+    .request(ackable),
+    .advance(1'b1),
+    .grant(ack_select)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_ack_valid <= 1'b0;
+      evt_free_ack <= 1'b0;
+    end else begin
+      free_ack_valid <= |ackable;
+      evt_free_ack <= |ackable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|ackable) begin
+      free_ack_id <= '0;
+      free_ack_error <= 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (ack_select[i]) begin
+          free_ack_id <= entry_id[i];
+          free_ack_error <= error[i];
+        end
+      end
+    end
+  end
+
+  // sequencing order of the non-empty frees
+  assign order_push = clip_valid && !clip_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+    end else begin
+      if (order_push) begin
+        order_tail <= (order_tail == INDEX_BITS'(ENTRIES - 1)) ? '0 : order_tail + INDEX_BITS'(1);
+      end
+      if (next_take) begin
+        order_head <= (order_head == INDEX_BITS'(ENTRIES - 1)) ? '0 : order_head + INDEX_BITS'(1);
+      end
+      order_count <= order_count + COUNT_BITS'(order_push) - COUNT_BITS'(next_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_slot[order_tail] <= alloc_index;
+    end
+  end
+
+  assign next_slot = SLOT_BITS'(order_slot[order_head]);
+  assign next_valid = order_count != '0 && visible[order_slot[order_head]];
+  assign next_start = entry_start[order_slot[order_head]];
+  assign next_end = entry_end[order_slot[order_head]];
+
+  assign idle = !skid_valid && !in_valid && !clip_valid && !(|allocated);
+
+  allocation_has_room: assert property (@(posedge clk) disable iff (rst)
+    clip_valid |-> |free_first);
+
+  issue_targets_pending: assert property (@(posedge clk) disable iff (rst)
+    issue_valid |-> allocated[issue_slot] && visible[issue_slot] && !issued[issue_slot]);
+
+endmodule
