@@ -1,0 +1,240 @@
+module cru_axi_memory #(
+  parameter int SLICE = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  longint       cycle,
+  input  logic         awvalid,
+  output logic         awready,
+  input  logic [4:0]   awid,
+  input  logic [39:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic [2:0]   awsize,
+  input  logic [1:0]   awburst,
+  input  logic         wvalid,
+  output logic         wready,
+  input  logic [127:0] wdata,
+  input  logic [15:0]  wstrb,
+  input  logic         wlast,
+  output logic         bvalid,
+  input  logic         bready,
+  output logic [4:0]   bid,
+  output logic [1:0]   bresp,
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [4:0]   arid,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [4:0]   rid,
+  output logic [127:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast,
+  input  logic         judge
+);
+
+  import cru_model_pkg::*;
+
+  typedef struct {
+    logic [4:0] id;
+    longint unsigned word_address;
+    logic [127:0] data;
+    longint due;
+  } transaction_t;
+
+  transaction_t write_addresses[$];
+  logic [127:0] write_data[$];
+  transaction_t writes[$];
+  transaction_t reads[$];
+  transaction_t read_now;
+  transaction_t write_now;
+  bit read_busy;
+  bit write_busy;
+
+  // last cycle's requests, for the valid/ready rules
+  logic aw_waiting;
+  logic w_waiting;
+  logic ar_waiting;
+  logic [55:0] aw_held;
+  logic [127:0] w_held;
+  logic [44:0] ar_held;
+
+  function automatic int latency(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99)) < percent;
+  endfunction
+
+  function automatic bit id_free_before(ref transaction_t list[$], int index);
+    for (int i = 0; i < index; i++)
+      if (list[i].id == list[index].id) return 0;
+    return 1;
+  endfunction
+
+  // a slice may only address its own banks' words
+  function automatic void check_address(string channel, logic [4:0] id, logic [39:0] address);
+    longint unsigned word_address;
+    longint unsigned word;
+    word_address = longint'(address[39:4]);
+    word = model.region_base + word_address - model.tag_base;
+    if (address[3:0] != 0) model.fail($sformatf("slice %0d %s address 'h%0h is not 16-byte aligned", SLICE, channel, address));
+    if (id[4] != 1'b0 || (word & 7) != longint'({SLICE[1:0], id[3]}))
+      model.fail($sformatf("slice %0d %s ID 'h%0h addresses word 'h%0h, which belongs to bank %0d", SLICE, channel, id, word, word & 7));
+  endfunction
+
+  initial begin
+    awready = 0;
+    wready = 0;
+    arready = 0;
+    bvalid = 0;
+    bid = '0;
+    bresp = '0;
+    rvalid = 0;
+    rid = '0;
+    rdata = '0;
+    rresp = '0;
+    rlast = 0;
+    read_busy = 0;
+    write_busy = 0;
+    aw_waiting = 0;
+    w_waiting = 0;
+    ar_waiting = 0;
+    aw_held = '0;
+    w_held = '0;
+    ar_held = '0;
+  end
+
+  // handshakes
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_addresses.delete();
+      write_data.delete();
+      writes.delete();
+      reads.delete();
+      read_busy = 0;
+      write_busy = 0;
+      aw_waiting = 0;
+      w_waiting = 0;
+      ar_waiting = 0;
+    end else if (judge) begin
+      if (aw_waiting && (!awvalid || {awid, awaddr, awlen, awsize} != aw_held[55:0]))
+        model.fail($sformatf("slice %0d AW request changed before AWREADY", SLICE));
+      if (w_waiting && (!wvalid || wdata != w_held))
+        model.fail($sformatf("slice %0d W data changed before WREADY", SLICE));
+      if (ar_waiting && (!arvalid || {arid, araddr} != ar_held))
+        model.fail($sformatf("slice %0d AR request changed before ARREADY", SLICE));
+      aw_waiting = awvalid && !awready;
+      w_waiting = wvalid && !wready;
+      ar_waiting = arvalid && !arready;
+      aw_held = {awid, awaddr, awlen, awsize};
+      w_held = wdata;
+      ar_held = {arid, araddr};
+
+      if (awvalid && awready) begin
+        transaction_t request;
+        if (awlen != 0 || awsize != 3'd4 || awburst != 2'd1 || awid[2:0] != 0)
+          model.fail($sformatf("slice %0d AW with ID 'h%0h length %0d size %0d burst %0d", SLICE, awid, awlen, awsize, awburst));
+        check_address("write", awid, awaddr);
+        request.id = awid;
+        request.word_address = longint'(awaddr[39:4]);
+        request.data = '0;
+        request.due = 0;
+        model.memory_write_address(SLICE, request.word_address);
+        write_addresses.push_back(request);
+      end
+      if (wvalid && wready) begin
+        if (wstrb != 16'hFFFF || !wlast)
+          model.fail($sformatf("slice %0d W with strobes 'h%0h and last %0d", SLICE, wstrb, wlast));
+        write_data.push_back(wdata);
+      end
+      while (write_addresses.size() > 0 && write_data.size() > 0) begin
+        transaction_t request;
+        request = write_addresses.pop_front();
+        request.data = write_data.pop_front();
+        request.due = cycle + latency(model.write_latency_min, model.write_latency_max);
+        writes.push_back(request);
+      end
+      if (arvalid && arready) begin
+        transaction_t request;
+        if (arlen != 0 || arsize != 3'd4 || arburst != 2'd1)
+          model.fail($sformatf("slice %0d AR with ID 'h%0h length %0d size %0d burst %0d", SLICE, arid, arlen, arsize, arburst));
+        check_address("read", arid, araddr);
+        request.id = arid;
+        request.word_address = longint'(araddr[39:4]);
+        request.data = '0;
+        request.due = cycle + latency(model.read_latency_min, model.read_latency_max);
+        reads.push_back(request);
+      end
+
+      if (bvalid && bready) begin
+        model.memory_write_done(SLICE, write_now.word_address, write_now.data, bresp);
+        write_busy = 0;
+      end
+      if (rvalid && rready) begin
+        model.memory_read_done(SLICE, read_now.word_address, rresp);
+        read_busy = 0;
+      end
+    end
+  end
+
+  // responses, in any order between IDs and in order within one
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      awready <= 0;
+      wready <= 0;
+      arready <= 0;
+      bvalid <= 0;
+      rvalid <= 0;
+    end else begin
+      awready <= chance(model.ready_percent);
+      wready <= chance(model.ready_percent);
+      arready <= chance(model.ready_percent);
+
+      if (!write_busy) begin
+        int eligible[$];
+        for (int i = 0; i < writes.size(); i++)
+          if (writes[i].due <= cycle && id_free_before(writes, i)) eligible.push_back(i);
+        bvalid <= 0;
+        if (eligible.size() > 0 && !chance(model.valid_delay_percent)) begin
+          int pick;
+          pick = eligible[$urandom_range(eligible.size() - 1)];
+          write_now = writes[pick];
+          writes.delete(pick);
+          write_busy = 1;
+          bvalid <= 1;
+          bid <= write_now.id;
+          bresp <= model.memory_write_response(write_now.word_address);
+        end
+      end
+
+      if (!read_busy) begin
+        int eligible[$];
+        for (int i = 0; i < reads.size(); i++)
+          if (reads[i].due <= cycle && id_free_before(reads, i)) eligible.push_back(i);
+        rvalid <= 0;
+        rlast <= 0;
+        if (eligible.size() > 0 && !chance(model.valid_delay_percent)) begin
+          int pick;
+          logic [1:0] response;
+          pick = eligible[$urandom_range(eligible.size() - 1)];
+          read_now = reads[pick];
+          reads.delete(pick);
+          read_busy = 1;
+          response = model.memory_read_response(read_now.word_address);
+          rvalid <= 1;
+          rlast <= 1;
+          rid <= read_now.id;
+          rresp <= response;
+          rdata <= (response == RESP_OKAY) ? model.dram_word(read_now.word_address) : {4{$urandom()}};
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,666 @@
+  task automatic wait_checks(int limit = 20000);
+    int waited;
+    waited = 0;
+    forever begin
+      bit busy;
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) busy |= model.outstanding[p] != 0 || traffic.check_presenting[p] || traffic.checks[p].size() != 0;
+      if (!busy) break;
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.report_stuck();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_frees_sent();
+    while (traffic.free_presenting || traffic.frees.size() != 0) @(posedge clk);
+  endtask
+
+  function automatic void check_color(int port, longint unsigned granule, logic [3:0] color);
+    traffic.push_check(port, capability(granule, color), 1);
+  endfunction
+
+  // keep and revoke checks over the first granules of a word
+  function automatic void check_word(longint unsigned word, int first, int count);
+    for (int n = first; n < first + count; n++) begin
+      check_keep(n % PORTS, (word << 5) | longint'(n));
+      check_revoke((n + 3) % PORTS, (word << 5) | longint'(n));
+    end
+  endfunction
+
+  // sustained hits in a conflict-free bank rotation
+  task automatic test_workload();
+    longint unsigned words[BANKS][$];
+    longint unsigned warm_list[$];
+    int duration;
+    longint first;
+    real hits_per_bank_cycle;
+    duration = 4200;
+    void'($value$plusargs("cycles=%d", duration));
+    memory_speed(4, 12, 4, 12);
+    for (int b = 0; b < BANKS; b++)
+      for (int j = 0; j < 16; j++) begin
+        words[b].push_back(word_at(b, j * 16 + b, 0));
+        warm_list.push_back(words[b][j]);
+      end
+    warm(warm_list);
+
+    model.exact_latency_phase = 1;
+    model.workload_phase = 1;
+    first = cycle;
+    model.window_start = first + 32;
+    model.window_end = first + duration;
+    for (int t = 0; t < duration; t++) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++)
+        if (traffic.checks[p].size() == 0)
+          check_any(p, (words[(p + cycle + 1) % BANKS][random_below(16)] << 5) | longint'(random_below(32)));
+    end
+    model.exact_latency_phase = 0;
+    model.workload_phase = 0;
+    drain();
+
+    hits_per_bank_cycle = real'(model.window_hits) / real'(BANKS * (model.window_end - model.window_start + 1));
+    $display("workload: %0d checks, %0d responses in cycles %0d to %0d", model.workload_checks, model.window_hits, model.window_start, model.window_end);
+    $display("FIGURE hits_per_bank_cycle %0.4f", hits_per_bank_cycle);
+    $display("FIGURE hit_latency_cycles %0d", model.max_hit_latency);
+  endtask
+
+  // fills during full-rate hits, a miss starved by hits, and a bumped word evicted and missed again
+  task automatic test_misses();
+    longint unsigned hot[BANKS][$];
+    longint unsigned warm_list[$];
+    int cold_index;
+    memory_speed(10, 40, 4, 20, 90, 10);
+    for (int b = 0; b < BANKS; b++)
+      for (int j = 0; j < 8; j++) begin
+        hot[b].push_back(word_at(b, j, 0));
+        warm_list.push_back(hot[b][j]);
+      end
+    warm(warm_list);
+
+    cold_index = 1;
+    for (int t = 0; t < 2000; t++) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++)
+        if (traffic.checks[p].size() == 0) begin
+          int bank;
+          bank = (p + cycle + 1) % BANKS;
+          if (random_below(12) == 0) begin
+            check_any(p, granule_at(bank, 8 + random_below(200), cold_index, random_below(32)));
+            cold_index = cold_index % 30 + 1;
+          end else begin
+            check_any(p, (hot[bank][random_below(8)] << 5) | longint'(random_below(32)));
+          end
+        end
+    end
+    drain();
+
+    // the miss response must find a free output slot on a port that hits every cycle
+    memory_speed(24, 24, 4, 8);
+    for (int round = 0; round < 4; round++) begin
+      int port;
+      longint unsigned miss;
+      port = round * 2 + 1;
+      miss = granule_at(port, 210 + round, 31, 5);
+      model.response_limit[miss] = 9 + 24 + 96;
+      for (int t = 0; t < 500; t++) begin
+        @(posedge clk);
+        for (int p = 0; p < PORTS; p++)
+          if (traffic.checks[p].size() == 0) begin
+            if (p == port && t == 100) check_keep(p, miss);
+            else check_any(p, (hot[(p + cycle + 1) % BANKS][random_below(8)] << 5) | longint'(random_below(32)));
+          end
+      end
+      drain();
+      if (!model.last_latency.exists(miss)) model.fail("the starved miss was never answered");
+      else $display("misses: miss on port %0d under full-rate hits answered after %0d cycles", port, model.last_latency[miss]);
+    end
+
+    // bump a cached word with slow write responses, evict it, and miss on it again
+    memory_speed(8, 16, 300, 400);
+    for (int trial = 0; trial < 3; trial++) begin
+      longint unsigned word;
+      longint unsigned probe;
+      int bank;
+      int set;
+      bit missed;
+      bank = trial * 3 % BANKS;
+      set = 100 + trial;
+      word = word_at(bank, set, 1);
+      check_keep(0, word << 5);
+      drain();
+      traffic.push_free(40'(word << 9), 40'(16));
+      wait_frees_sent();
+      clocks(30);
+      missed = 0;
+      for (int round = 0; round < 3 && !missed; round++) begin
+        check_keep(1, granule_at(bank, set, 2 + round * 2, 0));
+        wait_checks();
+        check_keep(2, granule_at(bank, set, 3 + round * 2, 0));
+        wait_checks();
+        probe = (word << 5) | longint'(9 + round);
+        check_keep(3, probe);
+        wait_checks();
+        missed = model.last_latency[probe] > HIT_LATENCY;
+      end
+      if (!missed) $display("misses: trial %0d could not evict word 'h%0h while its bump was being written", trial, word);
+      drain();
+      check_word(word, 0, 4);
+      drain();
+    end
+    memory_speed(2, 24, 2, 24, 80, 20);
+  endtask
+
+  // frees: adjacent, racing fills, around the pending match, at their limits, and large
+  task automatic test_frees();
+    longint unsigned word;
+    longint writes_before;
+    int race_delays[$];
+    race_delays = '{0, 1, 2, 4, 8, 16, 30, 45, 70};
+    memory_speed(6, 20, 6, 20);
+
+    // two adjacent small frees in one word, then two on one granule
+    word = word_at(1, 5, 2);
+    check_keep(0, word << 5);
+    drain();
+    traffic.push_free(40'((word << 9) + 3 * 16), 40'(16));
+    traffic.push_free(40'((word << 9) + 4 * 16), 40'(16));
+    drain();
+    traffic.push_free(40'((word << 9) + 5 * 16), 40'(16));
+    traffic.push_free(40'((word << 9) + 5 * 16), 40'(16));
+    drain();
+    check_word(word, 2, 5);
+    drain();
+
+    // a bump racing the fill of its word
+    memory_speed(40, 60, 6, 20);
+    foreach (race_delays[i]) begin
+      int delay;
+      delay = race_delays[i];
+      word = word_at(i % BANKS, 20 + i, 3);
+      check_keep(2, (word << 5) | 7);
+      clocks(delay);
+      traffic.push_free(40'((word << 9) + 7 * 16), 40'(32));
+      drain();
+      check_word(word, 6, 4);
+      drain();
+    end
+
+    // a check that reaches the pending match in each cycle around the free becoming pending
+    memory_speed(6, 20, 60, 80);
+    for (int offset = -5; offset <= 6; offset++) begin
+      longint unsigned granule;
+      word = word_at((offset + 8) % BANKS, 40 + offset + 5, 3);
+      granule = (word << 5) | 10;
+      check_keep(0, word << 5);
+      drain();
+      if (offset < 0) begin
+        check_keep(4, granule);
+        clocks(-offset);
+        traffic.push_free(40'(granule << 4), 40'(16));
+      end else begin
+        traffic.push_free(40'(granule << 4), 40'(16));
+        clocks(offset);
+        check_keep(4, granule);
+      end
+      clocks(3);
+      check_revoke(5, granule);
+      drain();
+      check_word(word, 9, 3);
+      drain();
+    end
+
+    // frees at their limits
+    memory_speed(6, 20, 6, 20);
+    word = word_at(2, 60, 4);
+    check_keep(1, word << 5);
+    drain();
+    writes_before = model.axi_writes;
+    traffic.push_free(40'(word << 9), 40'(0));
+    traffic.push_free(REGION_LIMIT + 40'h1000, 40'(64));
+    traffic.push_free(REGION_BASE - 40'h1000, 40'h1000);
+    traffic.push_free(40'hFF_FFFF_FFF0, 40'(0));
+    drain();
+    if (model.axi_writes != writes_before) model.fail("a free with nothing inside the region wrote to DRAM");
+    traffic.push_free(40'((word << 9) + 16 * 3 + 8), 40'(3));
+    traffic.push_free(40'((word << 9) + 16 * 6 + 12), 40'(8));
+    traffic.push_free(40'((word << 9) + 16 * 9 + 15), 40'(1));
+    traffic.push_free(40'((word << 9) + 16 * 12 + 1), 40'(16));
+    drain();
+    check_word(word, 2, 14);
+    traffic.push_free(REGION_BASE - 40'h1000, 40'h1000 + 40'd1024);
+    traffic.push_free(REGION_LIMIT - 40'd1024, 40'h2000);
+    drain();
+    check_word(model.region_base, 0, 4);
+    check_word(model.region_base + 1, 30, 2);
+    check_word(model.region_limit - 1, 28, 4);
+    drain();
+
+    // a region that ends one word below the top of the address space
+    reconfigure(40'hFF_FFF0_0000, 40'hFF_FFFF_FE00, TAG_BASE);
+    for (int n = 1; n <= 4; n++) check_keep(n, (model.region_limit - n) << 5);
+    drain();
+    memory_speed(6, 20, 150, 200);
+    traffic.push_free(40'hFF_FFFF_F800, 40'h800);
+    wait_frees_sent();
+    clocks(10);
+    for (int n = 1; n <= 4; n++) check_word(model.region_limit - n, 0, 2);
+    drain();
+    memory_speed(6, 20, 6, 20);
+    traffic.push_free(40'hFF_FFFF_FC05, 40'hFF_FFFF_FFFF);
+    traffic.push_free(40'hFF_FFFF_FFF0, 40'h10);
+    drain();
+    for (int n = 1; n <= 3; n++) check_word(model.region_limit - n, 0, 2);
+    drain();
+    reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
+
+    // 20 KB over cached words, with write responses far slower than the writeback credits
+    begin
+      longint unsigned first;
+      longint unsigned warm_list[$];
+      first = word_at(0, 64, 5);
+      for (int w = 0; w < 40; w++) warm_list.push_back(first + w);
+      warm(warm_list);
+      memory_speed(6, 20, 200, 300);
+      traffic.push_free(40'(first << 9), 40'(20480));
+      wait_frees_sent();
+      clocks(12);
+      for (int w = 0; w < 40; w += 3) check_any(w % PORTS, ((first + w) << 5) | longint'(w % 32));
+      check_any(7, (first + 40) << 5);
+      check_any(6, (first - 1) << 5);
+      drain();
+      memory_speed(6, 20, 6, 20);
+      for (int w = 0; w < 40; w++) check_keep(w % PORTS, ((first + w) << 5) | longint'((w * 7) % 32));
+      drain();
+    end
+  endtask
+
+  // write hazards against pending frees
+  task automatic test_hazards();
+    longint unsigned word;
+    memory_speed(6, 20, 80, 120);
+
+    // nothing pending: every request granted in order
+    make_pool(16, 4);
+    for (int i = 0; i < 24; i++) random_hazard(i % HAZARD_PORTS);
+    drain();
+
+    // requests behind a pending free wait, and so does every later request on that port
+    word = word_at(3, 77, 2);
+    traffic.push_free(40'((word << 9) + 64), 40'(64));
+    wait_frees_sent();
+    clocks(6);
+    traffic.push_hazard(0, 40'((word << 9) + 64 + 17));
+    traffic.push_hazard(0, 40'((word << 9) + 128));
+    traffic.push_hazard(1, 40'((word << 9)));
+    traffic.push_hazard(1, 40'((word << 9) + 127));
+    traffic.push_hazard(1, 40'((word << 9) + 192));
+    drain();
+
+    // a request in each cycle around the free becoming pending
+    for (int offset = -4; offset <= 6; offset++) begin
+      word = word_at(5, 90 + offset + 4, 2);
+      if (offset < 0) begin
+        traffic.push_hazard(offset & 1, 40'(word << 9));
+        clocks(-offset);
+        traffic.push_free(40'(word << 9), 40'(512));
+      end else begin
+        traffic.push_free(40'(word << 9), 40'(512));
+        clocks(offset);
+        traffic.push_hazard(offset & 1, 40'(word << 9) + 40'(offset * 64));
+      end
+      clocks(2);
+      traffic.push_hazard(1 - (offset & 1), 40'(word << 9) + 40'h1F0);
+      drain();
+    end
+
+    // both ports every cycle, with frees and checks over the same lines
+    memory_speed(6, 30, 20, 90, 85, 15);
+    make_pool(12, 2);
+    random_traffic(1500, 30, 40, 100);
+    drain();
+  endtask
+
+  // every register, PSLVERR cases and counters
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [11:0] unlisted[$];
+    logic [11:0] read_only[$];
+    logic [11:0] cleared[$];
+
+    // values after a main reset
+    traffic.enabled = 0;
+    main_reset_pulse();
+    wait_bridge();
+    cleared = '{REG_CTRL, REG_REGION_BASE_LO, REG_REGION_BASE_HI, REG_REGION_LIMIT_LO, REG_REGION_LIMIT_HI, REG_TAG_BASE_LO, REG_TAG_BASE_HI,
+                REG_CHECKS, REG_REVOKES, REG_UNCHECKED, REG_MISSES, REG_HOLDS, REG_FREES, REG_READ_ERRORS, REG_WRITE_ERRORS};
+    foreach (cleared[i]) apb_expect(cleared[i], 32'h0, $sformatf("register 'h%03h after reset", cleared[i]));
+    apb_read(REG_STATUS, data);
+    if (data[3:2] != 0 || data[31:4] != 0) model.fail($sformatf("STATUS reads 'h%08h after reset", data));
+
+    // stored bits of each read-write register
+    configure(40'hFF_FFFF_FFFF, 40'hFF_FFFF_FFFF, 40'hFF_FFFF_FFFF);
+    apb_read(REG_STATUS, data);
+    if (data[1]) model.fail("STATUS reports the banks ready right after a region write");
+    apb_expect(REG_REGION_BASE_LO, 32'hFFFF_FE00, "REGION_BASE_LO");
+    apb_expect(REG_REGION_BASE_HI, 32'h0000_00FF, "REGION_BASE_HI");
+    apb_expect(REG_REGION_LIMIT_LO, 32'hFFFF_FE00, "REGION_LIMIT_LO");
+    apb_expect(REG_REGION_LIMIT_HI, 32'h0000_00FF, "REGION_LIMIT_HI");
+    apb_expect(REG_TAG_BASE_LO, 32'hFFFF_FFF0, "TAG_BASE_LO");
+    apb_expect(REG_TAG_BASE_HI, 32'h0000_00FF, "TAG_BASE_HI");
+    apb_write(REG_REGION_BASE_HI, 32'hFFFF_FF5A);
+    apb_expect(REG_REGION_BASE_HI, 32'h0000_005A, "REGION_BASE_HI");
+    apb_write(REG_CTRL, 32'hFFFF_FFFE);
+    apb_expect(REG_CTRL, 32'h0, "CTRL");
+    configure(REGION_BASE, REGION_LIMIT, TAG_BASE);
+    wait_banks_ready();
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, 32'h0000_0003, "STATUS when idle");
+    apb_expect(REG_REGION_BASE_LO, REGION_BASE[31:0], "REGION_BASE_LO");
+    apb_expect(REG_REGION_LIMIT_LO, REGION_LIMIT[31:0], "REGION_LIMIT_LO");
+    apb_expect(REG_TAG_BASE_LO, TAG_BASE[31:0], "TAG_BASE_LO");
+    apb_expect(REG_TAG_BASE_HI, {24'h0, TAG_BASE[39:32]}, "TAG_BASE_HI");
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_ID | 12'h3, ID_VALUE, "ID with address bits 1:0 set");
+    set_enable(1);
+    apb_expect(REG_CTRL | 12'h2, 32'h1, "CTRL with address bits 1:0 set");
+    traffic.enabled = 1;
+
+    // PSLVERR, with no effect
+    unlisted = '{12'h040, 12'h044, 12'h080, 12'h0F8, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
+    read_only = '{REG_CHECKS, REG_REVOKES, REG_UNCHECKED, REG_MISSES, REG_HOLDS, REG_FREES, REG_READ_ERRORS, REG_WRITE_ERRORS, REG_ID};
+    foreach (unlisted[i]) begin
+      apb_expect_error(0, unlisted[i]);
+      apb_expect_error(1, unlisted[i]);
+    end
+    foreach (read_only[i]) apb_expect_error(1, read_only[i]);
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    apb_expect(REG_CTRL, 32'h1, "CTRL after rejected writes");
+    check_registers();
+
+    // counters over a sequence whose outcome is exact
+    model.exact_latency_phase = 1;
+    for (int i = 0; i < 40; i++) check_unchecked(i % PORTS);
+    drain();
+    model.exact_latency_phase = 0;
+    for (int i = 0; i < 16; i++) begin
+      check_keep(i % PORTS, granule_at(i % BANKS, 30 + i, 6, i));
+      wait_checks();
+    end
+    model.exact_latency_phase = 1;
+    for (int i = 0; i < 16; i++) begin
+      if (i % 3 == 0) check_revoke((i + 1) % PORTS, granule_at(i % BANKS, 30 + i, 6, i));
+      else check_keep((i + 1) % PORTS, granule_at(i % BANKS, 30 + i, 6, i));
+    end
+    drain();
+    model.exact_latency_phase = 0;
+    apb_read(REG_MISSES, data);
+    if (data != 32'(model.misses_min)) model.fail($sformatf("MISSES reads %0d after %0d first touches and their repeats", data, model.misses_min));
+
+    memory_speed(6, 20, 200, 250);
+    traffic.push_free(40'(granule_at(2, 32, 6, 0) << 4), 40'(512));
+    wait_frees_sent();
+    clocks(8);
+    for (int i = 0; i < 3; i++) check_keep(i, granule_at(2, 32, 6, 2 + i));
+    drain();
+    memory_speed(2, 24, 2, 24, 80, 20);
+    apb_read(REG_HOLDS, data);
+    if (data != 32'd3) model.fail($sformatf("HOLDS reads %0d after three held checks", data));
+    check_registers();
+    check_registers();
+  endtask
+
+  // DRAM read and write errors
+  task automatic test_errors();
+    longint unsigned read_slverr;
+    longint unsigned read_decerr;
+    longint unsigned read_once;
+    longint unsigned write_slverr;
+    longint unsigned bump_read;
+    longint unsigned write_decerr;
+    logic [31:0] data;
+    memory_speed(6, 20, 6, 20);
+
+    read_slverr = word_at(0, 11, 7);
+    read_decerr = word_at(1, 12, 7);
+    read_once = word_at(2, 13, 7);
+    write_slverr = word_at(3, 14, 7);
+    bump_read = word_at(4, 15, 7);
+    write_decerr = word_at(5, 16, 7);
+    model.read_error_count[model.word_address(read_slverr)] = -1;
+    model.read_error_code[model.word_address(read_slverr)] = RESP_SLVERR;
+    model.read_error_count[model.word_address(read_decerr)] = -1;
+    model.read_error_code[model.word_address(read_decerr)] = RESP_DECERR;
+    model.read_error_count[model.word_address(read_once)] = 1;
+    model.read_error_code[model.word_address(read_once)] = RESP_SLVERR;
+
+    // a check whose word cannot be read is revoked, and nothing is installed
+    check_word(read_slverr, 0, 3);
+    drain();
+    check_word(read_decerr, 4, 2);
+    drain();
+    check_keep(1, read_once << 5);
+    drain();
+    check_word(read_once, 0, 3);
+    drain();
+    apb_read(REG_STATUS, data);
+    if (!data[2] || data[3]) model.fail($sformatf("STATUS reads 'h%0h after read errors only", data[3:0]));
+    apb_expect(REG_READ_ERRORS, 32'(model.count_read_errors), "READ_ERRORS");
+    apb_write(REG_STATUS, 32'h4);
+    model.sticky_read_error = 0;
+    apb_expect(REG_STATUS, 32'h3, "STATUS after clearing the read error");
+
+    // a write error gives an acknowledge with its error flag and the sticky bit
+    check_keep(2, write_slverr << 5);
+    drain();
+    model.write_error_count[model.word_address(write_slverr)] = -1;
+    model.write_error_code[model.word_address(write_slverr)] = RESP_SLVERR;
+    traffic.push_free(40'((write_slverr << 9) + 32), 40'(16));
+    drain();
+    apb_read(REG_STATUS, data);
+    if (data[3:0] != 4'hB) model.fail($sformatf("STATUS reads 'h%0h after a write error", data[3:0]));
+    apb_write(REG_STATUS, 32'h8);
+    model.sticky_write_error = 0;
+
+    // a read error on a bump whose word missed
+    model.read_error_count[model.word_address(bump_read)] = -1;
+    model.read_error_code[model.word_address(bump_read)] = RESP_SLVERR;
+    traffic.push_free(40'((bump_read << 9) + 16), 40'(48));
+    drain();
+    apb_read(REG_STATUS, data);
+    if (data[3:0] != 4'h7) model.fail($sformatf("STATUS reads 'h%0h after a read error on a bump", data[3:0]));
+    check_word(bump_read, 0, 4);
+    drain();
+
+    // a free over several words, one of which fails once with DECERR
+    model.write_error_count[model.word_address(write_decerr)] = 1;
+    model.write_error_code[model.word_address(write_decerr)] = RESP_DECERR;
+    traffic.push_free(40'(((write_decerr - 2) << 9) + 16 * 30), 40'(16 * 70));
+    drain();
+    if (!model.all_frees[$].error) model.fail("a free whose write failed with DECERR was acknowledged without error");
+    for (longint unsigned w = write_decerr - 2; w <= write_decerr + 2; w++) check_word(w, 0, 2);
+    drain();
+    check_registers();
+    apb_write(REG_STATUS, 32'hC);
+    model.sticky_read_error = 0;
+    model.sticky_write_error = 0;
+    apb_expect(REG_STATUS, 32'h3, "STATUS after clearing both errors");
+
+    // traffic over words that include failing ones
+    memory_speed(4, 40, 4, 60, 85, 15);
+    make_pool(20, 3);
+    pool.push_back(read_slverr);
+    pool.push_back(read_decerr);
+    pool.push_back(write_slverr);
+    random_traffic(1200, 40, 30, 10);
+    drain();
+  endtask
+
+  // resets of each domain, alone and together, at their minimum length
+  task automatic reset_during_transfer(int offset, bit main, bit apb, bit write);
+    logic [31:0] data;
+    bit error;
+    apb_outcome_t outcome;
+    int wait_cycles;
+    fork
+      u_apb.access(write, write ? REG_STATUS : REG_REGION_BASE_LO, 32'h0, data, error, outcome, wait_cycles);
+      begin
+        @(posedge apb_psel);
+        repeat (offset) @(posedge clk);
+        if (main && apb) both_resets_pulse();
+        else if (main) main_reset_pulse();
+        else apb_reset_pulse();
+      end
+    join
+    if (outcome == APB_HUNG) model.fail($sformatf("APB access cut by a reset %0d clk cycles into it never completed", offset));
+    if (outcome == APB_DONE && !error && !write && !main && data !== REGION_BASE[31:0])
+      model.fail($sformatf("REGION_BASE_LO reads 'h%08h across an APB reset", data));
+    if (!apb && outcome == APB_ABORTED) model.fail("APB access ended without PREADY during a main reset alone");
+  endtask
+
+  task automatic after_apb_reset();
+    apb_expect(REG_CTRL, 32'h1, "CTRL after an APB reset");
+    apb_expect(REG_REGION_BASE_LO, REGION_BASE[31:0], "REGION_BASE_LO after an APB reset");
+    apb_expect(REG_TAG_BASE_LO, TAG_BASE[31:0], "TAG_BASE_LO after an APB reset");
+  endtask
+
+  task automatic test_resets();
+    int step;
+    int span;
+    logic [31:0] data;
+    bit error;
+    apb_outcome_t outcome;
+    int wait_cycles;
+    step = 5;
+    void'($value$plusargs("reset_step=%d", step));
+    make_pool(24, 3);
+
+    // a main reset alone in mid-traffic, with reads and writes outstanding on AXI
+    memory_speed(30, 80, 40, 100, 85, 15);
+    fork
+      random_traffic(500, 50, 60, 30);
+      begin
+        clocks(350);
+        fork
+          main_reset_pulse(300);
+          begin
+            pclocks(8);
+            u_apb.access(0, REG_CTRL, 32'h0, data, error, outcome, wait_cycles);
+            if (outcome != APB_DONE || !error || wait_cycles != 0)
+              model.fail($sformatf("APB access during a main reset: outcome %0d, PSLVERR %0d, %0d wait cycles", outcome, error, wait_cycles));
+          end
+        join
+      end
+    join
+    traffic.flush();
+    u_apb.access(0, REG_ID, 32'h0, data, error, outcome, wait_cycles);
+    if (outcome != APB_DONE) model.fail("APB access in the first cycle after a main reset did not complete");
+    clocks(100);
+    memory_speed(4, 30, 4, 30, 85, 15);
+    start_unit();
+    random_traffic(300, 40, 30, 20);
+    drain();
+
+    // a main reset right after an acknowledge: the bump must survive
+    for (int delay = 0; delay < 3; delay++) begin
+      longint unsigned word;
+      longint unsigned acks;
+      word = word_at(delay + 2, 150 + delay, 1);
+      check_keep(0, word << 5);
+      drain();
+      acks = model.count_frees;
+      traffic.push_free(40'((word << 9) + 16 * 4), 40'(64));
+      while (model.count_frees == acks) @(posedge clk);
+      repeat (delay) @(negedge clk);
+      main_reset_pulse();
+      start_unit();
+      check_word(word, 3, 6);
+      drain();
+    end
+
+    // APB reset alone in each cycle of a transfer, with traffic running
+    memory_speed(4, 30, 4, 30, 85, 15);
+    u_apb.access(0, REG_REGION_BASE_LO, 32'h0, data, error, outcome, wait_cycles);
+    span = (wait_cycles + 3) * 14;
+    $display("resets: an APB read takes %0d wait cycles; sweeping resets over %0d clk cycles in steps of %0d", wait_cycles, span, step);
+    fork
+      random_traffic(span / step * 2 * 200, 30, 5, 10);
+      for (int offset = 0; offset <= span; offset += step) begin
+        reset_during_transfer(offset, 0, 1, offset / step % 2);
+        after_apb_reset();
+      end
+    join
+    drain();
+
+    // main reset alone, and both together, in each cycle of a transfer
+    for (int together = 0; together < 2; together++)
+      for (int offset = 0; offset <= span; offset += step) begin
+        traffic.flush();
+        reset_during_transfer(offset, 1, together, 0);
+        start_unit();
+        for (int p = 0; p < PORTS; p++) check_any(p, pool_granule());
+        drain();
+      end
+  endtask
+
+  // a change of region or tag storage between idle periods must not leave stale hits
+  task automatic test_config();
+    longint unsigned words[$];
+    logic [3:0] old_colors[$];
+    memory_speed(4, 20, 4, 20);
+    for (int i = 0; i < 24; i++) words.push_back(word_at(i % BANKS, 50 + i, 2));
+    warm(words);
+    foreach (words[i]) old_colors.push_back(model.settled_version(words[i] << 5 | 3));
+    traffic.push_free(40'(words[0] << 9), 40'(512));
+    drain();
+
+    reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE + 40'h10_0000);
+    foreach (words[i]) begin
+      check_color(i % PORTS, words[i] << 5 | 3, old_colors[i]);
+      check_keep((i + 1) % PORTS, words[i] << 5 | 3);
+    end
+    drain();
+    traffic.push_free(40'(words[1] << 9), 40'(1024));
+    drain();
+    check_word(words[1], 0, 2);
+    drain();
+
+    reconfigure(REGION_BASE + 40'h10_0000, REGION_LIMIT + 40'h10_0000, TAG_BASE + 40'h10_0000);
+    foreach (words[i]) begin
+      check_color(i % PORTS, words[i] << 5 | 3, old_colors[i]);
+      check_keep((i + 2) % PORTS, words[i] << 5 | 3);
+    end
+    drain();
+
+    reconfigure(REGION_BASE, REGION_BASE + 40'h8_0000, TAG_BASE);
+    foreach (words[i]) check_keep(i % PORTS, words[i] << 5 | 3);
+    check_keep(0, (longint'(REGION_BASE + 40'h8_0000) >> 4) + 5);
+    drain();
+
+    reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
+    foreach (words[i]) begin
+      check_color(i % PORTS, words[i] << 5 | 3, old_colors[i]);
+      check_keep((i + 3) % PORTS, words[i] << 5 | 3);
+    end
+    check_word(words[0], 0, 2);
+    drain();
+  endtask
+
+  // a random mix
+  task automatic test_random();
+    int duration;
+    duration = 3000;
+    void'($value$plusargs("cycles=%d", duration));
+    memory_speed(2 + random_below(8), 20 + random_below(60), 2 + random_below(8), 20 + random_below(80), 60 + random_below(40), random_below(30));
+    traffic.idle_percent = random_below(30);
+    pool.delete();
+    for (int i = 0; i < 40; i++) pool.push_back(word_at(random_below(8), random_below(4), random_below(6)));
+    random_traffic(duration / 2, 20 + random_below(70), random_below(80), random_below(60));
+    random_traffic(duration / 2, 20 + random_below(70), random_below(200), random_below(60));
+    traffic.idle_percent = 0;
+    drain();
+  endtask
