@@ -61,7 +61,7 @@ module cru_apb_bridge
     .q(main_in_reset)
   );
 
-  assign start = apb_psel && !apb_pready && !request && !acknowledge_synced && !main_in_reset;
+  assign start = apb_psel && !apb_pready && !apb_rst && !request && !acknowledge_synced && !main_in_reset;
   assign reject = apb_psel && apb_penable && !apb_pready && !request && main_in_reset;
   assign abort = request && main_in_reset;
   assign finish = request && acknowledge_synced && !main_in_reset;
