@@ -21,6 +21,7 @@ module cru_hazard_port (
   logic       queue_pop;
   logic       queue_fill;
   logic [33:0] queue_line [QUEUE_DEPTH];
+  logic [33:0] queue_head;
 
   assign transfer = whz_valid && whz_ready;
 
@@ -43,11 +44,19 @@ module cru_hazard_port (
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_line <= (queue_count != 2'd0) ? queue_line[queue_read] : whz_addr[39:6];
+      head_line <= (queue_count != 2'd0) ? queue_head : whz_addr[39:6];
     end
   end
 
   // requests behind the head
+  always_comb begin
+    case (queue_read)
+      2'd0: queue_head = queue_line[0];
+      2'd1: queue_head = queue_line[1];
+      default: queue_head = queue_line[2];
+    endcase
+  end
+
   assign queue_pop = head_load && (queue_count != 2'd0);
   assign queue_fill = transfer && !(head_load && (queue_count == 2'd0));
 
@@ -90,6 +99,10 @@ module cru_hazard_port (
     end
   end
 
-  no_lost_request: assert property (@(posedge clk) disable iff (rst) transfer |-> head_load || queue_count != 2'(QUEUE_DEPTH));
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      no_lost_request: assert (!transfer || head_load || queue_count != 2'(QUEUE_DEPTH));
+    end
+  end
 
 endmodule

@@ -236,6 +236,10 @@ module cru_lane (
     end
   end
 
-  no_lost_check: assert property (@(posedge clk) disable iff (rst) chk_valid && chk_ready |-> s0_load);
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      no_lost_check: assert (!(chk_valid && chk_ready) || s0_load);
+    end
+  end
 
 endmodule
