@@ -259,7 +259,8 @@ module cru_config
   );
 
   cru_event_counter #(
-    .EVENTS(1)
+    .EVENTS(1),
+    .SUM_BITS(1)
   ) u_frees (
     .clk(clk),
     .rst(rst),

@@ -1,5 +1,6 @@
 module cru_event_counter #(
-  parameter int EVENTS = 8
+  parameter int EVENTS = 8,
+  parameter int SUM_BITS = 4
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -7,20 +8,24 @@ module cru_event_counter #(
   output logic [31:0]       count
 );
 
-  // wide enough for up to 15 events a cycle
-  logic [3:0] increment;
+  logic [SUM_BITS-1:0] event_sum;
+  logic [SUM_BITS-1:0] increment;
 
   always_comb begin
-    increment = '0;
+    event_sum = '0;
     for (int i = 0; i < EVENTS; i++) begin
-      increment = increment + 4'(events[i]);
+      event_sum = event_sum + SUM_BITS'(events[i]);
     end
   end
 
+  // The sum is registered before the add, because the two do not fit one
+  // clk cycle together.
   always_ff @(posedge clk) begin
     if (rst) begin
+      increment <= '0;
       count <= '0;
     end else begin
+      increment <= event_sum;
       count <= count + 32'(increment);
     end
   end
