@@ -89,10 +89,16 @@ module cru_miss_buffer
   // resolution register
   logic                              resolve_valid;
   logic                              resolve_bump;
-  logic                              resolve_error;
   logic [ENTRY_BITS-1:0]             resolve_entry;
   logic [PAYLOAD_BITS-1:0]           resolve_payload;
   logic [CREDIT_BITS-1:0]            credit_count;
+
+  // writeback probe and read request
+  logic                              probe_valid;
+  logic [ENTRY_BITS-1:0]             probe_entry;
+  logic [MISS_ENTRIES-1:0]           read_pending;
+  logic [ENTRY_BITS-1:0]             read_choice;
+  logic                              read_load;
 
   // fill
   typedef enum logic [1:0] {
@@ -199,6 +205,7 @@ module cru_miss_buffer
   logic                 allocate_waiting;
   logic                 allocate_miss;
   logic                 allocate;
+  logic [LINE_BITS-1:0] allocate_line;
   logic [WAITERS-1:0]   join_entry;
   logic                 miss_attach;
   logic [ENTRY_BITS-1:0] miss_entry;
@@ -206,7 +213,7 @@ module cru_miss_buffer
   assign allocate_waiting = any_unattached && free_found;
   assign allocate_miss = !any_unattached && free_found && miss_valid && !miss_matched;
   assign allocate = allocate_waiting || allocate_miss;
-  assign forward_line = allocate_waiting ? unattached_line : miss_line;
+  assign allocate_line = allocate_waiting ? unattached_line : miss_line;
 
   always_comb begin
     for (int waiter = 0; waiter < WAITERS; waiter++) begin
@@ -239,7 +246,6 @@ module cru_miss_buffer
       end
       if (entry_attaching[entry]) begin
         entry_waited[entry] = 1'b1;
-        entry_bump_waited[entry] = entry_bump_waited[entry] || miss_bump;
       end
     end
   end
@@ -249,7 +255,6 @@ module cru_miss_buffer
   logic [WAITERS-1:0]      resolve_select;
   logic                    select_check;
   logic                    select_bump;
-  logic                    select_error;
   logic [ENTRY_BITS-1:0]   select_entry;
   logic [PAYLOAD_BITS-1:0] select_payload;
 
@@ -281,7 +286,6 @@ module cru_miss_buffer
   end
 
   assign select_check = |resolve_select && !select_bump;
-  assign select_error = entry_error[select_entry];
 
   // waiting list update
   always_ff @(posedge clk) begin
@@ -356,13 +360,17 @@ module cru_miss_buffer
       end
       if (allocate) begin
         entry_valid[free_entry] <= 1'b1;
-        entry_read[free_entry] <= !forward_hit;
-        entry_loaded[free_entry] <= forward_hit;
+        entry_read[free_entry] <= 1'b0;
+        entry_loaded[free_entry] <= 1'b0;
         entry_error[free_entry] <= 1'b0;
         entry_installed[free_entry] <= 1'b0;
       end
-      if (ar_valid && ar_grant) begin
-        entry_read[ar_entry] <= 1'b0;
+      if (probe_valid) begin
+        entry_read[probe_entry] <= !forward_hit;
+        entry_loaded[probe_entry] <= forward_hit;
+      end
+      if (read_load) begin
+        entry_read[read_choice] <= 1'b0;
       end
       if (r_valid) begin
         entry_loaded[r_entry] <= 1'b1;
@@ -376,22 +384,36 @@ module cru_miss_buffer
 
   always_ff @(posedge clk) begin
     if (allocate) begin
-      entry_line[free_entry] <= forward_line;
+      entry_line[free_entry] <= allocate_line;
     end
   end
+
+  // writeback probe
+  // The writeback buffer is searched in the cycle after allocation, from the
+  // entry's own line register. No push of that line can fall between the two
+  // cycles, because a line is pushed only while it is cached or has an entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_valid <= 1'b0;
+      probe_entry <= '0;
+    end else begin
+      probe_valid <= allocate;
+      probe_entry <= free_entry;
+    end
+  end
+
+  assign forward_line = entry_line[probe_entry];
 
   // resolution register
   always_ff @(posedge clk) begin
     if (rst) begin
       resolve_valid <= 1'b0;
       resolve_bump <= 1'b0;
-      resolve_error <= 1'b0;
       resolve_entry <= '0;
       credit_count <= CREDIT_BITS'(MISS_RESPONSE_CREDITS);
     end else begin
       resolve_valid <= |resolve_select;
       resolve_bump <= select_bump;
-      resolve_error <= select_error;
       resolve_entry <= select_entry;
       credit_count <= credit_count - CREDIT_BITS'(select_check) + CREDIT_BITS'(miss_credit);
     end
@@ -403,6 +425,7 @@ module cru_miss_buffer
 
   // resolution
   logic [DATA_BITS-1:0]    resolve_data;
+  logic                    resolve_error;
   logic [NIBBLE_BITS-1:0]  resolve_nibble;
   logic [COLOR_BITS-1:0]   resolve_color;
   logic [PORT_BITS-1:0]    resolve_port;
@@ -413,6 +436,7 @@ module cru_miss_buffer
   logic [VERSION_BITS-1:0] resolve_version;
 
   assign resolve_data = entry_data[resolve_entry];
+  assign resolve_error = entry_error[resolve_entry];
   assign {resolve_nibble, resolve_color, resolve_port, resolve_id, resolve_epoch} = resolve_payload[CHECK_BITS-1:0];
   assign {resolve_mask, resolve_slot} = resolve_payload;
   assign resolve_version = resolve_data[resolve_nibble*VERSION_BITS +: VERSION_BITS];
@@ -459,7 +483,7 @@ module cru_miss_buffer
     logic                 gated_clk;
     logic [DATA_BITS-1:0] data;
 
-    assign take_forward = allocate && forward_hit && free_entry == ENTRY_BITS'(entry);
+    assign take_forward = probe_valid && forward_hit && probe_entry == ENTRY_BITS'(entry);
     assign take_read = r_valid && r_entry == ENTRY_BITS'(entry);
     assign take_bump = push_valid && resolve_entry == ENTRY_BITS'(entry);
 
@@ -484,21 +508,36 @@ module cru_miss_buffer
   end
 
   // read requests
-  logic [MISS_ENTRIES-1:0] read_pending;
-
   assign read_pending = entry_valid & entry_read;
 
   always_comb begin
-    ar_entry = '0;
+    read_choice = '0;
     for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
       if (read_pending[entry]) begin
-        ar_entry = ENTRY_BITS'(entry);
+        read_choice = ENTRY_BITS'(entry);
       end
     end
   end
 
-  assign ar_valid = |read_pending;
-  assign ar_line = entry_line[ar_entry];
+  assign read_load = |read_pending && (!ar_valid || ar_grant);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_valid <= 1'b0;
+      ar_entry <= '0;
+    end else if (read_load) begin
+      ar_valid <= 1'b1;
+      ar_entry <= read_choice;
+    end else if (ar_grant) begin
+      ar_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      ar_line <= entry_line[read_choice];
+    end
+  end
 
   // fill requests
   // A good entry asks for a fill once it has no bump left to apply. A bump
@@ -519,8 +558,10 @@ module cru_miss_buffer
     end
   end
 
+  // A fill and a bump miss both leave the lookup register, so a bump never
+  // attaches in the cycle of the fill operation.
   assign spoil = miss_bump && entry_attaching[fill_entry];
-  assign fill_write = fill_op && fill_state == FILL_WAIT && !fill_spoiled && !spoil;
+  assign fill_write = fill_op && fill_state == FILL_WAIT && !fill_spoiled;
   assign fill_data = entry_data[fill_entry];
 
   always_ff @(posedge clk) begin
@@ -537,7 +578,7 @@ module cru_miss_buffer
           if (|fill_ready) begin
             fill_state <= FILL_WAIT;
             fill_entry <= fill_choice;
-            fill_spoiled <= 1'b0;
+            fill_spoiled <= miss_bump && entry_attaching[fill_choice];
             fill_req <= 1'b1;
           end
         end
