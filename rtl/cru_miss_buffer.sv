@@ -65,7 +65,7 @@ module cru_miss_buffer
   localparam int CHECK_BITS = NIBBLE_BITS + COLOR_BITS + PORT_BITS + ID_BITS + 1;
   localparam int PAYLOAD_BITS = MASK_BITS + SLOT_BITS;
   localparam int CREDIT_BITS = $clog2(MISS_RESPONSE_CREDITS + 1);
-  localparam int TAIL_CYCLES = 3;
+  localparam int TAIL_CYCLES = 2;
 
   // waiting list
   logic [WAITERS-1:0]                waiter_valid;
