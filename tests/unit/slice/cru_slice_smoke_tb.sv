@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 module cru_slice_smoke_tb;
 
   import cru_pkg::*;
@@ -14,7 +12,7 @@ module cru_slice_smoke_tb;
   logic rst = 1'b1;
   logic init_start = 1'b0;
 
-  always #0.357 clk = !clk;
+  always #1 clk = !clk;
 
   // request registers, as the top holds them
   logic [B-1:0]             req_valid;
@@ -303,6 +301,23 @@ module cru_slice_smoke_tb;
     last_wdata <= axi_wdata;
   end
 
+  // no unknown control output after reset
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst ? 0 : reset_cycles + 1;
+    if (reset_cycles > 2) begin
+      if ($isunknown({rsp_ready, rsp_hit_valid, rsp_hit_revoke, rsp_credit, rsp_miss_valid, rsp_miss_port,
+                      rsp_miss_id, rsp_miss_epoch, rsp_miss_revoke, rsp_done_valid, rsp_done_slot,
+                      rsp_done_error, rsp_fill_req, evt_miss, evt_read_error, evt_write_error, scan_out}))
+        fail("unknown response output");
+      if ($isunknown({axi_awvalid, axi_awid, axi_awlen, axi_awsize, axi_awburst, axi_wvalid, axi_wstrb,
+                      axi_wlast, axi_bready, axi_arvalid, axi_arid, axi_arlen, axi_arsize, axi_arburst,
+                      axi_rready}))
+        fail("unknown AXI4 control output");
+    end
+  end
+
   // request driver with the order partition's slot rules
   typedef struct {
     logic [1:0]             op;
@@ -339,6 +354,8 @@ module cru_slice_smoke_tb;
     request_t request;
   } outstanding_t;
 
+  int           checks_on [logic [ADDR_BITS-1:0]];
+  int           bumps_on [logic [ADDR_BITS-1:0]];
   outstanding_t checks [int];
   outstanding_t bumps [int];
   outstanding_t sent_at [B][int];
@@ -391,10 +408,10 @@ module cru_slice_smoke_tb;
           req_slot[bank*SLOT_BITS +: SLOT_BITS] <= request.op == OP_BUMP ? request.slot : 'x;
           wait_credits[bank]--;
           if (request.op == OP_CHECK) begin
-            checks[request.id] = '{bank, cycle, request};
+            checks[int'(request.id)] = '{bank, cycle, request};
             sent_at[bank][cycle] = '{bank, cycle, request};
           end else begin
-            bumps[request.slot] = '{bank, cycle, request};
+            bumps[int'(request.slot)] = '{bank, cycle, request};
             writeback_credits[bank]--;
             last_rmw[bank] = cycle;
           end
@@ -426,7 +443,8 @@ module cru_slice_smoke_tb;
             hits[bank]++;
             if (check.request.expect_hit == 0) fail($sformatf("bank %0d check %0d hit, miss expected", bank, check.request.id));
             if (rsp_hit_revoke[bank] != check.request.expect_revoke) fail($sformatf("bank %0d check %0d hit revoke %0d", bank, check.request.id, rsp_hit_revoke[bank]));
-            checks.delete(check.request.id);
+            checks_on[address_of(bank, check.request.line)]--;
+            checks.delete(int'(check.request.id));
           end else begin
             misses[bank]++;
             if (check.request.expect_hit == 1) fail($sformatf("bank %0d check %0d missed, hit expected", bank, check.request.id));
@@ -445,6 +463,7 @@ module cru_slice_smoke_tb;
             if (rsp_miss_revoke[bank] != checks[id].request.expect_revoke) fail($sformatf("bank %0d check %0d miss revoke %0d", bank, id, rsp_miss_revoke[bank]));
             if (rsp_miss_port[bank*PORT_BITS +: PORT_BITS] != checks[id].request.port) fail("miss response port");
             if (rsp_miss_epoch[bank] != checks[id].request.epoch) fail("miss response epoch");
+            checks_on[address_of(bank, checks[id].request.line)]--;
             checks.delete(id);
           end
         end
@@ -457,6 +476,7 @@ module cru_slice_smoke_tb;
             fail($sformatf("bank %0d done for unknown slot %0d", bank, slot));
           end else begin
             if (rsp_done_error[bank] != bumps[slot].request.expect_error) fail($sformatf("bank %0d slot %0d done error %0d", bank, slot, rsp_done_error[bank]));
+            bumps_on[address_of(bank, bumps[slot].request.line)]--;
             bumps.delete(slot);
           end
         end
@@ -476,6 +496,11 @@ module cru_slice_smoke_tb;
 
   int next_id = 0;
 
+  task automatic count_check(input int bank, input logic [LINE_BITS-1:0] line);
+    if (!checks_on.exists(address_of(bank, line))) checks_on[address_of(bank, line)] = 0;
+    checks_on[address_of(bank, line)]++;
+  endtask
+
   task automatic check(input int bank, input logic [LINE_BITS-1:0] line, input int nibble, input bit match, input int expect_hit);
     request_t request;
     logic [3:0] version;
@@ -491,6 +516,7 @@ module cru_slice_smoke_tb;
     request.expect_hit = expect_hit;
     request.expect_revoke = !match;
     next_id = (next_id + 1) % 256;
+    count_check(bank, line);
     queue[bank].push_back(request);
   endtask
 
@@ -505,6 +531,7 @@ module cru_slice_smoke_tb;
     request.expect_hit = 0;
     request.expect_revoke = 1'b1;
     next_id = (next_id + 1) % 256;
+    count_check(bank, line);
     queue[bank].push_back(request);
   endtask
 
@@ -513,6 +540,7 @@ module cru_slice_smoke_tb;
   task automatic bump(input int bank, input logic [LINE_BITS-1:0] line, input logic [MASK_BITS-1:0] mask, input bit error);
     request_t request;
     logic [DATA_BITS-1:0] word;
+    while (bumps.exists(next_slot)) next_slot = (next_slot + 1) % PENDING_ENTRIES;
     request = '{default: '0};
     request.op = OP_BUMP;
     request.line = line;
@@ -527,6 +555,8 @@ module cru_slice_smoke_tb;
       end
       model[address_of(bank, line)] = word;
     end
+    if (!bumps_on.exists(address_of(bank, line))) bumps_on[address_of(bank, line)] = 0;
+    bumps_on[address_of(bank, line)]++;
     queue[bank].push_back(request);
   endtask
 
@@ -554,6 +584,50 @@ module cru_slice_smoke_tb;
     $display("phase %s done at cycle %0d, errors so far %0d", phase, cycle, errors);
   endtask
 
+  // random traffic
+  // A word takes checks or bumps, never both at once, as the order
+  // partition keeps checks away from granules that are being bumped.
+  task automatic random_traffic(input string phase, input int steps, input int bump_percent,
+                                input int first_tag, input int tags, input int sets, input bit errors);
+    for (int bank = 0; bank < B; bank++) begin
+      if (errors) read_fails[address_of(bank, line_of(first_tag, 20))] = 1'b1;
+    end
+    for (int step = 0; step < steps; step++) begin
+      for (int bank = 0; bank < B; bank++) begin
+        logic [LINE_BITS-1:0] line;
+        logic [ADDR_BITS-1:0] address;
+        int queued_bumps;
+        bit failing;
+        line = line_of(first_tag + $urandom % tags, 20 + $urandom % sets);
+        address = address_of(bank, line);
+        failing = read_fails.exists(address);
+        queued_bumps = 0;
+        for (int index = 0; index < queue[bank].size(); index++) if (queue[bank][index].op == OP_BUMP) queued_bumps++;
+        if (queue[bank].size() < 3) begin
+          if ($urandom % 100 < bump_percent) begin
+            if ((!checks_on.exists(address) || checks_on[address] == 0) && bumps.size() + queued_bumps < PENDING_ENTRIES - 2) begin
+              bump(bank, line, $urandom, failing);
+            end
+          end else if (!bumps_on.exists(address) || bumps_on[address] == 0) begin
+            if (failing) begin
+              failed_check(bank, line, $urandom % 32);
+            end else begin
+              check(bank, line, int'($urandom % 32), 1'($urandom % 2), -1);
+            end
+          end
+        end
+      end
+      if (step % 100 == 0) fill_delay = $urandom % 12;
+      @(posedge clk);
+    end
+    fill_delay = 0;
+    settle(phase);
+    read_fails.delete();
+    $display("%s: hits %0d %0d, misses %0d %0d, fills %0d %0d, reads %0d, writes %0d, read errors %0d %0d",
+             phase, hits[0], hits[B-1], misses[0], misses[B-1], fills_sent[0], fills_sent[B-1],
+             read_count, write_count, read_errors[0], read_errors[B-1]);
+  endtask
+
   function automatic logic [LINE_BITS-1:0] line_of(input int tag, input int set);
     return {TAG_BITS'(tag), SET_BITS'(set)};
   endfunction
@@ -565,10 +639,11 @@ module cru_slice_smoke_tb;
     req_valid = '0;
     miss_credit = '0;
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
     @(posedge clk);
     while (rsp_ready != '1) @(posedge clk);
-    if (cycle < 256) fail("ready before the tags were cleared");
+    if (cycle < 8 + 256) fail("ready before the tags were cleared");
 
     // miss, fill, then hits
     check(0, line_of(5, 3), 7, 1, 0);
@@ -598,7 +673,7 @@ module cru_slice_smoke_tb;
     // misses to one word merge into one read
     reads_before = read_count;
     for (int nibble = 0; nibble < 6; nibble++) begin
-      check(1, line_of(77, 200), nibble * 5, nibble % 2, 0);
+      check(1, line_of(77, 200), nibble * 5, 1'(nibble % 2), 0);
     end
     settle("merged misses");
     if (read_count != reads_before + 1) fail($sformatf("%0d reads for one word", read_count - reads_before));
@@ -660,10 +735,16 @@ module cru_slice_smoke_tb;
     write_latency = 6;
     settle("writeback forward");
 
+    // random traffic on few sets, so that fills evict and misses merge
+    random_traffic("random traffic", 1500, 25, 400, 7, 3, 0);
+    random_traffic("random bumps and read errors", 2500, 60, 500, 5, 2, 1);
+    random_traffic("one failing word among many", 3000, 20, 600, 12, 1, 1);
+
     // tag initialization again
-    init_start <= 1'b1;
-    @(posedge clk);
-    init_start <= 1'b0;
+    @(negedge clk);
+    init_start = 1'b1;
+    @(negedge clk);
+    init_start = 1'b0;
     @(posedge clk);
     @(posedge clk);
     if (rsp_ready != '0) fail("ready during tag initialization");
