@@ -1,0 +1,58 @@
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+LAYOUT_LEVELS := cru_slice cru_order cru
+PARTITIONS := cru_slice cru_order
+
+-include tools/synth.mk tools/sim.mk tools/equiv.mk model/model.mk
+include tools/layout.mk
+
+.PHONY: all FORCE floorplan place floorplan-check test-floorplan-check
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-check)
+
+all: place floorplan-check test-floorplan-check
+
+FORCE:
+
+# Each stage keeps the checksums of its inputs in build/LEVEL/STAGE.sums. The
+# file is rewritten only when a sum changes, so a stage is redone when the
+# content of an input changes and not when only its date does.
+update_sums = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+flow_library := $(wildcard flow/lib/*.tcl)
+level_flow = flow/$(1)/setup.tcl constraints/$(1).sdc $(flow_library)
+block_views = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/views/$(block).sums))
+
+define layout_stages
+build/$(1)/2_floorplan.sums: build/$(1)/1_synth.v flow/$(1)/floorplan.tcl flow/stages/2_floorplan.tcl $(call level_flow,$(1)) $(call block_views,$(1)) FORCE
+	@$$(call update_sums,$$(filter-out FORCE,$$^))
+
+build/$(1)/3_1_place_global.sums: build/$(1)/2_floorplan.odb flow/stages/3_1_place_global.tcl $(call level_flow,$(1)) FORCE
+	@$$(call update_sums,$$(filter-out FORCE,$$^))
+
+build/$(1)/3_place.sums: build/$(1)/3_1_place_global.odb flow/stages/3_place.tcl $(call level_flow,$(1)) FORCE
+	@$$(call update_sums,$$(filter-out FORCE,$$^))
+
+build/$(1)/%.odb: build/$(1)/%.sums
+	$$(call run_layout,$(1),$$*)
+
+build/$(1)/3_place.def: build/$(1)/3_place.odb
+
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-place: build/$(1)/3_place.odb runs/$(1)_place.png
+
+runs/$(1)_place.png: build/$(1)/3_place.odb flow/stages/picture.tcl
+	$$(call run_picture,build/$(1)/3_place.def,$$@,build/$(1)/picture.log)
+
+$(1)-check: build/$(1)/3_place.odb scripts/check_floorplan.tcl
+	$$(call run_floorplan_check,$(1),build/$(1)/3_place.def,build/$(1)/check_floorplan.log); \
+	  status=$$$$?; cat build/$(1)/check_floorplan.log | grep -v '^\[INFO'; exit $$$$status
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stages,$(level))))
+
+.PRECIOUS: build/%.odb build/%.sums
+
+floorplan: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan)
+place: $(foreach level,$(LAYOUT_LEVELS),$(level)-place)
+floorplan-check: $(foreach level,$(LAYOUT_LEVELS),$(level)-check)

@@ -1,0 +1,102 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/platform.tcl
+
+set level $::env(LEVEL)
+set build_dir build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+file mkdir $build_dir/reports
+source $flow_dir/$level/setup.tcl
+if {[info exists ::env(NETLIST)]} {
+  set netlist_file $::env(NETLIST)
+}
+
+proc read_libraries {corner} {
+  global tech_lef cell_lefs sram_masters platform_dir corner_libraries block_views
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $sram_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  foreach lib $corner_libraries($corner) {
+    read_liberty $lib
+  }
+  foreach {block view} [array get block_views] {
+    read_lef $view.lef
+    read_liberty $view.$corner.lib
+  }
+}
+
+proc read_constraints {} {
+  global sdc_file
+  read_sdc $sdc_file
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
+proc load_netlist {} {
+  global netlist_file design
+  read_libraries slow
+  read_verilog $netlist_file
+  link_design $design
+  read_constraints
+}
+
+proc load_stage {name} {
+  global build_dir
+  read_libraries slow
+  read_db $build_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name {with_def 0}} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  if {$with_def} {
+    write_def $build_dir/$name.def
+  }
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc micron {dbu} {
+  return [expr {$dbu / double([[block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {micron} {
+  return [expr {round($micron * [[block] getDbUnitsPerMicron])}]
+}
+
+proc insts_of_master {master} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+# instance name as written in the RTL, without the netlist's escapes
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# SRAMs of one bank of a slice, in the order of their names (way 0 first)
+proc bank_srams {master bank} {
+  set found {}
+  foreach inst [insts_of_master $master] {
+    if {[string match "g_bank\\\[$bank\\\].*" [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}

@@ -1,0 +1,33 @@
+set die_size {285 456}
+set die_margin 2
+
+# partition outlines
+set partition_size(cru_order) {136 100}
+set partition_size(cru_slice) {136 165}
+
+# The row channels are 10 um and the central channel 9 um. The north row is
+# flush with the core's north edge, and the 2 um left over lie under the
+# south row.
+set partitions {
+  u_order  cru_order   2 354 R0
+  u_slice0 cru_slice   2 179 R0
+  u_slice1 cru_slice 147 179 MY
+  u_slice2 cru_slice   2   4 R0
+  u_slice3 cru_slice 147   4 MY
+}
+set top_region {147 354 283 454}
+
+# B0 gives up this band, so no north, west or east pin of the die may lie
+# in it.
+set south_band [expr {0.04 * [lindex $die_size 1]}]
+
+proc partition_placements {master} {
+  global partitions
+  set found {}
+  foreach {name cell x y orient} $partitions {
+    if {$cell eq $master} {
+      lappend found [list $name $x $y $orient]
+    }
+  }
+  return $found
+}

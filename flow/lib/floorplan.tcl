@@ -1,0 +1,129 @@
+source $flow_dir/lib/die_plan.tcl
+
+proc init_die {width height margin} {
+  global site
+  set core [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
+  source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+}
+
+proc track_grid {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  return [[block] findTrackGrid $layer]
+}
+
+# A partition carries pins on these layers. Their tracks are moved so that
+# they fall on the top's tracks at every placement of the partition, mirrored
+# ones included, and the top reaches each pin without a jog.
+proc align_pin_tracks {master layers} {
+  global partition_size
+  set width [dbu [lindex $partition_size($master) 0]]
+  foreach layer_name $layers {
+    set grid [track_grid $layer_name]
+    set vertical [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL"}]
+    if {$vertical} {
+      lassign [$grid getGridPatternX 0] top_origin count pitch
+    } else {
+      lassign [$grid getGridPatternY 0] top_origin count pitch
+    }
+    set offsets {}
+    foreach placement [partition_placements $master] {
+      lassign $placement name x y orient
+      if {!$vertical} {
+        lappend offsets [expr {($top_origin - [dbu $y]) % $pitch}]
+      } elseif {$orient eq "MY"} {
+        lappend offsets [expr {([dbu $x] + $width - $top_origin) % $pitch}]
+      } else {
+        lappend offsets [expr {($top_origin - [dbu $x]) % $pitch}]
+      }
+    }
+    if {[llength [lsort -unique $offsets]] != 1} {
+      error "$layer_name tracks of $master cannot meet the top's at every placement: offsets $offsets"
+    }
+    set offset [micron [lindex $offsets 0]]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_pitch
+    lassign [$grid getGridPatternY 0] y_origin y_count y_pitch
+    odb::dbTrackGrid_destroy $grid
+    if {$vertical} {
+      make_tracks $layer_name -x_offset $offset -x_pitch [micron $x_pitch] \
+        -y_offset [micron $y_origin] -y_pitch [micron $y_pitch]
+    } else {
+      make_tracks $layer_name -x_offset [micron $x_origin] -x_pitch [micron $x_pitch] \
+        -y_offset $offset -y_pitch [micron $y_pitch]
+    }
+  }
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# Macro origins are kept on the M4 track grid so that the SRAM pins, which
+# are all on M4, lie on tracks.
+proc place_sram {inst x y orient} {
+  set x [snap_down $x 0.054]
+  set y [snap_down $y 0.048]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Places ports in the given order along one edge, from start in steps of
+# pitch (negative to run west or south).
+proc place_pin_row {ports layer edge start pitch} {
+  lassign [list [micron [[[block] getDieArea] xMax]] [micron [[[block] getDieArea] yMax]]] width height
+  set position $start
+  foreach port $ports {
+    switch $edge {
+      north {set location [list $position $height]}
+      south {set location [list $position 0]}
+      west {set location [list 0 $position]}
+      east {set location [list $width $position]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+# bits of a flat bus, lowest first
+proc bus_bits {name} {
+  set bits {}
+  foreach bterm [[block] getBTerms] {
+    set port [$bterm getName]
+    set index 0
+    regexp {\[(\d+)\]$} $port -> index
+    regsub {\[\d+\]$} $port {} base
+    if {$base eq $name} {
+      lappend bits [list $index $port]
+    }
+  }
+  if {[llength $bits] == 0} {
+    error "no port $name"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# names of the buses whose name matches a pattern, in order
+proc bus_names {pattern} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    regsub {\[\d+\]$} [$bterm getName] {} name
+    if {[regexp $pattern $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# the bits of one lane or bank of a flat bus
+proc bus_slice {name index lanes} {
+  set bits [bus_bits $name]
+  set width [expr {[llength $bits] / $lanes}]
+  return [lrange $bits [expr {$index * $width}] [expr {($index + 1) * $width - 1}]]
+}
+
+proc cut_rows_and_place_taps {halo} {
+  global tap_master
+  tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+}

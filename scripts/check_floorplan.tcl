@@ -1,0 +1,527 @@
+set level $::env(LEVEL)
+set def_file $::env(CHECK_DEF)
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/lib/platform.tcl
+source $root/flow/lib/die_plan.tcl
+source $root/flow/$level/setup.tcl
+
+# targets of the specification and the plan
+set utilization_target 0.62
+set utilization_tolerance 0.02
+set chain_limit 2000
+set top_layer(cru_slice) M6
+set top_layer(cru_order) M6
+set top_layer(cru) M7
+set chain_clocks(cru_slice) {0 clk 1 clk 2 clk 3 clk}
+set chain_clocks(cru_order) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk}
+set chain_clocks(cru) {0 clk 1 clk 2 pclk}
+set macro_keepout 1.0
+set slice_axi_band 30.0
+set max_channel 10.0
+
+set failures 0
+set checks 0
+
+proc fail {rule message} {
+  global failures
+  incr failures
+  puts "FAIL $rule: $message"
+}
+
+proc pass {rule message} {
+  puts "pass $rule: $message"
+}
+
+proc checked {} {
+  global checks
+  incr checks
+}
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach master $sram_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+if {[info exists block_views]} {
+  foreach {block view} [array get block_views] {
+    read_lef $root/$view.lef
+  }
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+proc um {dbu} {
+  global unit
+  return [expr {$dbu / $unit}]
+}
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# outline
+checked
+if {$level eq "cru"} {
+  lassign $die_size width height
+  set ratio [expr {$die_height / $die_width}]
+  if {abs($die_width - $width) > 0.01 || abs($die_height - $height) > 0.01 || abs($ratio - 1.6) > 0.001} {
+    fail outline "die $die_width x $die_height um, height over width $ratio; the target is 1.6"
+  } else {
+    pass outline "die $die_width x $die_height um, height over width [format %.3f $ratio]"
+  }
+} else {
+  lassign $partition_size($level) width height
+  if {abs($die_width - $width) > 0.01 || abs($die_height - $height) > 0.01} {
+    fail outline "partition $die_width x $die_height um, the plan has $width x $height"
+  } else {
+    pass outline "partition $die_width x $die_height um"
+  }
+}
+
+# utilization
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+    if {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+}
+checked
+if {$level ne "cru"} {
+  set utilization [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]
+  set text [format "%.1f%% (cells %.0f um2, macros %.0f um2, outline %.0f um2); the target is %.0f%%" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {$die_width * $die_height}] [expr {100 * $utilization_target}]]
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail utilization $text
+  } else {
+    pass utilization $text
+  }
+}
+
+# routing layers
+checked
+set limit $top_layer($level)
+set limit_level [[[ord::get_db_tech] findLayer $limit] getRoutingLevel]
+regexp {\-(M\d+)$} $signal_layers -> flow_top
+if {$flow_top ne $limit} {
+  fail layers "the flow routes signals to $flow_top, the target is $limit"
+} else {
+  pass layers "the flow routes signals to $flow_top"
+}
+checked
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit_level} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+if {[llength $high_pins]} {
+  fail layers "[llength $high_pins] pins above $limit, such as [lrange $high_pins 0 4]"
+} else {
+  pass layers "every signal pin is on $limit or below"
+}
+
+# pin sides
+proc pin_side {bterm} {
+  global die_width die_height
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set distances [list \
+    north [expr {$die_height - $y}] south $y west $x east [expr {$die_width - $x}]]
+  set side north
+  set best 1e9
+  foreach {name distance} $distances {
+    if {$distance < $best} {
+      set best $distance
+      set side $name
+    }
+  }
+  return [list $side $x $y [um [$box yMin]] [[$box getTechLayer] getName]]
+}
+
+# each port pattern and its side; the first match binds
+set side_rules(cru_slice) {
+  axi_* south
+  * north
+}
+set side_rules(cru_order) {
+  chk* west
+  free_* north
+  whz* south
+  * east
+}
+set side_rules(cru) {
+  chk* west
+  free_* north
+  apb_* north
+  axi* south
+  whz* south
+  * east
+}
+checked
+set misplaced {}
+set unplaced {}
+set band_pins {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced $name
+    continue
+  }
+  incr counted
+  lassign [pin_side $bterm] side x y bottom layer
+  foreach {pattern want} $side_rules($level) {
+    if {[string match $pattern $name]} {
+      break
+    }
+  }
+  if {$side ne $want} {
+    lappend misplaced "$name on the $side edge"
+  }
+  set pin($name) [list $side $x $y $bottom $layer]
+  if {$level eq "cru" && $side ne "south" && $bottom < $south_band} {
+    lappend band_pins "$name at y [format %.2f $bottom]"
+  }
+}
+if {[llength $unplaced]} {
+  fail pins "[llength $unplaced] ports without a pin, such as [lrange $unplaced 0 4]"
+}
+if {[llength $misplaced]} {
+  fail pins "[llength $misplaced] pins on the wrong edge, such as [lrange $misplaced 0 4]"
+} else {
+  pass pins "$counted pins, each on its edge"
+}
+if {$level eq "cru"} {
+  checked
+  if {[llength $band_pins]} {
+    fail band "[llength $band_pins] north, west or east pins in the southern [format %.2f $south_band] um, such as [lrange $band_pins 0 4]"
+  } else {
+    pass band "no north, west or east pin in the southern [format %.2f $south_band] um"
+  }
+}
+
+# pins by interface within their edge
+if {$level eq "cru_slice"} {
+  checked
+  set west_bank_pin $die_width
+  foreach name [array names pin] {
+    if {![string match axi_* $name]} {
+      set west_bank_pin [expr {min($west_bank_pin, [lindex $pin($name) 1])}]
+    }
+  }
+  if {$west_bank_pin < $die_width / 2} {
+    fail pins "north pins reach x [format %.2f $west_bank_pin], west of the middle of the north edge"
+  } else {
+    pass pins "bank ports in the east half of the north edge, from x [format %.2f $west_bank_pin]"
+  }
+}
+if {$level eq "cru_order"} {
+  checked
+  set wrong {}
+  foreach name [array names pin] {
+    lassign $pin($name) side x y bottom layer
+    if {[string match chk* $name] && $layer ni {M4 M6}} {
+      lappend wrong "$name on $layer"
+    }
+    if {[string match whz* $name] && $x < $die_width / 2} {
+      lappend wrong "$name at x [format %.2f $x], away from the central channel"
+    }
+  }
+  if {[llength $wrong]} {
+    fail pins "[llength $wrong] check or write-hazard pins out of place, such as [lrange $wrong 0 4]"
+  } else {
+    pass pins "check pins on M4 and M6, write-hazard pins towards the central channel"
+  }
+}
+
+# macros
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+if {$level eq "cru_slice"} {
+  checked
+  set problems {}
+  set placed_macros 0
+  foreach inst $macros {
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+      lappend problems "[$inst getName] is $orient, not upright with its pins east or west"
+    }
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {$y0 < $slice_axi_band} {
+      lappend problems "[$inst getName] reaches y [format %.2f $y0], into the south band kept for the AXI4 logic"
+    }
+    incr placed_macros
+  }
+  foreach bank {0 1} {
+    set ways {}
+    foreach inst $macros {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match "g_bank\\\[$bank\\\].*" $name] && [[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend ways $inst
+      }
+    }
+    if {[llength $ways] != 2} {
+      lappend problems "bank $bank has [llength $ways] data SRAMs"
+      continue
+    }
+    lassign $ways first second
+    if {[lindex [box_of $first] 0] > [lindex [box_of $second] 0]} {
+      lassign $ways second first
+    }
+    if {[$first getOrient] ne "MY" || [$second getOrient] ne "R0"} {
+      lappend problems "the data SRAMs of bank $bank do not face each other"
+    }
+    set channel [expr {[lindex [box_of $second] 0] - [lindex [box_of $first] 2]}]
+    if {$channel < 14.0} {
+      lappend problems "the channel between the data SRAMs of bank $bank is [format %.2f $channel] um, under the 14 um that taps need"
+    }
+  }
+  if {$placed_macros != 6} {
+    lappend problems "$placed_macros macros, the slice has 6"
+  }
+  if {[llength $problems]} {
+    foreach problem $problems {
+      fail macros $problem
+    }
+  } else {
+    pass macros "6 SRAMs upright, each bank's data SRAMs facing across its channel, the south [format %.0f $slice_axi_band] um free"
+  }
+}
+
+# keep-outs: no cell over a macro or in its margin
+checked
+set intruders {}
+foreach macro $macros {
+  lassign [box_of $macro] x0 y0 x1 y1
+  set x0 [expr {$x0 - $macro_keepout}]
+  set y0 [expr {$y0 - $macro_keepout}]
+  set x1 [expr {$x1 + $macro_keepout}]
+  set y1 [expr {$y1 + $macro_keepout}]
+  foreach inst $cells {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    lassign [box_of $inst] a0 b0 a1 b1
+    if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
+      lappend intruders "[$inst getName] at [format %.2f $a0] [format %.2f $b0]"
+    }
+  }
+}
+if {[llength $intruders]} {
+  fail keepout "[llength $intruders] cells within $macro_keepout um of a macro, such as [lrange $intruders 0 2]"
+} else {
+  pass keepout "no cell within $macro_keepout um of a macro"
+}
+set unplaced_cells 0
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    incr unplaced_cells
+  }
+}
+checked
+if {$unplaced_cells} {
+  fail placement "$unplaced_cells cells are not placed"
+} else {
+  pass placement "[llength $cells] cells placed"
+}
+
+# scan chains
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set inst [$other getInst]
+        foreach pin {CLK A} {
+          set input [$inst findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc single_input_cell {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1 && ![[$inst getMaster] isBlock]}]
+}
+
+# what a chain net feeds next, through buffers and inverters: a scan flop's
+# SI, a scan output port, or a list of problems
+proc chain_successors {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[single_input_cell $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops {}
+foreach inst $cells {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set in_chain [dict create]
+set chain_count 0
+dict for {index clock} $chain_clocks($level) {
+  checked
+  set port "scan_in\[$index\]"
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail chains "no net on $port"
+    continue
+  }
+  set length 0
+  set clocks {}
+  set net [$bterm getNet]
+  set end ""
+  set last ""
+  set broken ""
+  while {1} {
+    set next [chain_successors $net]
+    set flops [lsearch -all -inline -index 0 $next flop]
+    set ports [lsearch -all -inline -index 0 $next port]
+    if {[llength $flops] == 1 && [llength $ports] == 0} {
+      set flop [lindex $flops 0 1]
+      if {[dict exists $in_chain [$flop getName]]} {
+        set broken "[$flop getName] is reached twice"
+        break
+      }
+      dict set in_chain [$flop getName] $index
+      incr length
+      dict set clocks [clock_port [$flop findITerm CLK]] 1
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set broken "[$flop getName] drives nothing"
+        break
+      }
+    } elseif {[llength $flops] == 0 && [llength $ports] == 1} {
+      set end [lindex $ports 0 1]
+      break
+    } else {
+      set broken "the chain forks or stops after $length flops ([llength $flops] scan inputs, [llength $ports] ports)"
+      break
+    }
+  }
+  incr chain_count
+  set clock_list [dict keys $clocks]
+  set problems {}
+  if {$broken ne ""} {
+    lappend problems $broken
+  } elseif {$end ne "scan_out\[$index\]"} {
+    lappend problems "it ends on $end, not on scan_out\[$index\]"
+  }
+  if {$length > $chain_limit} {
+    lappend problems "$length flops, over $chain_limit"
+  }
+  if {$clock_list ne [list $clock]} {
+    lappend problems "it mixes clocks or is not on $clock: $clock_list"
+  }
+  if {$last ne "" && [regexp {stage1} [$last getName]]} {
+    lappend problems "it ends on a synchronizer's first stage, [$last getName]"
+  }
+  if {[llength $problems]} {
+    foreach problem $problems {
+      fail chains "chain $index: $problem"
+    }
+  } else {
+    pass chains "chain $index: $length flops on $clock, scan_in\[$index\] to scan_out\[$index\]"
+  }
+}
+checked
+set outside [expr {[llength $scan_flops] - [dict size $in_chain]}]
+if {$outside != 0} {
+  fail chains "$outside of [llength $scan_flops] scan flops are in no chain"
+} else {
+  pass chains "every one of [llength $scan_flops] scan flops is in a chain"
+}
+checked
+set plain {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"
+      && ![string match SDF* [$master getName]] && ![string match DFFASR* [$master getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $plain]} {
+  fail chains "[llength $plain] flip-flops without scan, such as [lrange $plain 0 4]"
+} else {
+  pass chains "every flip-flop but the synchronizers' is a scan flop"
+}
+
+puts "checked $checks rules on $def_file: $failures failed"
+if {$failures} {
+  puts "FLOORPLAN CHECK FAIL"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
