@@ -139,19 +139,39 @@ module cru_miss_buffer
   endfunction
 
   // oldest unattached waiter
+  // It is registered and allocates in the next cycle if it is still
+  // unattached. A waiter of its line that attached meanwhile took every
+  // waiter of that line with it.
   logic [WAITERS-1:0]    unattached;
   logic                  any_unattached;
   logic [WAITERS-1:0]    unattached_first;
+  logic                  unattached_picked;
+  logic [WAITER_BITS-1:0] unattached_index;
   logic [LINE_BITS-1:0]  unattached_line;
 
   assign unattached = waiter_valid & ~waiter_attached;
   assign any_unattached = |unattached;
   assign unattached_first = first_arrived(unattached, waiter_earlier);
 
-  always_comb begin
-    unattached_line = '0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unattached_picked <= 1'b0;
+      unattached_index <= '0;
+    end else begin
+      unattached_picked <= any_unattached;
+      for (int waiter = 0; waiter < WAITERS; waiter++) begin
+        if (unattached_first[waiter]) begin
+          unattached_index <= WAITER_BITS'(waiter);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int waiter = 0; waiter < WAITERS; waiter++) begin
-      unattached_line = unattached_line | ({LINE_BITS{unattached_first[waiter]}} & waiter_line[waiter]);
+      if (unattached_first[waiter]) begin
+        unattached_line <= waiter_line[waiter];
+      end
     end
   end
 
@@ -202,6 +222,8 @@ module cru_miss_buffer
   // Unattached waiters allocate before a new miss, oldest first, and every
   // waiter of the allocated line attaches in the same cycle. A line therefore
   // never has an unattached waiter while its entry exists.
+  logic [WAITERS-1:0]   waiting_match;
+
   logic                 allocate_waiting;
   logic                 allocate_miss;
   logic                 allocate;
@@ -210,16 +232,18 @@ module cru_miss_buffer
   logic                 miss_attach;
   logic [ENTRY_BITS-1:0] miss_entry;
 
-  assign allocate_waiting = any_unattached && free_found;
+  always_comb begin
+    for (int waiter = 0; waiter < WAITERS; waiter++) begin
+      waiting_match[waiter] = unattached[waiter] && waiter_line[waiter] == unattached_line;
+    end
+  end
+
+  assign allocate_waiting = unattached_picked && unattached[unattached_index] && free_found;
   assign allocate_miss = !any_unattached && free_found && miss_valid && !miss_matched;
   assign allocate = allocate_waiting || allocate_miss;
   assign allocate_line = allocate_waiting ? unattached_line : miss_line;
 
-  always_comb begin
-    for (int waiter = 0; waiter < WAITERS; waiter++) begin
-      join_entry[waiter] = allocate_waiting && unattached[waiter] && waiter_line[waiter] == unattached_line;
-    end
-  end
+  assign join_entry = allocate_waiting ? waiting_match : '0;
 
   assign miss_attach = miss_matched || allocate_miss || (allocate_waiting && miss_line == unattached_line);
   assign miss_entry = miss_matched ? miss_match_entry : free_entry;
@@ -602,10 +626,10 @@ module cru_miss_buffer
     end
   end
 
+  // The fill operation reaches the slice at least three cycles after its
+  // request, so its line is copied from the chosen entry a cycle later.
   always_ff @(posedge clk) begin
-    if (fill_state == FILL_IDLE && |fill_ready) begin
-      fill_line <= entry_line[fill_choice];
-    end
+    fill_line <= entry_line[fill_entry];
   end
 
 endmodule

@@ -106,18 +106,21 @@ module cru_slice_axi
 
   // read address channel
   // A new address is loaded only into an empty channel register, so the
-  // ready input feeds the valid flip-flop alone. One address every two
-  // cycles is enough for the misses of two banks.
+  // ready input feeds the valid flip-flops alone. One address every two
+  // cycles is enough for the misses of two banks. Each valid output has a
+  // twin register for the internal logic, so that the port net carries only
+  // the port load.
   logic [BANKS_PER_SLICE-1:0]    ar_winner;
   logic [BANK_IN_SLICE_BITS-1:0] ar_bank;
   logic [BANK_IN_SLICE_BITS-1:0] ar_last;
   logic [ENTRY_BITS-1:0]         ar_winner_entry;
   logic [LINE_BITS-1:0]          ar_winner_line;
   logic                          ar_load;
+  logic                          ar_busy;
 
   assign ar_winner = round_robin(ar_valid, ar_last);
   assign ar_bank = bank_number(ar_winner);
-  assign ar_load = !axi_arvalid && |ar_valid;
+  assign ar_load = !ar_busy && |ar_valid;
   assign ar_grant = ar_load ? ar_winner : '0;
 
   always_comb begin
@@ -132,14 +135,17 @@ module cru_slice_axi
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_arvalid <= 1'b0;
+      ar_busy <= 1'b0;
       axi_arid <= '0;
       ar_last <= BANK_IN_SLICE_BITS'(BANKS_PER_SLICE - 1);
     end else if (ar_load) begin
       axi_arvalid <= 1'b1;
+      ar_busy <= 1'b1;
       axi_arid <= {BANK_BITS_IN_ID'(ar_bank), ar_winner_entry};
       ar_last <= ar_bank;
     end else if (axi_arready) begin
       axi_arvalid <= 1'b0;
+      ar_busy <= 1'b0;
     end
   end
 
@@ -156,10 +162,12 @@ module cru_slice_axi
   logic [LINE_BITS-1:0]          write_winner_line;
   logic [DATA_BITS-1:0]          write_winner_data;
   logic                          write_load;
+  logic                          aw_busy;
+  logic                          w_busy;
 
   assign write_winner = round_robin(write_valid, write_last);
   assign write_bank = bank_number(write_winner);
-  assign write_load = !axi_awvalid && !axi_wvalid && |write_valid;
+  assign write_load = !aw_busy && !w_busy && |write_valid;
   assign write_grant = write_load ? write_winner : '0;
 
   always_comb begin
@@ -175,19 +183,25 @@ module cru_slice_axi
     if (rst) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
+      aw_busy <= 1'b0;
+      w_busy <= 1'b0;
       axi_awid <= '0;
       write_last <= BANK_IN_SLICE_BITS'(BANKS_PER_SLICE - 1);
     end else if (write_load) begin
       axi_awvalid <= 1'b1;
       axi_wvalid <= 1'b1;
+      aw_busy <= 1'b1;
+      w_busy <= 1'b1;
       axi_awid <= {BANK_BITS_IN_ID'(write_bank), ENTRY_BITS'(0)};
       write_last <= write_bank;
     end else begin
       if (axi_awready) begin
         axi_awvalid <= 1'b0;
+        aw_busy <= 1'b0;
       end
       if (axi_wready) begin
         axi_wvalid <= 1'b0;
+        w_busy <= 1'b0;
       end
     end
   end
@@ -202,6 +216,7 @@ module cru_slice_axi
   // read data channel
   // Every bank takes a read response in the cycle after it arrives, so
   // ready is held high outside reset.
+  logic                   r_open;
   logic                   r_stage_valid;
   logic [AXI_ID_BITS-1:0] r_stage_id;
   logic [1:0]             r_stage_resp;
@@ -209,10 +224,12 @@ module cru_slice_axi
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_rready <= 1'b0;
+      r_open <= 1'b0;
       r_stage_valid <= 1'b0;
     end else begin
       axi_rready <= 1'b1;
-      r_stage_valid <= axi_rvalid && axi_rready;
+      r_open <= 1'b1;
+      r_stage_valid <= axi_rvalid && r_open;
     end
   end
 
@@ -233,6 +250,7 @@ module cru_slice_axi
   // A response passes two registers. The first tells the bank one cycle
   // ahead, so that it can keep a failed-read bump completion out of the
   // cycle in which the response completes its bump.
+  logic                       b_open;
   logic                       b_first_valid;
   logic [BANK_BITS_IN_ID-1:0] b_first_bank;
   logic [1:0]                 b_first_resp;
@@ -243,11 +261,13 @@ module cru_slice_axi
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_bready <= 1'b0;
+      b_open <= 1'b0;
       b_first_valid <= 1'b0;
       b_second_valid <= 1'b0;
     end else begin
       axi_bready <= 1'b1;
-      b_first_valid <= axi_bvalid && axi_bready;
+      b_open <= 1'b1;
+      b_first_valid <= axi_bvalid && b_open;
       b_second_valid <= b_first_valid;
     end
   end
