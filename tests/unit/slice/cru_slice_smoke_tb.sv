@@ -159,6 +159,7 @@ module cru_slice_smoke_tb;
   bit                   read_fails [logic [ADDR_BITS-1:0]];
   bit                   write_fails [logic [ADDR_BITS-1:0]];
   int                   read_count = 0;
+  int                   read_returned [logic [ADDR_BITS-1:0]];
   int                   write_count = 0;
   int                   write_latency = 6;
 
@@ -185,6 +186,7 @@ module cru_slice_smoke_tb;
   } read_t;
 
   read_t reads[$];
+  logic [ADDR_BITS-1:0] returning;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -199,6 +201,7 @@ module cru_slice_smoke_tb;
       axi_arready <= ($urandom % 4) != 0;
       if (axi_rvalid && axi_rready) begin
         axi_rvalid <= 1'b0;
+        read_returned[returning] = cycle;
       end
       if ((!axi_rvalid || axi_rready) && reads.size() != 0 && reads[0].due <= cycle) begin
         read_t read;
@@ -207,6 +210,7 @@ module cru_slice_smoke_tb;
         read = reads[pick];
         reads.delete(pick);
         axi_rvalid <= 1'b1;
+        returning <= read.address;
         axi_rid <= read.id;
         axi_rdata <= stored(read.address);
         axi_rresp <= read_fails.exists(read.address) ? 2'b10 : 2'b00;
@@ -690,6 +694,22 @@ module cru_slice_smoke_tb;
     read_fails.delete(address_of(1, line_of(12, 40)));
     check(1, line_of(12, 40), 3, 1, 0);
     settle("after read error");
+
+    // a failed entry meets a new waiter in the cycle it would free, and the
+    // next miss may take that entry
+    for (int offset = 0; offset < 7; offset++) begin
+      logic [LINE_BITS-1:0] failing;
+      failing = line_of(700 + offset, 90);
+      read_fails[address_of(0, failing)] = 1'b1;
+      failed_check(0, failing, 1);
+      while (!read_returned.exists(address_of(0, failing))) @(negedge clk);
+      repeat (offset) @(negedge clk);
+      bump(0, failing, 32'h0000_0001, 1);
+      @(negedge clk);
+      check(0, line_of(720 + offset, 91), 2, 1, 0);
+      settle($sformatf("failed entry release, offset %0d", offset));
+      read_fails.delete(address_of(0, failing));
+    end
 
     // write error
     write_fails[address_of(1, line_of(77, 200))] = 1'b1;
