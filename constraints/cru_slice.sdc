@@ -1,0 +1,81 @@
+set sdc_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+
+# clock
+if {$sdc_mode eq "shift"} {
+  set clock_period 10000
+} else {
+  set clock_period 714
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# test mode
+if {$sdc_mode eq "shift"} {
+  # shift: every scan flip-flop takes its scan input
+  set_case_analysis 1 [get_ports scan_en]
+  # shift: the reset from the top is held inactive
+  set_case_analysis 0 [get_ports rst]
+} else {
+  # func: every scan flip-flop takes its functional input
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+# Outputs drive about 200 um of M7 across the top (29 fF), so they are loaded
+# with 30 fF in place of the top's 5 fF.
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 30 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$sdc_mode eq "shift"} {
+  # every port, 6,000 ps outside the slice
+  set inputs [all_inputs -no_clocks]
+  set_input_delay {*}$outside -max 6000 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 6000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # requests, configuration and reset from top registers
+  set from_top [get_ports {rst slice_index* cfg_tag_base* init_start req_* miss_credit*}]
+  set_input_delay {*}$outside -max 280 $from_top
+  set_input_delay {*}$outside -min 0 $from_top
+
+  # responses and events to cru_order and the top
+  set to_order [get_ports {rsp_* evt_*}]
+  set_output_delay {*}$outside -max 470 $to_order
+  set_output_delay {*}$outside -min 0 $to_order
+
+  # axi4
+  set axi_inputs [get_ports -filter "direction == input" axi_*]
+  set axi_outputs [get_ports -filter "direction == output" axi_*]
+  set_input_delay {*}$outside -max 330 $axi_inputs
+  set_input_delay {*}$outside -min 0 $axi_inputs
+  set_output_delay {*}$outside -max 330 $axi_outputs
+  set_output_delay {*}$outside -min 0 $axi_outputs
+
+  # scan
+  # scan_en is 0, so scan_in reaches only unselected mux inputs: a bound of one period
+  set_max_delay -ignore_clock_latency $clock_period -from [get_ports scan_in*]
+  # scan_in is static in func and has no budget, so it is left out of hold
+  set_false_path -hold -from [get_ports scan_in*]
+  # scan_out carries nothing that is sampled in func: a bound of one period
+  set_max_delay -ignore_clock_latency $clock_period -to [get_ports scan_out*]
+  # scan_out has no budget in func, so it is left out of hold
+  set_false_path -hold -to [get_ports scan_out*]
+}
