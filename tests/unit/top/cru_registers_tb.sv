@@ -148,10 +148,17 @@ module cru_registers_tb;
     $finish;
   end
 
-  // protocol monitors
+  // protocol monitors, and no unknown output once a reset has acted
   logic pready_before = 1'b0;
+  logic apb_reset_acted = 1'b0;
+
+  always @(posedge pclk) begin
+    if (apb_rst) apb_reset_acted = 1'b1;
+  end
 
   always @(negedge pclk) begin
+    if (apb_reset_acted) check(!$isunknown({pready, pslverr}), "PREADY or PSLVERR unknown");
+    if (apb_reset_acted && pready) check(!$isunknown(prdata), "PRDATA unknown");
     if (presetn && !apb_rst) begin
       check(!pready || (psel && penable), "PREADY outside an access phase");
       check(!(pready && pready_before), "PREADY high in two cycles running");
@@ -165,6 +172,13 @@ module cru_registers_tb;
   always @(posedge clk) begin
     if (rst) main_reset_acted = 1'b1;
     if (init_start && !rst && main_reset_acted) init_pulses++;
+  end
+
+  always @(negedge clk) begin
+    if (main_reset_acted) begin
+      check(!$isunknown({cfg_enable, cfg_region_base, cfg_region_limit, cfg_tag_base, init_start, access_valid}),
+            "configuration output unknown");
+    end
   end
 
   // register model
