@@ -3,6 +3,7 @@ module cru_slice_smoke_tb;
   import cru_pkg::*;
 
   localparam int B = BANKS_PER_SLICE;
+  localparam int LAST = B - 1;
   localparam int LINE_BITS = TAG_BITS + SET_BITS;
   localparam logic [1:0] SLICE = 2'd1;
   localparam logic [GRANULE_BITS-1:0] TAG_BASE = 36'h0_1234_5670;
@@ -541,10 +542,19 @@ module cru_slice_smoke_tb;
 
   int next_slot = 0;
 
+  function automatic bit slot_queued(input int slot);
+    for (int bank = 0; bank < B; bank++) begin
+      for (int index = 0; index < queue[bank].size(); index++) begin
+        if (queue[bank][index].op == OP_BUMP && int'(queue[bank][index].slot) == slot) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic bump(input int bank, input logic [LINE_BITS-1:0] line, input logic [MASK_BITS-1:0] mask, input bit error);
     request_t request;
     logic [DATA_BITS-1:0] word;
-    while (bumps.exists(next_slot)) next_slot = (next_slot + 1) % PENDING_ENTRIES;
+    while (bumps.exists(next_slot) || slot_queued(next_slot)) next_slot = (next_slot + 1) % PENDING_ENTRIES;
     request = '{default: '0};
     request.op = OP_BUMP;
     request.line = line;
@@ -606,7 +616,9 @@ module cru_slice_smoke_tb;
         address = address_of(bank, line);
         failing = read_fails.exists(address);
         queued_bumps = 0;
-        for (int index = 0; index < queue[bank].size(); index++) if (queue[bank][index].op == OP_BUMP) queued_bumps++;
+        for (int other = 0; other < B; other++) begin
+          for (int index = 0; index < queue[other].size(); index++) if (queue[other][index].op == OP_BUMP) queued_bumps++;
+        end
         if (queue[bank].size() < 3) begin
           if ($urandom % 100 < bump_percent) begin
             if ((!checks_on.exists(address) || checks_on[address] == 0) && bumps.size() + queued_bumps < PENDING_ENTRIES - 2) begin
@@ -677,22 +689,22 @@ module cru_slice_smoke_tb;
     // misses to one word merge into one read
     reads_before = read_count;
     for (int nibble = 0; nibble < 6; nibble++) begin
-      check(1, line_of(77, 200), nibble * 5, 1'(nibble % 2), 0);
+      check(LAST, line_of(77, 200), nibble * 5, 1'(nibble % 2), 0);
     end
     settle("merged misses");
     if (read_count != reads_before + 1) fail($sformatf("%0d reads for one word", read_count - reads_before));
 
     // read error
-    read_fails[address_of(1, line_of(12, 40))] = 1'b1;
-    fills_before = fills_sent[1];
-    failed_check(1, line_of(12, 40), 3);
+    read_fails[address_of(LAST, line_of(12, 40))] = 1'b1;
+    fills_before = fills_sent[LAST];
+    failed_check(LAST, line_of(12, 40), 3);
     settle("read error check");
-    bump(1, line_of(12, 40), 32'h0000_0001, 1);
+    bump(LAST, line_of(12, 40), 32'h0000_0001, 1);
     settle("read error bump");
-    if (read_errors[1] != 2) fail($sformatf("%0d read error events", read_errors[1]));
-    if (fills_sent[1] != fills_before) fail("a failed read asked for a fill");
-    read_fails.delete(address_of(1, line_of(12, 40)));
-    check(1, line_of(12, 40), 3, 1, 0);
+    if (read_errors[LAST] != 2) fail($sformatf("%0d read error events", read_errors[LAST]));
+    if (fills_sent[LAST] != fills_before) fail("a failed read asked for a fill");
+    read_fails.delete(address_of(LAST, line_of(12, 40)));
+    check(LAST, line_of(12, 40), 3, 1, 0);
     settle("after read error");
 
     // a failed entry meets a new waiter in the cycle it would free, and the
@@ -712,11 +724,11 @@ module cru_slice_smoke_tb;
     end
 
     // write error
-    write_fails[address_of(1, line_of(77, 200))] = 1'b1;
-    bump(1, line_of(77, 200), 32'h0000_0010, 1);
+    write_fails[address_of(LAST, line_of(77, 200))] = 1'b1;
+    bump(LAST, line_of(77, 200), 32'h0000_0010, 1);
     settle("write error");
-    if (write_errors[1] != 1) fail("evt_write_error count");
-    write_fails.delete(address_of(1, line_of(77, 200)));
+    if (write_errors[LAST] != 1) fail("evt_write_error count");
+    write_fails.delete(address_of(LAST, line_of(77, 200)));
 
     // more words than miss entries, so some waiters wait unattached
     reads_before = read_count;
