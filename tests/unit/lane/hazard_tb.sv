@@ -18,6 +18,11 @@ module hazard_tb;
 
   always #5 clk = !clk;
 
+  initial begin
+    #5000000;
+    $fatal(1, "time-out");
+  end
+
   typedef struct {
     logic [33:0] line;
     longint      accepted;
@@ -156,6 +161,32 @@ module hazard_tb;
       errors++;
     end
 
+    // reset in mid-traffic drops the queued requests
+    hold_percent = 30;
+    offer_percent = 100;
+    to_offer = 200;
+    repeat (20) @(posedge clk);
+    #1;
+    rst = 1'b1;
+    @(posedge clk);
+    #1;
+    waiting.delete();
+    granting.delete();
+    repeat (2) @(posedge clk);
+    if (whz_ready !== 1'b0 || whz_grant !== 1'b0 || head_valid !== 1'b0) begin
+      $error("reset: ready %b, grant %b, head valid %b", whz_ready, whz_grant, head_valid);
+      errors++;
+    end
+    #1;
+    rst = 1'b0;
+    wait (to_offer == 0);
+    hold_percent = 0;
+    repeat (10) @(posedge clk);
+    if (waiting.size() != 0 || granting.size() != 0) begin
+      $error("requests lost after the reset");
+      errors++;
+    end
+
     #1;
     accept_enable = 1'b0;
     repeat (2) @(posedge clk);
@@ -165,7 +196,7 @@ module hazard_tb;
     end
 
     $display("hazard: %0d requests accepted, %0d granted, %0d errors", accepted_count, granted_count, errors);
-    if (errors != 0 || granted_count != accepted_count) begin
+    if (errors != 0) begin
       $fatal(1, "hazard port test failed");
     end
     $finish;

@@ -43,6 +43,11 @@ module lane_tb;
 
   always #5 clk = !clk;
 
+  initial begin
+    #5000000;
+    $fatal(1, "time-out");
+  end
+
   // reference base rebuild, written from the capability format
   function automatic logic [39:0] reference_base(logic [127:0] cap);
     longint address;
@@ -291,6 +296,31 @@ module lane_tb;
     repeat (10) @(posedge clk);
     if (expected.size() != 0) begin
       $error("%0d checks lost after the long stall", expected.size());
+      errors++;
+    end
+
+    // reset in mid-traffic drops the checks in flight
+    checks_to_offer = 300;
+    offer_percent = 100;
+    advance_percent = 50;
+    repeat (20) @(posedge clk);
+    #1;
+    rst = 1'b1;
+    @(posedge clk);
+    #1;
+    expected.delete();
+    repeat (2) @(posedge clk);
+    if (chk_ready !== 1'b0 || s2_valid !== 1'b0) begin
+      $error("reset: ready %b, stage 2 valid %b", chk_ready, s2_valid);
+      errors++;
+    end
+    #1;
+    rst = 1'b0;
+    wait (checks_to_offer == 0);
+    advance_percent = 100;
+    repeat (10) @(posedge clk);
+    if (expected.size() != 0) begin
+      $error("%0d checks lost after the reset", expected.size());
       errors++;
     end
 
