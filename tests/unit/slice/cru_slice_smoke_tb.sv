@@ -784,6 +784,17 @@ module cru_slice_smoke_tb;
     check(0, line_of(5, 3), 7, 1, 0);
     settle("after init");
 
+    // an invalid way is filled before the round-robin way is evicted
+    check(0, line_of(800, 60), 1, 1, 0);
+    settle("first word of a set");
+    check(0, line_of(801, 61), 1, 1, 0);
+    settle("word of another set");
+    check(0, line_of(802, 60), 1, 1, 0);
+    settle("second word of the set");
+    check(0, line_of(800, 60), 1, 0, 1);
+    check(0, line_of(802, 60), 1, 0, 1);
+    settle("both ways of the set");
+
     if (errors == 0) begin
       $display("smoke: 1 passed, 0 failed");
       $display("BENCH PASS");
