@@ -85,8 +85,8 @@ module cru_hazard_port (
   end
 
   // port ready
-  // four requests fit, head included; ready is registered, so it needs room
-  // for two more
+  // the port holds four requests with the head, and ready is registered, so
+  // it needs room for two more
   logic [2:0] occupancy;
 
   assign occupancy = 3'(head_valid) + 3'(queue_count);

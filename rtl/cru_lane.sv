@@ -164,8 +164,8 @@ module cru_lane (
   assign decoded.granule = granule;
 
   // skid buffer in front of stage 2
-  // only the pointers, the count and stage 2 itself depend on s2_advance,
-  // which arrives late; the entries load from registered state
+  // s2_advance arrives late, so it loads only stage 2, the skid count and the
+  // skid pointers, and the skid entries load from registered state
   logic       skid_read;
   logic       skid_write;
   logic       skid_pop;
@@ -222,8 +222,8 @@ module cru_lane (
   assign s2_granule = s2_entry.granule;
 
   // port ready
-  // the lane holds five checks: input register, stage 1, two skid entries
-  // and stage 2; ready is registered, so it needs room for two more
+  // the lane holds five checks (input register, stage 1, two skid entries and
+  // stage 2), and ready is registered, so it needs room for two more
   logic [2:0] occupancy;
 
   assign occupancy = 3'(s0_valid) + 3'(s1_valid) + 3'(skid_count) + 3'(s2_valid);

@@ -12,7 +12,7 @@ module cru_pending_match (
   localparam int CHECKS = 8;
   localparam int HAZARDS = 2;
 
-  // checks: start <= granule < end
+  // check holds
   for (genvar p = 0; p < CHECKS; p++) begin : g_check
     logic [36:0]        granule;
     logic [ENTRIES-1:0] in_range;
@@ -26,8 +26,9 @@ module cru_pending_match (
     assign check_hold[p] = |in_range;
   end
 
-  // hazards: the granules 4L to 4L+3 of line L meet [start, end) when
-  // start < 4L+4 and 4L < end, which needs no adder
+  // hazard holds
+  // line L holds granules 4L to 4L+3 and meets [start, end) when
+  // start / 4 <= L and 4L < end, which needs no adder
   for (genvar h = 0; h < HAZARDS; h++) begin : g_hazard
     logic [33:0]        line;
     logic [36:0]        first_granule;
