@@ -22,7 +22,7 @@ update_sums = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
 
 flow_library := $(wildcard flow/lib/*.tcl)
 level_flow = flow/$(1)/setup.tcl constraints/$(1).sdc $(flow_library)
-block_views = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/views/$(block).sums))
+block_views = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),$(addprefix build/$(block)/views/$(block),.lef .slow.lib .fast.lib)))
 
 define layout_stages
 build/$(1)/2_floorplan.sums: build/$(1)/1_synth.v flow/$(1)/floorplan.tcl flow/stages/2_floorplan.tcl $(call level_flow,$(1)) $(call block_views,$(1)) FORCE
@@ -43,7 +43,16 @@ $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb runs/$(1)_place.png
 
 runs/$(1)_place.png: build/$(1)/3_place.odb flow/stages/picture.tcl
-	$$(call run_picture,build/$(1)/3_place.def,$$@,build/$(1)/picture.log)
+	BLOCK_LEFS="$(filter %.lef,$(call block_views,$(1)))" $$(call run_picture,build/$(1)/3_place.def,$$@,build/$(1)/picture.log)
+
+build/$(1)/views/$(1).sums: build/$(1)/3_place.odb flow/stages/3_views.tcl $(call level_flow,$(1)) FORCE
+	@$$(call update_sums,$$(filter-out FORCE,$$^))
+
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1).sums
+	$$(call run_views,$(1),slow)
+	$$(call run_views,$(1),fast)
+
+build/$(1)/views/$(1).slow.lib build/$(1)/views/$(1).fast.lib: build/$(1)/views/$(1).lef
 
 $(1)-check: build/$(1)/3_place.odb scripts/check_floorplan.tcl
 	$$(call run_floorplan_check,$(1),build/$(1)/3_place.def,build/$(1)/check_floorplan.log); \
@@ -56,3 +65,14 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stages,$(level))))
 floorplan: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LAYOUT_LEVELS),$(level)-place)
 floorplan-check: $(foreach level,$(LAYOUT_LEVELS),$(level)-check)
+
+# The check must fail on a top layout with the clock pin moved into the
+# southern band.
+test-floorplan-check: build/cru/3_place.odb tests/cases/floorplan_pin_in_band.tcl scripts/check_floorplan.tcl
+	mkdir -p build/cru/cases
+	$(call run_case,tests/cases/floorplan_pin_in_band.tcl,build/cru/3_place.def,build/cru/cases/pin_in_band.def,build/cru/cases/pin_in_band_edit.log)
+	if $(call run_floorplan_check,cru,build/cru/cases/pin_in_band.def,build/cru/cases/pin_in_band.log); then \
+	  echo "the floorplan check passed a pin in the band"; exit 1; fi
+	grep '^FAIL band: 1 north, west or east pins' build/cru/cases/pin_in_band.log
+	grep -c '^FAIL' build/cru/cases/pin_in_band.log | grep -qx 1 || { echo "the case failed for other reasons too"; exit 1; }
+	echo "floorplan check failed on the pin in the band, as it must"

@@ -314,6 +314,70 @@ if {$level eq "cru_slice"} {
   }
 }
 
+# partitions at the top
+if {$level eq "cru"} {
+  checked
+  set problems {}
+  set boxes {}
+  set core_margin_target 2.0
+  foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    lassign [box_of $inst] x0 y0 x1 y1
+    lassign $partition_size($master) width height
+    if {abs(($x1 - $x0) - $width) > 0.01 || abs(($y1 - $y0) - $height) > 0.01} {
+      lappend problems "$name is [format %.2f [expr {$x1 - $x0}]] x [format %.2f [expr {$y1 - $y0}]] um, the plan has $width x $height"
+    }
+    set west_half [expr {($x0 + $x1) / 2 < $die_width / 2}]
+    set want [expr {$west_half ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $want} {
+      lappend problems "$name is [$inst getOrient]; a partition in the [expr {$west_half ? "west" : "east"}] column is $want"
+    }
+    if {$master eq "cru_order" && (abs($x0 - $core_margin_target) > 0.01
+        || abs($y1 - ($die_height - $core_margin_target)) > 0.01)} {
+      lappend problems "cru_order is not in the north-west corner of the core"
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  lappend boxes [concat {top_region} $top_region]
+  set channels 0
+  foreach a $boxes {
+    lassign $a name ax0 ay0 ax1 ay1
+    set east_gap 1e9
+    set north_gap 1e9
+    foreach b $boxes {
+      lassign $b other bx0 by0 bx1 by1
+      if {$other eq $name} {
+        continue
+      }
+      if {min($ay1, $by1) - max($ay0, $by0) > 1.0 && $bx0 >= $ax1 - 0.01} {
+        set east_gap [expr {min($east_gap, $bx0 - $ax1)}]
+      }
+      if {min($ax1, $bx1) - max($ax0, $bx0) > 1.0 && $by0 >= $ay1 - 0.01} {
+        set north_gap [expr {min($north_gap, $by0 - $ay1)}]
+      }
+    }
+    foreach gap [list $east_gap $north_gap] {
+      if {$gap < 1e8} {
+        incr channels
+        if {$gap > $max_channel + 0.01} {
+          lappend problems "a channel next to $name is [format %.2f $gap] um, over $max_channel"
+        }
+      }
+    }
+  }
+  if {[llength $macros] != 5} {
+    lappend problems "[llength $macros] partitions, the plan has 5"
+  }
+  if {[llength $problems]} {
+    foreach problem $problems {
+      fail partitions $problem
+    }
+  } else {
+    pass partitions "5 partitions at their size, west column R0 and east column MY, $channels channels of at most $max_channel um"
+  }
+}
+
 # keep-outs: no cell over a macro or in its margin
 checked
 set intruders {}

@@ -1,8 +1,21 @@
 source $flow_dir/lib/die_plan.tcl
 
+# The core is the margin's box, widened to the next site and row, so that
+# blocks placed on the margin lie inside it.
 proc init_die {width height margin} {
   global site
-  set core [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+  foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} {
+      set site_width [micron [$found getWidth]]
+      set row_height [micron [$found getHeight]]
+    }
+  }
+  set core [list \
+    [expr {floor($margin / $site_width + 1e-6) * $site_width}] \
+    [expr {floor($margin / $row_height + 1e-6) * $row_height}] \
+    [expr {ceil(($width - $margin) / $site_width - 1e-6) * $site_width}] \
+    [expr {ceil(($height - $margin) / $row_height - 1e-6) * $row_height}]]
   initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
   source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 }
@@ -85,6 +98,49 @@ proc place_pin_row {ports layer edge start pitch} {
   return $position
 }
 
+# Spreads ports in order over a stretch of one edge, from start to end, on
+# one or more layers. Each layer takes pins in proportion to its track
+# density, so that every layer's tracks are used alike, and each pin goes to
+# the layer whose next place comes first.
+proc place_pin_span {ports layers edge start end} {
+  set tracks 0.0
+  foreach layer_name $layers {
+    set grid [track_grid $layer_name]
+    if {$edge in {west east}} {
+      lassign [$grid getGridPatternY 0] origin count pitch
+    } else {
+      lassign [$grid getGridPatternX 0] origin count pitch
+    }
+    set pitch_of($layer_name) [micron $pitch]
+    set tracks [expr {$tracks + 1.0 / $pitch_of($layer_name)}]
+  }
+  set span [expr {abs($end - $start)}]
+  set direction [expr {$end >= $start ? 1 : -1}]
+  set factor [expr {$span * $tracks / max(1, [llength $ports])}]
+  foreach layer_name $layers {
+    set step($layer_name) [expr {$factor * $pitch_of($layer_name)}]
+    set next($layer_name) [expr {$step($layer_name) / 2}]
+  }
+  lassign [list [micron [[[block] getDieArea] xMax]] [micron [[[block] getDieArea] yMax]]] width height
+  foreach port $ports {
+    set layer_name [lindex $layers 0]
+    foreach candidate $layers {
+      if {$next($candidate) < $next($layer_name)} {
+        set layer_name $candidate
+      }
+    }
+    set position [expr {$start + $direction * $next($layer_name)}]
+    set next($layer_name) [expr {$next($layer_name) + $step($layer_name)}]
+    switch $edge {
+      north {set location [list $position $height]}
+      south {set location [list $position 0]}
+      west {set location [list 0 $position]}
+      east {set location [list $width $position]}
+    }
+    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
+  }
+}
+
 # bits of a flat bus, lowest first
 proc bus_bits {name} {
   set bits {}
@@ -120,6 +176,44 @@ proc bus_slice {name index lanes} {
   set bits [bus_bits $name]
   set width [expr {[llength $bits] / $lanes}]
   return [lrange $bits [expr {$index * $width}] [expr {($index + 1) * $width - 1}]]
+}
+
+# centre and layer of the partition pin on the net of a top port
+proc partition_pin {port} {
+  set net [[[block] findBTerm $port] getNet]
+  if {$net eq "NULL"} {
+    error "port $port has no net"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+      set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+      return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                   [micron [expr {([$box yMin] + [$box yMax]) / 2}]] $layer]
+    }
+  }
+  error "port $port reaches no partition pin"
+}
+
+# Puts each top port on the die edge straight out from the partition pin
+# that it feeds, on the same layer unless one is given.
+proc place_pins_facing {ports edge {layer ""}} {
+  lassign [list [micron [[[block] getDieArea] xMax]] [micron [[[block] getDieArea] yMax]]] width height
+  foreach port $ports {
+    lassign [partition_pin $port] x y pin_layer
+    if {$layer ne ""} {
+      set pin_layer $layer
+    }
+    switch $edge {
+      north {set location [list $x $height]}
+      south {set location [list $x 0]}
+      west {set location [list 0 $y]}
+      east {set location [list $width $y]}
+    }
+    place_pin -pin_name $port -layer $pin_layer -location $location -force_to_die_boundary
+  }
 }
 
 proc cut_rows_and_place_taps {halo} {

@@ -39,8 +39,10 @@ proc report_stage {name} {
   puts $summary "instances [llength [[block] getInsts]]"
   close $summary
   puts [exec cat $base.summary]
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1 > $base.paths
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $base.paths
+  report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > $base.endpoints
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.limits
   report_design_area > $base.area
 }

@@ -1,0 +1,23 @@
+set design cru
+set netlist_file build/cru/1_synth.v
+set sdc_file constraints/cru.sdc
+array set block_views {
+  cru_order build/cru_order/views/cru_order
+  cru_slice build/cru_slice/views/cru_slice
+}
+
+# floorplan
+set pin_layers {M4 M5 M6 M7}
+set macro_halo 1.08
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains {clk {0 1} pclk {2}}
+set scan_chain_limit 2000
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.60

@@ -1,0 +1,20 @@
+set design cru_order
+set netlist_file build/cru_order/1_synth.v
+set sdc_file constraints/cru_order.sdc
+
+# floorplan
+set core_margin 1.08
+set pin_layers {M4 M5 M6}
+set macro_halo 1.08
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chains {clk {0 1 2 3 4 5}}
+set scan_chain_limit 2000
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.70
