@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Landing checks. Each step is named by a key; a step that fails is a listed
+# miss when signoff/pending has a row for that key, and a failure otherwise.
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+listed=0
+jobs_threads=${CI_THREADS:-4}
+
+pending_has() {
+  [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
+}
+
+step() {
+  local key=$1
+  shift
+  local log="$log_dir/$key.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS   $key ($((SECONDS - start)) s)"
+  elif pending_has "$key"; then
+    listed=$((listed + 1))
+    echo "LISTED $key ($((SECONDS - start)) s): $(grep -E "^$key[[:space:]]" signoff/pending | cut -c1-160)"
+    tail -5 "$log" | sed 's/^/       /'
+  else
+    failed=$((failed + 1))
+    echo "FAIL   $key ($((SECONDS - start)) s)"
+    tail -20 "$log" | sed 's/^/       /'
+  fi
+}
+
+# a sign-off run passes on PASS, OPEN or PARTIAL, which it reports with exit 0
+signoff_step() {
+  local key=$1
+  shift
+  step "$key" signoff run "$@"
+}
+
+for tool in signoff make python3 verilator openroad; do
+  command -v "$tool" > /dev/null || { echo "FAIL   tools: $tool is not installed"; failed=$((failed + 1)); }
+done
+
+# synthesis of every level
+step synthesis make -j3 SYNTH_THREADS="$jobs_threads" synth
+
+# bench, lock and design at every level
+for level in cru_slice cru_order cru; do
+  signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
+done
+
+# layout through placement, views of the partitions for the top
+step placement make -j2 LAYOUT_THREADS="$jobs_threads" place
+
+# constraints and taps on each placed level
+for level in cru_slice cru_order cru; do
+  signoff_step "early_$level" "signoff/$level.toml" --early "build/$level/3_place.def" -j "$jobs_threads" --out "$log_dir/signoff_${level}_early"
+done
+
+# equivalence of each synthesized netlist with the RTL
+for level in cru_slice cru_order cru; do
+  step "equiv_$level" make "equiv-$level"
+done
+
+# floorplan and scan targets, and the check's own failing case
+step floorplan_check make floorplan-check
+step floorplan_check_fails make test-floorplan-check
+
+echo "ci: $listed listed misses"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
