@@ -22,7 +22,7 @@ update_sums = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
 
 flow_library := $(wildcard flow/lib/*.tcl)
 level_flow = flow/$(1)/setup.tcl constraints/$(1).sdc $(flow_library)
-block_views = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),$(addprefix build/$(block)/views/$(block),.lef .slow.lib .fast.lib)))
+block_views = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),$(addprefix build/$(block)/views/$(block),.lef .slow.lib .typical.lib .fast.lib)))
 
 define layout_stages
 build/$(1)/2_floorplan.sums: build/$(1)/1_synth.v flow/$(1)/floorplan.tcl flow/stages/2_floorplan.tcl $(call level_flow,$(1)) $(call block_views,$(1)) FORCE
@@ -50,9 +50,10 @@ build/$(1)/views/$(1).sums: build/$(1)/3_place.odb flow/stages/3_views.tcl $(cal
 
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1).sums
 	$$(call run_views,$(1),slow)
+	$$(call run_views,$(1),typical)
 	$$(call run_views,$(1),fast)
 
-build/$(1)/views/$(1).slow.lib build/$(1)/views/$(1).fast.lib: build/$(1)/views/$(1).lef
+build/$(1)/views/$(1).slow.lib build/$(1)/views/$(1).typical.lib build/$(1)/views/$(1).fast.lib: build/$(1)/views/$(1).lef
 
 $(1)-check: build/$(1)/3_place.odb scripts/check_floorplan.tcl
 	$$(call run_floorplan_check,$(1),build/$(1)/3_place.def,build/$(1)/check_floorplan.log); \

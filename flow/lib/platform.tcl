@@ -14,9 +14,10 @@ set scan_buffer_master BUFx4_ASAP7_75t_L
 
 # timing libraries by corner, as synthesis reads them
 set corner_libraries(slow) {}
+set corner_libraries(typical) {}
 set corner_libraries(fast) {}
 foreach vt {LVT SLVT} {
-  foreach {corner tag} {slow SS fast FF} {
+  foreach {corner tag} {slow SS typical TT fast FF} {
     lappend corner_libraries($corner) \
       $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
       $library_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
@@ -26,9 +27,9 @@ foreach vt {LVT SLVT} {
   }
 }
 
-# The SRAMs have a typical view only, so both corners read it and the SDC
+# The SRAMs have a typical view only, so every corner reads it and the SDC
 # derates it by 10%.
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   foreach master $sram_masters {
     lappend corner_libraries($corner) $library_dir/$master.lib
   }
