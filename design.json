@@ -72,9 +72,17 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=frees",
+      "+test=hazards",
+      "+test=apb",
+      "+test=errors",
+      "+test=resets",
+      "+test=config",
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",

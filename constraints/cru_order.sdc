@@ -18,8 +18,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
 # test mode
 if {$sdc_mode eq "shift"} {

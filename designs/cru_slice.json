@@ -60,10 +60,18 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=frees",
+      "+test=hazards",
+      "+test=apb",
+      "+test=errors",
+      "+test=resets",
+      "+test=config",
+      "+test=random"
     ]
   },
   "spec": "doc/partitions.rst",

@@ -26,13 +26,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "cru_order"
 lef = "build/cru_order/views/cru_order.lef"
 gds = "build/cru_order/6_final.gds"
-lib = { slow = "build/cru_order/views/cru_order_slow.lib", typical = "build/cru_order/views/cru_order_typical.lib", fast = "build/cru_order/views/cru_order_fast.lib" }
+lib = { slow = "build/cru_order/views/cru_order.slow.lib", typical = "build/cru_order/views/cru_order.typical.lib", fast = "build/cru_order/views/cru_order.fast.lib" }
 
 [[macro]]
 name = "cru_slice"
 lef = "build/cru_slice/views/cru_slice.lef"
 gds = "build/cru_slice/6_final.gds"
-lib = { slow = "build/cru_slice/views/cru_slice_slow.lib", typical = "build/cru_slice/views/cru_slice_typical.lib", fast = "build/cru_slice/views/cru_slice_fast.lib" }
+lib = { slow = "build/cru_slice/views/cru_slice.slow.lib", typical = "build/cru_slice/views/cru_slice.typical.lib", fast = "build/cru_slice/views/cru_slice.fast.lib" }
 
 # apb bridge
 [[crossing]]
