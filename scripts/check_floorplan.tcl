@@ -415,6 +415,22 @@ if {$unplaced_cells} {
   pass placement "[llength $cells] cells placed"
 }
 
+# supplies
+checked
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_supplies]} {
+  fail supplies "[llength $open_supplies] supply pins are open, such as [lrange $open_supplies 0 2]"
+} else {
+  pass supplies "every cell and macro supply pin is on VDD or VSS"
+}
+
 # scan chains
 proc clock_port {iterm} {
   set net [$iterm getNet]

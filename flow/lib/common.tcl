@@ -51,8 +51,26 @@ proc load_stage {name} {
   read_constraints
 }
 
+# Cells that a step made or replaced get their supply pins here, and a
+# stage never saves a cell with an open supply pin.
+proc connect_new_cells {} {
+  global_connect
+  set open {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins are open, such as [lrange $open 0 4]"
+  }
+}
+
 proc save_stage {name {with_def 0}} {
   global build_dir
+  connect_new_cells
   write_db $build_dir/$name.odb
   if {$with_def} {
     write_def $build_dir/$name.def
