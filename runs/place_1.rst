@@ -4,7 +4,7 @@ First placement of the three levels
 Run place-1 took each level from its synthesized netlist through the
 floorplan, scan swap, two timing-driven global placements with the scan
 chains stitched between them, design repair and detailed placement, with
-the flow at commit ba859cb. The top was placed on views written from the
+the flow at commit 6631ffa. The top was placed on views written from the
 placed partitions of the same run. The aim of this milestone is setup slack
 at SS better than -36 ps at each level.
 
@@ -124,6 +124,18 @@ The slice has 8,311 flip-flops and four chains, so it needs a fifth chain
 (a port change) or fewer flip-flops. cru_order holds about 64% with its scan
 flip-flops at the floorplan and 67.2% after repair, so its outline is 3% to
 8% small for this netlist, depending on which of the two the 62% counts.
+
+Open supply pins
+----------------
+
+The first databases of this run, made with the flow at commit ba859cb, left
+the supply pins of every swapped flip-flop open (16,630 in the slice),
+because the scan swap made the flip-flops anew after the grid's global
+connection. The supply rule added to the floorplan check failed that slice
+DEF on exactly these pins. Each stage now connects new cells before it
+saves and stops on an open supply pin. The run was repeated with the fix,
+and every figure above is from the repeated run, whose timing, area and
+chain figures equal those of the first to the last digit.
 
 What was not run
 ----------------
