@@ -6,6 +6,8 @@ source $root/flow/lib/die_plan.tcl
 source $root/flow/$level/setup.tcl
 
 # targets of the specification and the plan
+# The outlines are sized to 62% of the frozen netlist. The placed design is
+# held to that within 2 points, the growth that placement's repair brings.
 set utilization_target 0.62
 set utilization_tolerance 0.02
 set chain_limit 2000
@@ -16,6 +18,7 @@ set chain_clocks(cru_slice) {0 clk 1 clk 2 clk 3 clk}
 set chain_clocks(cru_order) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk}
 set chain_clocks(cru) {0 clk 1 clk 2 pclk}
 set macro_keepout 1.0
+# the slice's south edge is left to the AXI4 logic
 set slice_axi_band 30.0
 set max_channel 10.0
 
