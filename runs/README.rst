@@ -17,7 +17,16 @@ place-0  cru_slice  earlier       3_place  -25.0   -61.8      not run  not run  
 place-1  cru_slice  b6be4376d40a  3_place  0.0     0.0        not run  not run   not run  13,147    place_1
 place-1  cru_order  478501220438  3_place  -36.7   -2,603.6   not run  not run   not run  9,141     place_1
 place-1  cru        bc225122d671  3_place  -169.1  -12,790.1  not run  not run   not run  1,267     place_1
+place-2  cru_slice  b6be4376d40a  3_place  0.0     0.0        not run  not run   not run  13,147
+place-2  cru_order  29f7bf9f1323  3_place  -32.5   -874.7     not run  not run   not run  9,057
+place-2  cru        bc225122d671  3_place  -180.0  -11,968.6  not run  not run   not run  1,254
 =======  =========  ============  =======  ======  =========  =======  ========  =======  ========  ===============
+
+Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
+empty build folder, so its netlists were synthesized from the committed RTL.
+Its cru_order netlist is newer than that of place-1. Its floorplan check
+failed the same targets as place-1, with cru_order at 66.6% and chains of
+1,397 to 1,402 flip-flops.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
