@@ -57,7 +57,7 @@ build/$(1)/views/$(1).slow.lib build/$(1)/views/$(1).typical.lib build/$(1)/view
 
 $(1)-check: build/$(1)/3_place.odb scripts/check_floorplan.tcl
 	$$(call run_floorplan_check,$(1),build/$(1)/3_place.def,build/$(1)/check_floorplan.log); \
-	  status=$$$$?; cat build/$(1)/check_floorplan.log | grep -v '^\[INFO'; exit $$$$status
+	  status=$$$$?; grep -v '^\[INFO' build/$(1)/check_floorplan.log | grep -v '^read '; exit $$$$status
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stages,$(level))))
 
@@ -65,7 +65,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stages,$(level))))
 
 floorplan: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LAYOUT_LEVELS),$(level)-place)
-floorplan-check: $(foreach level,$(LAYOUT_LEVELS),$(level)-check)
+# every level is checked, and the target fails if any level fails
+floorplan-check: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/3_place.odb) scripts/check_floorplan.tcl
+	@status=0; for level in $(LAYOUT_LEVELS); do \
+	  $(call run_floorplan_check,$$level,build/$$level/3_place.def,build/$$level/check_floorplan.log) || status=1; \
+	  grep -v '^\[INFO' build/$$level/check_floorplan.log | grep -v '^read '; \
+	done; exit $$status
 
 # The check must fail on a top layout with the clock pin moved into the
 # southern band.
