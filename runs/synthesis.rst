@@ -87,3 +87,37 @@ are the diagonal and lower half of the miss buffer's 16 x 16 ``waiter_before``
 matrix in each bank, which the RTL keeps for i < j only, so nothing reads them
 and synthesis removes them. The sign-off RTL check, which also pairs
 registers, is not run yet.
+
+Sign-off runs on these netlists
+-------------------------------
+
+=====================================  ===========  ==========  ==========
+Run                                    cru_slice    cru_order   cru
+=====================================  ===========  ==========  ==========
+``--only lock,design,size``            partial,     partial,    partial,
+                                       all pass     all pass    all pass
+``--only lock,design,bench``           fail         fail        open
+``--early`` on ``1_synth.v``           fail         fail        partial
+``--early`` on ``3_place.def``         partial      partial     partial
+=====================================  ===========  ==========  ==========
+
+The bench runs ``frees``, ``hazards``, ``errors``, ``resets`` and ``random``
+fail at every level on checks answered, and write-hazard requests granted,
+before a pending free over their address is acknowledged, and in ``resets`` on
+outputs that are active while the main domain is in reset. ``signoff/pending``
+lists them, so the top's run is open. The partitions' bench runs, made before
+the ``frees`` row was added, failed on those same runs.
+
+On the synthesized partition netlists the four scan exceptions of ``func``
+match no path, because the RTL ties ``scan_out`` to 0 and leaves ``scan_in``
+unread. The placed layouts have stitched chains, and there the exceptions
+match and the early runs pass. At the top, the partitions have no timing
+view in the configuration yet, because sign-off needs a typical view beside
+the slow and fast ones that layout writes. Paths into the partitions are
+therefore not judged at the top.
+
+The four-state simulation of the top's bench (``make sim-TEST``) fails every
+run at the first clock edge. The credit assertions of the bank arbiter
+(``wait_credits_in_range``, ``writeback_credits_in_range``) see unknown values
+while ``rst`` is still unknown. With registers started at 0 the ``apb`` run
+passes.
