@@ -116,8 +116,8 @@ view in the configuration yet, because sign-off needs a typical view beside
 the slow and fast ones that layout writes. Paths into the partitions are
 therefore not judged at the top.
 
-The four-state simulation of the top's bench (``make sim-TEST``) fails every
-run at the first clock edge. The credit assertions of the bank arbiter
+The four-state simulation of the top's bench (``make sim-TEST``) fails the
+``workload`` and ``apb`` runs, the only two tried, at the first clock edge. The credit assertions of the bank arbiter
 (``wait_credits_in_range``, ``writeback_credits_in_range``) see unknown values
 while ``rst`` is still unknown. With registers started at 0 the ``apb`` run
 passes.
