@@ -82,10 +82,10 @@ module cru_axi_memory #(
     longint unsigned word_address;
     longint unsigned word;
     word_address = longint'(address[39:4]);
-    word = model.region_base + word_address - model.tag_base;
+    word = word_address - model.tag_base;
     if (address[3:0] != 0) model.fail($sformatf("slice %0d %s address 'h%0h is not 16-byte aligned", SLICE, channel, address));
     if (id[4] != 1'b0 || (word & 7) != longint'({SLICE[1:0], id[3]}))
-      model.fail($sformatf("slice %0d %s ID 'h%0h addresses word 'h%0h, which belongs to bank %0d", SLICE, channel, id, word, word & 7));
+      model.fail($sformatf("slice %0d %s ID 'h%0h addresses word 'h%0h, which belongs to bank %0d", SLICE, channel, id, word + model.region_base, word & 7));
   endfunction
 
   initial begin
@@ -165,6 +165,7 @@ module cru_axi_memory #(
         if (arlen != 0 || arsize != 3'd4 || arburst != 2'd1)
           model.fail($sformatf("slice %0d AR with ID 'h%0h length %0d size %0d burst %0d", SLICE, arid, arlen, arsize, arburst));
         check_address("read", arid, araddr);
+        model.memory_read_address(SLICE, longint'(araddr[39:4]));
         request.id = arid;
         request.word_address = longint'(araddr[39:4]);
         request.data = '0;
@@ -198,6 +199,7 @@ module cru_axi_memory #(
 
       if (!write_busy) begin
         int eligible[$];
+        eligible.delete();
         for (int i = 0; i < writes.size(); i++)
           if (writes[i].due <= cycle && id_free_before(writes, i)) eligible.push_back(i);
         bvalid <= 0;
@@ -215,6 +217,7 @@ module cru_axi_memory #(
 
       if (!read_busy) begin
         int eligible[$];
+        eligible.delete();
         for (int i = 0; i < reads.size(); i++)
           if (reads[i].due <= cycle && id_free_before(reads, i)) eligible.push_back(i);
         rvalid <= 0;

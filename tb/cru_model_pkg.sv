@@ -126,7 +126,7 @@ package cru_model_pkg;
 
     longint cycle;
     int errors;
-    int error_limit = 30;
+    int error_limit = 200;
 
     // configuration as the unit holds it
     longint unsigned region_base;
@@ -269,23 +269,31 @@ package cru_model_pkg;
     endfunction
 
     function bit version_possible(longint unsigned key, logic [3:0] version);
-      int unsigned low;
-      int unsigned high;
-      low = certain_bumps(key);
-      high = possible_bumps(key);
+      int low;
+      int high;
+      low = int'(certain_bumps(key));
+      high = int'(possible_bumps(key));
+      if (high < low) begin
+        fail($sformatf("model: granule key 'h%0h has %0d certain but %0d possible bumps", key, low, high));
+        return 0;
+      end
       if (high - low >= 15) return 1;
-      for (int unsigned k = low; k <= high; k++)
+      for (int k = low; k <= high; k++)
         if (4'(initial_version(key) + 4'(k)) == version) return 1;
       return 0;
     endfunction
 
     function bit version_other_possible(longint unsigned key, logic [3:0] version);
-      int unsigned low;
-      int unsigned high;
-      low = certain_bumps(key);
-      high = possible_bumps(key);
+      int low;
+      int high;
+      low = int'(certain_bumps(key));
+      high = int'(possible_bumps(key));
+      if (high < low) begin
+        fail($sformatf("model: granule key 'h%0h has %0d certain but %0d possible bumps", key, low, high));
+        return 0;
+      end
       if (high - low >= 15) return 1;
-      for (int unsigned k = low; k <= high; k++)
+      for (int k = low; k <= high; k++)
         if (4'(initial_version(key) + 4'(k)) != version) return 1;
       return 0;
     endfunction
@@ -315,24 +323,41 @@ package cru_model_pkg;
       return !free.empty && first < free.end_granule && first + 4 > free.first_granule;
     endfunction
 
+    // in Verilator 5.046 a method that updates a variable in a loop calling other
+    // methods reads a stale value after the loop (and loses the update of a local),
+    // so such results are kept in members and read by another method
+    bit holder_found;
+    int exact_granules;
+
     // pending frees that a request transferred now must wait for
-    function void find_holders(longint unsigned granule, bit line, logic [39:0] address, ref cru_free holders[$], output bit may_hold);
-      may_hold = 0;
+    function void find_holders(longint unsigned granule, bit line, logic [39:0] address, ref cru_free holders[$]);
+      holder_found = 0;
       foreach (active_frees[i]) begin
-        cru_free free;
-        bit covers;
-        free = active_frees[i];
-        covers = line ? line_in_free(free, address) : granule_in_free(free, granule);
-        if (!covers) continue;
-        may_hold = 1;
-        if (free.transfer_cycle + 3 <= cycle) holders.push_back(free);
+        if (line ? line_in_free(active_frees[i], address) : granule_in_free(active_frees[i], granule)) begin
+          holder_found = 1;
+          if (active_frees[i].transfer_cycle + 3 <= cycle) holders.push_back(active_frees[i]);
+        end
       end
     endfunction
 
     // check port
 
+    function string answer_name(bit revoke);
+      string name;
+      name = revoke ? "revoke" : "keep";
+      return name;
+    endfunction
+
     function bit check_id_busy(int port, bit [7:0] id);
       return checks[port][id] != null;
+    endfunction
+
+    // a check behind a possibly held one may reach the match only after the acknowledge
+    function bit port_blocked(int port);
+      if (outstanding[port] == 0) return 0;
+      for (int i = 0; i < 256; i++)
+        if (checks[port][i] != null && checks[port][i].may_hold) return 1;
+      return 0;
     endfunction
 
     function void check_transfer(int port, bit [7:0] id, logic [127:0] cap, bit tag);
@@ -356,12 +381,13 @@ package cru_model_pkg;
       check.limit = response_limit.exists(check.granule) ? response_limit[check.granule] : 0;
       if (check.lookup) begin
         check.key = granule_key(check.granule);
-        find_holders(check.granule, 0, '0, check.holders, check.may_hold);
+        find_holders(check.granule, 0, '0, check.holders);
+        check.may_hold = holder_found;
         if (!touched_words.exists(check.key >> 5)) begin
           touched_words[check.key >> 5] = 1;
           misses_min++;
         end
-        if (check.holders.size() > 0) holds_min++;
+        if (check.holders.size() > 0 && !port_blocked(port)) holds_min++;
       end
       checks[port][id] = check;
       outstanding[port]++;
@@ -377,7 +403,9 @@ package cru_model_pkg;
       end
       checks[port][id] = null;
       outstanding[port]--;
-      latency = int'(cycle - check.transfer_cycle);
+      // port register to port register: the input port register loads at the
+      // transfer edge, and the output port register one edge before the bench samples it
+      latency = int'(cycle - check.transfer_cycle) - 1;
       count_checks++;
       if (revoke) count_revokes++;
       if (latency < HIT_LATENCY)
@@ -403,8 +431,9 @@ package cru_model_pkg;
         cru_free free;
         free = check.holders[i];
         if (free.state == FREE_PENDING || free.ack_cycle >= cycle)
-          fail($sformatf("port %0d ID %0d (granule 'h%0h) answered before free %0d (ID %0d, pending since cycle %0d) that holds it was acknowledged",
-                         port, id, check.granule, free.number, free.id, free.transfer_cycle + 2));
+          fail($sformatf("port %0d ID %0d (granule 'h%0h, transferred in cycle %0d, %s) answered before free %0d (ID %0d, granules 'h%0h to 'h%0h, transferred in cycle %0d%s) that holds it was acknowledged",
+                         port, id, check.granule, check.transfer_cycle, answer_name(revoke), free.number, free.id, free.first_granule, free.end_granule - 1,
+                         free.transfer_cycle, free.state == FREE_PENDING ? ", still pending" : $sformatf(", acknowledged in cycle %0d", free.ack_cycle)));
       end
       if (always_read_error(check.key >> 5)) begin
         if (!revoke) fail($sformatf("port %0d ID %0d kept a capability whose version word 'h%0h cannot be read", port, id, check.key >> 5));
@@ -542,12 +571,11 @@ package cru_model_pkg;
 
     function void hazard_transfer(int port, logic [39:0] address);
       cru_hazard hazard;
-      bit may_hold;
       hazard = new();
       hazard.port = port;
       hazard.address = address;
       hazard.transfer_cycle = cycle;
-      find_holders(0, 1, address, hazard.holders, may_hold);
+      find_holders(0, 1, address, hazard.holders);
       hazards[port].push_back(hazard);
     endfunction
 
@@ -564,8 +592,8 @@ package cru_model_pkg;
         cru_free free;
         free = hazard.holders[i];
         if (free.state == FREE_PENDING || free.ack_cycle >= cycle)
-          fail($sformatf("write-hazard port %0d granted line 'h%0h while free %0d (ID %0d), pending before its transfer, is not acknowledged",
-                         port, hazard.address[39:6], free.number, free.id));
+          fail($sformatf("write-hazard port %0d granted line 'h%0h (transferred in cycle %0d) while free %0d (ID %0d, granules 'h%0h to 'h%0h, transferred in cycle %0d) is not acknowledged",
+                         port, hazard.address[39:6], hazard.transfer_cycle, free.number, free.id, free.first_granule, free.end_granule - 1, free.transfer_cycle));
       end
     endfunction
 
@@ -593,7 +621,7 @@ package cru_model_pkg;
     function void memory_write_address(int slice, longint unsigned word_address);
       axi_writes++;
       if (!address_in_storage(word_address))
-        fail($sformatf("slice %0d wrote word 'h%0h outside the tag storage", slice, word_address));
+        fail($sformatf("slice %0d wrote address 'h%0h, outside the tag storage", slice, word_address << 4));
       else if (!word_has_pending_free(word_address))
         fail($sformatf("slice %0d wrote word 'h%0h, which no pending free touches", slice, word_address));
     endfunction
@@ -629,8 +657,13 @@ package cru_model_pkg;
       written_word[word_address] = 1;
     endfunction
 
-    function logic [1:0] memory_read_response(longint unsigned word_address);
+    function void memory_read_address(int slice, longint unsigned word_address);
       axi_reads++;
+      if (!address_in_storage(word_address))
+        fail($sformatf("slice %0d read address 'h%0h, outside the tag storage 'h%0h to 'h%0h", slice, word_address << 4, tag_base << 4, (tag_base + region_limit - region_base) << 4));
+    endfunction
+
+    function logic [1:0] memory_read_response(longint unsigned word_address);
       if (read_error_count.exists(word_address) && read_error_count[word_address] != 0) begin
         if (read_error_count[word_address] > 0) read_error_count[word_address]--;
         return read_error_code[word_address];
@@ -640,8 +673,6 @@ package cru_model_pkg;
 
     function void memory_read_done(int slice, longint unsigned word_address, logic [1:0] response);
       cru_error_event event_record;
-      if (!address_in_storage(word_address))
-        fail($sformatf("slice %0d read word 'h%0h outside the tag storage", slice, word_address));
       if (response == RESP_OKAY) return;
       count_read_errors++;
       sticky_read_error = 1;
@@ -770,28 +801,37 @@ package cru_model_pkg;
 
     // DRAM tag storage at the end of a run
     function void check_dram();
-      longint unsigned checked;
-      longint unsigned exact;
-      checked = 0;
-      exact = 0;
-      foreach (all_count[key]) begin
+      longint unsigned keys[$];
+      longint unsigned addresses[$];
+      longint unsigned key;
+      exact_granules = 0;
+      if (all_count.first(key))
+        do keys.push_back(key);
+        while (all_count.next(key));
+      if (keys.size() != all_count.num()) fail($sformatf("model: DRAM check found %0d of %0d granules", keys.size(), all_count.num()));
+      for (int i = 0; i < keys.size(); i++) begin
         logic [3:0] version;
-        version = dram_version(key);
-        checked++;
-        if (certain_bumps(key) == possible_bumps(key)) exact++;
-        if (!version_possible(key, version))
+        version = dram_version(keys[i]);
+        if (certain_bumps(keys[i]) == possible_bumps(keys[i])) exact_granules++;
+        if (!version_possible(keys[i], version))
           fail($sformatf("DRAM word 'h%0h granule %0d holds version %0d, expected %0d + [%0d, %0d] mod 16",
-                         key >> 5, key & 31, version, initial_version(key), certain_bumps(key), possible_bumps(key)));
+                         keys[i] >> 5, keys[i] & 31, version, initial_version(keys[i]), certain_bumps(keys[i]), possible_bumps(keys[i])));
       end
-      foreach (storage[address])
+      if (storage.first(key))
+        do addresses.push_back(key);
+        while (storage.next(key));
+      for (int i = 0; i < addresses.size(); i++)
         for (int n = 0; n < 32; n++) begin
-          longint unsigned key;
-          key = (address << 5) | longint'(n);
+          key = (addresses[i] << 5) | longint'(n);
           if (!all_count.exists(key) && dram_version(key) != initial_version(key))
-            fail($sformatf("DRAM word 'h%0h granule %0d changed, but no free covered it", address, n));
+            fail($sformatf("DRAM word 'h%0h granule %0d changed, but no free covered it", addresses[i], n));
         end
+      report_dram(keys.size(), addresses.size());
+    endfunction
+
+    function void report_dram(int granules, int words);
       note($sformatf("DRAM check: %0d bumped granules, %0d of them exact, %0d words written, %0d uncertain after errors",
-                     checked, exact, storage.num(), uncertain_granules));
+                     granules, exact_granules, words, uncertain_granules));
     endfunction
 
   endclass

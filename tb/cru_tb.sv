@@ -277,13 +277,25 @@ module cru_tb;
 
   // monitor: answers first, then acknowledges, then new requests, so that a
   // request never counts as earlier than an answer given in its own cycle
-  function automatic bit outputs_quiet();
-    bit quiet;
-    quiet = !free_ready && !free_ack_valid;
-    for (int p = 0; p < PORTS; p++) quiet &= !chk_ready[p] && !chk_rsp_valid[p];
-    for (int h = 0; h < HAZARD_PORTS; h++) quiet &= !whz_ready[h] && !whz_grant[h];
-    for (int s = 0; s < 4; s++) quiet &= !axi_awvalid[s] && !axi_wvalid[s] && !axi_arvalid[s];
-    return quiet;
+  function automatic string active_outputs();
+    string active;
+    active = "";
+    if (free_ready) active = {active, " free_ready"};
+    if (free_ack_valid) active = {active, " free_ack_valid"};
+    for (int p = 0; p < PORTS; p++) begin
+      if (chk_ready[p]) active = {active, $sformatf(" chk%0d_ready", p)};
+      if (chk_rsp_valid[p]) active = {active, $sformatf(" chk%0d_rsp_valid", p)};
+    end
+    for (int h = 0; h < HAZARD_PORTS; h++) begin
+      if (whz_ready[h]) active = {active, $sformatf(" whz%0d_ready", h)};
+      if (whz_grant[h]) active = {active, $sformatf(" whz%0d_grant", h)};
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (axi_awvalid[s]) active = {active, $sformatf(" axi%0d_awvalid", s)};
+      if (axi_wvalid[s]) active = {active, $sformatf(" axi%0d_wvalid", s)};
+      if (axi_arvalid[s]) active = {active, $sformatf(" axi%0d_arvalid", s)};
+    end
+    return active;
   endfunction
 
   function automatic bit controls_known();
@@ -300,11 +312,23 @@ module cru_tb;
     return known;
   endfunction
 
+  // the monitor notes the main reset itself, so that it never races the test that drives it
+  logic reset_seen = 0;
+
   always @(posedge clk) begin
+    if (armed && !rst_n && !reset_seen) begin
+      reset_fall = cycle;
+      model.main_reset();
+      model.traffic_blocked = 1;
+      model.blocked_from = cycle + RESET_GRACE;
+    end
+    reset_seen = !rst_n;
     if (armed && !(rst_n == 0 && cycle < reset_fall + RESET_GRACE)) begin
       if (!controls_known()) model.fail("a control output is unknown after reset");
       if (!rst_n) begin
-        if (!outputs_quiet()) model.fail("an output is active while the main domain is in reset");
+        string active;
+        active = active_outputs();
+        if (active != "") model.fail($sformatf("outputs active %0d cycles into a main reset:%s", cycle - reset_fall, active));
       end else begin
         for (int p = 0; p < PORTS; p++)
           if (chk_rsp_valid[p] === 1'b1) model.check_response(p, chk_rsp_id[p], chk_rsp_revoke[p]);
@@ -325,15 +349,6 @@ module cru_tb;
         end
       end
       if (cycle % 128 == 0) model.check_deadlines();
-    end
-  end
-
-  always @(negedge rst_n) begin
-    if (model != null && armed) begin
-      reset_fall = cycle;
-      model.main_reset();
-      model.traffic_blocked = 1;
-      model.blocked_from = cycle + RESET_GRACE;
     end
   end
 
@@ -675,10 +690,18 @@ module cru_tb;
     end
   endtask
 
+  // fills go on after the last miss response, so wait for the unit to settle
   task automatic warm(longint unsigned words[$]);
     foreach (words[i]) check_keep(i % PORTS, words[i] << 5);
     drain();
+    wait_idle();
+    clocks(300);
   endtask
+
+  // a port may take a check for the next cycle unless its current one is still waiting
+  function automatic bit port_free(int port);
+    return traffic.checks[port].size() == 0 && !(chk_valid[port] && chk_ready[port] !== 1'b1);
+  endfunction
 
   function automatic void memory_speed(int read_min, int read_max, int write_min, int write_max, int ready_percent = 100, int delay_percent = 0);
     model.read_latency_min = read_min;
@@ -713,6 +736,7 @@ module cru_tb;
     model.traffic_blocked = 1;
     model.blocked_from = 0;
     reset_fall = 0;
+    reset_seen = 1;
     fork
       both_resets_pulse();
       begin

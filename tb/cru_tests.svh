@@ -56,7 +56,7 @@
     for (int t = 0; t < duration; t++) begin
       @(posedge clk);
       for (int p = 0; p < PORTS; p++)
-        if (traffic.checks[p].size() == 0)
+        if (port_free(p))
           check_any(p, (words[(p + cycle + 1) % BANKS][random_below(16)] << 5) | longint'(random_below(32)));
     end
     model.exact_latency_phase = 0;
@@ -86,7 +86,7 @@
     for (int t = 0; t < 2000; t++) begin
       @(posedge clk);
       for (int p = 0; p < PORTS; p++)
-        if (traffic.checks[p].size() == 0) begin
+        if (port_free(p)) begin
           int bank;
           bank = (p + cycle + 1) % BANKS;
           if (random_below(12) == 0) begin
@@ -110,7 +110,7 @@
       for (int t = 0; t < 500; t++) begin
         @(posedge clk);
         for (int p = 0; p < PORTS; p++)
-          if (traffic.checks[p].size() == 0) begin
+          if (port_free(p)) begin
             if (p == port && t == 100) check_keep(p, miss);
             else check_any(p, (hot[(p + cycle + 1) % BANKS][random_below(8)] << 5) | longint'(random_below(32)));
           end
@@ -211,6 +211,25 @@
       check_revoke(5, granule);
       drain();
       check_word(word, 9, 3);
+      drain();
+    end
+
+    // a second free arriving while a miss of the first free's epoch is outstanding
+    // still holds the checks behind it
+    memory_speed(150, 150, 6, 20);
+    for (int gap = 4; gap <= 16; gap += 6) begin
+      longint unsigned cached;
+      cached = word_at(6, 70 + gap, 3);
+      check_keep(1, cached << 5);
+      drain();
+      check_keep(2, granule_at(7, 70 + gap, 4, 1));
+      clocks(20);
+      traffic.push_free(40'(word_at(5, 70 + gap, 4) << 9), 40'(16));
+      traffic.push_free(40'(cached << 9), 40'(64));
+      wait_frees_sent();
+      clocks(gap);
+      check_keep(3, (cached << 5) | 2);
+      check_revoke(4, (cached << 5) | 3);
       drain();
     end
 
