@@ -37,11 +37,14 @@ module cru_bank_arbiter
   logic [BANKS-1:0]          lane_open;
   logic [BANKS-1:0]          lane_take_any;
   logic [BANKS-1:0]          refund;
+  logic [BANKS-1:0]          refund_q;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic wait_ok;
     logic writeback_ok;
     logic rmw_busy;
+    logic [WAIT_BITS-1:0] credits_kept;
+    logic [WAIT_BITS-1:0] credits_spent;
 
     always_comb begin
       for (int p = 0; p < PORTS; p++) begin
@@ -70,10 +73,14 @@ module cru_bank_arbiter
     assign take[b] = lane_open[b] ? pick[b] : '0;
     assign lane_take_any[b] = |take[b];
 
-    // a lane grant spends its credit at once and gets it back next cycle
-    // if the hold kept the check from being sent
+    // a lane grant spends its credit at once and gets it back two cycles
+    // later if the hold kept the check from being sent
     assign refund[b] = lane_granted[b] &&
                        !lane_sent[grant_source[b*SOURCE_BITS +: PORT_BITS]];
+
+    // the grant only picks one of two precomputed counts
+    assign credits_kept = wait_credits[b] + WAIT_BITS'(refund_q[b]) + WAIT_BITS'(credit_return[b*2 +: 2]);
+    assign credits_spent = credits_kept - WAIT_BITS'(1);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -83,12 +90,11 @@ module cru_bank_arbiter
         rmw_history[b] <= '0;
         grant_valid[b] <= 1'b0;
         lane_granted[b] <= 1'b0;
+        refund_q[b] <= 1'b0;
         grant_source[b*SOURCE_BITS +: SOURCE_BITS] <= '0;
       end else begin
-        wait_credits[b] <= wait_credits[b]
-                           - WAIT_BITS'(bump_take[b] || lane_take_any[b])
-                           + WAIT_BITS'(refund[b])
-                           + WAIT_BITS'(credit_return[b*2 +: 2]);
+        wait_credits[b] <= (bump_take[b] || lane_take_any[b]) ? credits_spent : credits_kept;
+        refund_q[b] <= refund[b];
         writeback_credits[b] <= writeback_credits[b]
                                 - WRITEBACK_BITS'(bump_take[b])
                                 + WRITEBACK_BITS'(done_valid[b]);

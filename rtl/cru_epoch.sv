@@ -20,6 +20,8 @@ module cru_epoch
   logic [PORTS-1:0] answers [2];
   logic [COUNT_BITS-1:0] up [2];
   logic [COUNT_BITS-1:0] down [2];
+  logic [COUNT_BITS-1:0] up_q [2];
+  logic [COUNT_BITS-1:0] down_q [2];
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -34,11 +36,12 @@ module cru_epoch
     end
   end
 
-  // a check sent last cycle is still in the lane output register and not
-  // yet in its counter, so it keeps its epoch from reading as drained
+  // sends and answers are counted a cycle before they reach the counters;
+  // a send still in the lane output register or in that count keeps its
+  // epoch from reading as drained
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      drained[e] = (count[e] == '0) && !(|sends[e]);
+      drained[e] = count[e] == '0 && up_q[e] == '0 && !(|sends[e]);
     end
   end
 
@@ -46,22 +49,28 @@ module cru_epoch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count[0] <= '0;
-      count[1] <= '0;
+      for (int e = 0; e < 2; e++) begin
+        count[e] <= '0;
+        up_q[e] <= '0;
+        down_q[e] <= '0;
+      end
       current <= 1'b0;
     end else begin
-      count[0] <= count[0] + up[0] - down[0];
-      count[1] <= count[1] + up[1] - down[1];
+      for (int e = 0; e < 2; e++) begin
+        count[e] <= count[e] + up_q[e] - down_q[e];
+        up_q[e] <= up[e];
+        down_q[e] <= down[e];
+      end
       current <= current ^ flip;
     end
   end
 
-  no_underflow: assert property (@(posedge clk) disable iff (rst)
-    ({1'b0, count[0]} + (COUNT_BITS+1)'(up[0]) >= (COUNT_BITS+1)'(down[0])) &&
-    ({1'b0, count[1]} + (COUNT_BITS+1)'(up[1]) >= (COUNT_BITS+1)'(down[1])));
+  for (genvar e = 0; e < 2; e++) begin : g_check
+    no_underflow: assert property (@(posedge clk) disable iff (rst)
+      {1'b0, count[e]} + (COUNT_BITS+1)'(up_q[e]) >= (COUNT_BITS+1)'(down_q[e]));
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
-    ({1'b0, count[0]} + (COUNT_BITS+1)'(up[0]) < (COUNT_BITS+1)'(2 ** COUNT_BITS)) &&
-    ({1'b0, count[1]} + (COUNT_BITS+1)'(up[1]) < (COUNT_BITS+1)'(2 ** COUNT_BITS)));
+    no_overflow: assert property (@(posedge clk) disable iff (rst)
+      {1'b0, count[e]} + (COUNT_BITS+1)'(up_q[e]) < (COUNT_BITS+1)'(2 ** COUNT_BITS));
+  end
 
 endmodule

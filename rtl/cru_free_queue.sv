@@ -47,6 +47,7 @@ module cru_free_queue
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int OUTSTANDING_BITS = $clog2(BANKS * WRITEBACK_CREDITS + 1);
+  localparam int DONE_BITS = $clog2(BANKS + 1);
 
   // skid buffer and input register (cycle 0)
   logic                 skid_valid;
@@ -70,6 +71,7 @@ module cru_free_queue
   logic [GRANULE_BITS-1:0] clip_end;
   logic [ID_BITS-1:0]      clip_id;
   logic                    clip_empty;
+  logic                    range_empty;
   logic [GRANULE_BITS-1:0] range_start;
   logic [GRANULE_BITS:0]   range_end;
   logic [ADDR_BITS:0]      end_sum;
@@ -94,9 +96,13 @@ module cru_free_queue
   logic [ENTRIES-1:0]          alloc;
   logic [ENTRIES-1:0]          ackable;
   logic [ENTRIES-1:0]          ack_select;
+  logic [ENTRIES-1:0]          ack_pick;
   logic [ENTRIES-1:0]          issue_hit;
-  logic [OUTSTANDING_BITS-1:0] done_count [ENTRIES];
+  logic [DONE_BITS-1:0]        done_count [ENTRIES];
   logic [ENTRIES-1:0]          done_failed;
+  logic [DONE_BITS-1:0]        done_count_q [ENTRIES];
+  logic [ENTRIES-1:0]          done_failed_q;
+  logic [ENTRIES-1:0]          ackable_q;
   logic                        becoming_pending;
 
   // sequencing order
@@ -157,15 +163,18 @@ module cru_free_queue
     end
   end
 
+  // the clipped range is empty if either end passes the other bound
+  assign range_empty = range_end <= {1'b0, range_start} || range_end <= {1'b0, region_start} ||
+                       region_end <= range_start || region_end <= region_start;
+
   always_ff @(posedge clk) begin
     if (in_valid && space) begin
       clip_start <= (range_start > region_start) ? range_start : region_start;
       clip_end <= (range_end > {1'b0, region_end}) ? region_end : range_end[GRANULE_BITS-1:0];
       clip_id <= in_id;
+      clip_empty <= range_empty;
     end
   end
-
-  assign clip_empty = clip_end <= clip_start;
 
   // allocation (cycle 2)
   always_comb begin
@@ -199,11 +208,27 @@ module cru_free_queue
       done_failed[i] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         if (done_valid[b] && done_slot[b*SLOT_BITS +: SLOT_BITS] == SLOT_BITS'(i)) begin
-          done_count[i] = done_count[i] + OUTSTANDING_BITS'(1);
+          done_count[i] = done_count[i] + DONE_BITS'(1);
           done_failed[i] = done_failed[i] | done_error[b];
         end
       end
       issue_hit[i] = issue_valid && issue_slot == SLOT_BITS'(i);
+    end
+  end
+
+  // dones count one cycle after their input register, which only delays
+  // the acknowledge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_failed_q <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        done_count_q[i] <= '0;
+      end
+    end else begin
+      done_failed_q <= done_failed;
+      for (int i = 0; i < ENTRIES; i++) begin
+        done_count_q[i] <= done_count[i];
+      end
     end
   end
 
@@ -232,7 +257,7 @@ module cru_free_queue
           error[i] <= 1'b0;
           outstanding[i] <= '0;
         end else begin
-          if (ack_select[i]) begin
+          if (ack_pick[i]) begin
             allocated[i] <= 1'b0;
             visible[i] <= 1'b0;
           end
@@ -247,10 +272,11 @@ module cru_free_queue
           if (issue_hit[i] && issue_last) begin
             issued[i] <= 1'b1;
           end
-          if (done_failed[i]) begin
+          if (done_failed_q[i]) begin
             error[i] <= 1'b1;
           end
-          outstanding[i] <= outstanding[i] + OUTSTANDING_BITS'(issue_hit[i]) - done_count[i];
+          outstanding[i] <= outstanding[i] + OUTSTANDING_BITS'(issue_hit[i])
+                            - OUTSTANDING_BITS'(done_count_q[i]);
         end
       end
     end
@@ -285,9 +311,23 @@ module cru_free_queue
   end
 
   // acknowledge, one a cycle
+  //
+  // an entry that can be acknowledged stays so until its acknowledge, so the
+  // condition is registered, and the choice is registered before the entry is
+  // read and freed; both keep the chosen entry out of the next choices
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       ackable[i] = allocated[i] && issued[i] && drained[i] && outstanding[i] == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ackable_q <= '0;
+      ack_pick <= '0;
+    end else begin
+      ack_pick <= ack_select;
+      ackable_q <= ackable & ~ack_select & ~ack_pick;
     end
   end
 
@@ -296,7 +336,7 @@ module cru_free_queue
   ) u_ack_arbiter (
     .clk(clk),
     .rst(rst),
-    .request(ackable),
+    .request(ackable_q),
     .advance(1'b1),
     .grant(ack_select)
   );
@@ -306,17 +346,17 @@ module cru_free_queue
       free_ack_valid <= 1'b0;
       evt_free_ack <= 1'b0;
     end else begin
-      free_ack_valid <= |ackable;
-      evt_free_ack <= |ackable;
+      free_ack_valid <= |ack_pick;
+      evt_free_ack <= |ack_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|ackable) begin
+    if (|ack_pick) begin
       free_ack_id <= '0;
       free_ack_error <= 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        if (ack_select[i]) begin
+        if (ack_pick[i]) begin
           free_ack_id <= entry_id[i];
           free_ack_error <= error[i];
         end

@@ -264,9 +264,12 @@ module cru_order
   // waste one slot of its bank every cycle; it asks again the cycle after the
   // hold falls
   assign lane_request = s2_valid & s2_lookup & ~skip & ~held;
-  assign send = s2_valid & s2_lookup & ~skip & lane_grant & ~check_hold;
+  assign send = lane_grant & ~check_hold;
   assign keep = s2_valid & ~s2_lookup & ~skip;
   assign s2_advance = send | keep;
+
+  grant_only_on_request: assert property (@(posedge clk) disable iff (reset)
+    (lane_grant & ~lane_request) == '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -8,16 +8,31 @@ module cru_round_robin #(
   output logic [WIDTH-1:0] grant
 );
 
+  // requests at or above the pointer come first, lowest index first
   logic [WIDTH-1:0] priority_mask;
-  logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] masked_first;
-  logic [WIDTH-1:0] request_first;
+  logic [WIDTH-1:0] ahead [WIDTH];
 
-  // lowest request at or above the pointer, else the lowest request
-  assign masked = request & priority_mask;
-  assign masked_first = masked & (~masked + WIDTH'(1));
-  assign request_first = request & (~request + WIDTH'(1));
-  assign grant = (|masked) ? masked_first : request_first;
+  // the order between requesters depends on the pointer alone, so it is
+  // settled before the requests arrive
+  always_comb begin
+    for (int p = 0; p < WIDTH; p++) begin
+      for (int q = 0; q < WIDTH; q++) begin
+        if (q < p) begin
+          ahead[p][q] = priority_mask[q] || !priority_mask[p];
+        end else if (q > p) begin
+          ahead[p][q] = priority_mask[q] && !priority_mask[p];
+        end else begin
+          ahead[p][q] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < WIDTH; p++) begin
+      grant[p] = request[p] && !(|(request & ahead[p]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
