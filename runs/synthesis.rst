@@ -98,7 +98,8 @@ Run                                    cru_slice    cru_order   cru
                                        all pass     all pass    all pass
 ``--only lock,design,bench``           fail         fail        open
 ``--early`` on ``1_synth.v``           fail         fail        partial
-``--early`` on ``3_place.def``         partial      partial     partial
+``--early`` on ``3_place.def``         partial      partial     partial,
+                                                                open
 =====================================  ===========  ==========  ==========
 
 The bench runs ``frees``, ``hazards``, ``errors``, ``resets`` and ``random``
@@ -111,10 +112,12 @@ the ``frees`` row was added, failed on those same runs.
 On the synthesized partition netlists the four scan exceptions of ``func``
 match no path, because the RTL ties ``scan_out`` to 0 and leaves ``scan_in``
 unread. The placed layouts have stitched chains, and there the exceptions
-match and the early runs pass. At the top, the partitions have no timing
-view in the configuration yet, because sign-off needs a typical view beside
-the slow and fast ones that layout writes. Paths into the partitions are
-therefore not judged at the top.
+match and the early runs pass. At the top, with the partitions' slow, typical
+and fast views, 172 outputs are unconstrained in both modes: the 43 AXI4
+outputs of each slice that the interface fixes (AxLEN, AxSIZE, AxBURST, WSTRB,
+WLAST) are constants inside ``cru_slice``, and its timing view has no arc for
+them. They stand in ``signoff/pending`` for the early runs, which are then
+partial with that check open.
 
 The four-state simulation of the top's bench (``make sim-TEST``) fails the
 ``workload`` and ``apb`` runs, the only two tried, at the first clock edge. The credit assertions of the bank arbiter

@@ -22,18 +22,17 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# Sign-off needs each partition's timing view at the slow, typical and fast
-# corners. Layout writes the slow and fast ones so far, so lib is left out
-# until the typical view exists, and the paths into the partitions are not judged.
 [[macro]]
 name = "cru_order"
 lef = "build/cru_order/views/cru_order.lef"
 gds = "build/cru_order/6_final.gds"
+lib = { slow = "build/cru_order/views/cru_order.slow.lib", typical = "build/cru_order/views/cru_order.typical.lib", fast = "build/cru_order/views/cru_order.fast.lib" }
 
 [[macro]]
 name = "cru_slice"
 lef = "build/cru_slice/views/cru_slice.lef"
 gds = "build/cru_slice/6_final.gds"
+lib = { slow = "build/cru_slice/views/cru_slice.slow.lib", typical = "build/cru_slice/views/cru_slice.typical.lib", fast = "build/cru_slice/views/cru_slice.fast.lib" }
 
 # apb bridge
 [[crossing]]
