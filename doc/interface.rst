@@ -26,12 +26,12 @@ pclk           in   1      APB clock, 10 ns, asynchronous to ``clk``
 presetn        in   1      APB reset, asserted low asynchronously, released
                            through a synchronizer
 scan_en        in   1      scan shift enable, 0 in functional operation
-scan_in        in   25     scan chain inputs
-scan_out       out  25     scan chain outputs
+scan_in        in   29     scan chain inputs
+scan_out       out  29     scan chain outputs
 =============  ===  =====  ===============================================
 
 The scan chains are, from bit 0 upwards: two ``clk`` chains and one ``pclk``
-chain of the top, six chains of ``cru_order``, and four chains of each of
+chain of the top, six chains of ``cru_order``, and five chains of each of
 ``u_slice0`` to ``u_slice3``.
 
 Reset lengths
@@ -109,7 +109,8 @@ keep if the version equals C and revoke otherwise. A check whose version word
 cannot be read (AXI4 read response other than OKAY) is answered revoke.
 
 A check whose granule lies inside a pending range is held until that range
-is acknowledged, and is then looked up. A held check blocks the checks behind
+is acknowledged, and is then looked up. A check transferred in the cycle
+before a free becomes pending, or later, is compared with that free. A held check blocks the checks behind
 it on the same port, so ``chk<p>_ready`` falls once the skid buffer is full.
 
 A hit is answered 9 cycles after the cycle in which ``chk<p>_valid`` and
@@ -137,8 +138,8 @@ The range is rounded out to whole granules, with
 computed with a 41-bit sum, and is clipped to the colored region
 (``region_base << 5`` to ``region_limit << 5``). A free with nothing left
 after clipping, such as one of length 0, is acknowledged without a bump and
-without becoming pending. Any other free becomes pending two cycles after
-its transfer and stays pending until it is acknowledged.
+without becoming pending. Any other free becomes pending exactly two cycles
+after its transfer and stays pending until it is acknowledged.
 
 A pending free increments, modulo 16, the version of every granule of the
 clipped range. It is acknowledged once every version word that it touches has
@@ -166,47 +167,43 @@ whz<h>_grant    out  1      the oldest accepted request may write
 A request whose line overlaps a pending range waits until every such range
 is acknowledged. Grants return in request order on each port, so a waiting
 request also delays every later request on its port. A request that overlaps
-no pending range is granted two cycles after its transfer at the earliest.
+no pending range is granted three cycles after its transfer at the earliest.
+A request transferred in the cycle in which a free becomes pending, or later,
+is compared with that free.
 
 AXI4 ports
 ----------
 
 Each slice has one AXI4 manager port, ``axi0_`` to ``axi3_``, with 128-bit
-data and single-beat bursts. Only the signals below are present; the
-subordinate must treat AxCACHE as 0, AxPROT as 0 and AxLOCK as normal.
+data. Every transfer is a single beat of 16 bytes with every byte written, so
+the port carries no AxLEN, AxSIZE, AxBURST, WSTRB, WLAST or RLAST, and the
+subordinate must take their default values: a length of one beat, the full
+data width, an incrementing burst and all byte lanes. AxCACHE, AxPROT and
+AxLOCK are likewise absent and taken as 0 (normal, non-cacheable access).
 
 ================  ===  =====  ============================================
 Port              Dir  Width  Description
 ================  ===  =====  ============================================
 axi<s>_awvalid    out  1
 axi<s>_awready    in   1
-axi<s>_awid       out  5      {bank in slice, 000}
+axi<s>_awid       out  1      the bank in the slice
 axi<s>_awaddr     out  40     ``tag_base + 16 * relative word``
-axi<s>_awlen      out  8      0
-axi<s>_awsize     out  3      4 (16 bytes)
-axi<s>_awburst    out  2      1 (INCR)
 axi<s>_wvalid     out  1
 axi<s>_wready     in   1
 axi<s>_wdata      out  128    the version word, granule 0 in bits 3:0
-axi<s>_wstrb      out  16     all ones
-axi<s>_wlast      out  1      1
 axi<s>_bvalid     in   1
 axi<s>_bready     out  1
-axi<s>_bid        in   5
+axi<s>_bid        in   1
 axi<s>_bresp      in   2
 axi<s>_arvalid    out  1
 axi<s>_arready    in   1
-axi<s>_arid       out  5      {bank in slice, miss entry}
+axi<s>_arid       out  4      {bank in slice, miss entry}
 axi<s>_araddr     out  40
-axi<s>_arlen      out  8      0
-axi<s>_arsize     out  3      4
-axi<s>_arburst    out  2      1
 axi<s>_rvalid     in   1
 axi<s>_rready     out  1
-axi<s>_rid        in   5
+axi<s>_rid        in   4
 axi<s>_rdata      in   128
 axi<s>_rresp      in   2
-axi<s>_rlast      in   1
 ================  ===  =====  ============================================
 
 Each bank sends all its writes on one ID, so two writes of one word reach
@@ -225,7 +222,7 @@ Port            Dir  Width  Description
 apb_psel        in   1
 apb_penable     in   1
 apb_pwrite      in   1
-apb_paddr       in   12     bits 1:0 are ignored
+apb_paddr       in   10     byte address bits 11:2
 apb_pwdata      in   32
 apb_prdata      out  32
 apb_pready      out  1
@@ -238,7 +235,8 @@ Registers
 Each access crosses to the ``clk`` domain and back, so it takes several
 ``pclk`` cycles. An address not listed, a write to a read-only register and
 any access while the main domain is in reset complete with PSLVERR and no
-effect. All registers reset with ``rst_n``.
+effect. An access during a main reset completes in its first access-phase
+cycle, without wait states. All registers reset with ``rst_n``.
 
 ======  ===============  ===  ====================================================
 Offset  Name             Acc  Contents

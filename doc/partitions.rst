@@ -11,8 +11,12 @@ one AXI4 port. Buses that repeat for each lane or bank are flattened, lane
 or bank 0 in the lowest bits. Global bank ``b`` is bank ``b mod 2`` of slice
 ``b / 2``.
 
-Every signal that crosses a partition edge is driven by a register, except
-the configuration, which is static while traffic runs.
+Every signal that crosses a partition edge is driven by a register and is
+registered again where it arrives. The configuration is registered once more
+inside each partition before any logic uses it. The write-hazard ports come
+from the middle of the die's south edge, about 350 um from ``cru_order``, so
+the top registers them near their pins in both directions, and the hazard
+port's skid buffer allows for the two extra cycles.
 
 Schedule
 --------
@@ -75,8 +79,8 @@ clk                in   1
 rst                in   1            synchronous reset from a top register
 slice_index        in   2            tied at the top: the slice's number
 scan_en            in   1
-scan_in            in   4
-scan_out           out  4
+scan_in            in   5
+scan_out           out  5
 cfg_tag_base       in   36           tag storage base, bits 39:4
 init_start         in   1            pulse: invalidate every tag again
 req_valid          in   2            an operation in this cycle

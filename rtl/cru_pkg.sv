@@ -56,16 +56,19 @@ package cru_pkg;
   localparam int WRITEBACK_ENTRIES = 4;
 
   // axi
-  localparam int AXI_ID_BITS = 5;
+  localparam int AXI_BANK_BITS = (BANKS_PER_SLICE > 1) ? $clog2(BANKS_PER_SLICE) : 1;
+  localparam int AXI_WRITE_ID_BITS = AXI_BANK_BITS;
+  localparam int AXI_READ_ID_BITS = AXI_BANK_BITS + 3;
   localparam int AXI_DATA_BITS = 128;
   localparam int AXI_STRB_BITS = 16;
 
   // apb
+  localparam int APB_ADDR_LSB = 2;
   localparam int APB_ADDR_BITS = 12;
   localparam int APB_DATA_BITS = 32;
 
   // scan chains per level
-  localparam int SLICE_SCAN_CHAINS = 4;
+  localparam int SLICE_SCAN_CHAINS = 5;
   localparam int ORDER_SCAN_CHAINS = 6;
   localparam int TOP_CLK_SCAN_CHAINS = 2;
   localparam int TOP_PCLK_SCAN_CHAINS = 1;
