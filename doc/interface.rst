@@ -167,7 +167,7 @@ whz<h>_grant    out  1      the oldest accepted request may write
 A request whose line overlaps a pending range waits until every such range
 is acknowledged. Grants return in request order on each port, so a waiting
 request also delays every later request on its port. A request that overlaps
-no pending range is granted three cycles after its transfer at the earliest.
+no pending range is granted four cycles after its transfer at the earliest.
 A request transferred in the cycle in which a free becomes pending, or later,
 is compared with that free.
 
