@@ -42,33 +42,24 @@ module cru_slice
 
   output logic                                   axi_awvalid,
   input  logic                                   axi_awready,
-  output logic [AXI_ID_BITS-1:0]                 axi_awid,
+  output logic [AXI_WRITE_ID_BITS-1:0]           axi_awid,
   output logic [ADDR_BITS-1:0]                   axi_awaddr,
-  output logic [7:0]                             axi_awlen,
-  output logic [2:0]                             axi_awsize,
-  output logic [1:0]                             axi_awburst,
   output logic                                   axi_wvalid,
   input  logic                                   axi_wready,
   output logic [AXI_DATA_BITS-1:0]               axi_wdata,
-  output logic [AXI_STRB_BITS-1:0]               axi_wstrb,
-  output logic                                   axi_wlast,
   input  logic                                   axi_bvalid,
   output logic                                   axi_bready,
-  input  logic [AXI_ID_BITS-1:0]                 axi_bid,
+  input  logic [AXI_WRITE_ID_BITS-1:0]           axi_bid,
   input  logic [1:0]                             axi_bresp,
   output logic                                   axi_arvalid,
   input  logic                                   axi_arready,
-  output logic [AXI_ID_BITS-1:0]                 axi_arid,
+  output logic [AXI_READ_ID_BITS-1:0]            axi_arid,
   output logic [ADDR_BITS-1:0]                   axi_araddr,
-  output logic [7:0]                             axi_arlen,
-  output logic [2:0]                             axi_arsize,
-  output logic [1:0]                             axi_arburst,
   input  logic                                   axi_rvalid,
   output logic                                   axi_rready,
-  input  logic [AXI_ID_BITS-1:0]                 axi_rid,
+  input  logic [AXI_READ_ID_BITS-1:0]            axi_rid,
   input  logic [AXI_DATA_BITS-1:0]               axi_rdata,
-  input  logic [1:0]                             axi_rresp,
-  input  logic                                   axi_rlast
+  input  logic [1:0]                             axi_rresp
 );
 
   localparam int LINE_BITS = TAG_BITS + SET_BITS;
@@ -84,6 +75,15 @@ module cru_slice
   always_ff @(posedge clk) begin
     bank_rst <= {BANKS_PER_SLICE{rst}};
     port_rst <= rst;
+  end
+
+  // configuration
+  // The tag storage base is static while traffic runs, and its wire from the
+  // top is long, so it is registered on arrival and only the copy is used.
+  logic [GRANULE_BITS-1:0] tag_base;
+
+  always_ff @(posedge clk) begin
+    tag_base <= cfg_tag_base;
   end
 
   // banks
@@ -159,8 +159,9 @@ module cru_slice
   cru_slice_axi u_axi (
     .clk(clk),
     .rst(port_rst),
+    .scan_en(scan_en),
     .slice_index(slice_index),
-    .cfg_tag_base(cfg_tag_base),
+    .cfg_tag_base(tag_base),
     .ar_valid(ar_valid),
     .ar_entry(ar_entry),
     .ar_line(ar_line),
@@ -180,14 +181,9 @@ module cru_slice
     .axi_awready(axi_awready),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
-    .axi_awlen(axi_awlen),
-    .axi_awsize(axi_awsize),
-    .axi_awburst(axi_awburst),
     .axi_wvalid(axi_wvalid),
     .axi_wready(axi_wready),
     .axi_wdata(axi_wdata),
-    .axi_wstrb(axi_wstrb),
-    .axi_wlast(axi_wlast),
     .axi_bvalid(axi_bvalid),
     .axi_bready(axi_bready),
     .axi_bid(axi_bid),
@@ -196,15 +192,11 @@ module cru_slice
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),
     .axi_araddr(axi_araddr),
-    .axi_arlen(axi_arlen),
-    .axi_arsize(axi_arsize),
-    .axi_arburst(axi_arburst),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
-    .axi_rresp(axi_rresp),
-    .axi_rlast(axi_rlast)
+    .axi_rresp(axi_rresp)
   );
 
 endmodule

@@ -6,6 +6,7 @@ module cru_slice_axi
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
   input  logic [1:0]                            slice_index,
   input  logic [GRANULE_BITS-1:0]               cfg_tag_base,
 
@@ -27,36 +28,27 @@ module cru_slice_axi
 
   output logic                                  axi_awvalid,
   input  logic                                  axi_awready,
-  output logic [AXI_ID_BITS-1:0]                axi_awid,
+  output logic [AXI_WRITE_ID_BITS-1:0]          axi_awid,
   output logic [ADDR_BITS-1:0]                  axi_awaddr,
-  output logic [7:0]                            axi_awlen,
-  output logic [2:0]                            axi_awsize,
-  output logic [1:0]                            axi_awburst,
   output logic                                  axi_wvalid,
   input  logic                                  axi_wready,
   output logic [AXI_DATA_BITS-1:0]              axi_wdata,
-  output logic [AXI_STRB_BITS-1:0]              axi_wstrb,
-  output logic                                  axi_wlast,
   input  logic                                  axi_bvalid,
   output logic                                  axi_bready,
-  input  logic [AXI_ID_BITS-1:0]                axi_bid,
+  input  logic [AXI_WRITE_ID_BITS-1:0]          axi_bid,
   input  logic [1:0]                            axi_bresp,
   output logic                                  axi_arvalid,
   input  logic                                  axi_arready,
-  output logic [AXI_ID_BITS-1:0]                axi_arid,
+  output logic [AXI_READ_ID_BITS-1:0]           axi_arid,
   output logic [ADDR_BITS-1:0]                  axi_araddr,
-  output logic [7:0]                            axi_arlen,
-  output logic [2:0]                            axi_arsize,
-  output logic [1:0]                            axi_arburst,
   input  logic                                  axi_rvalid,
   output logic                                  axi_rready,
-  input  logic [AXI_ID_BITS-1:0]                axi_rid,
+  input  logic [AXI_READ_ID_BITS-1:0]           axi_rid,
   input  logic [AXI_DATA_BITS-1:0]              axi_rdata,
-  input  logic [1:0]                            axi_rresp,
-  input  logic                                  axi_rlast
+  input  logic [1:0]                            axi_rresp
 );
 
-  localparam int BANK_BITS_IN_ID = AXI_ID_BITS - ENTRY_BITS;
+  localparam int BANK_BITS_IN_ID = AXI_BANK_BITS;
   localparam int OFFSET_BITS = ADDR_BITS - GRANULE_BITS;
 
   function automatic logic [BANKS_PER_SLICE-1:0] round_robin(
@@ -93,16 +85,6 @@ module cru_slice_axi
              + GRANULE_BITS'(bank);
     word_address = {base + relative, OFFSET_BITS'(0)};
   endfunction
-
-  // fixed burst fields
-  assign axi_arlen = 8'd0;
-  assign axi_arsize = 3'd4;
-  assign axi_arburst = 2'b01;
-  assign axi_awlen = 8'd0;
-  assign axi_awsize = 3'd4;
-  assign axi_awburst = 2'b01;
-  assign axi_wstrb = '1;
-  assign axi_wlast = 1'b1;
 
   // read address channel
   // A new address is loaded only into an empty channel register, so the
@@ -143,7 +125,7 @@ module cru_slice_axi
       ar_busy <= 1'b1;
       axi_arid <= {BANK_BITS_IN_ID'(ar_bank), ar_winner_entry};
       ar_last <= ar_bank;
-    end else if (axi_arready) begin
+    end else if (ar_busy && axi_arready) begin
       axi_arvalid <= 1'b0;
       ar_busy <= 1'b0;
     end
@@ -192,14 +174,14 @@ module cru_slice_axi
       axi_wvalid <= 1'b1;
       aw_busy <= 1'b1;
       w_busy <= 1'b1;
-      axi_awid <= {BANK_BITS_IN_ID'(write_bank), ENTRY_BITS'(0)};
+      axi_awid <= AXI_WRITE_ID_BITS'(write_bank);
       write_last <= write_bank;
     end else begin
-      if (axi_awready) begin
+      if (aw_busy && axi_awready) begin
         axi_awvalid <= 1'b0;
         aw_busy <= 1'b0;
       end
-      if (axi_wready) begin
+      if (w_busy && axi_wready) begin
         axi_wvalid <= 1'b0;
         w_busy <= 1'b0;
       end
@@ -215,11 +197,16 @@ module cru_slice_axi
 
   // read data channel
   // Every bank takes a read response in the cycle after it arrives, so
-  // ready is held high outside reset.
-  logic                   r_open;
-  logic                   r_stage_valid;
-  logic [AXI_ID_BITS-1:0] r_stage_id;
-  logic [1:0]             r_stage_resp;
+  // ready is held high outside reset. The response registers load only on a
+  // transfer, so that an unknown bus before reset never reaches them.
+  logic                        r_open;
+  logic                        r_take;
+  logic                        r_gated_clk;
+  logic                        r_stage_valid;
+  logic [AXI_READ_ID_BITS-1:0] r_stage_id;
+  logic [1:0]                  r_stage_resp;
+
+  assign r_take = axi_rvalid && r_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,18 +216,25 @@ module cru_slice_axi
     end else begin
       axi_rready <= 1'b1;
       r_open <= 1'b1;
-      r_stage_valid <= axi_rvalid && r_open;
+      r_stage_valid <= r_take;
     end
   end
 
-  always_ff @(posedge clk) begin
+  cru_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(r_take),
+    .test_enable(scan_en),
+    .gated_clk(r_gated_clk)
+  );
+
+  always_ff @(posedge r_gated_clk) begin
     r_stage_id <= axi_rid;
     r_stage_resp <= axi_rresp;
     r_data <= axi_rdata;
   end
 
   for (genvar bank = 0; bank < BANKS_PER_SLICE; bank++) begin : g_read
-    assign r_valid[bank] = r_stage_valid && r_stage_id[AXI_ID_BITS-1:ENTRY_BITS] == BANK_BITS_IN_ID'(bank);
+    assign r_valid[bank] = r_stage_valid && r_stage_id[AXI_READ_ID_BITS-1:ENTRY_BITS] == BANK_BITS_IN_ID'(bank);
   end
 
   assign r_entry = r_stage_id[ENTRY_BITS-1:0];
@@ -251,12 +245,15 @@ module cru_slice_axi
   // ahead, so that it can keep a failed-read bump completion out of the
   // cycle in which the response completes its bump.
   logic                       b_open;
+  logic                       b_take;
   logic                       b_first_valid;
   logic [BANK_BITS_IN_ID-1:0] b_first_bank;
   logic [1:0]                 b_first_resp;
   logic                       b_second_valid;
   logic [BANK_BITS_IN_ID-1:0] b_second_bank;
   logic [1:0]                 b_second_resp;
+
+  assign b_take = axi_bvalid && b_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,16 +264,20 @@ module cru_slice_axi
     end else begin
       axi_bready <= 1'b1;
       b_open <= 1'b1;
-      b_first_valid <= axi_bvalid && b_open;
+      b_first_valid <= b_take;
       b_second_valid <= b_first_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_first_bank <= axi_bid[AXI_ID_BITS-1:ENTRY_BITS];
-    b_first_resp <= axi_bresp;
-    b_second_bank <= b_first_bank;
-    b_second_resp <= b_first_resp;
+    if (b_take) begin
+      b_first_bank <= BANK_BITS_IN_ID'(axi_bid);
+      b_first_resp <= axi_bresp;
+    end
+    if (b_first_valid) begin
+      b_second_bank <= b_first_bank;
+      b_second_resp <= b_first_resp;
+    end
   end
 
   for (genvar bank = 0; bank < BANKS_PER_SLICE; bank++) begin : g_response

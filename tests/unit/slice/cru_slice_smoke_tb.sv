@@ -49,33 +49,24 @@ module cru_slice_smoke_tb;
 
   logic                     axi_awvalid;
   logic                     axi_awready;
-  logic [AXI_ID_BITS-1:0]   axi_awid;
+  logic [AXI_WRITE_ID_BITS-1:0] axi_awid;
   logic [ADDR_BITS-1:0]     axi_awaddr;
-  logic [7:0]               axi_awlen;
-  logic [2:0]               axi_awsize;
-  logic [1:0]               axi_awburst;
   logic                     axi_wvalid;
   logic                     axi_wready;
   logic [DATA_BITS-1:0]     axi_wdata;
-  logic [AXI_STRB_BITS-1:0] axi_wstrb;
-  logic                     axi_wlast;
   logic                     axi_bvalid;
   logic                     axi_bready;
-  logic [AXI_ID_BITS-1:0]   axi_bid;
+  logic [AXI_WRITE_ID_BITS-1:0] axi_bid;
   logic [1:0]               axi_bresp;
   logic                     axi_arvalid;
   logic                     axi_arready;
-  logic [AXI_ID_BITS-1:0]   axi_arid;
+  logic [AXI_READ_ID_BITS-1:0] axi_arid;
   logic [ADDR_BITS-1:0]     axi_araddr;
-  logic [7:0]               axi_arlen;
-  logic [2:0]               axi_arsize;
-  logic [1:0]               axi_arburst;
   logic                     axi_rvalid;
   logic                     axi_rready;
-  logic [AXI_ID_BITS-1:0]   axi_rid;
+  logic [AXI_READ_ID_BITS-1:0] axi_rid;
   logic [DATA_BITS-1:0]     axi_rdata;
   logic [1:0]               axi_rresp;
-  logic                     axi_rlast;
 
   cru_slice dut (
     .clk(clk),
@@ -118,14 +109,9 @@ module cru_slice_smoke_tb;
     .axi_awready(axi_awready),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
-    .axi_awlen(axi_awlen),
-    .axi_awsize(axi_awsize),
-    .axi_awburst(axi_awburst),
     .axi_wvalid(axi_wvalid),
     .axi_wready(axi_wready),
     .axi_wdata(axi_wdata),
-    .axi_wstrb(axi_wstrb),
-    .axi_wlast(axi_wlast),
     .axi_bvalid(axi_bvalid),
     .axi_bready(axi_bready),
     .axi_bid(axi_bid),
@@ -134,19 +120,16 @@ module cru_slice_smoke_tb;
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),
     .axi_araddr(axi_araddr),
-    .axi_arlen(axi_arlen),
-    .axi_arsize(axi_arsize),
-    .axi_arburst(axi_arburst),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
-    .axi_rresp(axi_rresp),
-    .axi_rlast(axi_rlast)
+    .axi_rresp(axi_rresp)
   );
 
   int cycle = 0;
   int errors = 0;
+  int reset_age = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -170,6 +153,10 @@ module cru_slice_smoke_tb;
     return {TAG_BASE + relative, 4'b0000};
   endfunction
 
+  function automatic int bank_of(input logic [ADDR_BITS-1:0] address);
+    return int'((address[ADDR_BITS-1:4] - TAG_BASE) % B);
+  endfunction
+
   function automatic logic [DATA_BITS-1:0] stored(input logic [ADDR_BITS-1:0] address);
     if (memory.exists(address)) return memory[address];
     return {4{address[31:0] ^ 32'h9e37_79b9}};
@@ -181,9 +168,9 @@ module cru_slice_smoke_tb;
 
   // read channel
   typedef struct {
-    logic [AXI_ID_BITS-1:0] id;
-    logic [ADDR_BITS-1:0]   address;
-    int                     due;
+    logic [AXI_READ_ID_BITS-1:0] id;
+    logic [ADDR_BITS-1:0]        address;
+    int                          due;
   } read_t;
 
   read_t reads[$];
@@ -191,11 +178,13 @@ module cru_slice_smoke_tb;
 
   always @(posedge clk) begin
     if (rst) begin
-      axi_arready <= 1'b0;
-      axi_rvalid <= 1'b0;
+      if (reset_age > 3) begin
+        axi_arready <= 1'b0;
+        axi_rvalid <= 1'b0;
+      end
     end else begin
       if (axi_arvalid && axi_arready) begin
-        if (axi_arlen != 0 || axi_arsize != 3'd4 || axi_arburst != 2'b01) fail("read burst fields");
+        if (int'(axi_arid >> 3) != bank_of(axi_araddr)) fail("read ID does not name the bank");
         reads.push_back('{axi_arid, axi_araddr, cycle + 5 + ($urandom % 8)});
         read_count++;
       end
@@ -215,22 +204,21 @@ module cru_slice_smoke_tb;
         axi_rid <= read.id;
         axi_rdata <= stored(read.address);
         axi_rresp <= read_fails.exists(read.address) ? 2'b10 : 2'b00;
-        axi_rlast <= 1'b1;
       end
     end
   end
 
   // write channels
   typedef struct {
-    logic [AXI_ID_BITS-1:0] id;
-    logic [ADDR_BITS-1:0]   address;
+    logic [AXI_WRITE_ID_BITS-1:0] id;
+    logic [ADDR_BITS-1:0]         address;
   } write_address_t;
 
   typedef struct {
-    logic [AXI_ID_BITS-1:0] id;
-    logic [ADDR_BITS-1:0]   address;
-    logic [DATA_BITS-1:0]   data;
-    int                     due;
+    logic [AXI_WRITE_ID_BITS-1:0] id;
+    logic [ADDR_BITS-1:0]         address;
+    logic [DATA_BITS-1:0]         data;
+    int                           due;
   } write_t;
 
   write_address_t     write_addresses[$];
@@ -239,17 +227,17 @@ module cru_slice_smoke_tb;
 
   always @(posedge clk) begin
     if (rst) begin
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_bvalid <= 1'b0;
+      if (reset_age > 3) begin
+        axi_awready <= 1'b0;
+        axi_wready <= 1'b0;
+        axi_bvalid <= 1'b0;
+      end
     end else begin
       if (axi_awvalid && axi_awready) begin
-        if (axi_awlen != 0 || axi_awsize != 3'd4 || axi_awburst != 2'b01) fail("write burst fields");
-        if (axi_awid[2:0] != 3'b000) fail("write ID low bits");
+        if (int'(axi_awid) != bank_of(axi_awaddr)) fail("write ID does not name the bank");
         write_addresses.push_back('{axi_awid, axi_awaddr});
       end
       if (axi_wvalid && axi_wready) begin
-        if (axi_wstrb != '1 || !axi_wlast) fail("write strobes");
         write_beats.push_back(axi_wdata);
       end
       while (write_addresses.size() != 0 && write_beats.size() != 0) begin
@@ -306,19 +294,17 @@ module cru_slice_smoke_tb;
     last_wdata <= axi_wdata;
   end
 
-  // no unknown control output after reset
-  int reset_cycles = 0;
-
+  // no unknown control output once reset has acted
+  // The AXI4 inputs are left unknown for the first reset cycles, as a
+  // subordinate that has not yet seen ARESETn may drive them.
   always @(posedge clk) begin
-    reset_cycles <= rst ? 0 : reset_cycles + 1;
-    if (reset_cycles > 2) begin
+    if (rst) reset_age <= reset_age + 1;
+    if (reset_age > 2) begin
       if ($isunknown({rsp_ready, rsp_hit_valid, rsp_hit_revoke, rsp_credit, rsp_miss_valid, rsp_miss_port,
                       rsp_miss_id, rsp_miss_epoch, rsp_miss_revoke, rsp_done_valid, rsp_done_slot,
                       rsp_done_error, rsp_fill_req, evt_miss, evt_read_error, evt_write_error, scan_out}))
         fail("unknown response output");
-      if ($isunknown({axi_awvalid, axi_awid, axi_awlen, axi_awsize, axi_awburst, axi_wvalid, axi_wstrb,
-                      axi_wlast, axi_bready, axi_arvalid, axi_arid, axi_arlen, axi_arsize, axi_arburst,
-                      axi_rready}))
+      if ($isunknown({axi_awvalid, axi_awid, axi_wvalid, axi_bready, axi_arvalid, axi_arid, axi_rready}))
         fail("unknown AXI4 control output");
     end
   end

@@ -8,7 +8,3 @@ lint_off -rule DECLFILENAME -file "*tb/models/asap7_icg.sv"
 
 // scan chains are stitched in layout
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cru_slice.sv" -match "*'scan_in'*"
-
-// single-beat bursts and one write ID per bank
-lint_off -rule UNUSEDSIGNAL -file "*rtl/cru_slice_axi.sv" -match "*'axi_bid'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/cru_slice_axi.sv" -match "*'axi_rlast'*"
