@@ -102,128 +102,92 @@ module cru
 
   output logic                           axi0_awvalid,
   input  logic                           axi0_awready,
-  output logic [AXI_ID_BITS-1:0]         axi0_awid,
+  output logic [AXI_WRITE_ID_BITS-1:0]   axi0_awid,
   output logic [ADDR_BITS-1:0]           axi0_awaddr,
-  output logic [8-1:0]                   axi0_awlen,
-  output logic [3-1:0]                   axi0_awsize,
-  output logic [2-1:0]                   axi0_awburst,
   output logic                           axi0_wvalid,
   input  logic                           axi0_wready,
   output logic [AXI_DATA_BITS-1:0]       axi0_wdata,
-  output logic [AXI_STRB_BITS-1:0]       axi0_wstrb,
-  output logic                           axi0_wlast,
   input  logic                           axi0_bvalid,
   output logic                           axi0_bready,
-  input  logic [AXI_ID_BITS-1:0]         axi0_bid,
+  input  logic [AXI_WRITE_ID_BITS-1:0]   axi0_bid,
   input  logic [2-1:0]                   axi0_bresp,
   output logic                           axi0_arvalid,
   input  logic                           axi0_arready,
-  output logic [AXI_ID_BITS-1:0]         axi0_arid,
+  output logic [AXI_READ_ID_BITS-1:0]    axi0_arid,
   output logic [ADDR_BITS-1:0]           axi0_araddr,
-  output logic [8-1:0]                   axi0_arlen,
-  output logic [3-1:0]                   axi0_arsize,
-  output logic [2-1:0]                   axi0_arburst,
   input  logic                           axi0_rvalid,
   output logic                           axi0_rready,
-  input  logic [AXI_ID_BITS-1:0]         axi0_rid,
+  input  logic [AXI_READ_ID_BITS-1:0]    axi0_rid,
   input  logic [AXI_DATA_BITS-1:0]       axi0_rdata,
   input  logic [2-1:0]                   axi0_rresp,
-  input  logic                           axi0_rlast,
 
   output logic                           axi1_awvalid,
   input  logic                           axi1_awready,
-  output logic [AXI_ID_BITS-1:0]         axi1_awid,
+  output logic [AXI_WRITE_ID_BITS-1:0]   axi1_awid,
   output logic [ADDR_BITS-1:0]           axi1_awaddr,
-  output logic [8-1:0]                   axi1_awlen,
-  output logic [3-1:0]                   axi1_awsize,
-  output logic [2-1:0]                   axi1_awburst,
   output logic                           axi1_wvalid,
   input  logic                           axi1_wready,
   output logic [AXI_DATA_BITS-1:0]       axi1_wdata,
-  output logic [AXI_STRB_BITS-1:0]       axi1_wstrb,
-  output logic                           axi1_wlast,
   input  logic                           axi1_bvalid,
   output logic                           axi1_bready,
-  input  logic [AXI_ID_BITS-1:0]         axi1_bid,
+  input  logic [AXI_WRITE_ID_BITS-1:0]   axi1_bid,
   input  logic [2-1:0]                   axi1_bresp,
   output logic                           axi1_arvalid,
   input  logic                           axi1_arready,
-  output logic [AXI_ID_BITS-1:0]         axi1_arid,
+  output logic [AXI_READ_ID_BITS-1:0]    axi1_arid,
   output logic [ADDR_BITS-1:0]           axi1_araddr,
-  output logic [8-1:0]                   axi1_arlen,
-  output logic [3-1:0]                   axi1_arsize,
-  output logic [2-1:0]                   axi1_arburst,
   input  logic                           axi1_rvalid,
   output logic                           axi1_rready,
-  input  logic [AXI_ID_BITS-1:0]         axi1_rid,
+  input  logic [AXI_READ_ID_BITS-1:0]    axi1_rid,
   input  logic [AXI_DATA_BITS-1:0]       axi1_rdata,
   input  logic [2-1:0]                   axi1_rresp,
-  input  logic                           axi1_rlast,
 
   output logic                           axi2_awvalid,
   input  logic                           axi2_awready,
-  output logic [AXI_ID_BITS-1:0]         axi2_awid,
+  output logic [AXI_WRITE_ID_BITS-1:0]   axi2_awid,
   output logic [ADDR_BITS-1:0]           axi2_awaddr,
-  output logic [8-1:0]                   axi2_awlen,
-  output logic [3-1:0]                   axi2_awsize,
-  output logic [2-1:0]                   axi2_awburst,
   output logic                           axi2_wvalid,
   input  logic                           axi2_wready,
   output logic [AXI_DATA_BITS-1:0]       axi2_wdata,
-  output logic [AXI_STRB_BITS-1:0]       axi2_wstrb,
-  output logic                           axi2_wlast,
   input  logic                           axi2_bvalid,
   output logic                           axi2_bready,
-  input  logic [AXI_ID_BITS-1:0]         axi2_bid,
+  input  logic [AXI_WRITE_ID_BITS-1:0]   axi2_bid,
   input  logic [2-1:0]                   axi2_bresp,
   output logic                           axi2_arvalid,
   input  logic                           axi2_arready,
-  output logic [AXI_ID_BITS-1:0]         axi2_arid,
+  output logic [AXI_READ_ID_BITS-1:0]    axi2_arid,
   output logic [ADDR_BITS-1:0]           axi2_araddr,
-  output logic [8-1:0]                   axi2_arlen,
-  output logic [3-1:0]                   axi2_arsize,
-  output logic [2-1:0]                   axi2_arburst,
   input  logic                           axi2_rvalid,
   output logic                           axi2_rready,
-  input  logic [AXI_ID_BITS-1:0]         axi2_rid,
+  input  logic [AXI_READ_ID_BITS-1:0]    axi2_rid,
   input  logic [AXI_DATA_BITS-1:0]       axi2_rdata,
   input  logic [2-1:0]                   axi2_rresp,
-  input  logic                           axi2_rlast,
 
   output logic                           axi3_awvalid,
   input  logic                           axi3_awready,
-  output logic [AXI_ID_BITS-1:0]         axi3_awid,
+  output logic [AXI_WRITE_ID_BITS-1:0]   axi3_awid,
   output logic [ADDR_BITS-1:0]           axi3_awaddr,
-  output logic [8-1:0]                   axi3_awlen,
-  output logic [3-1:0]                   axi3_awsize,
-  output logic [2-1:0]                   axi3_awburst,
   output logic                           axi3_wvalid,
   input  logic                           axi3_wready,
   output logic [AXI_DATA_BITS-1:0]       axi3_wdata,
-  output logic [AXI_STRB_BITS-1:0]       axi3_wstrb,
-  output logic                           axi3_wlast,
   input  logic                           axi3_bvalid,
   output logic                           axi3_bready,
-  input  logic [AXI_ID_BITS-1:0]         axi3_bid,
+  input  logic [AXI_WRITE_ID_BITS-1:0]   axi3_bid,
   input  logic [2-1:0]                   axi3_bresp,
   output logic                           axi3_arvalid,
   input  logic                           axi3_arready,
-  output logic [AXI_ID_BITS-1:0]         axi3_arid,
+  output logic [AXI_READ_ID_BITS-1:0]    axi3_arid,
   output logic [ADDR_BITS-1:0]           axi3_araddr,
-  output logic [8-1:0]                   axi3_arlen,
-  output logic [3-1:0]                   axi3_arsize,
-  output logic [2-1:0]                   axi3_arburst,
   input  logic                           axi3_rvalid,
   output logic                           axi3_rready,
-  input  logic [AXI_ID_BITS-1:0]         axi3_rid,
+  input  logic [AXI_READ_ID_BITS-1:0]    axi3_rid,
   input  logic [AXI_DATA_BITS-1:0]       axi3_rdata,
   input  logic [2-1:0]                   axi3_rresp,
-  input  logic                           axi3_rlast,
 
   input  logic                           apb_psel,
   input  logic                           apb_penable,
   input  logic                           apb_pwrite,
-  input  logic [APB_ADDR_BITS-1:0]       apb_paddr,
+  input  logic [APB_ADDR_BITS-1:APB_ADDR_LSB] apb_paddr,
   input  logic [APB_DATA_BITS-1:0]       apb_pwdata,
   output logic [APB_DATA_BITS-1:0]       apb_prdata,
   output logic                           apb_pready,
@@ -244,9 +208,19 @@ module cru
   logic                           init_start;
   logic                           status_idle;
 
+  logic                           order_enable;
+  logic [WORD_BITS-1:0]           order_region_base;
+  logic [WORD_BITS-1:0]           order_region_limit;
+  logic [GRANULE_BITS-1:0]        slice_tag_base;
+
+  logic [HAZARD_PORTS-1:0]        hazard_valid;
+  logic [HAZARD_PORTS-1:0]        hazard_ready;
+  logic [HAZARD_PORTS*ADDR_BITS-1:0] hazard_addr;
+  logic [HAZARD_PORTS-1:0]        hazard_grant;
+
   logic                           access_valid;
   logic                           access_write;
-  logic [APB_ADDR_BITS-1:2]       access_address;
+  logic [APB_ADDR_BITS-1:APB_ADDR_LSB] access_address;
   logic [APB_DATA_BITS-1:0]       access_write_data;
   logic [APB_DATA_BITS-1:0]       access_read_data;
   logic                           access_error;
@@ -366,6 +340,38 @@ module cru
     .init_start(init_start)
   );
 
+  // configuration edge registers
+  always_ff @(posedge clk) begin
+    order_enable <= cfg_enable;
+    order_region_base <= cfg_region_base;
+    order_region_limit <= cfg_region_limit;
+    slice_tag_base <= cfg_tag_base;
+  end
+
+  // write-hazard edge registers
+  // Only a request transferred at the pins is passed on, and the hazard port
+  // takes it whatever its own ready is by then, because its skid buffer
+  // covers the extra cycle each way.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hazard_valid <= '0;
+      whz0_ready <= 1'b0;
+      whz1_ready <= 1'b0;
+      whz0_grant <= 1'b0;
+      whz1_grant <= 1'b0;
+    end else begin
+      hazard_valid <= {whz1_valid && whz1_ready, whz0_valid && whz0_ready};
+      whz0_ready <= hazard_ready[0];
+      whz1_ready <= hazard_ready[1];
+      whz0_grant <= hazard_grant[0];
+      whz1_grant <= hazard_grant[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hazard_addr <= {whz1_addr, whz0_addr};
+  end
+
   // check and order partition
   cru_order u_order (
     .clk(clk),
@@ -389,13 +395,13 @@ module cru
     .free_ack_valid(free_ack_valid),
     .free_ack_id(free_ack_id),
     .free_ack_error(free_ack_error),
-    .whz_valid({whz1_valid, whz0_valid}),
-    .whz_ready({whz1_ready, whz0_ready}),
-    .whz_addr({whz1_addr, whz0_addr}),
-    .whz_grant({whz1_grant, whz0_grant}),
-    .cfg_enable(cfg_enable),
-    .cfg_region_base(cfg_region_base),
-    .cfg_region_limit(cfg_region_limit),
+    .whz_valid(hazard_valid),
+    .whz_ready(hazard_ready),
+    .whz_addr(hazard_addr),
+    .whz_grant(hazard_grant),
+    .cfg_enable(order_enable),
+    .cfg_region_base(order_region_base),
+    .cfg_region_limit(order_region_limit),
     .lane_valid(lane_valid),
     .lane_set(lane_set),
     .lane_tag(lane_tag),
@@ -469,7 +475,7 @@ module cru
     .scan_en(scan_en),
     .scan_in(scan_in[SLICE_SCAN_BASE + 0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out(scan_out[SLICE_SCAN_BASE + 0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .cfg_tag_base(cfg_tag_base),
+    .cfg_tag_base(slice_tag_base),
     .init_start(init_start),
     .req_valid(req_valid[0*BANKS_PER_SLICE +: BANKS_PER_SLICE]),
     .req_op(req_op[0*BANKS_PER_SLICE*2 +: BANKS_PER_SLICE*2]),
@@ -503,14 +509,9 @@ module cru
     .axi_awready(axi0_awready),
     .axi_awid(axi0_awid),
     .axi_awaddr(axi0_awaddr),
-    .axi_awlen(axi0_awlen),
-    .axi_awsize(axi0_awsize),
-    .axi_awburst(axi0_awburst),
     .axi_wvalid(axi0_wvalid),
     .axi_wready(axi0_wready),
     .axi_wdata(axi0_wdata),
-    .axi_wstrb(axi0_wstrb),
-    .axi_wlast(axi0_wlast),
     .axi_bvalid(axi0_bvalid),
     .axi_bready(axi0_bready),
     .axi_bid(axi0_bid),
@@ -519,15 +520,11 @@ module cru
     .axi_arready(axi0_arready),
     .axi_arid(axi0_arid),
     .axi_araddr(axi0_araddr),
-    .axi_arlen(axi0_arlen),
-    .axi_arsize(axi0_arsize),
-    .axi_arburst(axi0_arburst),
     .axi_rvalid(axi0_rvalid),
     .axi_rready(axi0_rready),
     .axi_rid(axi0_rid),
     .axi_rdata(axi0_rdata),
-    .axi_rresp(axi0_rresp),
-    .axi_rlast(axi0_rlast)
+    .axi_rresp(axi0_rresp)
   );
 
   cru_slice u_slice1 (
@@ -537,7 +534,7 @@ module cru
     .scan_en(scan_en),
     .scan_in(scan_in[SLICE_SCAN_BASE + 1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out(scan_out[SLICE_SCAN_BASE + 1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .cfg_tag_base(cfg_tag_base),
+    .cfg_tag_base(slice_tag_base),
     .init_start(init_start),
     .req_valid(req_valid[1*BANKS_PER_SLICE +: BANKS_PER_SLICE]),
     .req_op(req_op[1*BANKS_PER_SLICE*2 +: BANKS_PER_SLICE*2]),
@@ -571,14 +568,9 @@ module cru
     .axi_awready(axi1_awready),
     .axi_awid(axi1_awid),
     .axi_awaddr(axi1_awaddr),
-    .axi_awlen(axi1_awlen),
-    .axi_awsize(axi1_awsize),
-    .axi_awburst(axi1_awburst),
     .axi_wvalid(axi1_wvalid),
     .axi_wready(axi1_wready),
     .axi_wdata(axi1_wdata),
-    .axi_wstrb(axi1_wstrb),
-    .axi_wlast(axi1_wlast),
     .axi_bvalid(axi1_bvalid),
     .axi_bready(axi1_bready),
     .axi_bid(axi1_bid),
@@ -587,15 +579,11 @@ module cru
     .axi_arready(axi1_arready),
     .axi_arid(axi1_arid),
     .axi_araddr(axi1_araddr),
-    .axi_arlen(axi1_arlen),
-    .axi_arsize(axi1_arsize),
-    .axi_arburst(axi1_arburst),
     .axi_rvalid(axi1_rvalid),
     .axi_rready(axi1_rready),
     .axi_rid(axi1_rid),
     .axi_rdata(axi1_rdata),
-    .axi_rresp(axi1_rresp),
-    .axi_rlast(axi1_rlast)
+    .axi_rresp(axi1_rresp)
   );
 
   cru_slice u_slice2 (
@@ -605,7 +593,7 @@ module cru
     .scan_en(scan_en),
     .scan_in(scan_in[SLICE_SCAN_BASE + 2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out(scan_out[SLICE_SCAN_BASE + 2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .cfg_tag_base(cfg_tag_base),
+    .cfg_tag_base(slice_tag_base),
     .init_start(init_start),
     .req_valid(req_valid[2*BANKS_PER_SLICE +: BANKS_PER_SLICE]),
     .req_op(req_op[2*BANKS_PER_SLICE*2 +: BANKS_PER_SLICE*2]),
@@ -639,14 +627,9 @@ module cru
     .axi_awready(axi2_awready),
     .axi_awid(axi2_awid),
     .axi_awaddr(axi2_awaddr),
-    .axi_awlen(axi2_awlen),
-    .axi_awsize(axi2_awsize),
-    .axi_awburst(axi2_awburst),
     .axi_wvalid(axi2_wvalid),
     .axi_wready(axi2_wready),
     .axi_wdata(axi2_wdata),
-    .axi_wstrb(axi2_wstrb),
-    .axi_wlast(axi2_wlast),
     .axi_bvalid(axi2_bvalid),
     .axi_bready(axi2_bready),
     .axi_bid(axi2_bid),
@@ -655,15 +638,11 @@ module cru
     .axi_arready(axi2_arready),
     .axi_arid(axi2_arid),
     .axi_araddr(axi2_araddr),
-    .axi_arlen(axi2_arlen),
-    .axi_arsize(axi2_arsize),
-    .axi_arburst(axi2_arburst),
     .axi_rvalid(axi2_rvalid),
     .axi_rready(axi2_rready),
     .axi_rid(axi2_rid),
     .axi_rdata(axi2_rdata),
-    .axi_rresp(axi2_rresp),
-    .axi_rlast(axi2_rlast)
+    .axi_rresp(axi2_rresp)
   );
 
   cru_slice u_slice3 (
@@ -673,7 +652,7 @@ module cru
     .scan_en(scan_en),
     .scan_in(scan_in[SLICE_SCAN_BASE + 3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out(scan_out[SLICE_SCAN_BASE + 3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .cfg_tag_base(cfg_tag_base),
+    .cfg_tag_base(slice_tag_base),
     .init_start(init_start),
     .req_valid(req_valid[3*BANKS_PER_SLICE +: BANKS_PER_SLICE]),
     .req_op(req_op[3*BANKS_PER_SLICE*2 +: BANKS_PER_SLICE*2]),
@@ -707,14 +686,9 @@ module cru
     .axi_awready(axi3_awready),
     .axi_awid(axi3_awid),
     .axi_awaddr(axi3_awaddr),
-    .axi_awlen(axi3_awlen),
-    .axi_awsize(axi3_awsize),
-    .axi_awburst(axi3_awburst),
     .axi_wvalid(axi3_wvalid),
     .axi_wready(axi3_wready),
     .axi_wdata(axi3_wdata),
-    .axi_wstrb(axi3_wstrb),
-    .axi_wlast(axi3_wlast),
     .axi_bvalid(axi3_bvalid),
     .axi_bready(axi3_bready),
     .axi_bid(axi3_bid),
@@ -723,15 +697,11 @@ module cru
     .axi_arready(axi3_arready),
     .axi_arid(axi3_arid),
     .axi_araddr(axi3_araddr),
-    .axi_arlen(axi3_arlen),
-    .axi_arsize(axi3_arsize),
-    .axi_arburst(axi3_arburst),
     .axi_rvalid(axi3_rvalid),
     .axi_rready(axi3_rready),
     .axi_rid(axi3_rid),
     .axi_rdata(axi3_rdata),
-    .axi_rresp(axi3_rresp),
-    .axi_rlast(axi3_rlast)
+    .axi_rresp(axi3_rresp)
   );
 
 endmodule

@@ -7,7 +7,7 @@ module cru_apb_bridge
   input  logic                     apb_psel,
   input  logic                     apb_penable,
   input  logic                     apb_pwrite,
-  input  logic [APB_ADDR_BITS-1:0] apb_paddr,
+  input  logic [APB_ADDR_BITS-1:APB_ADDR_LSB] apb_paddr,
   input  logic [APB_DATA_BITS-1:0] apb_pwdata,
   output logic [APB_DATA_BITS-1:0] apb_prdata,
   output logic                     apb_pready,
@@ -18,7 +18,7 @@ module cru_apb_bridge
   input  logic                     rst,
   output logic                     access_valid,
   output logic                     access_write,
-  output logic [APB_ADDR_BITS-1:2] access_address,
+  output logic [APB_ADDR_BITS-1:APB_ADDR_LSB] access_address,
   output logic [APB_DATA_BITS-1:0] access_write_data,
   input  logic [APB_DATA_BITS-1:0] access_read_data,
   input  logic                     access_error
@@ -26,7 +26,7 @@ module cru_apb_bridge
 
   logic                     request;
   logic                     request_write;
-  logic [APB_ADDR_BITS-1:2] request_address;
+  logic [APB_ADDR_BITS-1:APB_ADDR_LSB] request_address;
   logic [APB_DATA_BITS-1:0] request_write_data;
   logic                     acknowledge_synced;
   logic                     main_in_reset;
@@ -62,7 +62,9 @@ module cru_apb_bridge
   );
 
   assign start = apb_psel && !apb_pready && !apb_rst && !request && !acknowledge_synced && !main_in_reset;
-  assign reject = apb_psel && apb_penable && !apb_pready && !request && main_in_reset;
+  // A rejected access is decided in its setup phase, so that PREADY and
+  // PSLVERR are high in its first access-phase cycle.
+  assign reject = apb_psel && !apb_pready && !apb_rst && !request && main_in_reset;
   assign abort = request && main_in_reset;
   assign finish = request && acknowledge_synced && !main_in_reset;
 
@@ -82,7 +84,7 @@ module cru_apb_bridge
   always_ff @(posedge pclk) begin
     if (start) begin
       request_write <= apb_pwrite;
-      request_address <= apb_paddr[APB_ADDR_BITS-1:2];
+      request_address <= apb_paddr;
       request_write_data <= apb_pwdata;
     end
   end

@@ -6,7 +6,7 @@ module cru_config
 
   input  logic                     access_valid,
   input  logic                     access_write,
-  input  logic [APB_ADDR_BITS-1:2] access_address,
+  input  logic [APB_ADDR_BITS-1:APB_ADDR_LSB] access_address,
   input  logic [APB_DATA_BITS-1:0] access_write_data,
   output logic [APB_DATA_BITS-1:0] access_read_data,
   output logic                     access_error,
@@ -29,23 +29,23 @@ module cru_config
   output logic                     init_start
 );
 
-  localparam logic [APB_ADDR_BITS-1:2] CTRL = 10'h000;
-  localparam logic [APB_ADDR_BITS-1:2] STATUS = 10'h001;
-  localparam logic [APB_ADDR_BITS-1:2] REGION_BASE_LO = 10'h002;
-  localparam logic [APB_ADDR_BITS-1:2] REGION_BASE_HI = 10'h003;
-  localparam logic [APB_ADDR_BITS-1:2] REGION_LIMIT_LO = 10'h004;
-  localparam logic [APB_ADDR_BITS-1:2] REGION_LIMIT_HI = 10'h005;
-  localparam logic [APB_ADDR_BITS-1:2] TAG_BASE_LO = 10'h006;
-  localparam logic [APB_ADDR_BITS-1:2] TAG_BASE_HI = 10'h007;
-  localparam logic [APB_ADDR_BITS-1:2] CHECKS = 10'h008;
-  localparam logic [APB_ADDR_BITS-1:2] REVOKES = 10'h009;
-  localparam logic [APB_ADDR_BITS-1:2] UNCHECKED = 10'h00A;
-  localparam logic [APB_ADDR_BITS-1:2] MISSES = 10'h00B;
-  localparam logic [APB_ADDR_BITS-1:2] HOLDS = 10'h00C;
-  localparam logic [APB_ADDR_BITS-1:2] FREES = 10'h00D;
-  localparam logic [APB_ADDR_BITS-1:2] READ_ERRORS = 10'h00E;
-  localparam logic [APB_ADDR_BITS-1:2] WRITE_ERRORS = 10'h00F;
-  localparam logic [APB_ADDR_BITS-1:2] ID = 10'h03F;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] CTRL = 10'h000;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] STATUS = 10'h001;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] REGION_BASE_LO = 10'h002;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] REGION_BASE_HI = 10'h003;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] REGION_LIMIT_LO = 10'h004;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] REGION_LIMIT_HI = 10'h005;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] TAG_BASE_LO = 10'h006;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] TAG_BASE_HI = 10'h007;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] CHECKS = 10'h008;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] REVOKES = 10'h009;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] UNCHECKED = 10'h00A;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] MISSES = 10'h00B;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] HOLDS = 10'h00C;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] FREES = 10'h00D;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] READ_ERRORS = 10'h00E;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] WRITE_ERRORS = 10'h00F;
+  localparam logic [APB_ADDR_BITS-1:APB_ADDR_LSB] ID = 10'h03F;
 
   localparam logic [APB_DATA_BITS-1:0] ID_VALUE = 32'h4352_5501;
 

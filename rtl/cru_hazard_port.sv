@@ -11,11 +11,11 @@ module cru_hazard_port (
   input  logic        head_hold
 );
 
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 4;
 
-  logic       transfer;
+  logic       arrival;
   logic       head_load;
-  logic [1:0] queue_count;
+  logic [2:0] queue_count;
   logic [1:0] queue_read;
   logic [1:0] queue_write;
   logic       queue_pop;
@@ -23,7 +23,9 @@ module cru_hazard_port (
   logic [33:0] queue_line [QUEUE_DEPTH];
   logic [33:0] queue_head;
 
-  assign transfer = whz_valid && whz_ready;
+  // whz_valid comes from the top's edge register and is set only for a
+  // request that was transferred at the pins, so it is never refused here.
+  assign arrival = whz_valid;
 
   // head register
   // head_hold comes late from the pending match, so it loads only the head,
@@ -37,14 +39,14 @@ module cru_hazard_port (
     end else begin
       whz_grant <= head_valid && !head_hold;
       if (head_load) begin
-        head_valid <= (queue_count != 2'd0) || transfer;
+        head_valid <= (queue_count != 3'd0) || arrival;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_line <= (queue_count != 2'd0) ? queue_head : whz_addr[39:6];
+      head_line <= (queue_count != 3'd0) ? queue_head : whz_addr[39:6];
     end
   end
 
@@ -53,55 +55,59 @@ module cru_hazard_port (
     case (queue_read)
       2'd0: queue_head = queue_line[0];
       2'd1: queue_head = queue_line[1];
-      default: queue_head = queue_line[2];
+      2'd2: queue_head = queue_line[2];
+      default: queue_head = queue_line[3];
     endcase
   end
 
-  assign queue_pop = head_load && (queue_count != 2'd0);
-  assign queue_fill = transfer && !(head_load && (queue_count == 2'd0));
+  assign queue_pop = head_load && (queue_count != 3'd0);
+  assign queue_fill = arrival && !(head_load && (queue_count == 3'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
       queue_read <= 2'd0;
       queue_write <= 2'd0;
     end else begin
-      queue_count <= queue_count + 2'(queue_fill) - 2'(queue_pop);
+      queue_count <= queue_count + 3'(queue_fill) - 3'(queue_pop);
       if (queue_pop) begin
-        queue_read <= (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 2'd1;
+        queue_read <= queue_read + 2'd1;
       end
       if (queue_fill) begin
-        queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
+        queue_write <= queue_write + 2'd1;
       end
     end
   end
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (transfer && queue_write == 2'(i)) begin
+      if (arrival && queue_write == 2'(i)) begin
         queue_line[i] <= whz_addr[39:6];
       end
     end
   end
 
   // port ready
-  // the port holds four requests with the head, and ready is registered, so
-  // it needs room for two more
+  // Ready is set only while at most one request is held, because up to four
+  // more can arrive once it is decided: ready passes the top's register on
+  // its way out, and each request the top's register on its way in.
   logic [2:0] occupancy;
 
-  assign occupancy = 3'(head_valid) + 3'(queue_count);
+  assign occupancy = 3'(head_valid) + queue_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       whz_ready <= 1'b0;
     end else begin
-      whz_ready <= accept_enable && (occupancy <= 3'd2);
+      whz_ready <= accept_enable && (occupancy <= 3'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      no_lost_request: assert (!transfer || head_load || queue_count != 2'(QUEUE_DEPTH));
+      no_lost_request: assert (!arrival || head_load || queue_count != 3'(QUEUE_DEPTH));
+      queue_bounded: assert (queue_count <= 3'(QUEUE_DEPTH));
+      head_first: assert (head_valid || queue_count == 3'd0);
     end
   end
 

@@ -59,7 +59,6 @@ package cru_pkg;
   localparam int AXI_BANK_BITS = (BANKS_PER_SLICE > 1) ? $clog2(BANKS_PER_SLICE) : 1;
   localparam int AXI_WRITE_ID_BITS = AXI_BANK_BITS;
   localparam int AXI_READ_ID_BITS = AXI_BANK_BITS + 3;
-  localparam int AXI_ID_BITS = 5;
   localparam int AXI_DATA_BITS = 128;
   localparam int AXI_STRB_BITS = 16;
 
