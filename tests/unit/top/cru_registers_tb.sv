@@ -44,7 +44,7 @@ module cru_registers_tb;
   logic                     apb_rst;
   logic                     access_valid;
   logic                     access_write;
-  logic [APB_ADDR_BITS-1:2] access_address;
+  logic [APB_ADDR_BITS-1:APB_ADDR_LSB] access_address;
   logic [APB_DATA_BITS-1:0] access_write_data;
   logic [APB_DATA_BITS-1:0] access_read_data;
   logic                     access_error;
@@ -86,7 +86,7 @@ module cru_registers_tb;
     .apb_psel(psel),
     .apb_penable(penable),
     .apb_pwrite(pwrite),
-    .apb_paddr(paddr),
+    .apb_paddr(paddr[APB_ADDR_BITS-1:APB_ADDR_LSB]),
     .apb_pwdata(pwdata),
     .apb_prdata(prdata),
     .apb_pready(pready),
@@ -453,8 +453,8 @@ module cru_registers_tb;
     check(init_pulses - pulses_before == region_writes, $sformatf("%0d init_start pulses for %0d region writes", init_pulses - pulses_before, region_writes));
   endtask
 
-  // Every access made while the main domain is in reset ends within three
-  // pclk cycles with PSLVERR, and no write lands.
+  // Every access made while the main domain is in reset ends with PSLVERR in
+  // its first access-phase cycle, and no write lands.
   task automatic test_access_in_main_reset();
     logic [31:0] data;
     logic error;
@@ -466,7 +466,7 @@ module cru_registers_tb;
         repeat (6) @(posedge pclk);
         for (int i = 0; i < 6; i++) begin
           apb(i % 2 == 0, rw_address(i), 32'hFFFF_FFFF, data, error, completed, cycles);
-          check(completed && error && cycles <= 2, $sformatf("access during a main reset: completed %0d, PSLVERR %0d, %0d cycles", completed, error, cycles));
+          check(completed && error && cycles == 1, $sformatf("access during a main reset: completed %0d, PSLVERR %0d, %0d cycles", completed, error, cycles));
         end
       end
     join
