@@ -171,12 +171,15 @@ module cru_bank
   assign victim = !way_valid[0] ? 1'b0 : !way_valid[1] ? 1'b1 : victim_next;
 
   // lookup register
+  // Both words are registered and the hit way is selected after the
+  // register, so that the tag compare does not drive a 128-bit select in the
+  // SRAM read cycle. A fill registers the tag word in place of way 0.
   logic                    lookup_valid;
   logic [1:0]              lookup_op;
   logic                    lookup_hit;
   logic                    lookup_way;
   logic [VERSION_BITS-1:0] lookup_version;
-  logic [DATA_BITS-1:0]    lookup_word;
+  logic [DATA_BITS-1:0]    lookup_data [WAYS];
   logic [SET_BITS-1:0]     lookup_set;
   logic [TAG_BITS-1:0]     lookup_tag;
   logic [NIBBLE_BITS-1:0]  lookup_nibble;
@@ -204,10 +207,11 @@ module cru_bank
   always_ff @(posedge clk) begin
     lookup_version <= way_hit[1] ? way_version[1] : way_version[0];
     if (stage_op == OP_FILL) begin
-      lookup_word <= DATA_BITS'(tag_read);
+      lookup_data[0] <= DATA_BITS'(tag_read);
     end else begin
-      lookup_word <= way_hit[1] ? data_read[1] : data_read[0];
+      lookup_data[0] <= data_read[0];
     end
+    lookup_data[1] <= data_read[1];
     lookup_set <= stage_set;
     lookup_tag <= stage_tag;
     lookup_nibble <= stage_nibble;
@@ -224,6 +228,8 @@ module cru_bank
   logic                     bump_hit;
   logic                     miss;
   logic                     fill_op;
+  logic [DATA_BITS-1:0]     lookup_word;
+  logic [TAG_WORD_BITS-1:0] lookup_tag_word;
   logic [DATA_BITS-1:0]     bumped_word;
   logic [HALF_BITS-1:0]     installed_half;
   logic [TAG_WORD_BITS-1:0] installed_tag_word;
@@ -233,6 +239,9 @@ module cru_bank
   assign miss = lookup_valid && (lookup_op == OP_CHECK || lookup_op == OP_BUMP) && !lookup_hit;
   assign fill_op = lookup_valid && lookup_op == OP_FILL;
 
+  assign lookup_word = lookup_way ? lookup_data[1] : lookup_data[0];
+  assign lookup_tag_word = lookup_data[0][TAG_WORD_BITS-1:0];
+
   cru_version_bump u_bump (
     .data(lookup_word),
     .mask(lookup_mask),
@@ -240,8 +249,8 @@ module cru_bank
   );
 
   assign installed_half = {1'b1, (HALF_BITS - 1 - TAG_BITS)'(0), fill_line[LINE_BITS-1:SET_BITS]};
-  assign installed_tag_word = lookup_way ? {installed_half, lookup_word[HALF_BITS-1:0]}
-                                         : {lookup_word[TAG_WORD_BITS-1:HALF_BITS], installed_half};
+  assign installed_tag_word = lookup_way ? {installed_half, lookup_tag_word[HALF_BITS-1:0]}
+                                         : {lookup_tag_word[TAG_WORD_BITS-1:HALF_BITS], installed_half};
 
   // scheduled responses
   always_ff @(posedge clk) begin

@@ -413,9 +413,12 @@ module cru_miss_buffer
   end
 
   // writeback probe
-  // The writeback buffer is searched in the cycle after allocation, from the
-  // entry's own line register. No push of that line can fall between the two
-  // cycles, because a line is pushed only while it is cached or has an entry.
+  // The writeback buffer is searched in the cycle after allocation, from a
+  // copy of the entry's line register that keeps the entry multiplexer off
+  // the search. No push of that line can fall between the two cycles,
+  // because a line is pushed only while it is cached or has an entry.
+  logic [LINE_BITS-1:0] probe_line;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       probe_valid <= 1'b0;
@@ -426,7 +429,13 @@ module cru_miss_buffer
     end
   end
 
-  assign forward_line = entry_line[probe_entry];
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      probe_line <= allocate_line;
+    end
+  end
+
+  assign forward_line = probe_line;
 
   // resolution register
   always_ff @(posedge clk) begin

@@ -78,12 +78,15 @@ module cru_slice
   end
 
   // configuration
-  // The tag storage base is static while traffic runs, and its wire from the
-  // top is long, so it is registered on arrival and only the copy is used.
+  // The tag storage base and the slice number are static while traffic runs,
+  // and their wires from the top are long, so they are registered on arrival
+  // and only the copies are used.
   logic [GRANULE_BITS-1:0] tag_base;
+  logic [1:0]              slice_number;
 
   always_ff @(posedge clk) begin
     tag_base <= cfg_tag_base;
+    slice_number <= slice_index;
   end
 
   // banks
@@ -160,7 +163,7 @@ module cru_slice
     .clk(clk),
     .rst(port_rst),
     .scan_en(scan_en),
-    .slice_index(slice_index),
+    .slice_index(slice_number),
     .cfg_tag_base(tag_base),
     .ar_valid(ar_valid),
     .ar_entry(ar_entry),

@@ -72,19 +72,26 @@ module cru_slice_axi
     end
   endfunction
 
-  // line * BANKS + global bank, added to the tag storage base
+  // line * BANKS + bank in slice, added to the slice's base
   function automatic logic [ADDR_BITS-1:0] word_address(
     input logic [GRANULE_BITS-1:0]       base,
-    input logic [1:0]                    slice,
     input logic [BANK_IN_SLICE_BITS-1:0] bank,
     input logic [LINE_BITS-1:0]          line
   );
     logic [GRANULE_BITS-1:0] relative;
-    relative = GRANULE_BITS'(line) * GRANULE_BITS'(BANKS)
-             + GRANULE_BITS'(slice) * GRANULE_BITS'(BANKS_PER_SLICE)
-             + GRANULE_BITS'(bank);
+    relative = GRANULE_BITS'(line) * GRANULE_BITS'(BANKS) + GRANULE_BITS'(bank);
     word_address = {base + relative, OFFSET_BITS'(0)};
   endfunction
+
+  // slice base
+  // The tag storage base and the slice number are static while traffic
+  // runs, so their sum is registered and the address adders see only the
+  // line and the bank.
+  logic [GRANULE_BITS-1:0] slice_base;
+
+  always_ff @(posedge clk) begin
+    slice_base <= cfg_tag_base + GRANULE_BITS'(slice_index) * GRANULE_BITS'(BANKS_PER_SLICE);
+  end
 
   // read address channel
   // A new address is loaded only into an empty channel register, so the
@@ -133,7 +140,7 @@ module cru_slice_axi
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      axi_araddr <= word_address(cfg_tag_base, slice_index, ar_bank, ar_winner_line);
+      axi_araddr <= word_address(slice_base, ar_bank, ar_winner_line);
     end
   end
 
@@ -190,7 +197,7 @@ module cru_slice_axi
 
   always_ff @(posedge clk) begin
     if (write_load) begin
-      axi_awaddr <= word_address(cfg_tag_base, slice_index, write_bank, write_winner_line);
+      axi_awaddr <= word_address(slice_base, write_bank, write_winner_line);
       axi_wdata <= write_winner_data;
     end
   end

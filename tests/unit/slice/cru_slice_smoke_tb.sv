@@ -7,11 +7,13 @@ module cru_slice_smoke_tb;
   localparam int LINE_BITS = TAG_BITS + SET_BITS;
   localparam logic [1:0] SLICE = 2'd1;
   localparam logic [GRANULE_BITS-1:0] TAG_BASE = 36'h0_1234_5670;
+  localparam logic [GRANULE_BITS-1:0] NEXT_TAG_BASE = 36'h0_2468_0003;
   localparam int HIT_DELAY = 4;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic init_start = 1'b0;
+  logic [GRANULE_BITS-1:0] tag_base = TAG_BASE;
 
   always #1 clk = !clk;
 
@@ -75,7 +77,7 @@ module cru_slice_smoke_tb;
     .scan_en(1'b0),
     .scan_in('0),
     .scan_out(scan_out),
-    .cfg_tag_base(TAG_BASE),
+    .cfg_tag_base(tag_base),
     .init_start(init_start),
     .req_valid(req_valid),
     .req_op(req_op),
@@ -150,11 +152,12 @@ module cru_slice_smoke_tb;
   function automatic logic [ADDR_BITS-1:0] address_of(input int bank, input logic [LINE_BITS-1:0] line);
     logic [GRANULE_BITS-1:0] relative;
     relative = GRANULE_BITS'(line) * BANKS + GRANULE_BITS'(SLICE) * B + GRANULE_BITS'(bank);
-    return {TAG_BASE + relative, 4'b0000};
+    return {tag_base + relative, 4'b0000};
   endfunction
 
+  // global bank of a word address under the current tag storage base
   function automatic int bank_of(input logic [ADDR_BITS-1:0] address);
-    return int'((address[ADDR_BITS-1:4] - TAG_BASE) % B);
+    return int'((address[ADDR_BITS-1:4] - tag_base) % BANKS);
   endfunction
 
   function automatic logic [DATA_BITS-1:0] stored(input logic [ADDR_BITS-1:0] address);
@@ -184,7 +187,7 @@ module cru_slice_smoke_tb;
       end
     end else begin
       if (axi_arvalid && axi_arready) begin
-        if (int'(axi_arid >> 3) != bank_of(axi_araddr)) fail("read ID does not name the bank");
+        if (int'(SLICE) * B + int'(axi_arid >> 3) != bank_of(axi_araddr)) fail("read address or ID names another bank");
         reads.push_back('{axi_arid, axi_araddr, cycle + 5 + ($urandom % 8)});
         read_count++;
       end
@@ -234,7 +237,7 @@ module cru_slice_smoke_tb;
       end
     end else begin
       if (axi_awvalid && axi_awready) begin
-        if (int'(axi_awid) != bank_of(axi_awaddr)) fail("write ID does not name the bank");
+        if (int'(SLICE) * B + int'(axi_awid) != bank_of(axi_awaddr)) fail("write address or ID names another bank");
         write_addresses.push_back('{axi_awid, axi_awaddr});
       end
       if (axi_wvalid && axi_wready) begin
@@ -758,8 +761,9 @@ module cru_slice_smoke_tb;
     random_traffic("random bumps and read errors", 2500, 60, 500, 5, 2, 1);
     random_traffic("one failing word among many", 3000, 20, 600, 12, 1, 1);
 
-    // tag initialization again
+    // tag initialization again, on a new tag storage base
     @(negedge clk);
+    tag_base = NEXT_TAG_BASE;
     init_start = 1'b1;
     @(negedge clk);
     init_start = 1'b0;
