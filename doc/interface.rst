@@ -236,7 +236,9 @@ Each access crosses to the ``clk`` domain and back, so it takes several
 ``pclk`` cycles. An address not listed, a write to a read-only register and
 any access while the main domain is in reset complete with PSLVERR and no
 effect. An access during a main reset completes in its first access-phase
-cycle, without wait states. All registers reset with ``rst_n``.
+cycle, without wait states, once the bridge has seen the reset, which takes
+at most three ``pclk`` cycles after ``rst_n`` falls. An access already in
+flight then ends with PSLVERR too. All registers reset with ``rst_n``.
 
 ======  ===============  ===  ====================================================
 Offset  Name             Acc  Contents

@@ -129,7 +129,9 @@ scan_en            in   1
 scan_in, scan_out  -    6
 chk_*              -    8x           the check ports, as ``chk<p>_`` at the top
 free_*             -    -            the free port, as at the top
-whz_*              -    2x           the write-hazard ports, as ``whz<h>_`` at the top
+whz_*              -    2x           the write-hazard ports as registered at the top:
+                                     ``whz_valid`` is a request already transferred
+                                     at the pins, with no handshake of its own
 cfg_enable         in   1
 cfg_region_base    in   31           first word of the region (byte address bits 39:9)
 cfg_region_limit   in   31           word after the region

@@ -233,7 +233,7 @@ Scan uses mux-D flip-flops (SDFH) swapped in after the floorplan and stitched
 by location after global placement, in chains of at most 2,000 flip-flops,
 separate for ``clk`` and ``pclk``. Each level's chains end on its own
 ``scan_in`` and ``scan_out`` ports, and the top brings them all out on the
-east edge: 3 chains of the top, 6 of ``cru_order`` and 4 of each slice. Clock
+east edge: 3 chains of the top, 6 of ``cru_order`` and 5 of each slice. Clock
 gates pass the clock in shift through their test enable, which is
 ``scan_en``. In ``func`` the constraints hold ``scan_en`` at 0, and in
 ``shift`` at 1 with ``rst_n`` inactive and both clocks at 10 ns.
