@@ -14,7 +14,7 @@ set chain_limit 2000
 set top_layer(cru_slice) M6
 set top_layer(cru_order) M6
 set top_layer(cru) M7
-set chain_clocks(cru_slice) {0 clk 1 clk 2 clk 3 clk}
+set chain_clocks(cru_slice) {0 clk 1 clk 2 clk 3 clk 4 clk}
 set chain_clocks(cru_order) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk}
 set chain_clocks(cru) {0 clk 1 clk 2 pclk}
 set macro_keepout 1.0

@@ -13,7 +13,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # scan
-set scan_chains {clk {0 1 2 3}}
+set scan_chains {clk {0 1 2 3 4}}
 set scan_chain_limit 2000
 set scan_enable_fanout 24
 
