@@ -93,6 +93,19 @@ module cru_slice_axi
     slice_base <= cfg_tag_base + GRANULE_BITS'(slice_index) * GRANULE_BITS'(BANKS_PER_SLICE);
   end
 
+  // word addresses of each bank
+  // Every bank's address is summed beside the arbitration, so that only the
+  // winner multiplexer lies between the adders and the address registers.
+  logic [BANKS_PER_SLICE*ADDR_BITS-1:0] ar_address;
+  logic [BANKS_PER_SLICE*ADDR_BITS-1:0] write_address;
+
+  for (genvar bank = 0; bank < BANKS_PER_SLICE; bank++) begin : g_address
+    assign ar_address[bank*ADDR_BITS +: ADDR_BITS] =
+        word_address(slice_base, BANK_IN_SLICE_BITS'(bank), ar_line[bank*LINE_BITS +: LINE_BITS]);
+    assign write_address[bank*ADDR_BITS +: ADDR_BITS] =
+        word_address(slice_base, BANK_IN_SLICE_BITS'(bank), write_line[bank*LINE_BITS +: LINE_BITS]);
+  end
+
   // read address channel
   // A new address is loaded only into an empty channel register, so the
   // ready input feeds the valid flip-flops alone. One address every two
@@ -103,7 +116,7 @@ module cru_slice_axi
   logic [BANK_IN_SLICE_BITS-1:0] ar_bank;
   logic [BANK_IN_SLICE_BITS-1:0] ar_last;
   logic [ENTRY_BITS-1:0]         ar_winner_entry;
-  logic [LINE_BITS-1:0]          ar_winner_line;
+  logic [ADDR_BITS-1:0]          ar_winner_address;
   logic                          ar_load;
   logic                          ar_busy;
 
@@ -114,10 +127,10 @@ module cru_slice_axi
 
   always_comb begin
     ar_winner_entry = '0;
-    ar_winner_line = '0;
+    ar_winner_address = '0;
     for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
       ar_winner_entry = ar_winner_entry | ({ENTRY_BITS{ar_winner[bank]}} & ar_entry[bank*ENTRY_BITS +: ENTRY_BITS]);
-      ar_winner_line = ar_winner_line | ({LINE_BITS{ar_winner[bank]}} & ar_line[bank*LINE_BITS +: LINE_BITS]);
+      ar_winner_address = ar_winner_address | ({ADDR_BITS{ar_winner[bank]}} & ar_address[bank*ADDR_BITS +: ADDR_BITS]);
     end
   end
 
@@ -140,7 +153,7 @@ module cru_slice_axi
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      axi_araddr <= word_address(slice_base, ar_bank, ar_winner_line);
+      axi_araddr <= ar_winner_address;
     end
   end
 
@@ -148,7 +161,7 @@ module cru_slice_axi
   logic [BANKS_PER_SLICE-1:0]    write_winner;
   logic [BANK_IN_SLICE_BITS-1:0] write_bank;
   logic [BANK_IN_SLICE_BITS-1:0] write_last;
-  logic [LINE_BITS-1:0]          write_winner_line;
+  logic [ADDR_BITS-1:0]          write_winner_address;
   logic [DATA_BITS-1:0]          write_winner_data;
   logic                          write_load;
   logic                          aw_busy;
@@ -160,10 +173,10 @@ module cru_slice_axi
   assign write_grant = write_load ? write_winner : '0;
 
   always_comb begin
-    write_winner_line = '0;
+    write_winner_address = '0;
     write_winner_data = '0;
     for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
-      write_winner_line = write_winner_line | ({LINE_BITS{write_winner[bank]}} & write_line[bank*LINE_BITS +: LINE_BITS]);
+      write_winner_address = write_winner_address | ({ADDR_BITS{write_winner[bank]}} & write_address[bank*ADDR_BITS +: ADDR_BITS]);
       write_winner_data = write_winner_data | ({DATA_BITS{write_winner[bank]}} & write_data[bank*DATA_BITS +: DATA_BITS]);
     end
   end
@@ -197,7 +210,7 @@ module cru_slice_axi
 
   always_ff @(posedge clk) begin
     if (write_load) begin
-      axi_awaddr <= word_address(slice_base, write_bank, write_winner_line);
+      axi_awaddr <= write_winner_address;
       axi_wdata <= write_winner_data;
     end
   end
