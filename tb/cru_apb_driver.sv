@@ -4,7 +4,7 @@ module cru_apb_driver (
   output logic        psel,
   output logic        penable,
   output logic        pwrite,
-  output logic [11:0] paddr,
+  output logic [9:0]  paddr,
   output logic [31:0] pwdata,
   input  logic [31:0] prdata,
   input  logic        pready,
@@ -42,7 +42,7 @@ module cru_apb_driver (
     psel = 1;
     penable = 0;
     pwrite = write;
-    paddr = address;
+    paddr = address[11:2];
     pwdata = data;
     @(negedge pclk);
     if (!presetn) return;
@@ -69,7 +69,7 @@ module cru_apb_driver (
     psel = 0;
     penable = 0;
     pwrite = 0;
-    paddr = 12'($urandom());
+    paddr = 10'($urandom());
     pwdata = $urandom();
   endtask
 

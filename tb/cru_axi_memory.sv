@@ -6,40 +6,31 @@ module cru_axi_memory #(
   input  longint       cycle,
   input  logic         awvalid,
   output logic         awready,
-  input  logic [4:0]   awid,
+  input  logic         awid,
   input  logic [39:0]  awaddr,
-  input  logic [7:0]   awlen,
-  input  logic [2:0]   awsize,
-  input  logic [1:0]   awburst,
   input  logic         wvalid,
   output logic         wready,
   input  logic [127:0] wdata,
-  input  logic [15:0]  wstrb,
-  input  logic         wlast,
   output logic         bvalid,
   input  logic         bready,
-  output logic [4:0]   bid,
+  output logic         bid,
   output logic [1:0]   bresp,
   input  logic         arvalid,
   output logic         arready,
-  input  logic [4:0]   arid,
+  input  logic [3:0]   arid,
   input  logic [39:0]  araddr,
-  input  logic [7:0]   arlen,
-  input  logic [2:0]   arsize,
-  input  logic [1:0]   arburst,
   output logic         rvalid,
   input  logic         rready,
-  output logic [4:0]   rid,
+  output logic [3:0]   rid,
   output logic [127:0] rdata,
   output logic [1:0]   rresp,
-  output logic         rlast,
   input  logic         judge
 );
 
   import cru_model_pkg::*;
 
   typedef struct {
-    logic [4:0] id;
+    logic [3:0] id;
     longint unsigned word_address;
     logic [127:0] data;
     longint due;
@@ -58,9 +49,9 @@ module cru_axi_memory #(
   logic aw_waiting;
   logic w_waiting;
   logic ar_waiting;
-  logic [55:0] aw_held;
+  logic [40:0] aw_held;
   logic [127:0] w_held;
-  logic [44:0] ar_held;
+  logic [43:0] ar_held;
 
   function automatic int latency(int low, int high);
     if (high <= low) return low;
@@ -78,14 +69,14 @@ module cru_axi_memory #(
   endfunction
 
   // a slice may only address its own banks' words
-  function automatic void check_address(string channel, logic [4:0] id, logic [39:0] address);
+  function automatic void check_address(string channel, logic bank, logic [39:0] address);
     longint unsigned word_address;
     longint unsigned word;
     word_address = longint'(address[39:4]);
     word = word_address - model.tag_base;
     if (address[3:0] != 0) model.fail($sformatf("slice %0d %s address 'h%0h is not 16-byte aligned", SLICE, channel, address));
-    if (id[4] != 1'b0 || (word & 7) != longint'({SLICE[1:0], id[3]}))
-      model.fail($sformatf("slice %0d %s ID 'h%0h addresses word 'h%0h, which belongs to bank %0d", SLICE, channel, id, word + model.region_base, word & 7));
+    if ((word & 7) != longint'({SLICE[1:0], bank}))
+      model.fail($sformatf("slice %0d %s for bank %0d addresses word 'h%0h, which belongs to global bank %0d", SLICE, channel, bank, word + model.region_base, word & 7));
   endfunction
 
   initial begin
@@ -99,7 +90,6 @@ module cru_axi_memory #(
     rid = '0;
     rdata = '0;
     rresp = '0;
-    rlast = 0;
     read_busy = 0;
     write_busy = 0;
     aw_waiting = 0;
@@ -123,7 +113,7 @@ module cru_axi_memory #(
       w_waiting = 0;
       ar_waiting = 0;
     end else if (judge) begin
-      if (aw_waiting && (!awvalid || {awid, awaddr, awlen, awsize} != aw_held[55:0]))
+      if (aw_waiting && (!awvalid || {awid, awaddr} != aw_held))
         model.fail($sformatf("slice %0d AW request changed before AWREADY", SLICE));
       if (w_waiting && (!wvalid || wdata != w_held))
         model.fail($sformatf("slice %0d W data changed before WREADY", SLICE));
@@ -132,27 +122,21 @@ module cru_axi_memory #(
       aw_waiting = awvalid && !awready;
       w_waiting = wvalid && !wready;
       ar_waiting = arvalid && !arready;
-      aw_held = {awid, awaddr, awlen, awsize};
+      aw_held = {awid, awaddr};
       w_held = wdata;
       ar_held = {arid, araddr};
 
       if (awvalid && awready) begin
         transaction_t request;
-        if (awlen != 0 || awsize != 3'd4 || awburst != 2'd1 || awid[2:0] != 0)
-          model.fail($sformatf("slice %0d AW with ID 'h%0h length %0d size %0d burst %0d", SLICE, awid, awlen, awsize, awburst));
         check_address("write", awid, awaddr);
-        request.id = awid;
+        request.id = {3'b000, awid};
         request.word_address = longint'(awaddr[39:4]);
         request.data = '0;
         request.due = 0;
         model.memory_write_address(SLICE, request.word_address);
         write_addresses.push_back(request);
       end
-      if (wvalid && wready) begin
-        if (wstrb != 16'hFFFF || !wlast)
-          model.fail($sformatf("slice %0d W with strobes 'h%0h and last %0d", SLICE, wstrb, wlast));
-        write_data.push_back(wdata);
-      end
+      if (wvalid && wready) write_data.push_back(wdata);
       while (write_addresses.size() > 0 && write_data.size() > 0) begin
         transaction_t request;
         request = write_addresses.pop_front();
@@ -162,9 +146,7 @@ module cru_axi_memory #(
       end
       if (arvalid && arready) begin
         transaction_t request;
-        if (arlen != 0 || arsize != 3'd4 || arburst != 2'd1)
-          model.fail($sformatf("slice %0d AR with ID 'h%0h length %0d size %0d burst %0d", SLICE, arid, arlen, arsize, arburst));
-        check_address("read", arid, araddr);
+        check_address("read", arid[3], araddr);
         model.memory_read_address(SLICE, longint'(araddr[39:4]));
         request.id = arid;
         request.word_address = longint'(araddr[39:4]);
@@ -210,7 +192,7 @@ module cru_axi_memory #(
           writes.delete(pick);
           write_busy = 1;
           bvalid <= 1;
-          bid <= write_now.id;
+          bid <= write_now.id[0];
           bresp <= model.memory_write_response(write_now.word_address);
         end
       end
@@ -221,7 +203,6 @@ module cru_axi_memory #(
         for (int i = 0; i < reads.size(); i++)
           if (reads[i].due <= cycle && id_free_before(reads, i)) eligible.push_back(i);
         rvalid <= 0;
-        rlast <= 0;
         if (eligible.size() > 0 && !chance(model.valid_delay_percent)) begin
           int pick;
           logic [1:0] response;
@@ -231,7 +212,6 @@ module cru_axi_memory #(
           read_busy = 1;
           response = model.memory_read_response(read_now.word_address);
           rvalid <= 1;
-          rlast <= 1;
           rid <= read_now.id;
           rresp <= response;
           rdata <= (response == RESP_OKAY) ? model.dram_word(read_now.word_address) : {4{$urandom()}};

@@ -329,13 +329,15 @@ package cru_model_pkg;
     bit holder_found;
     int exact_granules;
 
-    // pending frees that a request transferred now must wait for
+    // pending frees that a request transferred now must wait for: a free is
+    // pending two cycles after its transfer, and is compared with checks from
+    // the cycle before and with write-hazard requests from that cycle on
     function void find_holders(longint unsigned granule, bit line, logic [39:0] address, ref cru_free holders[$]);
       holder_found = 0;
       foreach (active_frees[i]) begin
         if (line ? line_in_free(active_frees[i], address) : granule_in_free(active_frees[i], granule)) begin
           holder_found = 1;
-          if (active_frees[i].transfer_cycle + 3 <= cycle) holders.push_back(active_frees[i]);
+          if (active_frees[i].transfer_cycle + (line ? 2 : 1) <= cycle) holders.push_back(active_frees[i]);
         end
       end
     endfunction
@@ -586,7 +588,7 @@ package cru_model_pkg;
         return;
       end
       hazard = hazards[port].pop_front();
-      if (cycle - hazard.transfer_cycle < 2)
+      if (cycle - hazard.transfer_cycle < 4)
         fail($sformatf("write-hazard port %0d granted line 'h%0h %0d cycles after its transfer", port, hazard.address[39:6], cycle - hazard.transfer_cycle));
       foreach (hazard.holders[i]) begin
         cru_free free;

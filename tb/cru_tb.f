@@ -1,3 +1,4 @@
++incdir+tb
 tb/models/asap7_icg.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv

@@ -62,46 +62,37 @@ module cru_tb;
 
   logic         axi_awvalid [4];
   logic         axi_awready [4];
-  logic [4:0]   axi_awid [4];
+  logic         axi_awid [4];
   logic [39:0]  axi_awaddr [4];
-  logic [7:0]   axi_awlen [4];
-  logic [2:0]   axi_awsize [4];
-  logic [1:0]   axi_awburst [4];
   logic         axi_wvalid [4];
   logic         axi_wready [4];
   logic [127:0] axi_wdata [4];
-  logic [15:0]  axi_wstrb [4];
-  logic         axi_wlast [4];
   logic         axi_bvalid [4];
   logic         axi_bready [4];
-  logic [4:0]   axi_bid [4];
+  logic         axi_bid [4];
   logic [1:0]   axi_bresp [4];
   logic         axi_arvalid [4];
   logic         axi_arready [4];
-  logic [4:0]   axi_arid [4];
+  logic [3:0]   axi_arid [4];
   logic [39:0]  axi_araddr [4];
-  logic [7:0]   axi_arlen [4];
-  logic [2:0]   axi_arsize [4];
-  logic [1:0]   axi_arburst [4];
   logic         axi_rvalid [4];
   logic         axi_rready [4];
-  logic [4:0]   axi_rid [4];
+  logic [3:0]   axi_rid [4];
   logic [127:0] axi_rdata [4];
   logic [1:0]   axi_rresp [4];
-  logic         axi_rlast [4];
 
   logic        apb_psel;
   logic        apb_penable;
   logic        apb_pwrite;
-  logic [11:0] apb_paddr;
+  logic [9:0]  apb_paddr;
   logic [31:0] apb_pwdata;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
 
   logic        scan_en = 0;
-  logic [24:0] scan_in = '0;
-  logic [24:0] scan_out;
+  logic [28:0] scan_in = '0;
+  logic [28:0] scan_out;
 
 `define CRU_CHECK_PORT(p) \
     .chk``p``_valid(chk_valid[p]), \
@@ -124,14 +115,9 @@ module cru_tb;
     .axi``s``_awready(axi_awready[s]), \
     .axi``s``_awid(axi_awid[s]), \
     .axi``s``_awaddr(axi_awaddr[s]), \
-    .axi``s``_awlen(axi_awlen[s]), \
-    .axi``s``_awsize(axi_awsize[s]), \
-    .axi``s``_awburst(axi_awburst[s]), \
     .axi``s``_wvalid(axi_wvalid[s]), \
     .axi``s``_wready(axi_wready[s]), \
     .axi``s``_wdata(axi_wdata[s]), \
-    .axi``s``_wstrb(axi_wstrb[s]), \
-    .axi``s``_wlast(axi_wlast[s]), \
     .axi``s``_bvalid(axi_bvalid[s]), \
     .axi``s``_bready(axi_bready[s]), \
     .axi``s``_bid(axi_bid[s]), \
@@ -140,15 +126,11 @@ module cru_tb;
     .axi``s``_arready(axi_arready[s]), \
     .axi``s``_arid(axi_arid[s]), \
     .axi``s``_araddr(axi_araddr[s]), \
-    .axi``s``_arlen(axi_arlen[s]), \
-    .axi``s``_arsize(axi_arsize[s]), \
-    .axi``s``_arburst(axi_arburst[s]), \
     .axi``s``_rvalid(axi_rvalid[s]), \
     .axi``s``_rready(axi_rready[s]), \
     .axi``s``_rid(axi_rid[s]), \
     .axi``s``_rdata(axi_rdata[s]), \
-    .axi``s``_rresp(axi_rresp[s]), \
-    .axi``s``_rlast(axi_rlast[s]),
+    .axi``s``_rresp(axi_rresp[s]),
 
   cru dut (
     .clk(clk),
@@ -233,14 +215,9 @@ module cru_tb;
       .awready(axi_awready[s]),
       .awid(axi_awid[s]),
       .awaddr(axi_awaddr[s]),
-      .awlen(axi_awlen[s]),
-      .awsize(axi_awsize[s]),
-      .awburst(axi_awburst[s]),
       .wvalid(axi_wvalid[s]),
       .wready(axi_wready[s]),
       .wdata(axi_wdata[s]),
-      .wstrb(axi_wstrb[s]),
-      .wlast(axi_wlast[s]),
       .bvalid(axi_bvalid[s]),
       .bready(axi_bready[s]),
       .bid(axi_bid[s]),
@@ -249,15 +226,11 @@ module cru_tb;
       .arready(axi_arready[s]),
       .arid(axi_arid[s]),
       .araddr(axi_araddr[s]),
-      .arlen(axi_arlen[s]),
-      .arsize(axi_arsize[s]),
-      .arburst(axi_arburst[s]),
       .rvalid(axi_rvalid[s]),
       .rready(axi_rready[s]),
       .rid(axi_rid[s]),
       .rdata(axi_rdata[s]),
       .rresp(axi_rresp[s]),
-      .rlast(axi_rlast[s]),
       .judge(armed)
     );
   end
@@ -462,6 +435,19 @@ module cru_tb;
       end
     end
     clocks(40);
+    if (rst_n && presetn && model.enable) settle();
+  endtask
+
+  // with every request answered, STATUS must soon report the unit idle
+  task automatic settle();
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    for (int polls = 0; polls < 30; polls++) begin
+      apb_read(REG_STATUS, data);
+      if (data[0]) return;
+    end
+    model.fail($sformatf("STATUS still not idle %0d cycles after every request was answered", cycle - start));
   endtask
 
   // APB

@@ -384,9 +384,7 @@
     apb_expect(REG_TAG_BASE_LO, TAG_BASE[31:0], "TAG_BASE_LO");
     apb_expect(REG_TAG_BASE_HI, {24'h0, TAG_BASE[39:32]}, "TAG_BASE_HI");
     apb_expect(REG_ID, ID_VALUE, "ID");
-    apb_expect(REG_ID | 12'h3, ID_VALUE, "ID with address bits 1:0 set");
     set_enable(1);
-    apb_expect(REG_CTRL | 12'h2, 32'h1, "CTRL with address bits 1:0 set");
     traffic.enabled = 1;
 
     // PSLVERR, with no effect
