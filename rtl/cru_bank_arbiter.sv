@@ -116,11 +116,13 @@ module cru_bank_arbiter
       end
     end
 
+    // the first edge samples a reset register that is not loaded yet, so each
+    // check waits for one cycle out of reset
     wait_credits_in_range: assert property (@(posedge clk) disable iff (rst)
-      wait_credits[b] <= WAIT_BITS'(WAIT_CREDITS));
+      !rst |=> wait_credits[b] <= WAIT_BITS'(WAIT_CREDITS));
 
     writeback_credits_in_range: assert property (@(posedge clk) disable iff (rst)
-      writeback_credits[b] <= WRITEBACK_BITS'(WRITEBACK_CREDITS));
+      !rst |=> writeback_credits[b] <= WRITEBACK_BITS'(WRITEBACK_CREDITS));
   end
 
   always_comb begin

@@ -31,10 +31,9 @@ module cru_bump_sequencer
   logic                    load_valid;
   logic [SLOT_BITS-1:0]    load_slot;
   logic [GRANULE_BITS-1:0] load_start;
-  logic [GRANULE_BITS-1:0] load_end;
+  logic [GRANULE_BITS-1:0] load_last;
 
   // its first word
-  logic [GRANULE_BITS-1:0] last_granule;
   logic [WORD_BITS-1:0]    first_word;
   logic [WORD_BITS-1:0]    last_word;
   logic [WORD_BITS-1:0]    first_relative;
@@ -67,13 +66,12 @@ module cru_bump_sequencer
     if (next_take) begin
       load_slot <= next_slot;
       load_start <= next_start;
-      load_end <= next_end;
+      load_last <= next_end - GRANULE_BITS'(1);
     end
   end
 
-  assign last_granule = load_end - GRANULE_BITS'(1);
   assign first_word = load_start[GRANULE_BITS-1:LOW_BITS];
-  assign last_word = last_granule[GRANULE_BITS-1:LOW_BITS];
+  assign last_word = load_last[GRANULE_BITS-1:LOW_BITS];
   assign word_count = last_word - first_word;
   assign first_relative = first_word - cfg_region_base;
 
@@ -99,7 +97,7 @@ module cru_bump_sequencer
       offer_first <= 1'b1;
       offer_last <= word_count == '0;
       offer_low <= load_start[LOW_BITS-1:0];
-      offer_high <= last_granule[LOW_BITS-1:0];
+      offer_high <= load_last[LOW_BITS-1:0];
     end else if (offer_granted) begin
       offer_bank <= bank_wraps ? '0 : offer_bank + BANK_BITS'(1);
       offer_line <= offer_line + WORD_BITS'(bank_wraps);
@@ -128,7 +126,9 @@ module cru_bump_sequencer
 
   assign idle = !load_valid && !offer_valid;
 
+  // the first edge samples a reset register that is not loaded yet, so each
+  // check waits for one cycle out of reset
   granted_only_on_offer: assert property (@(posedge clk) disable iff (rst)
-    offer_granted |-> offer_valid);
+    !rst |=> !(offer_granted) || (offer_valid));
 
 endmodule

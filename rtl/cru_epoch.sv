@@ -10,6 +10,7 @@ module cru_epoch
   input  logic             flip,
   output logic             current,
   output logic [1:0]       drained,
+  output logic             may_flip,
   output logic             idle
 );
 
@@ -47,6 +48,17 @@ module cru_epoch
 
   assign idle = drained[0] && drained[1];
 
+  // the other epoch's drain is registered for the flip, which is safe
+  // because nothing is sent in that epoch once it has drained, unless a
+  // flip came between; so two flips are never in consecutive cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      may_flip <= 1'b0;
+    end else begin
+      may_flip <= drained[!current] && !flip;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int e = 0; e < 2; e++) begin
@@ -66,11 +78,13 @@ module cru_epoch
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_check
+    // the first edge samples a reset register that is not loaded yet, so each
+    // check waits for one cycle out of reset
     no_underflow: assert property (@(posedge clk) disable iff (rst)
-      {1'b0, count[e]} + (COUNT_BITS+1)'(up_q[e]) >= (COUNT_BITS+1)'(down_q[e]));
+      !rst |=> {1'b0, count[e]} + (COUNT_BITS+1)'(up_q[e]) >= (COUNT_BITS+1)'(down_q[e]));
 
     no_overflow: assert property (@(posedge clk) disable iff (rst)
-      {1'b0, count[e]} + (COUNT_BITS+1)'(up_q[e]) < (COUNT_BITS+1)'(2 ** COUNT_BITS));
+      !rst |=> {1'b0, count[e]} + (COUNT_BITS+1)'(up_q[e]) < (COUNT_BITS+1)'(2 ** COUNT_BITS));
   end
 
 endmodule

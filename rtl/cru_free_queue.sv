@@ -20,6 +20,7 @@ module cru_free_queue
 
   input  logic                                         epoch_current,
   input  logic [1:0]                                   epoch_drained,
+  input  logic                                         epoch_may_flip,
   output logic                                         epoch_flip,
 
   output logic [PENDING_ENTRIES-1:0]                   pending_valid,
@@ -72,8 +73,10 @@ module cru_free_queue
   logic [ID_BITS-1:0]      clip_id;
   logic                    clip_empty;
   logic                    range_empty;
+  logic [ADDR_BITS+1:0]    past_region_end;
+  logic [ADDR_BITS+1:0]    past_region_start;
   logic [GRANULE_BITS-1:0] range_start;
-  logic [GRANULE_BITS:0]   range_end;
+  logic [GRANULE_BITS-1:0] range_end;
   logic [ADDR_BITS:0]      end_sum;
   logic [GRANULE_BITS-1:0] region_start;
   logic [GRANULE_BITS-1:0] region_end;
@@ -107,15 +110,16 @@ module cru_free_queue
 
   // sequencing order
   logic [INDEX_BITS-1:0] order_slot [ENTRIES];
-  logic [INDEX_BITS-1:0] order_head;
-  logic [INDEX_BITS-1:0] order_tail;
   logic [COUNT_BITS-1:0] order_count;
+  logic [COUNT_BITS-1:0] order_place;
   logic [INDEX_BITS-1:0] alloc_index;
   logic                  order_push;
 
   // port
+  //
+  // space is registered: it counts the frees in the clip stage and the one
+  // moving into it, and acknowledges only add room
   assign transfer = free_valid && free_ready;
-  assign space = (allocated_count + COUNT_BITS'(clip_valid)) < COUNT_BITS'(ENTRIES);
   assign in_open = !in_valid || space;
   assign in_load = in_open && (skid_valid || transfer);
   assign skid_take = transfer && (skid_valid || !in_open);
@@ -126,7 +130,10 @@ module cru_free_queue
       free_ready <= 1'b0;
       skid_valid <= 1'b0;
       in_valid <= 1'b0;
+      space <= 1'b0;
     end else begin
+      space <= allocated_count + COUNT_BITS'(clip_valid) + COUNT_BITS'(in_valid && space) <
+               COUNT_BITS'(ENTRIES);
       free_ready <= accept_enable && !skid_valid_next;
       skid_valid <= skid_valid_next;
       if (in_open) begin
@@ -151,7 +158,7 @@ module cru_free_queue
   // round out and clip
   assign end_sum = {1'b0, in_base} + {1'b0, in_len} + (ADDR_BITS+1)'(15);
   assign range_start = in_base[ADDR_BITS-1:4];
-  assign range_end = end_sum[ADDR_BITS:4];
+  assign range_end = end_sum[ADDR_BITS-1:4];
   assign region_start = {cfg_region_base, 5'b0};
   assign region_end = {cfg_region_limit, 5'b0};
 
@@ -163,14 +170,19 @@ module cru_free_queue
     end
   end
 
-  // the clipped range is empty if either end passes the other bound
-  assign range_empty = range_end <= {1'b0, range_start} || range_end <= {1'b0, region_start} ||
+  // The rounded end passes a bound g exactly when base + len > 16 * g, which
+  // is the sign of one sum, so the end is compared without waiting for it.
+  // The clipped range is empty if either end passes the other bound, and the
+  // rounded range is empty only for a length of 0.
+  assign past_region_end = {2'b0, in_base} + {2'b0, in_len} + ~{2'b0, region_end, 4'b0};
+  assign past_region_start = {2'b0, in_base} + {2'b0, in_len} + ~{2'b0, region_start, 4'b0};
+  assign range_empty = in_len == '0 || past_region_start[ADDR_BITS+1] ||
                        region_end <= range_start || region_end <= region_start;
 
   always_ff @(posedge clk) begin
     if (in_valid && space) begin
       clip_start <= (range_start > region_start) ? range_start : region_start;
-      clip_end <= (range_end > {1'b0, region_end}) ? region_end : range_end[GRANULE_BITS-1:0];
+      clip_end <= past_region_end[ADDR_BITS+1] ? range_end : region_end;
       clip_id <= in_id;
       clip_empty <= range_empty;
     end
@@ -199,7 +211,7 @@ module cru_free_queue
   // epoch rule: frees become pending together in a cycle in which the
   // other epoch has drained, and then wait for the current one
   assign becoming_pending = |waiting || (clip_valid && !clip_empty);
-  assign epoch_flip = becoming_pending && epoch_drained[!epoch_current];
+  assign epoch_flip = becoming_pending && epoch_may_flip;
 
   // done and issue decode
   always_comb begin
@@ -332,7 +344,8 @@ module cru_free_queue
   end
 
   cru_round_robin #(
-    .WIDTH(ENTRIES)
+    .WIDTH(ENTRIES),
+    .LATE_POINTER(1'b1)
   ) u_ack_arbiter (
     .clk(clk),
     .rst(rst),
@@ -364,42 +377,41 @@ module cru_free_queue
     end
   end
 
-  // sequencing order of the non-empty frees
+  // sequencing order of the non-empty frees, oldest in place 0
   assign order_push = clip_valid && !clip_empty;
+  assign order_place = order_count - COUNT_BITS'(next_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_head <= '0;
-      order_tail <= '0;
       order_count <= '0;
     end else begin
-      if (order_push) begin
-        order_tail <= (order_tail == INDEX_BITS'(ENTRIES - 1)) ? '0 : order_tail + INDEX_BITS'(1);
-      end
-      if (next_take) begin
-        order_head <= (order_head == INDEX_BITS'(ENTRIES - 1)) ? '0 : order_head + INDEX_BITS'(1);
-      end
-      order_count <= order_count + COUNT_BITS'(order_push) - COUNT_BITS'(next_take);
+      order_count <= order_place + COUNT_BITS'(order_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_push) begin
-      order_slot[order_tail] <= alloc_index;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (order_push && order_place == COUNT_BITS'(k)) begin
+        order_slot[k] <= alloc_index;
+      end else if (next_take && k < ENTRIES - 1) begin
+        order_slot[k] <= order_slot[k+1];
+      end
     end
   end
 
-  assign next_slot = SLOT_BITS'(order_slot[order_head]);
-  assign next_valid = order_count != '0 && visible[order_slot[order_head]];
-  assign next_start = entry_start[order_slot[order_head]];
-  assign next_end = entry_end[order_slot[order_head]];
+  assign next_slot = SLOT_BITS'(order_slot[0]);
+  assign next_valid = order_count != '0 && visible[order_slot[0]];
+  assign next_start = entry_start[order_slot[0]];
+  assign next_end = entry_end[order_slot[0]];
 
-  assign idle = !skid_valid && !in_valid && !clip_valid && !(|allocated);
+  assign idle = !transfer && !skid_valid && !in_valid && !clip_valid && !(|allocated);
 
+  // the first edge samples a reset register that is not loaded yet, so each
+  // check waits for one cycle out of reset
   allocation_has_room: assert property (@(posedge clk) disable iff (rst)
-    clip_valid |-> |free_first);
+    !rst |=> !(clip_valid) || (|free_first));
 
   issue_targets_pending: assert property (@(posedge clk) disable iff (rst)
-    issue_valid |-> allocated[issue_slot] && visible[issue_slot] && !issued[issue_slot]);
+    !rst |=> !(issue_valid) || (allocated[issue_slot] && visible[issue_slot] && !issued[issue_slot]));
 
 endmodule

@@ -80,7 +80,6 @@ module cru_order
 
   localparam int LINE_BITS = ADDR_BITS - 6;
   localparam int LANE_COUNT_BITS = 4;
-  localparam int HAZARD_COUNT_BITS = 4;
 
   // reset and enable
   logic reset;
@@ -148,6 +147,7 @@ module cru_order
   // epochs
   logic       epoch_current;
   logic [1:0] epoch_drained;
+  logic       epoch_may_flip;
   logic       epoch_flip;
   logic [PORTS-1:0] answer_valid;
   logic [PORTS-1:0] answer_epoch;
@@ -158,9 +158,12 @@ module cru_order
   logic epoch_idle;
   logic response_idle;
   logic [LANE_COUNT_BITS-1:0]   lane_count [PORTS];
-  logic [HAZARD_COUNT_BITS-1:0] hazard_count [HAZARD_PORTS];
   logic lanes_empty;
   logic hazards_empty;
+
+  // a hazard port holds requests only behind a valid head, and an offered
+  // request counts as held whether or not it is taken this cycle
+  assign hazards_empty = !(|head_valid) && !(|whz_valid);
 
   assign scan_out = '0;
 
@@ -268,8 +271,10 @@ module cru_order
   assign keep = s2_valid & ~s2_lookup & ~skip;
   assign s2_advance = send | keep;
 
+  // the first edge samples a reset register that is not loaded yet, so each
+  // check waits for one cycle out of reset
   grant_only_on_request: assert property (@(posedge clk) disable iff (reset)
-    (lane_grant & ~lane_request) == '0);
+    !reset |=> (lane_grant & ~lane_request) == '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -336,6 +341,7 @@ module cru_order
     .evt_free_ack(evt_free_ack),
     .epoch_current(epoch_current),
     .epoch_drained(epoch_drained),
+    .epoch_may_flip(epoch_may_flip),
     .epoch_flip(epoch_flip),
     .pending_valid(pending_valid),
     .pending_start(pending_start),
@@ -385,6 +391,7 @@ module cru_order
     .flip(epoch_flip),
     .current(epoch_current),
     .drained(epoch_drained),
+    .may_flip(epoch_may_flip),
     .idle(epoch_idle)
   );
 
@@ -417,35 +424,24 @@ module cru_order
     .idle(response_idle)
   );
 
-  // checks and write-hazard requests inside the lanes and hazard ports
+  // checks inside the lanes
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int p = 0; p < PORTS; p++) begin
         lane_count[p] <= '0;
-      end
-      for (int h = 0; h < HAZARD_PORTS; h++) begin
-        hazard_count[h] <= '0;
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         lane_count[p] <= lane_count[p] + LANE_COUNT_BITS'(chk_valid[p] && chk_ready[p])
                          - LANE_COUNT_BITS'(s2_advance[p]);
       end
-      for (int h = 0; h < HAZARD_PORTS; h++) begin
-        hazard_count[h] <= hazard_count[h] + HAZARD_COUNT_BITS'(whz_valid[h] && whz_ready[h])
-                           - HAZARD_COUNT_BITS'(whz_grant[h]);
-      end
     end
   end
 
   always_comb begin
-    lanes_empty = 1'b1;
+    lanes_empty = !(|(chk_valid & chk_ready));
     for (int p = 0; p < PORTS; p++) begin
       lanes_empty = lanes_empty && lane_count[p] == '0;
-    end
-    hazards_empty = 1'b1;
-    for (int h = 0; h < HAZARD_PORTS; h++) begin
-      hazards_empty = hazards_empty && hazard_count[h] == '0;
     end
   end
 

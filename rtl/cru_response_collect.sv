@@ -56,6 +56,9 @@ module cru_response_collect
   // miss-response queues
   miss_t                 queue [BANKS][QUEUE_DEPTH];
   logic [1:0]            queue_count [BANKS];
+  logic [BANKS-1:0]      queue_read;
+  logic [BANKS-1:0]      queue_write;
+  miss_t                 head [BANKS];
   logic [BANKS-1:0]      head_valid;
   logic [BANKS-1:0]      pop;
 
@@ -96,9 +99,11 @@ module cru_response_collect
   end
 
   // queues
+  //
+  // the pop is decided late, after the scheduled answer, so it moves only the
+  // read pointer and the count, never the entries
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     miss_t arriving;
-    logic [1:0] count_after_pop;
 
     assign arriving = '{
       port: miss_port[b*PORT_BITS +: PORT_BITS],
@@ -107,27 +112,30 @@ module cru_response_collect
       revoke: miss_revoke[b]
     };
     assign head_valid[b] = queue_count[b] != '0;
-    assign count_after_pop = queue_count[b] - 2'(pop[b]);
+    assign head[b] = queue[b][queue_read[b]];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         queue_count[b] <= '0;
+        queue_read[b] <= 1'b0;
+        queue_write[b] <= 1'b0;
       end else begin
-        queue_count[b] <= count_after_pop + 2'(miss_valid[b]);
+        queue_count[b] <= queue_count[b] - 2'(pop[b]) + 2'(miss_valid[b]);
+        queue_read[b] <= queue_read[b] ^ pop[b];
+        queue_write[b] <= queue_write[b] ^ miss_valid[b];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop[b]) begin
-        queue[b][0] <= queue[b][1];
-      end
       if (miss_valid[b]) begin
-        queue[b][count_after_pop[0]] <= arriving;
+        queue[b][queue_write[b]] <= arriving;
       end
     end
 
+    // the first edge samples a reset register that is not loaded yet, so each
+    // check waits for one cycle out of reset
     queue_has_room: assert property (@(posedge clk) disable iff (rst)
-      miss_valid[b] |-> count_after_pop < 2'(QUEUE_DEPTH));
+      !rst |=> !(miss_valid[b]) || (queue_count[b] - 2'(pop[b]) < 2'(QUEUE_DEPTH)));
   end
 
   // each port takes the scheduled answer of its oldest record, else one
@@ -142,7 +150,7 @@ module cru_response_collect
 
     always_comb begin
       for (int b = 0; b < BANKS; b++) begin
-        candidate[p][b] = head_valid[b] && queue[b][0].port == PORT_BITS'(p);
+        candidate[p][b] = head_valid[b] && head[b].port == PORT_BITS'(p);
       end
     end
 
@@ -162,7 +170,7 @@ module cru_response_collect
       chosen = '0;
       for (int b = 0; b < BANKS; b++) begin
         if (pick[p][b]) begin
-          chosen = queue[b][0];
+          chosen = head[b];
         end
       end
     end

@@ -1,5 +1,6 @@
 module cru_round_robin #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit LATE_POINTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -34,11 +35,51 @@ module cru_round_robin #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      priority_mask <= '0;
-    end else if (advance && |request) begin
-      priority_mask <= ~((grant << 1) - WIDTH'(1));
+  // a late pointer moves a cycle after its grant, for requesters that
+  // leave at once when granted
+  if (LATE_POINTER) begin : g_late
+    logic [WIDTH-1:0] grant_q;
+    logic [WIDTH-1:0] after_grant_q;
+
+    always_comb begin
+      for (int q = 0; q < WIDTH; q++) begin
+        after_grant_q[q] = 1'b0;
+        for (int p = 0; p < q; p++) begin
+          after_grant_q[q] = after_grant_q[q] | grant_q[p];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        grant_q <= '0;
+        priority_mask <= '0;
+      end else begin
+        grant_q <= advance ? grant : '0;
+        if (|grant_q) begin
+          priority_mask <= after_grant_q;
+        end
+      end
+    end
+  end else begin : g_early
+    logic [WIDTH-1:0] after_grant;
+
+    // the pointer moves to the requester after the one granted
+    always_comb begin
+      for (int q = 0; q < WIDTH; q++) begin
+        after_grant[q] = 1'b0;
+        for (int p = 0; p < q; p++) begin
+          after_grant[q] = after_grant[q] | grant[p];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        priority_mask <= '0;
+      end else if (advance && |request) begin
+        priority_mask <= after_grant;
+      end
     end
   end
 

@@ -208,6 +208,10 @@ module cru_order_smoke_tb;
   check_t offer_check [PORTS];
   free_t  frees [int];
   bit     free_offer = 1'b0;
+  bit     free_pair = 1'b0;
+  logic [ADDR_BITS-1:0] offer_base;
+  logic [ADDR_BITS-1:0] offer_len;
+  logic [ID_BITS-1:0]   offer_free_id;
   int     free_next_id = 0;
   int     hazard_line_queue [HAZARD_PORTS][$];
   int     hazard_time_queue [HAZARD_PORTS][$];
@@ -260,6 +264,18 @@ module cru_order_smoke_tb;
   int     hazard_grants_seen = 0;
   int     ready_low_cycles = 0;
   int     hold_keeps = 0;
+  longint edge_frees [10][2] = '{
+    '{REGION_BASE * 512 - 16, 16},
+    '{REGION_BASE * 512 - 16, 17},
+    '{REGION_BASE * 512 - 1, 1},
+    '{REGION_BASE * 512 - 4096, 4097},
+    '{(REGION_BASE + REGION_WORDS) * 512 - 16, 16},
+    '{(REGION_BASE + REGION_WORDS) * 512 - 16, 17},
+    '{(REGION_BASE + REGION_WORDS) * 512 - 1, 1},
+    '{(REGION_BASE + REGION_WORDS) * 512, 5000},
+    '{REGION_BASE * 512 + 3, 0},
+    '{REGION_BASE * 512 - 100, (REGION_WORDS + 1) * 512}
+  };
   int     held_checks = 0;
   int     max_hot_latency = 0;
   logic [127:0] hold_words [16];
@@ -739,6 +755,23 @@ module cru_order_smoke_tb;
     end
   endtask
 
+  // idle is registered, so it may lag by a cycle but never covers anything
+  // accepted before this cycle
+  task automatic watch_idle();
+    int accepted_frees;
+    accepted_frees = 0;
+    foreach (frees[id]) begin
+      if (frees[id].transfer >= 0) begin
+        accepted_frees++;
+      end
+    end
+    if (status_idle && (checks.num() != 0 || accepted_frees != 0 || hazard_line_queue[0].size() != 0 ||
+                        hazard_line_queue[1].size() != 0)) begin
+      fail($sformatf("idle with %0d checks, %0d frees and %0d hazard requests outstanding", checks.num(),
+                     accepted_frees, hazard_line_queue[0].size() + hazard_line_queue[1].size()));
+    end
+  endtask
+
   // traffic driven for this cycle
   task automatic drive_checks();
     for (int p = 0; p < PORTS; p++) begin
@@ -791,7 +824,7 @@ module cru_order_smoke_tb;
     region_end = longint'(REGION_BASE + REGION_WORDS) * 32;
     entry.start = start > region_start ? start : region_start;
     entry.finish = finish < region_end ? finish : region_end;
-    entry.empty = entry.finish <= entry.start;
+    entry.empty = entry.finish <= entry.start || length == 0;
     entry.next_word = entry.start / 32;
     entry.last_word = (entry.finish - 1) / 32;
     entry.words = entry.empty ? 0 : int'(entry.last_word - entry.next_word + 1);
@@ -803,15 +836,17 @@ module cru_order_smoke_tb;
       free_next_id = (free_next_id + 1) % 256;
     end
     frees[free_next_id] = entry;
-    free_base = ADDR_BITS'(base);
-    free_len = ADDR_BITS'(length);
-    free_id = ID_BITS'(free_next_id);
+    offer_base = ADDR_BITS'(base);
+    offer_len = ADDR_BITS'(length);
+    offer_free_id = ID_BITS'(free_next_id);
     free_next_id = (free_next_id + 1) % 256;
     free_offer = 1'b1;
   endtask
 
   task automatic drive_frees();
-    if (!free_offer && cfg_enable && chance(free_rate) && frees.num() < 200 && phase == PHASE_EPOCH) begin
+    if (!free_offer && cfg_enable && (chance(free_rate) || free_pair) && frees.num() < 200 &&
+        phase == PHASE_EPOCH) begin
+      free_pair = !free_pair && chance(50);
       drive_free(longint'(REGION_BASE) * 512 + $urandom_range(0, REGION_WORDS * 512 - 1), 1);
     end else if (!free_offer && cfg_enable && chance(free_rate) && frees.num() < 200) begin
       longint base;
@@ -830,7 +865,11 @@ module cru_order_smoke_tb;
       endcase
       drive_free(base, length);
     end
+    // the port changes only here, half a cycle away from the edge
     free_valid = free_offer;
+    free_base = offer_base;
+    free_len = offer_len;
+    free_id = offer_free_id;
     if (free_offer && free_ready) begin
       frees[int'(free_id)].transfer = cycle;
       free_offer = 1'b0;
@@ -842,7 +881,7 @@ module cru_order_smoke_tb;
 
   task automatic drive_hazards();
     for (int h = 0; h < HAZARD_PORTS; h++) begin
-      if (!hazard_offer[h] && cfg_enable && chance(hazard_rate)) begin
+      if (!hazard_offer[h] && whz_ready[h] && cfg_enable && chance(hazard_rate)) begin
         longint line;
         line = (longint'(REGION_BASE) * 512 + $urandom_range(REGION_WORDS * 512 - 1)) / 64;
         whz_addr[h*ADDR_BITS +: ADDR_BITS] = {line[LINE_BITS-1:0], 6'($urandom_range(63))};
@@ -860,12 +899,12 @@ module cru_order_smoke_tb;
   // one bench step a cycle, half a period after the edge
   always @(negedge clk) begin
     cycle++;
-    if ($test$plusargs("trace") && cycle > 30 && cycle < 60) begin
-      $display("c%0d s2v %b look %b adv %b hold %b skip %b held %b grant %b lane_valid %b gv %b ready %b id4 %0d s2id4 %0d",
-               cycle, dut.s2_valid, dut.s2_lookup, dut.s2_advance, dut.check_hold, dut.skip, dut.held,
-               dut.lane_grant, lane_valid, grant_valid, chk_ready, lane_id[4*8 +: 8], dut.s2_id[4*8 +: 8]);
-    end
     if (phase != PHASE_RESET) begin
+      if ($isunknown({chk_ready, chk_rsp_valid, free_ready, free_ack_valid, whz_ready, whz_grant, lane_valid,
+                      grant_valid, bank_miss_credit, status_idle, evt_check, evt_revoke, evt_unchecked, evt_hold,
+                      evt_free_ack})) begin
+        fail("a control output is unknown after reset");
+      end
       port_responses();
       free_acks();
       hazard_grants();
@@ -882,6 +921,7 @@ module cru_order_smoke_tb;
       watch_pending();
       watch_holds();
       bank_responses();
+      watch_idle();
       drive_checks();
       drive_frees();
       drive_hazards();
@@ -954,8 +994,17 @@ module cru_order_smoke_tb;
     set_rates(0, 0, 0, 0, 0, 0, 2, 30);
     wait_quiet(200);
 
-    // random traffic with misses, fills, frees, hazards and write errors
+    // frees at the region's edges
     phase = PHASE_MIX;
+    foreach (edge_frees[f]) begin
+      drive_free(edge_frees[f][0], edge_frees[f][1]);
+      while (free_offer) begin
+        @(posedge clk);
+      end
+    end
+    wait_quiet(6000);
+
+    // random traffic with misses, fills, frees, hazards and write errors
     set_rates(60, 20, 3, 8, 2, 5, 2, 40);
     repeat (4000) @(posedge clk);
     set_rates(0, 20, 0, 0, 2, 5, 2, 40);
@@ -975,7 +1024,7 @@ module cru_order_smoke_tb;
       hold_words[w] = read_word('h100 + w);
     end
     drive_free(longint'(REGION_BASE + 'h100) * 512, 16 * 512);
-    while (frees.num() != 0 && frees[free_id].pending_cycle < 0) begin
+    while (frees.num() != 0 && frees[offer_free_id].pending_cycle < 0) begin
       @(posedge clk);
     end
     set_rates(50, 0, 0, 0, 0, 0, 60, 80);
@@ -1030,7 +1079,12 @@ module cru_order_smoke_tb;
       fail("the pending queue never filled");
     end
 
+    // lone hazard requests on a quiet unit
     phase = PHASE_DRAIN;
+    set_rates(0, 0, 0, 3, 0, 0, 2, 30);
+    repeat (600) @(posedge clk);
+    set_rates(0, 0, 0, 0, 0, 0, 2, 30);
+    wait_quiet(100);
     repeat (20) @(posedge clk);
     if (status_idle !== 1'b1) begin
       fail("not idle at the end");
