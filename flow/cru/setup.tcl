@@ -21,3 +21,4 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.60
+set repair_on_global_routes 1

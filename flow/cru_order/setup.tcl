@@ -18,3 +18,4 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.70
+set repair_on_global_routes 0

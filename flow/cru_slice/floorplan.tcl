@@ -20,7 +20,7 @@ set data_master [[ord::get_db] findMaster fakeram_256x128]
 set tag_master [[ord::get_db] findMaster fakeram_256x64]
 set sram_width [micron [$data_master getWidth]]
 set data_y [snap_down [expr {$north - [micron [$data_master getHeight]]}] 0.048]
-set tag_y [expr {$data_y - [micron [$tag_master getHeight]]}]
+set tag_y [expr {$data_y - $sram_gap - [micron [$tag_master getHeight]]}]
 
 set x $west
 foreach bank {0 1} {
@@ -43,6 +43,11 @@ foreach bank {0 1} {
   } else {
     place_sram $tags [expr {$x - $sram_width}] $tag_y R0
   }
+
+  # The SRAMs carry M4 up to their edges, so the banks stand a gap apart
+  # to keep M4 spacing between their backs, as each tag SRAM does below its
+  # data SRAM.
+  set x [expr {$x + $sram_gap}]
 }
 
 # bank ports

@@ -7,6 +7,7 @@ set core_margin 1.08
 set pin_layers {M5}
 set macro_halo 1.08
 set bank_channel 21.6
+set sram_gap 1.08
 
 # routing
 set signal_layers M2-M6
@@ -19,3 +20,17 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.60
+set repair_on_global_routes 0
+
+# clock tree
+set clock_port clk
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 25
+
+# timing repair
+set timing_corners {slow fast}
+set hold_margin 10
+
+# global routing
+set routing_adjustment 0.10

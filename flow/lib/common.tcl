@@ -12,8 +12,8 @@ if {[info exists ::env(NETLIST)]} {
   set netlist_file $::env(NETLIST)
 }
 
-proc read_libraries {corner} {
-  global tech_lef cell_lefs sram_masters platform_dir corner_libraries block_views
+proc read_cell_lefs {} {
+  global tech_lef cell_lefs sram_masters platform_dir block_views
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
@@ -21,12 +21,35 @@ proc read_libraries {corner} {
   foreach master $sram_masters {
     read_lef $platform_dir/lef/$master.lef
   }
+  foreach {block view} [array get block_views] {
+    read_lef $view.lef
+  }
+}
+
+proc read_libraries {corner} {
+  global corner_libraries block_views
+  read_cell_lefs
   foreach lib $corner_libraries($corner) {
     read_liberty $lib
   }
   foreach {block view} [array get block_views] {
-    read_lef $view.lef
     read_liberty $view.$corner.lib
+  }
+}
+
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both, so each corner's libraries are read under its own name.
+proc read_corner_libraries {corners} {
+  global corner_libraries block_views
+  define_corners {*}$corners
+  read_cell_lefs
+  foreach corner $corners {
+    foreach lib $corner_libraries($corner) {
+      read_liberty -corner $corner $lib
+    }
+    foreach {block view} [array get block_views] {
+      read_liberty -corner $corner $view.$corner.lib
+    }
   }
 }
 
@@ -44,9 +67,13 @@ proc load_netlist {} {
   read_constraints
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
   global build_dir
-  read_libraries slow
+  if {[llength $corners] > 1} {
+    read_corner_libraries $corners
+  } else {
+    read_libraries $corners
+  }
   read_db $build_dir/$name.odb
   read_constraints
 }

@@ -37,12 +37,105 @@ proc report_stage {name} {
   puts $summary [format "macro_area_um2 %.1f" $macros]
   puts $summary [format "utilization %.3f" $ratio]
   puts $summary "instances [llength [[block] getInsts]]"
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts $summary [format "hold_wns_ps %.1f" [expr {min(0.0, $hold)}]]
+    puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    puts $summary [format "worst_hold_slack_ps %.1f" $hold]
+  }
   close $summary
   puts [exec cat $base.summary]
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $base.paths
   report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
     -format end -digits 1 > $base.endpoints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $base.hold_paths
+    report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
+      -format end -digits 1 > $base.hold_endpoints
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.limits
   report_design_area > $base.area
+}
+
+# clock buffers, skew and latency of the built tree
+proc report_clock_tree {name} {
+  global build_dir
+  set base $build_dir/reports/$name
+  set buffers 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+        incr buffers
+      }
+    }
+  }
+  set report [open $base.summary w]
+  puts $report "clock_tree_cells $buffers"
+  close $report
+  report_clock_skew -setup -digits 1 >> $base.summary
+  report_clock_skew -hold -digits 1 >> $base.summary
+  report_clock_latency -digits 1 > $base.latency
+  puts [exec cat $base.summary]
+}
+
+# Global route with its own report kept, from which the overflow, the use of
+# the tracks and the wire length are read. The stage stops when the report
+# lacks a figure.
+proc route_globally {name} {
+  global build_dir
+  set log $build_dir/reports/$name.grt
+  tee -file $log {global_route -verbose -allow_congestion}
+  set input [open $log]
+  set text [read $input]
+  close $input
+  set overflow ""
+  set usage ""
+  set wire ""
+  set tightest "none"
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> percent horizontal vertical total]} {
+      set usage $percent
+      set overflow $total
+    }
+    regexp {Total wirelength: (\d+) um} $line -> wire
+    regexp {Tightest area .*: (\d+)% of what detailed routing can fill; ([\d.]+)% of the die is above 100%} $line -> tightest above
+  }
+  if {$overflow eq "" || $wire eq ""} {
+    error "no overflow or wire length in the global route's report $log"
+  }
+  set summary [open $build_dir/reports/$name.routing w]
+  puts $summary "overflow $overflow"
+  puts $summary "track_usage_percent $usage"
+  puts $summary "wire_um $wire"
+  if {$tightest ne "none"} {
+    puts $summary "tightest_gcell_percent $tightest"
+    puts $summary "die_above_full_percent $above"
+  }
+  close $summary
+  puts [exec cat $build_dir/reports/$name.routing]
+}
+
+# violations that the detailed route left, one marker each in its report
+proc report_route_drc {name drc_file} {
+  global build_dir
+  if {![file exists $drc_file]} {
+    error "the router wrote no violation report $drc_file"
+  }
+  set violations 0
+  set input [open $drc_file]
+  foreach line [split [read $input] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $input
+  set summary [open $build_dir/reports/$name.drc w]
+  puts $summary "drc_violations $violations"
+  close $summary
+  puts "drc_violations $violations"
 }

@@ -10,6 +10,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 
+# Nets across the partitions can only run above them on the top layer, which
+# the placement estimate prices as an average wire, so such a level is
+# buffered again on its global routes.
+if {$repair_on_global_routes} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  repair_design
+}
+repair_timing -setup
+
 # scan enable tree
 buffer_scan_enable $scan_enable_fanout
 
@@ -18,6 +28,11 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+if {$repair_on_global_routes} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_stage 3_place
 save_stage 3_place 1

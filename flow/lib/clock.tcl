@@ -1,0 +1,119 @@
+proc is_macro_inst {inst} {
+  return [[$inst getMaster] isBlock]
+}
+
+proc clock_pin_of {inst} {
+  foreach name {clk CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The tree builder puts macros on a tree of their own, which clocks them
+# far from the registers that feed them. Their clock pins are taken off the
+# clock net here and joined to the register tree once it stands.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[block] getInsts] {
+    if {![is_macro_inst $inst]} {
+      continue
+    }
+    set iterm [clock_pin_of $inst]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend detached [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  puts "clock: [llength $detached] macro clock pins taken off the tree"
+  return $detached
+}
+
+# true when a net is driven by a tree buffer or inverter and feeds register
+# clock pins directly
+proc is_leaf_clock_net {net} {
+  set driver "NULL"
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$mterm getName] eq "CLK" && [master_is_register [[$iterm getInst] getMaster]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "NULL" || $registers == 0} {
+    return 0
+  }
+  set master [[$driver getInst] getMaster]
+  return [expr {[$master findMTerm GCLK] eq "NULL" && [$master findMTerm A] ne "NULL"}]
+}
+
+# net that a tree cell's input hangs on, or NULL at the root
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input eq "NULL"} {
+        return "NULL"
+      }
+      return [$input getNet]
+    }
+  }
+  return "NULL"
+}
+
+# A leaf may carry a macro only if its way up to the clock port passes
+# buffers and inverters alone, so that a clock gate never stops the macro.
+proc leaf_reaches_port {net port} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+        return 0
+      }
+    }
+    set net [tree_parent $net]
+  }
+  return 0
+}
+
+# Each detached macro clock pin goes onto the leaf net of the register tree
+# whose driver stands nearest to the pin.
+proc attach_macro_clocks {detached port} {
+  set leaves {}
+  foreach net [[block] getNets] {
+    if {[is_leaf_clock_net $net] && [leaf_reaches_port $net $port]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend leaves [list $net $x $y]
+        }
+      }
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "no leaf of the $port tree to hang the macros on"
+  }
+  foreach item $detached {
+    lassign $item iterm old_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    odb::dbITerm_connect $iterm $best
+    puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [micron $best_distance]] um from its driver"
+  }
+}
