@@ -21,4 +21,5 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.60
-set repair_on_global_routes 1
+set global_route_repairs 3
+set global_route_slew_margin 20

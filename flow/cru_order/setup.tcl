@@ -18,4 +18,17 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.70
-set repair_on_global_routes 0
+set global_route_repairs 0
+
+# clock tree
+set clock_port clk
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 25
+
+# timing repair
+set timing_corners {slow fast}
+set hold_margin 10
+
+# global routing
+set routing_adjustment 0.10

@@ -20,7 +20,7 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.60
-set repair_on_global_routes 0
+set global_route_repairs 0
 
 # clock tree
 set clock_port clk

@@ -10,25 +10,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 
-# Nets across the partitions can only run above them on the top layer, which
-# the placement estimate prices as an average wire, so such a level is
-# buffered again on its global routes.
-if {$repair_on_global_routes} {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-  repair_design
-}
+# setup
 repair_timing -setup
 
 # scan enable tree
 buffer_scan_enable $scan_enable_fanout
+
+# Nets across the partitions can only run above them on the top layer, which
+# the placement estimate prices as an average wire, so such a level is
+# buffered again on its global routes. Buffers that land over a partition
+# are moved off it by legalization, so the repair keeps a slew margin for
+# the longer wire and is repeated on the new routes.
+for {set round 0} {$round < $global_route_repairs} {incr round} {
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $global_route_slew_margin
+}
 
 # legal placement
 detailed_placement
 improve_placement
 check_placement -verbose
 
-if {$repair_on_global_routes} {
+if {$global_route_repairs} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
