@@ -8,7 +8,7 @@ PARTITIONS := cru_slice cru_order
 include tools/layout.mk
 
 .PHONY: all FORCE floorplan place floorplan-check test-floorplan-check
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-check)
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco $(level)-check)
 
 all: place floorplan-check test-floorplan-check
 
@@ -43,6 +43,9 @@ build/$(1)/5_1_grt.sums: build/$(1)/4_cts.odb flow/stages/5_1_grt.tcl $(call lev
 build/$(1)/5_2_route.sums: build/$(1)/5_1_grt.odb flow/stages/5_2_route.tcl $(call level_flow,$(1)) FORCE
 	@$$(call update_sums,$$(filter-out FORCE,$$^))
 
+build/$(1)/6_eco.sums: build/$(1)/5_2_route.odb flow/$(1)/eco.tcl flow/stages/6_eco.tcl $(call level_flow,$(1)) FORCE
+	@$$(call update_sums,$$(filter-out FORCE,$$^))
+
 build/$(1)/%.odb: build/$(1)/%.sums
 	$$(call run_layout,$(1),$$*)
 
@@ -53,6 +56,7 @@ $(1)-place: build/$(1)/3_place.odb runs/$(1)_place.png
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_2_route.odb
+$(1)-eco: build/$(1)/6_eco.odb
 
 runs/$(1)_place.png: build/$(1)/3_place.odb flow/stages/picture.tcl
 	BLOCK_LEFS="$(filter %.lef,$(call block_views,$(1)))" $$(call run_picture,build/$(1)/3_place.def,$$@,build/$(1)/picture.log)
