@@ -50,21 +50,13 @@ module cru_free_queue
   localparam int OUTSTANDING_BITS = $clog2(BANKS * WRITEBACK_CREDITS + 1);
   localparam int DONE_BITS = $clog2(BANKS + 1);
 
-  // skid buffer and input register (cycle 0)
-  logic                 skid_valid;
-  logic [ADDR_BITS-1:0] skid_base;
-  logic [ADDR_BITS-1:0] skid_len;
-  logic [ID_BITS-1:0]   skid_id;
+  // input register (cycle 0)
   logic                 in_valid;
   logic [ADDR_BITS-1:0] in_base;
   logic [ADDR_BITS-1:0] in_len;
   logic [ID_BITS-1:0]   in_id;
   logic                 transfer;
-  logic                 space;
-  logic                 in_open;
-  logic                 in_load;
-  logic                 skid_take;
-  logic                 skid_valid_next;
+  logic [COUNT_BITS:0]  reserved;
 
   // clipped range (cycle 1)
   logic                    clip_valid;
@@ -83,7 +75,7 @@ module cru_free_queue
 
   // entries
   logic [ENTRIES-1:0]          allocated;
-  logic [ENTRIES-1:0]          waiting;
+  logic [ENTRIES-1:0]          epoch_due;
   logic [ENTRIES-1:0]          visible;
   logic [ENTRIES-1:0]          wait_epoch;
   logic [ENTRIES-1:0]          drained;
@@ -106,7 +98,7 @@ module cru_free_queue
   logic [DONE_BITS-1:0]        done_count_q [ENTRIES];
   logic [ENTRIES-1:0]          done_failed_q;
   logic [ENTRIES-1:0]          ackable_q;
-  logic                        becoming_pending;
+  logic                        epoch_wanted;
 
   // sequencing order
   logic [INDEX_BITS-1:0] order_slot [ENTRIES];
@@ -117,41 +109,28 @@ module cru_free_queue
 
   // port
   //
-  // space is registered: it counts the frees in the clip stage and the one
-  // moving into it, and acknowledges only add room
+  // Every accepted free must find an entry two cycles later, because it
+  // becomes pending then, so ready counts the entries, the frees on their
+  // way to one and the free taken now; acknowledges only add room.
   assign transfer = free_valid && free_ready;
-  assign in_open = !in_valid || space;
-  assign in_load = in_open && (skid_valid || transfer);
-  assign skid_take = transfer && (skid_valid || !in_open);
-  assign skid_valid_next = skid_take || (skid_valid && !in_open);
+  assign reserved = (COUNT_BITS+1)'(allocated_count) + (COUNT_BITS+1)'(in_valid) +
+                    (COUNT_BITS+1)'(clip_valid) + (COUNT_BITS+1)'(transfer);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_ready <= 1'b0;
-      skid_valid <= 1'b0;
       in_valid <= 1'b0;
-      space <= 1'b0;
     end else begin
-      space <= allocated_count + COUNT_BITS'(clip_valid) + COUNT_BITS'(in_valid && space) <
-               COUNT_BITS'(ENTRIES);
-      free_ready <= accept_enable && !skid_valid_next;
-      skid_valid <= skid_valid_next;
-      if (in_open) begin
-        in_valid <= skid_valid || transfer;
-      end
+      free_ready <= accept_enable && reserved < (COUNT_BITS+1)'(ENTRIES);
+      in_valid <= transfer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_take) begin
-      skid_base <= free_base;
-      skid_len <= free_len;
-      skid_id <= free_id;
-    end
-    if (in_load) begin
-      in_base <= skid_valid ? skid_base : free_base;
-      in_len <= skid_valid ? skid_len : free_len;
-      in_id <= skid_valid ? skid_id : free_id;
+    if (transfer) begin
+      in_base <= free_base;
+      in_len <= free_len;
+      in_id <= free_id;
     end
   end
 
@@ -166,7 +145,7 @@ module cru_free_queue
     if (rst) begin
       clip_valid <= 1'b0;
     end else begin
-      clip_valid <= in_valid && space;
+      clip_valid <= in_valid;
     end
   end
 
@@ -180,7 +159,7 @@ module cru_free_queue
                        region_end <= range_start || region_end <= region_start;
 
   always_ff @(posedge clk) begin
-    if (in_valid && space) begin
+    if (in_valid) begin
       clip_start <= (range_start > region_start) ? range_start : region_start;
       clip_end <= past_region_end[ADDR_BITS+1] ? range_end : region_end;
       clip_id <= in_id;
@@ -208,10 +187,12 @@ module cru_free_queue
     end
   end
 
-  // epoch rule: frees become pending together in a cycle in which the
-  // other epoch has drained, and then wait for the current one
-  assign becoming_pending = |waiting || (clip_valid && !clip_empty);
-  assign epoch_flip = becoming_pending && epoch_may_flip;
+  // A free is pending from its allocation, but takes its epoch only in a
+  // cycle in which the other epoch has drained. The epoch then flips, and
+  // the free waits for the old one, which holds every check sent before the
+  // free became pending, since the older epoch has drained.
+  assign epoch_wanted = |epoch_due || (clip_valid && !clip_empty);
+  assign epoch_flip = epoch_wanted && epoch_may_flip;
 
   // done and issue decode
   always_comb begin
@@ -248,7 +229,7 @@ module cru_free_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       allocated <= '0;
-      waiting <= '0;
+      epoch_due <= '0;
       visible <= '0;
       wait_epoch <= '0;
       drained <= '0;
@@ -261,8 +242,8 @@ module cru_free_queue
       for (int i = 0; i < ENTRIES; i++) begin
         if (alloc[i]) begin
           allocated[i] <= 1'b1;
-          waiting[i] <= !clip_empty && !epoch_flip;
-          visible[i] <= !clip_empty && epoch_flip;
+          epoch_due[i] <= !clip_empty && !epoch_flip;
+          visible[i] <= !clip_empty;
           wait_epoch[i] <= epoch_current;
           drained[i] <= clip_empty;
           issued[i] <= clip_empty;
@@ -273,12 +254,11 @@ module cru_free_queue
             allocated[i] <= 1'b0;
             visible[i] <= 1'b0;
           end
-          if (waiting[i] && epoch_flip) begin
-            waiting[i] <= 1'b0;
-            visible[i] <= 1'b1;
+          if (epoch_due[i] && epoch_flip) begin
+            epoch_due[i] <= 1'b0;
             wait_epoch[i] <= epoch_current;
           end
-          if (visible[i] && epoch_drained[wait_epoch[i]]) begin
+          if (visible[i] && !epoch_due[i] && epoch_drained[wait_epoch[i]]) begin
             drained[i] <= 1'b1;
           end
           if (issue_hit[i] && issue_last) begin
@@ -404,7 +384,7 @@ module cru_free_queue
   assign next_start = entry_start[order_slot[0]];
   assign next_end = entry_end[order_slot[0]];
 
-  assign idle = !transfer && !skid_valid && !in_valid && !clip_valid && !(|allocated);
+  assign idle = !transfer && !in_valid && !clip_valid && !(|allocated);
 
   // the first edge samples a reset register that is not loaded yet, so each
   // check waits for one cycle out of reset

@@ -81,9 +81,12 @@ module cru_order
   localparam int LINE_BITS = ADDR_BITS - 6;
   localparam int LANE_COUNT_BITS = 4;
 
-  // reset and enable
-  logic reset;
-  logic accept_enable;
+  // reset, configuration and enable
+  logic                 reset;
+  logic                 enable;
+  logic [WORD_BITS-1:0] region_base;
+  logic [WORD_BITS-1:0] region_limit;
+  logic                 accept_enable;
 
   // registered bank responses
   logic [BANKS-1:0]           ready_q;
@@ -173,10 +176,17 @@ module cru_order
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      enable <= 1'b0;
       accept_enable <= 1'b0;
     end else begin
-      accept_enable <= cfg_enable && &ready_q;
+      enable <= cfg_enable;
+      accept_enable <= enable && &ready_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    region_base <= cfg_region_base;
+    region_limit <= cfg_region_limit;
   end
 
   // bank response input register (cycle 8)
@@ -219,8 +229,8 @@ module cru_order
       .chk_tag(chk_tag[p]),
       .chk_id(chk_id[p*ID_BITS +: ID_BITS]),
       .accept_enable(accept_enable),
-      .cfg_region_base(cfg_region_base),
-      .cfg_region_limit(cfg_region_limit),
+      .cfg_region_base(region_base),
+      .cfg_region_limit(region_limit),
       .s2_valid(s2_valid[p]),
       .s2_lookup(s2_lookup[p]),
       .s2_bank(s2_bank[p*BANK_BITS +: BANK_BITS]),
@@ -328,8 +338,8 @@ module cru_order
     .rst(reset),
     .scan_en(scan_en),
     .accept_enable(accept_enable),
-    .cfg_region_base(cfg_region_base),
-    .cfg_region_limit(cfg_region_limit),
+    .cfg_region_base(region_base),
+    .cfg_region_limit(region_limit),
     .free_valid(free_valid),
     .free_ready(free_ready),
     .free_base(free_base),
@@ -363,7 +373,7 @@ module cru_order
   cru_bump_sequencer u_sequencer (
     .clk(clk),
     .rst(reset),
-    .cfg_region_base(cfg_region_base),
+    .cfg_region_base(region_base),
     .next_valid(next_valid),
     .next_slot(next_slot),
     .next_start(next_start),

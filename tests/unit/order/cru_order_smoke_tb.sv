@@ -734,6 +734,9 @@ module cru_order_smoke_tb;
           fail($sformatf("entry %0d became pending with a range that no free %0d has", i, id));
         end else begin
           frees[id].pending_cycle = cycle;
+          if (cycle != frees[id].transfer + 3) begin
+            fail($sformatf("free %0d pending %0d cycles after its transfer", id, cycle - frees[id].transfer));
+          end
         end
       end
       prev_valid[i] = valid;
@@ -1050,12 +1053,27 @@ module cru_order_smoke_tb;
     miss_max = 40;
     for (int burst = 0; burst < 60; burst++) begin
       int lead;
-      lead = $urandom_range(0, 6);
-      check_rate = 70;
-      repeat (lead) @(posedge clk);
-      drive_free(longint'(REGION_BASE) * 512 + $urandom_range(0, REGION_WORDS * 512 - 1), 1);
-      repeat (6 - lead) @(posedge clk);
-      check_rate = 0;
+      if (burst % 2 == 0) begin
+        lead = $urandom_range(0, 6);
+        check_rate = 70;
+        repeat (lead) @(posedge clk);
+        drive_free(longint'(REGION_BASE) * 512 + $urandom_range(0, REGION_WORDS * 512 - 1), 1);
+        repeat (6 - lead) @(posedge clk);
+        check_rate = 0;
+      end else begin
+        // the first free flips the epoch over the burst, and the second,
+        // which cannot flip it back, must still wait for the burst
+        check_rate = 70;
+        repeat (6) @(posedge clk);
+        check_rate = 0;
+        repeat (8) @(posedge clk);
+        drive_free(longint'(REGION_BASE) * 512 + $urandom_range(0, REGION_WORDS * 512 - 1), 1);
+        repeat ($urandom_range(4, 8)) @(posedge clk);
+        while (free_offer) begin
+          @(posedge clk);
+        end
+        drive_free(longint'(REGION_BASE) * 512 + $urandom_range(0, REGION_WORDS * 512 - 1), 1);
+      end
       wait_quiet(500);
     end
     miss_min = 2;
