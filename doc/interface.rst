@@ -135,7 +135,8 @@ free_ack_error        out  1      a DRAM write or read failed for this free
 
 The range is rounded out to whole granules, with
 ``start = free_base >> 4`` and ``end = (free_base + free_len + 15) >> 4``
-computed with a 41-bit sum, and is clipped to the colored region
+computed with a 41-bit sum (a free of length 0 covers nothing), and is
+clipped to the colored region
 (``region_base << 5`` to ``region_limit << 5``). A free with nothing left
 after clipping, such as one of length 0, is acknowledged without a bump and
 without becoming pending. Any other free becomes pending exactly two cycles

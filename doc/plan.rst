@@ -170,19 +170,23 @@ Frees, holds and acknowledges
 -----------------------------
 
 The free port rounds the range out to whole granules with a 41-bit end and
-clips it to the region. The pending match and the bump sequencer both use
+clips it to the region. A free of length 0 covers nothing. The pending match and the bump sequencer both use
 that one range. A free with nothing left is acknowledged at once. Any other
 free enters the pending queue two cycles after its transfer and is pending,
 that is visible to the match, from then on.
 
 Two epoch counters count the looked-up checks in flight. A sent check carries
-the current epoch, and its response decrements that epoch's counter. A free
-becomes pending only in a cycle in which the other epoch's counter is zero,
-and the current epoch then flips. The free waits for the old epoch's counter
-to reach zero. A free is acknowledged once the sequencer has issued all its
-words, every one of its bumps has its ``done`` and its epoch has drained. The
-acknowledge carries the error flag if any ``done`` had one. Held checks are
-not counted, since they are ordered after the free.
+the current epoch, and its response decrements that epoch's counter when it
+enters the port output register. A free is pending from the cycle it enters
+the queue, two cycles after its transfer, and from then on it holds the
+checks and write-hazard requests in its range. It also waits for a flip of
+the current epoch, which happens in the first cycle in which the other
+epoch's counter is zero. After the flip it waits for the old epoch's counter
+to reach zero, since that epoch holds every check that was looked up before
+the free became pending. A free is acknowledged once the sequencer has issued
+all its words, every one of its bumps has its ``done`` and its epoch has
+drained. The acknowledge carries the error flag if any ``done`` had one. Held
+checks are not counted, since they are ordered after the free.
 
 The bump sequencer takes pending frees oldest first and walks their words in
 order, one bump a cycle at most, with the mask of the granules that the range
