@@ -3,30 +3,54 @@ Layout runs
 
 Each row is one run of the layout flow on one level, named by its run and
 by the first twelve digits of the SHA-256 sum of the synthesized netlist
-that it started from. Setup slack is taken at SS (0.63 V, 100 C) with ideal
-clocks, 5% OCV, the SDC's uncertainty and wire estimates from placement.
-Every slice figure rests on the typical-only SRAM view with the SDC's 10%
-derate, and every top figure on partition views written from placed
-partitions, so these figures are estimates. Hold, global routing and DRC
-are not reached by placement and were not run.
+that it started from. Setup slack is taken at SS (0.63 V, 100 C) with 5%
+OCV and the SDC's uncertainty. Placement is timed with ideal clocks and
+wires estimated from placement, except the top from run place-5 on, which
+is timed on estimates from a global route. From the clock tree on, the
+clocks are propagated, both the slow and the fast corner are loaded, and
+Hold gives the worst hold slack over both. The wires are then estimated
+from placement (``4_cts``) or from global routes (``5_1_grt``), or
+extracted with the platform's rules (``5_2_route``, ``6_eco``). Overflow is
+that of the last global route, and DRC counts every violation of the full
+check after routing. Every slice figure rests on the typical-only SRAM view
+with the SDC's 10% derate, and every top figure on partition views written
+from placed partitions, so these figures are estimates.
 
-=======  =========  ============  =======  ======  =========  =======  ========  =======  ========  ===============
-Run      Level      Netlist       Stage    WNS ps  TNS ps     Hold     Overflow  DRC      Area um2  Record
-=======  =========  ============  =======  ======  =========  =======  ========  =======  ========  ===============
-place-0  cru_slice  earlier       3_place  -25.0   -61.8      not run  not run   not run  13,177    slice_floorplan
-place-1  cru_slice  b6be4376d40a  3_place  0.0     0.0        not run  not run   not run  13,147    place_1
-place-1  cru_order  478501220438  3_place  -36.7   -2,603.6   not run  not run   not run  9,141     place_1
-place-1  cru        bc225122d671  3_place  -169.1  -12,790.1  not run  not run   not run  1,267     place_1
-place-2  cru_slice  b6be4376d40a  3_place  0.0     0.0        not run  not run   not run  13,147
-place-2  cru_order  29f7bf9f1323  3_place  -32.5   -874.7     not run  not run   not run  9,057
-place-2  cru        bc225122d671  3_place  -180.0  -11,968.6  not run  not run   not run  1,254
-=======  =========  ============  =======  ======  =========  =======  ========  =======  ========  ===============
+=======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
+Run      Level      Netlist       Stage      WNS ps  TNS ps     Hold     Overflow  DRC      Area um2  Record
+=======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
+place-0  cru_slice  earlier       3_place    -25.0   -61.8      not run  not run   not run  13,177    slice_floorplan
+place-1  cru_slice  b6be4376d40a  3_place    0.0     0.0        not run  not run   not run  13,147    place_1
+place-1  cru_order  478501220438  3_place    -36.7   -2,603.6   not run  not run   not run  9,141     place_1
+place-1  cru        bc225122d671  3_place    -169.1  -12,790.1  not run  not run   not run  1,267     place_1
+place-2  cru_slice  b6be4376d40a  3_place    0.0     0.0        not run  not run   not run  13,147
+place-2  cru_order  29f7bf9f1323  3_place    -32.5   -874.7     not run  not run   not run  9,057
+place-2  cru        bc225122d671  3_place    -180.0  -11,968.6  not run  not run   not run  1,254
+place-3  cru_slice  5b787a61b545  3_place    -11.9   -106.1     not run  not run   not run  13,119    place_3
+place-3  cru        d470ef41c604  3_place    -7.1    -7.1       not run  not run   not run  1,295     place_3
+place-4  cru_order  a21065d71062  3_place    -54.4   -7,391.4   not run  not run   not run  9,287     place_3
+place-5  cru_slice  02c7dee36893  3_place    0.0     0.0        not run  not run   not run  13,266    place_3
+place-5  cru_order  cf10f72f949e  3_place    0.0     0.0        not run  not run   not run  9,459     place_3
+place-5  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,355     place_3
+slice-1  cru_slice  5b787a61b545  5_2_route  0.0     0.0        +2.3     0         446      13,755    partition_route
+slice-2  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +8.1     1         7        13,856    partition_route
+slice-3  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +0.4     1         0        13,857    partition_route
+slice-4  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +8.5     0         0        14,247    partition_route
+route-1  cru_slice  02c7dee36893  6_eco      0.0     0.0        +10.7    1         0        13,941    partition_route
+route-1  cru_order  cf10f72f949e  6_eco      0.0     0.0        +11.0    0         0        10,128    partition_route
+=======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
 empty build folder, so its netlists were synthesized from the committed RTL.
 Its cru_order netlist is newer than that of place-1. Its floorplan check
 failed the same targets as place-1, with cru_order at 66.6% and chains of
 1,397 to 1,402 flip-flops.
+
+Runs place-3 to place-5 follow the second-round RTL, and Placement on the
+second-round RTL names the commit of each netlist. Runs slice-1 to slice-4
+and route-1 take the partitions through the clock tree, routing and the
+ECO, as Clock tree and routing of the partitions describes. The top was not
+taken past placement, and sign-off was not run on any of these layouts.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
@@ -37,12 +61,12 @@ Pictures
 --------
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
-committed pictures are those of run place-1.
+committed pictures are those of run place-5.
 
 =========================  ===========================================
 Picture                    Content
 =========================  ===========================================
-``cru_slice_place.png``    the slice master, run place-1
-``cru_order_place.png``    cru_order, run place-1
-``cru_place.png``          the top with its five partitions, run place-1
+``cru_slice_place.png``    the slice master, run place-5
+``cru_order_place.png``    cru_order, run place-5
+``cru_place.png``          the top with its five partitions, run place-5
 =========================  ===========================================

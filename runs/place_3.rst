@@ -1,0 +1,108 @@
+Placement on the second-round RTL
+=================================
+
+The second-round RTL gives the slice five scan chains and AXI4 ports without
+the constant burst, strobe and last signals, registers the write-hazard
+ports at the top near their south pins, and shortens several paths in
+cru_order. Each level was synthesized from a clean export of the commit
+named below with ``make synth-LEVEL`` and placed with ``make LEVEL-place``,
+4 threads a run. The aim of this milestone is setup slack at SS better than
+-36 ps at every level.
+
+Results
+-------
+
+Run place-5 is the placement of the three levels with the flow of commit
+d71fa50. The top was placed on views written from the place-5 partitions.
+
+=========  ============  ========  ======  ======  =========  ===========  ===============================
+Level      Netlist       RTL       Worst   TNS     Cell um2   Utilization  Scan chains
+=========  ============  ========  ======  ======  =========  ===========  ===============================
+cru_slice  02c7dee36893  8431914   +36.0   0.0     6,243      59.1%        5 of 1,735 to 1,739
+cru_order  cf10f72f949e  0be3b3f   +19.4   0.0     9,459      69.6%        6 of 1,449 to 1,452
+cru        d470ef41c604  0cc7821   +48.8   0.0     1,355      (top)        2 of 588 to 589 (clk), 1 of 79 (pclk)
+=========  ============  ========  ======  ======  =========  ===========  ===============================
+
+Slack is in ps. Every level meets the aim. The partitions are timed on
+placement estimates, the top on global-route estimates (see below), all
+with ideal clocks. The floorplan check passes the top and fails only the
+utilization of the partitions: the slice at 59.1%, under 62% by 2.9
+points, and cru_order at 69.6%, over it by 7.6 points.
+
+Earlier runs on the new RTL
+---------------------------
+
+=========  ====  ============  ========  ======  ========  ============================
+Level      Run   Netlist       RTL       WNS     TNS       Flow
+=========  ====  ============  ========  ======  ========  ============================
+cru_slice  3     5b787a61b545  0b08359   -11.9   -106.1    placement of the first round
+cru        3     d470ef41c604  0cc7821   -7.1    -7.1      placement of the first round
+cru_order  4     a21065d71062  8431914   -54.4   -7,391.4  placement of the first round
+=========  ====  ============  ========  ======  ========  ============================
+
+In place-3 the top was placed on views of the place-3 slice and of the
+place-2 cru_order. The edge registers took the write-hazard paths from
+-169.1 ps to met. The worst path ran from ``u_order/bank_miss_credit[6]``
+(173 ps out of the partition's view) through five buffers to
+``u_slice3/miss_credit[0]``, with 123 ps in the wire across the north-row
+slice and the BUFx2 after it.
+
+In place-4 cru_order, still without registered configuration inputs,
+missed the aim on the same paths as in place-1. The 24 worst endpoints are
+``skid_entry`` or ``s2_entry`` registers of lanes 4, 5 and 7, and the two
+worst paths start at the configuration ports:
+
+=======  =============================  ======================================  =========================================
+Slack    From                           To                                      Logic between
+=======  =============================  ======================================  =========================================
+-54.4    ``cfg_region_limit[0]``        ``g_lane[4].u_lane.s2_entry[80]``       OA211, OA222, OA332, OR2, AO331, AO21,
+                                                                                NAND3, AO32, AO211, OA222, AOI21
+-48.2    ``cfg_region_base[6]``         ``g_lane[5].u_lane.s2_entry[55]``       fan-out inverters, region compare
+=======  =============================  ======================================  =========================================
+
+The input arrives at 280 ps and the path ends at 723.1 ps against 668.7 ps
+required. Placement now repairs setup after buffering, which met these
+paths in place-5 (``g_lane[7].u_lane.s2_entry[56]`` at +28.2 ps), with
+9,459 um2 of cells against 9,287 um2 in place-4 on a slightly different
+netlist. The registers on the configuration inputs that Partition
+interfaces asks for were not yet in the RTL of place-5, and the lanes still
+compare against the ports.
+
+Slew at the top
+---------------
+
+Place-3 left 32 slew violations at the top on placement estimates, 25 of
+them on global-route estimates of the same database, up to 166 ps over the
+limit. The nets join registers and partitions across the die, such as the
+request buses of ``u_slice2`` and ``u_slice3``, the write-hazard addresses
+into ``u_order`` and a slice's response bus into ``u_order``. They run above
+a north-row slice or up the central channel, where no buffer can stand. Placement prices every wire as an average
+signal layer, so its repair cannot see them right. The top is now buffered
+again on its global routes. Legalization moves the buffers that the repair
+put over a partition, which makes their wires longer, so the repair keeps a
+slew margin and runs again on the new routes.
+
+=========================================  =========  ==========
+Flow at the top                            Slew fail  Worst ps
+=========================================  =========  ==========
+repair on placement estimates (place-3)    25         -166.3
+one round on global routes                 5          -197.6
+three rounds, no margin                    16         -105.4
+three rounds, 20% margin (place-5)         5          -58.7
+=========================================  =========  ==========
+
+Each figure is counted on global-route estimates. Every row is the same top
+netlist. The first two rows were placed on views of the earlier partition
+placements above, the last two on those of place-5. Five nets are
+left in place-5, with ``rebuffer2036/A`` (378.7 ps against 320 ps) the
+worst, so this is not closed. Stronger partition output buffers were not
+tried.
+
+What was not run
+----------------
+
+Placement reads the slow corner only. Hold, the clock tree and routing of
+the top were not run. Sign-off was not run on these layouts. The slice
+figures rest on the typical-only SRAM view with the SDC's 10% derate, and
+the top figures on partition views written from placed partitions, so all
+are estimates.
