@@ -111,6 +111,16 @@ margin stays at 10 ps, and the ECO stage repairs hold on the extracted
 wires instead, which gave +10.7 ps for 1,042 buffers (run route-1, whose
 stages up to routing repeat slice-3 to the last digit).
 
+Report reading
+--------------
+
+The overflow and the DRC count are read from the router's own reports, and
+a stage stops when a figure is missing. This reading was run by hand on
+bad inputs and failed on each: a global-route report without its congestion
+table, a missing violation report, and a violation report with a line that
+belongs to no violation. On the reports of route-1 and slice-1 it read an
+overflow of 1 and 446 violations, as the stages had.
+
 SRAM clocks
 -----------
 

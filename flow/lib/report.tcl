@@ -84,43 +84,47 @@ proc report_clock_tree {name} {
 }
 
 # Global route with its own report kept, from which the overflow, the use of
-# the tracks and the wire length are read. The stage stops when the report
-# lacks a figure.
+# the tracks and the wire length are read.
 proc route_globally {name} {
   global build_dir
   set log $build_dir/reports/$name.grt
   tee -file $log {global_route -verbose -allow_congestion}
-  set input [open $log]
-  set text [read $input]
-  close $input
-  set overflow ""
-  set usage ""
-  set wire ""
-  set tightest "none"
-  foreach line [split $text \n] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> percent horizontal vertical total]} {
-      set usage $percent
-      set overflow $total
-    }
-    regexp {Total wirelength: (\d+) um} $line -> wire
-    regexp {Tightest area .*: (\d+)% of what detailed routing can fill; ([\d.]+)% of the die is above 100%} $line -> tightest above
-  }
-  if {$overflow eq "" || $wire eq ""} {
-    error "no overflow or wire length in the global route's report $log"
-  }
   set summary [open $build_dir/reports/$name.routing w]
-  puts $summary "overflow $overflow"
-  puts $summary "track_usage_percent $usage"
-  puts $summary "wire_um $wire"
-  if {$tightest ne "none"} {
-    puts $summary "tightest_gcell_percent $tightest"
-    puts $summary "die_above_full_percent $above"
+  dict for {key value} [read_route_report $log] {
+    puts $summary "$key $value"
   }
   close $summary
   puts [exec cat $build_dir/reports/$name.routing]
 }
 
-# violations that the detailed route left, one marker each in its report
+# The stage stops when the report lacks its congestion table or its wire
+# length, so that a missing figure never reads as no overflow.
+proc read_route_report {log} {
+  set input [open $log]
+  set text [read $input]
+  close $input
+  set figures {}
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> percent horizontal vertical total]} {
+      dict set figures overflow $total
+      dict set figures track_usage_percent $percent
+    }
+    if {[regexp {Total wirelength: (\d+) um} $line -> wire]} {
+      dict set figures wire_um $wire
+    }
+    if {[regexp {Tightest area .*: (\d+)% of what detailed routing can fill; ([\d.]+)% of the die is above 100%} $line -> tightest above]} {
+      dict set figures tightest_gcell_percent $tightest
+      dict set figures die_above_full_percent $above
+    }
+  }
+  if {![dict exists $figures overflow] || ![dict exists $figures wire_um]} {
+    error "no overflow or wire length in the global route's report $log"
+  }
+  return $figures
+}
+
+# violations that the detailed route left, one marker each in its report;
+# a line that is no part of a marker stops the stage
 proc report_route_drc {name drc_file} {
   global build_dir
   if {![file exists $drc_file]} {
@@ -129,8 +133,11 @@ proc report_route_drc {name drc_file} {
   set violations 0
   set input [open $drc_file]
   foreach line [split [read $input] \n] {
-    if {[string match "*violation type*" $line]} {
+    if {[string match "violation type:*" $line]} {
       incr violations
+    } elseif {$line ne "" && ![regexp {^\s+(srcs:|bbox =|comment:)} $line]} {
+      close $input
+      error "unread line in $drc_file: $line"
     }
   }
   close $input
