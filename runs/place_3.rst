@@ -93,10 +93,13 @@ three rounds, 20% margin (place-5)         5          -58.7
 
 Each figure is counted on global-route estimates. Every row is the same top
 netlist. The first two rows were placed on views of the earlier partition
-placements above, the last two on those of place-5. Five nets are
-left in place-5, with ``rebuffer2036/A`` (378.7 ps against 320 ps) the
-worst, so this is not closed. Stronger partition output buffers were not
-tried.
+placements above, the last two on those of place-5. Five pins on four
+nets are left in place-5, with ``rebuffer2036/A`` (378.7 ps against
+320 ps) the worst, so this is not closed. Each of the four nets runs about
+170 um north and south across ``u_slice0``, between the row channel under
+``u_order`` and the one under the north row, at x = 130 to 138 um, and is
+driven by a BUFx2 or an INVx1 that setup repair put there. Stronger
+partition output buffers were not tried.
 
 What was not run
 ----------------
