@@ -32,12 +32,15 @@ place-4  cru_order  a21065d71062  3_place    -54.4   -7,391.4   not run  not run
 place-5  cru_slice  02c7dee36893  3_place    0.0     0.0        not run  not run   not run  13,266    place_3
 place-5  cru_order  cf10f72f949e  3_place    0.0     0.0        not run  not run   not run  9,459     place_3
 place-5  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,355     place_3
+place-6  cru_order  0069bcf9c946  3_place    0.0     0.0        not run  not run   not run  9,316     place_3
+place-6  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,347     place_3
 slice-1  cru_slice  5b787a61b545  5_2_route  0.0     0.0        +2.3     0         446      13,755    partition_route
 slice-2  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +8.1     1         7        13,856    partition_route
 slice-3  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +0.4     1         0        13,857    partition_route
 slice-4  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +8.5     0         0        14,247    partition_route
 route-1  cru_slice  02c7dee36893  6_eco      0.0     0.0        +10.7    1         0        13,941    partition_route
 route-1  cru_order  cf10f72f949e  6_eco      0.0     0.0        +11.0    0         0        10,128    partition_route
+route-2  cru_order  0069bcf9c946  6_eco      0.0     0.0        +10.5    0         0        9,939     partition_route
 =======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -46,9 +49,9 @@ Its cru_order netlist is newer than that of place-1. Its floorplan check
 failed the same targets as place-1, with cru_order at 66.6% and chains of
 1,397 to 1,402 flip-flops.
 
-Runs place-3 to place-5 follow the second-round RTL, and Placement on the
-second-round RTL names the commit of each netlist. Runs slice-1 to slice-4
-and route-1 take the partitions through the clock tree, routing and the
+Runs place-3 to place-6 follow the second-round RTL, and Placement on the
+second-round RTL names the commit of each netlist. Runs slice-1 to slice-4,
+route-1 and route-2 take the partitions through the clock tree, routing and the
 ECO, as Clock tree and routing of the partitions describes. The top was not
 taken past placement, and sign-off was not run on any of these layouts.
 
@@ -61,12 +64,13 @@ Pictures
 --------
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
-committed pictures are those of run place-5.
+committed pictures are those of run place-6, whose slice is that of
+place-5.
 
 =========================  ===========================================
 Picture                    Content
 =========================  ===========================================
 ``cru_slice_place.png``    the slice master, run place-5
-``cru_order_place.png``    cru_order, run place-5
-``cru_place.png``          the top with its five partitions, run place-5
+``cru_order_place.png``    cru_order, run place-6
+``cru_place.png``          the top with its five partitions, run place-6
 =========================  ===========================================

@@ -36,6 +36,11 @@ cru_order  route-1  cf10f72f949e  4_cts       -3.9    +10.0                   9,
 cru_order  route-1  cf10f72f949e  5_1_grt     -5.9    +8.4     0              10,065
 cru_order  route-1  cf10f72f949e  5_2_route   -3.0    +2.6               0    10,065
 cru_order  route-1  cf10f72f949e  6_eco       +0.8    +11.0              0    10,128
+cru_order  route-2  0069bcf9c946  3_place     +37.0                           9,316
+cru_order  route-2  0069bcf9c946  4_cts       +3.9    +10.0                   9,744
+cru_order  route-2  0069bcf9c946  5_1_grt     +1.1    +9.6     0              9,878
+cru_order  route-2  0069bcf9c946  5_2_route   +10.4   +7.1               0    9,878
+cru_order  route-2  0069bcf9c946  6_eco       +10.5   +10.5              0    9,939
 =========  =======  ============  ==========  ======  =======  ========  ===  ========
 
 Setup and hold are the worst slacks in ps over both corners. Placement is
@@ -43,24 +48,25 @@ timed with ideal clocks and the slow corner only, the later stages with
 propagated clocks, on placement estimates at ``4_cts``, global-route
 estimates at ``5_1_grt`` and extracted wires at ``5_2_route`` and
 ``6_eco``. Area is the standard cells plus the SRAM macros. Netlist
-``02c7dee36893`` is the slice of commit 8431914, and ``cf10f72f949e`` is
-cru_order of commit 0be3b3f. Every slice figure rests on the typical-only
+``02c7dee36893`` is the slice of commit 8431914, and ``cf10f72f949e`` and
+``0069bcf9c946`` are cru_order of commits 0be3b3f and a38c84b. Run route-2
+is the first whose cru_order registers its configuration inputs. Every slice figure rests on the typical-only
 SRAM view with the SDC's 10% derate, so these figures are estimates.
 
-=============================  ===============  ===============
-Figure                         cru_slice        cru_order
-=============================  ===============  ===============
-tree cells                     435              460
-register clock latency (ps)    262.3 to 275.2   204.2 to 223.3
-tree skew (ps)                 12.9             19.1
-largest slew at a register     39.2 ps          33.0 ps
-hold buffers, tree and route   5,762            4,466
-hold buffers, ECO              1,042            800
-tracks used at global route    25.1%            40.6%
-fullest gcell                  114%             102%
-detailed route, wall time      7 s              11 s
-utilization after the ECO      62.1%            74.5%
-=============================  ===============  ===============
+=============================  ===============  ===============  ===============
+Figure                         cru_slice        cru_order        cru_order
+                               route-1          route-1          route-2
+=============================  ===============  ===============  ===============
+register clock latency (ps)    262.3 to 275.2   204.2 to 223.3   208.0 to 229.9
+tree skew (ps)                 12.9             19.1             21.9
+largest slew at a register     39.2 ps          33.0 ps          38.7 ps
+hold buffers, tree and route   5,762            4,466            4,517
+hold buffers, ECO              1,042            800              812
+tracks used at global route    25.1%            40.6%            40.5%
+fullest gcell                  114%             102%             104%
+detailed route, wall time      7 s              11 s             10 s
+utilization after the ECO      62.1%            74.5%            73.1%
+=============================  ===============  ===============  ===============
 
 Of the 5,767 hold cells in the routed slice, before the ECO, 2,671 drive a
 scan input directly, where each flip-flop's output reaches the next one's SI
@@ -138,8 +144,8 @@ Open points
   the scan paths. Its utilization after the ECO is 62.1%, within the
   floorplan target, while the floorplan check, which reads the placed
   layout, fails it at 59.1%.
-* cru_order is 74.5% utilized after the ECO, 12.5 points over the target of
-  62%.
+* cru_order is 73.1% utilized after the ECO of route-2, 11.1 points over
+  the target of 62%.
 * The final global route of the slice has an overflow of 1. Detailed
   routing closed regardless.
 * No fillers are placed yet, and the router reports over 200,000 empty

@@ -66,7 +66,15 @@ paths in place-5 (``g_lane[7].u_lane.s2_entry[56]`` at +28.2 ps), with
 9,459 um2 of cells against 9,287 um2 in place-4 on a slightly different
 netlist. The registers on the configuration inputs that Partition
 interfaces asks for were not yet in the RTL of place-5, and the lanes still
-compare against the ports.
+compared against the ports.
+
+Run place-6 placed cru_order again from commit a38c84b, which registers the
+configuration on arrival (netlist ``0069bcf9c946``, 60,404 cells). It
+placed with a worst slack of +37.0 ps, no ``cfg_region`` path among the
+worst, 9,316 um2 of cells (68.5%) and six chains of 1,446 to 1,447
+flip-flops. Its worst endpoints are ``u_response.queue_count`` (+37.0 ps)
+and the lane outputs. The top, placed again on its views with the flow of
+the next section, has a worst slack of +37.5 ps and 1,347 um2 of cells.
 
 Slew at the top
 ---------------
@@ -89,17 +97,23 @@ repair on placement estimates (place-3)    25         -166.3
 one round on global routes                 5          -197.6
 three rounds, no margin                    16         -105.4
 three rounds, 20% margin (place-5)         5          -58.7
+the same, drivers upsized after (place-6)  4          -31.3
 =========================================  =========  ==========
 
 Each figure is counted on global-route estimates. Every row is the same top
 netlist. The first two rows were placed on views of the earlier partition
-placements above, the last two on those of place-5. Five pins on four
-nets are left in place-5, with ``rebuffer2036/A`` (378.7 ps against
-320 ps) the worst, so this is not closed. Each of the four nets runs about
-170 um north and south across ``u_slice0``, between the row channel under
-``u_order`` and the one under the north row, at x = 130 to 138 um, and is
-driven by a BUFx2 or an INVx1 that setup repair put there. Stronger
-partition output buffers were not tried.
+placements above, the next two on those of place-5, and the last on the
+place-5 slice and the place-6 cru_order. The five pins left in place-5 lay
+on four nets, each running about 170 um north and south across
+``u_slice0``, between the row channel under ``u_order`` and the one under
+the north row, at x = 130 to 138 um, behind a BUFx2 or an INVx1 that setup
+repair had put there. Upsizing those four drivers cleared all five, but
+each new global route after legalization brings a few others over the
+limit. Place-6 therefore upsizes the drivers of every net over its limit
+in up to three rounds, each on a new global route (11, 5 and 2 drivers).
+Four pins are left, with ``u_crossbar.req_color[24]`` (351.3 ps against
+320 ps) the worst, so this is not closed. Stronger partition output
+buffers were not tried.
 
 What was not run
 ----------------

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../lib/common.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/repair.tcl
 
 load_stage 3_1_place_global
 set_dont_use $dont_use_cells
@@ -31,6 +32,17 @@ for {set round 0} {$round < $global_route_repairs} {incr round} {
 # legal placement
 detailed_placement
 improve_placement
+
+# Drivers of the nets still over their slew limit are upsized, and again
+# on the new routes, until a round finds none.
+for {set round 0} {$round < $global_route_repairs} {incr round} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  if {[upsize_slew_drivers] == 0} {
+    break
+  }
+  detailed_placement
+}
 check_placement -verbose
 
 if {$global_route_repairs} {
