@@ -26,6 +26,9 @@ module cru_free_queue
   output logic [PENDING_ENTRIES-1:0]                   pending_valid,
   output logic [PENDING_ENTRIES*(GRANULE_BITS+1)-1:0]  pending_start,
   output logic [PENDING_ENTRIES*(GRANULE_BITS+1)-1:0]  pending_end,
+  output logic [PENDING_ENTRIES-1:0]                   pending_load,
+  output logic [GRANULE_BITS-1:0]                      pending_load_start,
+  output logic [GRANULE_BITS-1:0]                      pending_load_end,
 
   output logic                                         next_valid,
   output logic [SLOT_BITS-1:0]                         next_slot,
@@ -177,6 +180,11 @@ module cru_free_queue
 
   assign free_first = ~allocated & (allocated + ENTRIES'(1));
   assign alloc = clip_valid ? free_first : '0;
+
+  // the range that an entry takes at this edge, for the early pending match
+  assign pending_load = alloc;
+  assign pending_load_start = clip_start;
+  assign pending_load_end = clip_end;
 
   always_comb begin
     alloc_index = '0;
