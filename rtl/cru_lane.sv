@@ -18,6 +18,8 @@ module cru_lane (
   output logic [3:0]                    s2_color,
   output logic [7:0]                    s2_id,
   output logic [35:0]                   s2_granule,
+  output logic [4*36-1:0]               s2_next_granule,
+  output logic                          s2_load,
   input  logic                          s2_advance
 );
 
@@ -42,13 +44,14 @@ module cru_lane (
   logic       s1_load;
   logic       s1_push;
   logic [1:0] skid_count;
-  logic       s2_load;
 
   // input port register
   logic        s0_valid;
   logic [39:0] s0_address;
   logic [3:0]  s0_color;
   logic [5:0]  s0_exponent;
+  logic [5:0]  s0_exponent_middle;
+  logic [5:0]  s0_exponent_bottom;
   logic [13:0] s0_base_mantissa;
   logic        s0_tag;
   logic [7:0]  s0_id;
@@ -68,6 +71,8 @@ module cru_lane (
       s0_address <= chk_cap[CAP_ADDR_LSB +: ADDR_BITS];
       s0_color <= chk_cap[CAP_COLOR_LSB +: COLOR_BITS];
       s0_exponent <= chk_cap[CAP_EXP_LSB +: CAP_EXP_BITS];
+      s0_exponent_middle <= chk_cap[CAP_EXP_LSB +: CAP_EXP_BITS];
+      s0_exponent_bottom <= chk_cap[CAP_EXP_LSB +: CAP_EXP_BITS];
       s0_base_mantissa <= chk_cap[CAP_BASE_LSB +: CAP_MANTISSA_BITS];
       s0_tag <= chk_tag;
       s0_id <= chk_id;
@@ -83,38 +88,55 @@ module cru_lane (
   logic [2:0]  reference;
   logic        middle_below;
   logic        base_below;
-  logic [25:0] step;
   logic [35:0] bottom;
 
+  // the exponent is registered three times, for the masks, the correction
+  // and the bottom shift, to keep its fan-out small
+  logic [4:0]  exponent_middle;
+  logic [4:0]  exponent_bottom;
+
   assign exponent = (s0_exponent > 6'(CAP_MAX_EXP)) ? 5'(CAP_MAX_EXP) : s0_exponent[4:0];
+  assign exponent_middle = (s0_exponent_middle > 6'(CAP_MAX_EXP)) ? 5'(CAP_MAX_EXP) : s0_exponent_middle[4:0];
+  assign exponent_bottom = (s0_exponent_bottom > 6'(CAP_MAX_EXP)) ? 5'(CAP_MAX_EXP) : s0_exponent_bottom[4:0];
 
   // masks of address bits 39:14, from bit E+14 up
   assign upper_mask = {26{1'b1}} << exponent;
   assign top_unit = 26'd1 << exponent;
 
   // correction of the upper address bits
-  assign middle_top = 3'(s0_address >> ({1'b0, exponent} + 6'd11));
+  assign middle_top = 3'(s0_address >> ({1'b0, exponent_middle} + 6'd11));
   assign base_top = s0_base_mantissa[13:11];
   assign reference = base_top - 3'd1;
   assign middle_below = middle_top < reference;
   assign base_below = base_top < reference;
 
-  // a correction of -1 adds the upper mask, which is -2^(E+14) modulo 2^40
-  always_comb begin
-    step = '0;
-    if (middle_below && !base_below) begin
-      step = top_unit;
-    end else if (!middle_below && base_below) begin
-      step = upper_mask;
-    end
-  end
+  // The three possible upper parts are summed in stage 1 and the correction
+  // picks one in stage 2, so neither adder follows the correction compare.
+  logic [25:0] high;
+  logic [25:0] high_up;
+  logic [25:0] high_down;
+  logic        correct_up;
+  logic        correct_down;
 
-  assign bottom = 36'((40'(s0_base_mantissa) << exponent) >> 4);
+  assign high = s0_address[39:14] & upper_mask;
+  assign high_up = high + top_unit;
+  assign high_down = high + upper_mask;
+
+  // a correction of -1 adds the upper mask, which is -2^(E+14) modulo 2^40
+  assign correct_up = middle_below && !base_below;
+  assign correct_down = !middle_below && base_below;
+
+  assign bottom = 36'((40'(s0_base_mantissa) << exponent_bottom) >> 4);
 
   // decode stage 1
-  logic [25:0] s1_high;
-  logic [25:0] s1_step;
-  logic [35:0] s1_bottom;
+  // the upper parts hold the base mantissa bits that reach above bit 9, which
+  // never meet the address bits that stay
+  logic [9:0]  s1_low;
+  logic [25:0] s1_upper;
+  logic [25:0] s1_upper_up;
+  logic [25:0] s1_upper_down;
+  logic        s1_up;
+  logic        s1_down;
   logic [3:0]  s1_color;
   logic        s1_tag;
   logic [7:0]  s1_id;
@@ -132,9 +154,12 @@ module cru_lane (
 
   always_ff @(posedge clk) begin
     if (s1_load) begin
-      s1_high <= s0_address[39:14] & upper_mask;
-      s1_step <= step;
-      s1_bottom <= bottom;
+      s1_low <= bottom[9:0];
+      s1_upper <= high | bottom[35:10];
+      s1_upper_up <= high_up | bottom[35:10];
+      s1_upper_down <= high_down | bottom[35:10];
+      s1_up <= correct_up;
+      s1_down <= correct_down;
       s1_color <= s0_color;
       s1_tag <= s0_tag;
       s1_id <= s0_id;
@@ -149,7 +174,15 @@ module cru_lane (
   logic [28:0] line;
   decoded_t    decoded;
 
-  assign granule = {s1_high + s1_step, 10'd0} | s1_bottom;
+  always_comb begin
+    granule = {s1_upper, s1_low};
+    if (s1_up) begin
+      granule = {s1_upper_up, s1_low};
+    end else if (s1_down) begin
+      granule = {s1_upper_down, s1_low};
+    end
+  end
+
   assign word = granule[35:5];
   assign in_region = (word >= cfg_region_base) && (word < cfg_region_limit);
   assign relative_word = word - cfg_region_base;
@@ -177,14 +210,18 @@ module cru_lane (
   assign skid_pop = s2_load && (skid_count != 2'd0);
   assign skid_fill = s1_push && !(s2_load && (skid_count == 2'd0));
 
+  logic [1:0] skid_count_next;
+  logic       skid_read_next;
+
+  assign skid_count_next = rst ? 2'd0 : skid_count + 2'(skid_fill) - 2'(skid_pop);
+  assign skid_read_next = rst ? 1'b0 : skid_read ^ skid_pop;
+
   always_ff @(posedge clk) begin
+    skid_count <= skid_count_next;
+    skid_read <= skid_read_next;
     if (rst) begin
-      skid_count <= 2'd0;
-      skid_read <= 1'b0;
       skid_write <= 1'b0;
     end else begin
-      skid_count <= skid_count + 2'(skid_fill) - 2'(skid_pop);
-      skid_read <= skid_read ^ skid_pop;
       skid_write <= skid_write ^ skid_fill;
     end
   end
@@ -220,6 +257,68 @@ module cru_lane (
   assign s2_color = s2_entry.color;
   assign s2_id = s2_entry.id;
   assign s2_granule = s2_entry.granule;
+
+  // granule that stage 2 takes next
+  //
+  // The pending match compares this granule with every entry. It is built in
+  // four copies, each for six entries, from one-hot selects registered apart
+  // for each copy, so that no select or granule bit drives many compares.
+  localparam int NEXT_COPIES = 4;
+
+  typedef struct packed {
+    logic skid0;
+    logic skid1;
+    logic stage1;
+  } next_select_t;
+
+  next_select_t next_select [NEXT_COPIES];
+  next_select_t next_select_d;
+  logic         next_up [NEXT_COPIES];
+  logic         next_down [NEXT_COPIES];
+
+  always_comb begin
+    next_select_d.skid0 = skid_count_next != 2'd0 && !skid_read_next;
+    next_select_d.skid1 = skid_count_next != 2'd0 && skid_read_next;
+    next_select_d.stage1 = skid_count_next == 2'd0;
+  end
+
+  for (genvar c = 0; c < NEXT_COPIES; c++) begin : g_next
+    next_select_t select;
+    logic         plain;
+    logic         up;
+    logic         down;
+
+    always_ff @(posedge clk) begin
+      next_select[c] <= next_select_d;
+    end
+
+    // copies of the stage 1 correction
+    always_ff @(posedge clk) begin
+      if (s1_load) begin
+        next_up[c] <= correct_up;
+        next_down[c] <= correct_down;
+      end
+    end
+
+    assign select = next_select[c];
+    assign plain = select.stage1 && !next_up[c] && !next_down[c];
+    assign up = select.stage1 && next_up[c];
+    assign down = select.stage1 && !next_up[c] && next_down[c];
+    assign s2_next_granule[c*36 +: 36] =
+      ({36{select.skid0}} & skid_entry[0].granule) |
+      ({36{select.skid1}} & skid_entry[1].granule) |
+      {({26{plain}} & s1_upper) |
+       ({26{up}} & s1_upper_up) |
+       ({26{down}} & s1_upper_down),
+       {10{select.stage1}} & s1_low};
+
+    always_ff @(posedge clk) begin
+      if (!rst && (s1_valid || skid_count != 2'd0)) begin
+        next_granule_agrees: assert (s2_next_granule[c*36 +: 36] ==
+                                     ((skid_count != 2'd0) ? skid_entry[skid_read].granule : granule));
+      end
+    end
+  end
 
   // port ready
   // the lane holds five checks (input register, stage 1, two skid entries and

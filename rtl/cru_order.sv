@@ -113,6 +113,8 @@ module cru_order
   logic [PORTS*COLOR_BITS-1:0]     s2_color;
   logic [PORTS*ID_BITS-1:0]        s2_id;
   logic [PORTS*GRANULE_BITS-1:0]   s2_granule;
+  logic [PORTS*4*GRANULE_BITS-1:0] s2_next_granule;
+  logic [PORTS-1:0]                s2_load;
   logic [PORTS-1:0]                s2_advance;
 
   // hold, grant and send (cycle 3)
@@ -136,6 +138,9 @@ module cru_order
   logic [PENDING_ENTRIES-1:0]                  pending_valid;
   logic [PENDING_ENTRIES*(GRANULE_BITS+1)-1:0] pending_start;
   logic [PENDING_ENTRIES*(GRANULE_BITS+1)-1:0] pending_end;
+  logic [PENDING_ENTRIES-1:0]                  pending_load;
+  logic [GRANULE_BITS-1:0]                     pending_load_start;
+  logic [GRANULE_BITS-1:0]                     pending_load_end;
   logic                    next_valid;
   logic [SLOT_BITS-1:0]    next_slot;
   logic [GRANULE_BITS-1:0] next_start;
@@ -240,15 +245,23 @@ module cru_order
       .s2_color(s2_color[p*COLOR_BITS +: COLOR_BITS]),
       .s2_id(s2_id[p*ID_BITS +: ID_BITS]),
       .s2_granule(s2_granule[p*GRANULE_BITS +: GRANULE_BITS]),
+      .s2_next_granule(s2_next_granule[p*4*GRANULE_BITS +: 4*GRANULE_BITS]),
+      .s2_load(s2_load[p]),
       .s2_advance(s2_advance[p])
     );
   end
 
   // pending match
   cru_pending_match u_match (
+    .clk(clk),
     .entry_valid(pending_valid),
     .entry_start(pending_start),
     .entry_end(pending_end),
+    .entry_load(pending_load),
+    .load_start(pending_load_start),
+    .load_end(pending_load_end),
+    .check_load(s2_load),
+    .check_next_granule(s2_next_granule),
     .check_granule(s2_granule),
     .hazard_line(head_line),
     .check_hold(check_hold),
@@ -356,6 +369,9 @@ module cru_order
     .pending_valid(pending_valid),
     .pending_start(pending_start),
     .pending_end(pending_end),
+    .pending_load(pending_load),
+    .pending_load_start(pending_load_start),
+    .pending_load_end(pending_load_end),
     .next_valid(next_valid),
     .next_slot(next_slot),
     .next_start(next_start),

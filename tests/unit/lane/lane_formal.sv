@@ -21,6 +21,8 @@ module lane_formal (
   logic [3:0]  s2_color;
   logic [7:0]  s2_id;
   logic [35:0] s2_granule;
+  logic [4*36-1:0] s2_next_granule;
+  logic        s2_load;
   logic        started = 1'b0;
 
   cru_lane dut (.*);

@@ -37,6 +37,8 @@ module lane_tb;
   logic [3:0]   s2_color;
   logic [7:0]   s2_id;
   logic [35:0]  s2_granule;
+  logic [4*36-1:0] s2_next_granule;
+  logic         s2_load;
   logic         s2_advance = 1'b0;
 
   cru_lane dut (.*);
@@ -183,6 +185,29 @@ module lane_tb;
       end
       retired_count <= retired_count + 1;
     end
+  end
+
+  // the next granule of every copy is the one that stage 2 takes
+  logic            loaded = 1'b0;
+  logic [4*36-1:0] loaded_granule;
+  int              next_checks = 0;
+
+  always @(posedge clk) begin
+    if (!rst && loaded && s2_valid) begin
+      next_checks++;
+      for (int c = 0; c < 4; c++) begin
+        if (loaded_granule[c*36 +: 36] !== s2_granule) begin
+          $error("next granule copy %0d was %h, stage 2 took %h", c, loaded_granule[c*36 +: 36], s2_granule);
+          errors++;
+        end
+      end
+    end
+    if (!rst && s2_load !== (!s2_valid || s2_advance)) begin
+      $error("s2_load %b with stage 2 valid %b and advance %b", s2_load, s2_valid, s2_advance);
+      errors++;
+    end
+    loaded <= s2_load;
+    loaded_granule <= s2_next_granule;
   end
 
   // source: holds valid and payload until the transfer
@@ -334,8 +359,8 @@ module lane_tb;
       errors++;
     end
 
-    $display("lane: %0d checks accepted, %0d left stage 2, %0d errors", accepted_count, retired_count, errors);
-    if (errors != 0) begin
+    $display("lane: %0d checks accepted, %0d left stage 2, %0d next granules, %0d errors", accepted_count, retired_count, next_checks, errors);
+    if (errors != 0 || next_checks == 0) begin
       $fatal(1, "lane test failed");
     end
     $finish;

@@ -5,15 +5,31 @@ module match_tb;
   localparam int HAZARDS = 2;
   localparam int ROUNDS = 3000;
 
+  localparam int NEXT_COPIES = 4;
+
+  logic                  clk = 1'b0;
   logic [ENTRIES-1:0]    entry_valid;
   logic [ENTRIES*37-1:0] entry_start;
   logic [ENTRIES*37-1:0] entry_end;
+  logic [ENTRIES-1:0]    entry_load;
+  logic [35:0]           load_start;
+  logic [35:0]           load_end;
+  logic [CHECKS-1:0]     check_load;
+  logic [CHECKS*NEXT_COPIES*36-1:0] check_next_granule;
   logic [CHECKS*36-1:0]  check_granule;
   logic [HAZARDS*34-1:0] hazard_line;
   logic [CHECKS-1:0]     check_hold;
   logic [HAZARDS-1:0]    hazard_hold;
 
   cru_pending_match dut (.*);
+
+  // The match registers its range compares a cycle ahead, so the bench keeps
+  // the entry ranges and the stage 2 granules as registers: an entry takes
+  // load_start and load_end when entry_load is set, a check takes its next
+  // granule when check_load is set, and every hold is judged against the
+  // registers of its own cycle.
+  longint next_starts [ENTRIES];
+  longint next_ends [ENTRIES];
 
   longint starts [ENTRIES];
   longint ends [ENTRIES];
@@ -35,10 +51,26 @@ module match_tb;
     if (start + length > (64'd1 << 36)) begin
       length = (64'd1 << 36) - start;
     end
-    starts[e] = start;
-    ends[e] = start + length;
-    entry_start[e*37 +: 37] = 37'(starts[e]);
-    entry_end[e*37 +: 37] = 37'(ends[e]);
+    next_starts[e] = start;
+    next_ends[e] = start + length;
+  endtask
+
+  task automatic clock_edge();
+    #1 clk = 1'b1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_load[e]) begin
+        starts[e] = longint'(load_start);
+        ends[e] = longint'(load_end);
+        entry_start[e*37 +: 37] = 37'(starts[e]);
+        entry_end[e*37 +: 37] = 37'(ends[e]);
+      end
+    end
+    for (int p = 0; p < CHECKS; p++) begin
+      if (check_load[p]) begin
+        check_granule[p*36 +: 36] = check_next_granule[p*NEXT_COPIES*36 +: 36];
+      end
+    end
+    #1 clk = 1'b0;
   endtask
 
   // a granule at an edge of a random entry, or anywhere
@@ -73,17 +105,49 @@ module match_tb;
   endfunction
 
   initial begin
-    for (int round = 0; round < ROUNDS; round++) begin
-      if (round % 50 == 0) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          random_entry(e);
+    // every entry and every check takes a value first
+    for (int e = 0; e < ENTRIES; e++) begin
+      random_entry(e);
+      entry_load = '0;
+      entry_load[e] = 1'b1;
+      load_start = 36'(next_starts[e]);
+      load_end = 36'(next_ends[e]);
+      check_load = '1;
+      for (int p = 0; p < CHECKS; p++) begin
+        logic [35:0] granule;
+        granule = 36'(probe_granule());
+        for (int c = 0; c < NEXT_COPIES; c++) begin
+          check_next_granule[(p*NEXT_COPIES+c)*36 +: 36] = granule;
         end
       end
+      clock_edge();
+    end
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      // the inputs of this cycle: which entries and checks load at its end
       entry_valid = ENTRIES'({$urandom(), $urandom()});
       if (round % 7 == 0) entry_valid = '1;
       if (round % 11 == 0) entry_valid = '0;
+      entry_load = '0;
+      if ($urandom_range(2) == 0) begin
+        int e;
+        e = $urandom_range(ENTRIES - 1);
+        random_entry(e);
+        entry_load[e] = 1'b1;
+        load_start = 36'(next_starts[e]);
+        load_end = 36'(next_ends[e]);
+      end else begin
+        load_start = 36'({$urandom(), $urandom()});
+        load_end = 36'({$urandom(), $urandom()});
+      end
+      check_load = CHECKS'($urandom());
+      if (round % 13 == 0) check_load = '0;
       for (int p = 0; p < CHECKS; p++) begin
-        check_granule[p*36 +: 36] = 36'(probe_granule());
+        logic [35:0] granule;
+        granule = 36'(probe_granule());
+        for (int c = 0; c < NEXT_COPIES; c++) begin
+          check_next_granule[(p*NEXT_COPIES+c)*36 +: 36] = granule;
+        end
       end
       for (int h = 0; h < HAZARDS; h++) begin
         hazard_line[h*34 +: 34] = 34'(probe_line());
@@ -121,6 +185,8 @@ module match_tb;
           errors++;
         end
       end
+
+      clock_edge();
     end
 
     $display("match: %0d rounds, %0d check holds, %0d hazard holds, %0d errors", ROUNDS, holds, hazard_holds, errors);
