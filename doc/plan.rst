@@ -68,9 +68,10 @@ A check is accepted in cycle 0 into the input port register of its decode
 lane. Decode stage 1 clamps the exponent and forms the shifted address
 fields, and decode stage 2 rebuilds the allocation base (interface document,
 "Capability format"), the word, the nibble, the region test and the bank,
-set and tag. In cycle 3 the pending match compares the base's granule with
-the 24 pending ranges while the bank arbiter grants, from the stage-2
-registers alone, one operation to each bank. The hold then only gates the
+set and tag. The granule entering stage 2 is compared with the 24 pending
+ranges in the same cycle, and the compare results are registered beside it,
+so in cycle 3 the hold is only an OR of registered bits while the bank
+arbiter grants, from the stage-2 registers alone, one operation to each bank. The hold then only gates the
 lane's output valid and its credit, so a check that is held in the cycle it
 is granted wastes one bank slot and is never sent.
 
@@ -79,7 +80,8 @@ Cycle   Level       Register loaded
 ======  ==========  ====================================================
 0       cru_order   input port register (check accepted)
 1       cru_order   decode stage 1
-2       cru_order   decode stage 2; the pending match starts
+2       cru_order   decode stage 2, and the registered compare of its
+                    granule with every pending range
 3       cru_order   hold, bank grant, lane output register
 4       cru         per-bank crossbar register
 5       cru_slice   SRAM inputs (captured by the SRAMs)
