@@ -117,6 +117,10 @@ margin stays at 10 ps, and the ECO stage repairs hold on the extracted
 wires instead, which gave +10.7 ps for 1,042 buffers (run route-1, whose
 stages up to routing repeat slice-3 to the last digit).
 
+The stages of the slice's route-1 and of cru_order's route-2 were run again
+from the floorplan with the flow of commit 98f491a and gave the same
+figures at every stage.
+
 Report reading
 --------------
 
