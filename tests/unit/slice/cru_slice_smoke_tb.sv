@@ -415,11 +415,24 @@ module cru_slice_smoke_tb;
   end
 
   // response monitor
+  // Miss-response credits can be held back, so that check waiters keep
+  // their miss entry alive.
+  bit hold_miss_credits = 1'b0;
+  int held_credits [B];
+
+  initial begin
+    for (int bank = 0; bank < B; bank++) held_credits[bank] = 0;
+  end
+
   always @(posedge clk) begin
     miss_credit <= '0;
     if (!rst) begin
       for (int bank = 0; bank < B; bank++) begin
         wait_credits[bank] += int'(rsp_credit[bank*2 +: 2]);
+        if (!hold_miss_credits && held_credits[bank] != 0 && !rsp_miss_valid[bank]) begin
+          miss_credit[bank] <= 1'b1;
+          held_credits[bank]--;
+        end
         if (evt_miss[bank]) miss_events[bank]++;
         if (evt_read_error[bank]) read_errors[bank]++;
         if (evt_write_error[bank]) write_errors[bank]++;
@@ -450,7 +463,8 @@ module cru_slice_smoke_tb;
         if (rsp_miss_valid[bank]) begin
           int id;
           id = int'(rsp_miss_id[bank*ID_BITS +: ID_BITS]);
-          miss_credit[bank] <= 1'b1;
+          if (hold_miss_credits) held_credits[bank]++;
+          else miss_credit[bank] <= 1'b1;
           if (!checks.exists(id) || checks[id].bank != bank) begin
             fail($sformatf("bank %0d miss response for unknown check %0d", bank, id));
           end else begin
@@ -755,6 +769,28 @@ module cru_slice_smoke_tb;
     if (read_count != reads_before) fail("a word in the writeback buffer was read from memory");
     write_latency = 6;
     settle("writeback forward");
+
+    // A bump hit changes a word whose installed entry is kept by waiting
+    // checks. The word is then evicted and bumped again, and that bump must
+    // not take the old data of the kept entry.
+    hold_miss_credits = 1'b1;
+    fills_before = fills_sent[0];
+    for (int nibble = 0; nibble < 5; nibble++) check(0, line_of(900, 30), nibble, 1, 0);
+    while (fills_sent[0] < fills_before + 1) @(posedge clk);
+    repeat (12) @(posedge clk);
+    bump(0, line_of(900, 30), 32'h0000_ff00, 0);
+    repeat (30) @(posedge clk);
+    check(0, line_of(901, 30), 0, 1, 0);
+    check(0, line_of(902, 30), 0, 1, 0);
+    while (fills_sent[0] < fills_before + 3) @(posedge clk);
+    repeat (12) @(posedge clk);
+    bump(0, line_of(900, 30), 32'h00ff_0000, 0);
+    repeat (30) @(posedge clk);
+    hold_miss_credits = 1'b0;
+    settle("bump after the eviction of a kept entry");
+    check(0, line_of(900, 30), 12, 1, -1);
+    check(0, line_of(900, 30), 20, 1, -1);
+    settle("check after the eviction of a kept entry");
 
     // random traffic on few sets, so that fills evict and misses merge
     random_traffic("random traffic", 1500, 25, 400, 7, 3, 0);
