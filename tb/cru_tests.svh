@@ -233,6 +233,38 @@
       drain();
     end
 
+    // frees over missed words whose answers still queue behind hits on their
+    // port; each acknowledge must wait for those answers, which were looked up first
+    begin
+      longint unsigned hot[BANKS][$];
+      longint unsigned warm_list[$];
+      for (int b = 0; b < BANKS; b++)
+        for (int j = 0; j < 4; j++) begin
+          hot[b].push_back(word_at(b, 150 + j, 3));
+          warm_list.push_back(hot[b][j]);
+        end
+      warm(warm_list);
+      memory_speed(40, 40, 2, 2);
+      for (int trial = 0; trial < 2; trial++) begin
+        longint unsigned missed[$];
+        missed.delete();
+        for (int m = 0; m < 64; m++) missed.push_back(word_at(m % BANKS, 160 + trial * 8 + m / BANKS, 5));
+        for (int t = 0; t < 400; t++) begin
+          @(posedge clk);
+          for (int p = 0; p < PORTS; p++)
+            if (port_free(p)) begin
+              if (p == 0 && t >= 20 && t < 84) check_keep(0, missed[t - 20] << 5);
+              else check_any(p, (hot[(p + cycle + 1) % BANKS][random_below(4)] << 5) | longint'(random_below(32)));
+            end
+          if (t == 88 + trial * 10)
+            for (int m = 56; m < 64; m++) traffic.push_free(40'(missed[m] << 9), 40'(32));
+        end
+        drain();
+        for (int m = 56; m < 64; m++) check_word(missed[m], 0, 1);
+        drain();
+      end
+    end
+
     // frees at their limits
     memory_speed(6, 20, 6, 20);
     word = word_at(2, 60, 4);
