@@ -39,6 +39,18 @@ module cru_bank_arbiter
   logic [BANKS-1:0]          refund;
   logic [BANKS-1:0]          refund_q;
 
+  // assertion enable
+  // The checks start once the local reset has been seen, because from a random
+  // start state the reset copy in cru_order is loaded only after two edges.
+  // Nothing else reads the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic wait_ok;
     logic writeback_ok;
@@ -118,10 +130,10 @@ module cru_bank_arbiter
 
     // the first edge samples a reset register that is not loaded yet, so each
     // check waits for one cycle out of reset
-    wait_credits_in_range: assert property (@(posedge clk) disable iff (rst)
+    wait_credits_in_range: assert property (@(posedge clk) disable iff (rst || !reset_seen)
       !rst |=> wait_credits[b] <= WAIT_BITS'(WAIT_CREDITS));
 
-    writeback_credits_in_range: assert property (@(posedge clk) disable iff (rst)
+    writeback_credits_in_range: assert property (@(posedge clk) disable iff (rst || !reset_seen)
       !rst |=> writeback_credits[b] <= WRITEBACK_BITS'(WRITEBACK_CREDITS));
   end
 

@@ -103,8 +103,20 @@ module cru_hazard_port (
     end
   end
 
+  // assertion enable
+  // The checks start once the local reset has been seen, because from a random
+  // start state the reset copy in cru_order is loaded only after two edges.
+  // Nothing else reads the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       no_lost_request: assert (!arrival || head_load || queue_count != 3'(QUEUE_DEPTH));
       queue_bounded: assert (queue_count <= 3'(QUEUE_DEPTH));
       head_first: assert (head_valid || queue_count == 3'd0);
