@@ -53,7 +53,8 @@ Runs place-3 to place-6 follow the second-round RTL, and Placement on the
 second-round RTL names the commit of each netlist. Runs slice-1 to slice-4,
 route-1 and route-2 take the partitions through the clock tree, routing and the
 ECO, as Clock tree and routing of the partitions describes. The top was not
-taken past placement, and sign-off was not run on any of these layouts.
+taken past placement. Of sign-off only the early run was made, on the
+placed layouts of place-6, as Placement on the second-round RTL records.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not

@@ -154,5 +154,5 @@ Open points
   routing closed regardless.
 * No fillers are placed yet, and the router reports over 200,000 empty
   sites in cru_order's rows, which sign-off can fail.
-* Sign-off was not run on these layouts, and the top was not taken past
-  placement.
+* Sign-off was not run on the routed layouts, and the top was not taken
+  past placement.

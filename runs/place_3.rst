@@ -119,7 +119,12 @@ What was not run
 ----------------
 
 Placement reads the slow corner only. Hold, the clock tree and routing of
-the top were not run. Sign-off was not run on these layouts. The slice
+the top were not run. Only the early sign-off run (taps, SDC, exceptions
+and constrained endpoints) was made, on the placed layouts of place-6 and
+the place-5 slice. It passed both partitions and failed the top on two
+items alone: the pending rows for the 172 constant AXI4 outputs match
+nothing, because the new slice ports have no constant output, so these
+rows must be removed. The slice
 figures rest on the typical-only SRAM view with the SDC's 10% derate, and
 the top figures on partition views written from placed partitions, so all
 are estimates.
