@@ -21,7 +21,6 @@ set place_density 0.70
 set global_route_repairs 0
 
 # clock tree
-set clock_port clk
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 25
