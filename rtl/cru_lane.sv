@@ -282,6 +282,18 @@ module cru_lane (
     next_select_d.stage1 = skid_count_next == 2'd0;
   end
 
+  // assertion enable
+  // The check starts once the local reset has been seen, because from a random
+  // start state the reset copy in cru_order is loaded only after two edges.
+  // Nothing else reads the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < NEXT_COPIES; c++) begin : g_next
     next_select_t select;
     logic         plain;
@@ -313,7 +325,7 @@ module cru_lane (
        {10{select.stage1}} & s1_low};
 
     always_ff @(posedge clk) begin
-      if (!rst && (s1_valid || skid_count != 2'd0)) begin
+      if (!rst && reset_seen && (s1_valid || skid_count != 2'd0)) begin
         next_granule_agrees: assert (s2_next_granule[c*36 +: 36] ==
                                      ((skid_count != 2'd0) ? skid_entry[skid_read].granule : granule));
       end
