@@ -102,6 +102,18 @@ module cru_response_collect
   //
   // the pop is decided late, after the scheduled answer, so it moves only the
   // read pointer and the count, never the entries
+  // assertion enable
+  // The check starts once the local reset has been seen, because from a random
+  // start state the reset copy in cru_order is loaded only after two edges.
+  // Nothing else reads the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     miss_t arriving;
 
@@ -134,7 +146,7 @@ module cru_response_collect
 
     // the first edge samples a reset register that is not loaded yet, so each
     // check waits for one cycle out of reset
-    queue_has_room: assert property (@(posedge clk) disable iff (rst)
+    queue_has_room: assert property (@(posedge clk) disable iff (rst || !reset_seen)
       !rst |=> !(miss_valid[b]) || (queue_count[b] - 2'(pop[b]) < 2'(QUEUE_DEPTH)));
   end
 
