@@ -34,6 +34,9 @@ place-5  cru_order  cf10f72f949e  3_place    0.0     0.0        not run  not run
 place-5  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,355     place_3
 place-6  cru_order  0069bcf9c946  3_place    0.0     0.0        not run  not run   not run  9,316     place_3
 place-6  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,347     place_3
+place-7  cru_slice  6e32b9b1faaf  3_place    0.0     0.0        not run  not run   not run  13,288    place_3
+place-7  cru_order  fd2ba5d45d3e  3_place    0.0     0.0        not run  not run   not run  10,190    place_3
+place-7  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,333     place_3
 slice-1  cru_slice  5b787a61b545  5_2_route  0.0     0.0        +2.3     0         446      13,755    partition_route
 slice-2  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +8.1     1         7        13,856    partition_route
 slice-3  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +0.4     1         0        13,857    partition_route
@@ -49,12 +52,13 @@ Its cru_order netlist is newer than that of place-1. Its floorplan check
 failed the same targets as place-1, with cru_order at 66.6% and chains of
 1,397 to 1,402 flip-flops.
 
-Runs place-3 to place-6 follow the second-round RTL, and Placement on the
+Runs place-3 to place-7 follow the second-round RTL, and Placement on the
 second-round RTL names the commit of each netlist. Runs slice-1 to slice-4,
 route-1 and route-2 take the partitions through the clock tree, routing and the
 ECO, as Clock tree and routing of the partitions describes. The top was not
 taken past placement. Of sign-off only the early run was made, on the
 placed layouts of place-6, as Placement on the second-round RTL records.
+Run place-7 is ``make -j2 place`` in a clean export of commit 99076f9.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
@@ -65,13 +69,12 @@ Pictures
 --------
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
-committed pictures are those of run place-6, whose slice is that of
-place-5.
+committed pictures are those of run place-7.
 
 =========================  ===========================================
 Picture                    Content
 =========================  ===========================================
-``cru_slice_place.png``    the slice master, run place-5
-``cru_order_place.png``    cru_order, run place-6
-``cru_place.png``          the top with its five partitions, run place-6
+``cru_slice_place.png``    the slice master, run place-7
+``cru_order_place.png``    cru_order, run place-7
+``cru_place.png``          the top with its five partitions, run place-7
 =========================  ===========================================

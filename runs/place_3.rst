@@ -4,33 +4,56 @@ Placement on the second-round RTL
 The second-round RTL gives the slice five scan chains and AXI4 ports without
 the constant burst, strobe and last signals, registers the write-hazard
 ports at the top near their south pins, and shortens several paths in
-cru_order. Each level was synthesized from a clean export of the commit
-named below with ``make synth-LEVEL`` and placed with ``make LEVEL-place``,
-4 threads a run. The aim of this milestone is setup slack at SS better than
+cru_order. For runs place-3 to place-6 each level was synthesized from a
+clean export of the commit named below with ``make synth-LEVEL`` and placed
+with ``make LEVEL-place``, 4 threads a run. The aim of this milestone is setup slack at SS better than
 -36 ps at every level.
 
 Results
 -------
 
-Run place-5 is the placement of the three levels with the flow of commit
-d71fa50. The top was placed on views written from the place-5 partitions.
+Run place-7 is ``make -j2 place`` in a clean export of commit 99076f9 with
+an empty build folder, so its netlists were synthesized from the committed
+RTL, whose last changes to the levels are commits c41cf9e (slice), 2fcf618
+(cru_order) and 0cc7821 (top). The top was placed on views written from the
+place-7 partitions.
 
-=========  ============  ========  ======  ======  =========  ===========  ===============================
-Level      Netlist       RTL       Worst   TNS     Cell um2   Utilization  Scan chains
-=========  ============  ========  ======  ======  =========  ===========  ===============================
-cru_slice  02c7dee36893  8431914   +36.0   0.0     6,243      59.1%        5 of 1,735 to 1,739
-cru_order  cf10f72f949e  0be3b3f   +19.4   0.0     9,459      69.6%        6 of 1,449 to 1,452
-cru        d470ef41c604  0cc7821   +48.8   0.0     1,355      (top)        2 of 588 to 589 (clk), 1 of 79 (pclk)
-=========  ============  ========  ======  ======  =========  ===========  ===============================
+=========  ============  ======  ======  =========  ===========  ===============================
+Level      Netlist       Worst   TNS     Cell um2   Utilization  Scan chains
+=========  ============  ======  ======  =========  ===========  ===============================
+cru_slice  6e32b9b1faaf  +35.7   0.0     6,265      59.2%        5 of 1,735 to 1,739
+cru_order  fd2ba5d45d3e  +35.2   0.0     10,190     74.9%        6 of 1,528 to 1,533
+cru        d470ef41c604  +73.4   0.0     1,333      (top)        2 of 588 to 589 (clk), 1 of 79 (pclk)
+=========  ============  ======  ======  =========  ===========  ===============================
 
 Slack is in ps. Every level meets the aim. The partitions are timed on
 placement estimates, the top on global-route estimates (see below), all
 with ideal clocks. The floorplan check passes the top and fails only the
-utilization of the partitions: the slice at 59.1%, under 62% by 2.9
-points, and cru_order at 69.6%, over it by 7.6 points.
+utilization of the partitions: the slice at 59.2%, under 62% by 2.8
+points, and cru_order at 74.9%, over it by 12.9 points. The cru_order
+netlist has grown to 67,672 cells and 9,193 flip-flops with the pending
+match of commit ec6a289. The slice's worst endpoints are its outputs
+(``rsp_done_slot``), cru_order's the ``u_response.queue_count`` registers
+and the top's the event counters. The top keeps 3 slew violations, the
+worst 20.0 ps over the limit at ``rebuffer2079/A``.
 
 Earlier runs on the new RTL
 ---------------------------
+
+Run place-5 placed the three levels with the flow of commit d71fa50, and
+place-6 cru_order and the top again.
+
+=========  ====  ============  ========  ======  ========  =========  ===========
+Level      Run   Netlist       RTL       Worst   TNS       Cell um2   Utilization
+=========  ====  ============  ========  ======  ========  =========  ===========
+cru_slice  5     02c7dee36893  8431914   +36.0   0.0       6,243      59.1%
+cru_order  5     cf10f72f949e  0be3b3f   +19.4   0.0       9,459      69.6%
+cru        5     d470ef41c604  0cc7821   +48.8   0.0       1,355      (top)
+cru_order  6     0069bcf9c946  a38c84b   +37.0   0.0       9,316      68.5%
+cru        6     d470ef41c604  0cc7821   +37.5   0.0       1,347      (top)
+=========  ====  ============  ========  ======  ========  =========  ===========
+
+The earliest runs used the placement flow of the first round.
 
 =========  ====  ============  ========  ======  ========  ============================
 Level      Run   Netlist       RTL       WNS     TNS       Flow
@@ -98,22 +121,23 @@ one round on global routes                 5          -197.6
 three rounds, no margin                    16         -105.4
 three rounds, 20% margin (place-5)         5          -58.7
 the same, drivers upsized after (place-6)  4          -31.3
+the same (place-7)                         3          -20.0
 =========================================  =========  ==========
 
 Each figure is counted on global-route estimates. Every row is the same top
 netlist. The first two rows were placed on views of the earlier partition
-placements above, the next two on those of place-5, and the last on the
-place-5 slice and the place-6 cru_order. The five pins left in place-5 lay
-on four nets, each running about 170 um north and south across
-``u_slice0``, between the row channel under ``u_order`` and the one under
-the north row, at x = 130 to 138 um, behind a BUFx2 or an INVx1 that setup
-repair had put there. Upsizing those four drivers cleared all five, but
-each new global route after legalization brings a few others over the
-limit. Place-6 therefore upsizes the drivers of every net over its limit
+placements above, the next two on those of place-5, the fifth on the place-5
+slice and the place-6 cru_order, and the last on those of place-7. The five
+pins left in place-5 lay on four nets, each running about 170 um north and
+south across ``u_slice0``, between the row channel under ``u_order`` and the
+one under the north row, at x = 130 to 138 um, behind a BUFx2 or an INVx1
+that setup repair had put there. Upsizing those four drivers cleared all
+five, but each new global route after legalization brings a few others over
+the limit. Place-6 therefore upsizes the drivers of every net over its limit
 in up to three rounds, each on a new global route (11, 5 and 2 drivers).
-Four pins are left, with ``u_crossbar.req_color[24]`` (351.3 ps against
-320 ps) the worst, so this is not closed. Stronger partition output
-buffers were not tried.
+Four pins are left in place-6, with ``u_crossbar.req_color[24]`` (351.3 ps
+against 320 ps) the worst, and three in place-7, so this is not closed.
+Stronger partition output buffers were not tried.
 
 What was not run
 ----------------
