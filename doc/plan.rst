@@ -36,6 +36,23 @@ hit latency             9 cycles, port register to port register
 throughput              one check per bank per cycle on hits
 ======================  =====================================================
 
+Sizing
+~~~~~~
+
+``BANKS_PER_SLICE`` is 2. The first synthesis of each level (the synthesis
+record in ``runs/``, RTL of commit 2d3186e) gave 32,662 cells for the slice,
+58,865 for ``cru_order`` and 4,981 for the top, 194,489 for the design with
+four slices. Layout adds taps, the clock trees, port, repair and hold
+buffers: the routed slice of run route-1 holds 48,172 placed instances and
+the routed ``cru_order`` of run route-2 82,298, so with the top's 11,811
+placed instances of run place-6 the design comes to about 287,000 placed
+cells, 4% over the 276,000 of the plan. A trial synthesis of the slice with
+3 banks gave 48,768 cells and missed 714 ps by 61 ps on the word address,
+whose bank select becomes a division by 12. With layout's growth it would
+take the design to about 380,000 placed cells and 36 SRAM macros instead of
+24, and 1 bank would leave it near 190,000. The value 2 is therefore the
+nearest to the plan.
+
 Address map
 -----------
 
