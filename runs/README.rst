@@ -44,6 +44,8 @@ slice-4  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +8.5     0      
 route-1  cru_slice  02c7dee36893  6_eco      0.0     0.0        +10.7    1         0        13,941    partition_route
 route-1  cru_order  cf10f72f949e  6_eco      0.0     0.0        +11.0    0         0        10,128    partition_route
 route-2  cru_order  0069bcf9c946  6_eco      0.0     0.0        +10.5    0         0        9,939     partition_route
+route-3  cru_slice  6e32b9b1faaf  6_eco      0.0     0.0        +13.0    0         0        14,011    partition_route
+route-3  cru_order  fd2ba5d45d3e  6_eco      0.0     0.0        +10.2    0         0        10,876    partition_route
 =======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -53,12 +55,13 @@ failed the same targets as place-1, with cru_order at 66.6% and chains of
 1,397 to 1,402 flip-flops.
 
 Runs place-3 to place-7 follow the second-round RTL, and Placement on the
-second-round RTL names the commit of each netlist. Runs slice-1 to slice-4,
-route-1 and route-2 take the partitions through the clock tree, routing and the
-ECO, as Clock tree and routing of the partitions describes. The top was not
-taken past placement. Of sign-off only the early run was made, on the
-placed layouts of place-6, as Placement on the second-round RTL records.
-Run place-7 is ``make -j2 place`` in a clean export of commit 99076f9.
+second-round RTL names the commit of each netlist. Run place-7 is ``make
+-j2 place`` in a clean export of commit 99076f9. Runs slice-1 to slice-4
+and route-1 to route-3 take the partitions through the clock tree, routing
+and the ECO, as Clock tree and routing of the partitions describes. The top
+was not taken past placement. Of sign-off only the early run was made, on
+the placed layouts of place-6, as Placement on the second-round RTL
+records.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not

@@ -41,6 +41,16 @@ cru_order  route-2  0069bcf9c946  4_cts       +3.9    +10.0                   9,
 cru_order  route-2  0069bcf9c946  5_1_grt     +1.1    +9.6     0              9,878
 cru_order  route-2  0069bcf9c946  5_2_route   +10.4   +7.1               0    9,878
 cru_order  route-2  0069bcf9c946  6_eco       +10.5   +10.5              0    9,939
+cru_slice  route-3  6e32b9b1faaf  3_place     +35.7                           13,288
+cru_slice  route-3  6e32b9b1faaf  4_cts       +7.7    +10.0                   13,782
+cru_slice  route-3  6e32b9b1faaf  5_1_grt     -2.4    +6.9     0              13,927
+cru_slice  route-3  6e32b9b1faaf  5_2_route   +6.1    +3.7               0    13,927
+cru_slice  route-3  6e32b9b1faaf  6_eco       +6.1    +13.0              0    14,011
+cru_order  route-3  fd2ba5d45d3e  3_place     +35.2                           10,190
+cru_order  route-3  fd2ba5d45d3e  4_cts       +12.5   +9.4                    10,625
+cru_order  route-3  fd2ba5d45d3e  5_1_grt     +2.5    +4.0     0              10,810
+cru_order  route-3  fd2ba5d45d3e  5_2_route   +10.1   +4.4               0    10,810
+cru_order  route-3  fd2ba5d45d3e  6_eco       +10.2   +10.2              0    10,876
 =========  =======  ============  ==========  ======  =======  ========  ===  ========
 
 Setup and hold are the worst slacks in ps over both corners. Placement is
@@ -50,23 +60,26 @@ estimates at ``5_1_grt`` and extracted wires at ``5_2_route`` and
 ``6_eco``. Area is the standard cells plus the SRAM macros. Netlist
 ``02c7dee36893`` is the slice of commit 8431914, and ``cf10f72f949e`` and
 ``0069bcf9c946`` are cru_order of commits 0be3b3f and a38c84b. Run route-2
-is the first whose cru_order registers its configuration inputs. Every slice figure rests on the typical-only
+is the first whose cru_order registers its configuration inputs. Run
+route-3 takes the netlists of run place-7 (slice of commit c41cf9e,
+cru_order of commit 2fcf618), and the slice misses setup by 2.4 ps at
+global route (TNS -3.0 ps) before routing meets it. Every slice figure rests on the typical-only
 SRAM view with the SDC's 10% derate, so these figures are estimates.
 
-=============================  ===============  ===============  ===============
-Figure                         cru_slice        cru_order        cru_order
-                               route-1          route-1          route-2
-=============================  ===============  ===============  ===============
-register clock latency (ps)    262.3 to 275.2   204.2 to 223.3   208.0 to 229.9
-tree skew (ps)                 12.9             19.1             21.9
-largest slew at a register     39.2 ps          33.0 ps          38.7 ps
-hold buffers, tree and route   5,762            4,466            4,517
-hold buffers, ECO              1,042            800              812
-tracks used at global route    25.1%            40.6%            40.5%
-fullest gcell                  114%             102%             104%
-detailed route, wall time      7 s              11 s             10 s
-utilization after the ECO      62.1%            74.5%            73.1%
-=============================  ===============  ===============  ===============
+=============================  ==============  ==============  ==============  ==============  ==============
+Figure                         cru_slice       cru_order       cru_order       cru_slice       cru_order
+                               route-1         route-1         route-2         route-3         route-3
+=============================  ==============  ==============  ==============  ==============  ==============
+register clock latency (ps)    262.3 to 275.2  204.2 to 223.3  208.0 to 229.9  266.8 to 277.8  212.4 to 229.8
+tree skew (ps)                 12.9            19.1            21.9            11.0            17.5
+largest slew at a register     39.2 ps         33.0 ps         38.7 ps         40.3 ps         39.1 ps
+hold buffers, tree and route   5,762           4,466           4,517           6,391           4,908
+hold buffers, ECO              1,042           800             812             966             875
+tracks used at global route    25.1%           40.6%           40.5%           25.4%           51.2%
+fullest gcell                  114%            102%            104%            118%            109%
+detailed route, wall time      7 s             11 s            10 s            7 s             17 s
+utilization after the ECO      62.1%           74.5%           73.1%           62.4%           80.0%
+=============================  ==============  ==============  ==============  ==============  ==============
 
 Of the 5,767 hold cells in the routed slice, before the ECO, 2,671 drive a
 scan input directly, where each flip-flop's output reaches the next one's SI
@@ -143,15 +156,16 @@ inputs and costs the read path, which still meets setup.
 Open points
 -----------
 
-* The slice needs 6,804 hold buffers in all, about twice the room of 3,500
-  that the plan leaves beside the SRAM pins, because most of them sit on
-  the scan paths. Its utilization after the ECO is 62.1%, within the
-  floorplan target, while the floorplan check, which reads the placed
-  layout, fails it at 59.1%.
-* cru_order is 73.1% utilized after the ECO of route-2, 11.1 points over
-  the target of 62%.
-* The final global route of the slice has an overflow of 1. Detailed
-  routing closed regardless.
+* The slice needs 6,804 hold buffers in all in route-1 and 7,357 in
+  route-3, about twice the room of 3,500 that the plan leaves beside the
+  SRAM pins, because most of them sit on the scan paths. Its utilization
+  after the ECO is 62.1% and 62.4%, within the floorplan target, while the
+  floorplan check, which reads the placed layout, fails it at 59.1% and
+  59.2%.
+* cru_order is 80.0% utilized after the ECO of route-3, 18 points over the
+  target of 62%, and its global route uses 51.2% of the tracks.
+* The final global route of the slice in route-1 has an overflow of 1.
+  Detailed routing closed regardless.
 * No fillers are placed yet, and the router reports over 200,000 empty
   sites in cru_order's rows, which sign-off can fail.
 * Sign-off was not run on the routed layouts, and the top was not taken
