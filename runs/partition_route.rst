@@ -137,6 +137,12 @@ figures at every stage.
 Report reading
 --------------
 
+Detailed routing starts only from a global route without overflow. Runs
+slice-2, slice-3 and route-1 of the slice were routed from a last global
+route with an overflow of 1, before the flow held to this, and their routes
+closed with no violation. The rule was seen to stop the stage on a report
+with an overflow of 1 and on a missing report.
+
 The overflow and the DRC count are read from the router's own reports, and
 a stage stops when a figure is missing. This reading was run by hand on
 bad inputs and failed on each: a global-route report without its congestion
@@ -164,8 +170,6 @@ Open points
   59.2%.
 * cru_order is 80.0% utilized after the ECO of route-3, 18 points over the
   target of 62%, and its global route uses 51.2% of the tracks.
-* The final global route of the slice in route-1 has an overflow of 1.
-  Detailed routing closed regardless.
 * No fillers are placed yet, and the router reports over 200,000 empty
   sites in cru_order's rows, which sign-off can fail.
 * Sign-off was not run on the routed layouts, and the top was not taken

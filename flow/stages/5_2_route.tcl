@@ -1,6 +1,20 @@
 source [file dirname [info script]]/../lib/common.tcl
 source $flow_dir/lib/report.tcl
 
+# Detailed routing starts only from a global route without overflow.
+set routing [open $build_dir/reports/5_1_grt.routing]
+set overflow ""
+foreach line [split [read $routing] \n] {
+  regexp {^overflow (\d+)$} $line -> overflow
+}
+close $routing
+if {$overflow eq ""} {
+  error "no overflow in $build_dir/reports/5_1_grt.routing"
+}
+if {$overflow > 0} {
+  error "the global route has an overflow of $overflow, so detailed routing is not started"
+}
+
 set ::clock_tree_built 1
 load_stage 5_1_grt $timing_corners
 set_dont_use $dont_use_cells
