@@ -32,25 +32,29 @@ SRAM                      Orient  Pins face   x (um)              y (um)
 ========================  ======  ==========  ==================  ===========
 bank 0 way 0              MY      east        1.08 to 17.80       80.16 up
 bank 0 way 1              R0      west        39.37 to 56.09      80.16 up
-bank 1 way 0              MY      east        56.11 to 72.83      80.16 up
-bank 1 way 1              R0      west        94.39 to 111.11     80.16 up
-bank 0 tag                MY      east        1.08 to 17.80       38.16 up
-bank 1 tag                R0      west        94.39 to 111.11     38.16 up
+bank 1 way 0              MY      east        57.19 to 73.91      80.16 up
+bank 1 way 1              R0      west        95.47 to 112.19     80.16 up
+bank 0 tag                MY      east        1.08 to 17.80       37.06 up
+bank 1 tag                R0      west        95.47 to 112.19     37.06 up
 ========================  ======  ==========  ==================  ===========
 
 Each bank's ways face each other across a 21.6 um channel, which holds the
 tag compare, the nibble and way select, the bump datapath and the hold
 buffers at the SRAM inputs. The tag SRAM faces the same channel from below
-its outer way. The two banks stand back to back, 0.02 um apart. The south
-38 um of the slice, and the region between the tag SRAMs, take the AXI4
+its outer way. The two banks stand back to back, 1.1 um apart, and each
+tag SRAM stands 1.1 um below its data SRAM. The SRAMs carry M4 up to their
+edges, and in the first placements, where the banks stood 0.02 um apart and
+the tag SRAMs abutted the data SRAMs, the routed slice broke M4 spacing
+between them (Clock tree and routing of the partitions gives the count).
+The south 37 um of the slice, and the region between the tag SRAMs, take the AXI4
 port, the miss buffers and the writeback buffers. The 21.6 um channels are
 wider than the 14 um that a row needs to get a tap, and no row piece under
 14 um is kept. Macro origins lie on the M4 track grid so that every SRAM pin
 is on a track.
 
 The bank ports (292 pins) lie at the east end of the north edge on M5, from
-x = 92.6 um, bank 0 to the west of bank 1 and the clock, reset, scan and
-configuration ports at the corner. The 414 AXI4 pins lie along the south
+x = 92.3 um, bank 0 to the west of bank 1 and the clock, reset, scan and
+configuration ports at the corner. The 360 AXI4 pins lie along the south
 edge on M5, centred. The slice's M5 tracks are offset by 0.028 um, so that
 they fall on the top's M5 tracks at both placements, R0 at x = 2 um and MY at
 x = 147 um.
