@@ -53,18 +53,23 @@ for level in cru_slice cru_order cru; do
   signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
 
-# layout through placement, views of the partitions for the top
-step placement make -j2 LAYOUT_THREADS="$jobs_threads" place
+# layout of every level through routing and the ECO stage; the top reads
+# the partitions' views
+for level in cru_slice cru_order cru; do
+  step "layout_$level" make LAYOUT_THREADS="$jobs_threads" "$level-eco"
+done
 
 # constraints and taps on each placed level
 for level in cru_slice cru_order cru; do
   signoff_step "early_$level" "signoff/$level.toml" --early "build/$level/3_place.def" -j "$jobs_threads" --out "$log_dir/signoff_${level}_early"
 done
 
-# equivalence of each synthesized netlist with the RTL
+# equivalence of the last layout netlist of each level with the RTL, and the
+# check's own failing case
 for level in cru_slice cru_order cru; do
-  step "equiv_$level" make "equiv-$level"
+  step "equiv_$level" make "equiv-final-$level"
 done
+step equiv_fails make test-equiv-final
 
 # floorplan and scan targets, and the check's own failing case
 step floorplan_check make floorplan-check
