@@ -24,7 +24,14 @@ for setting in "$@"; do
   sed -i "s/^  $name : [0-9]*;/  $name : $value;/" "$run.m"
 done
 
-rumur --threads 2 --deadlock-detection off --output "$run.c" "$run.m" > "$run.gen.log" 2>&1 || { echo "FAIL $run: rumur"; exit 1; }
+# a fault run is explored on one thread, because with two the first error
+# found depends on their timing and can be another check than the expected one
+threads=2
+if [ "$expect" != pass ]; then
+  threads=1
+fi
+
+rumur --threads "$threads" --deadlock-detection off --output "$run.c" "$run.m" > "$run.gen.log" 2>&1 || { echo "FAIL $run: rumur"; exit 1; }
 cc -std=gnu11 -O2 -mcx16 -o "$run" "$run.c" -lpthread > "$run.cc.log" 2>&1 || { echo "FAIL $run: cc"; exit 1; }
 
 start=$(date +%s)
