@@ -16,9 +16,10 @@ const
   --   2  the epoch counter falls when the response reaches cru_order
   --   3  a new miss entry reads DRAM even while its word is in the writeback buffer
   --   4  writes of one bank may reach DRAM out of order
-  --   5  a free becomes pending without waiting for the other epoch to drain
+  --   5  the epoch flips when a free becomes pending, without waiting for the other epoch to drain
   --   6  a read error on a bump ends the bump without the error flag
   --   7  a read error on a bump drops the bump without a completion
+  --   8  the epoch flips after a free becomes pending, without waiting for the other epoch to drain
   FAULT : 0;
 
 type
@@ -45,7 +46,8 @@ type
     read_error : boolean;
   end;
 
-  free_state_t : enum { F_IDLE, F_EMPTY, F_ARRIVING, F_PENDING };
+  free_state_t : enum { F_IDLE, F_EMPTY, F_PENDING };
+  epoch_wait_t : enum { W_FLIP, W_DRAIN, W_DONE };
   free_rec_t : record
     state : free_state_t;
     first : granule_t;
@@ -54,7 +56,7 @@ type
     next_word : 0..WORDS;
     outstanding : 0..WORDS;
     flag : boolean;
-    drain : boolean;
+    epoch_wait : epoch_wait_t;
     epoch : epoch_t;
     waits_for : array [check_t] of boolean;
     failed : boolean;
@@ -190,7 +192,7 @@ begin
   undefine free[f].next_word;
   undefine free[f].outstanding;
   undefine free[f].flag;
-  undefine free[f].drain;
+  undefine free[f].epoch_wait;
   undefine free[f].epoch;
   undefine free[f].waits_for;
   undefine free[f].failed;
@@ -451,12 +453,27 @@ endruleset;
 
 -- free port, pending queue and epochs
 
+procedure flip_epoch();
+begin
+  for f : free_t do
+    if free[f].state = F_PENDING then
+      if free[f].epoch_wait = W_FLIP then
+        free[f].epoch_wait := W_DRAIN;
+        free[f].epoch := current_epoch;
+      endif;
+    endif;
+  endfor;
+  current_epoch := 1 - current_epoch;
+end;
+
+-- a free holds its range from the step in which it enters the queue, and
+-- its epoch flips in a later step
 ruleset f : free_t; first : granule_t; last : granule_t do
-  rule "free accepted"
+  rule "free becomes pending"
     free[f].state = F_IDLE & first <= last & next_serial < SERIALS
   ==>
   begin
-    free[f].state := F_ARRIVING;
+    free[f].state := F_PENDING;
     free[f].first := first;
     free[f].last := last;
     free[f].serial := next_serial;
@@ -464,8 +481,31 @@ ruleset f : free_t; first : granule_t; last : granule_t do
     serial[next_serial].first := first;
     serial[next_serial].last := last;
     next_serial := next_serial + 1;
+    free[f].next_word := 0;
+    free[f].outstanding := 0;
+    free[f].flag := false;
+    free[f].failed := false;
+    free[f].epoch_wait := W_FLIP;
+    for c : check_t do
+      free[f].waits_for[c] := check[c].state = C_SENT | check[c].state = C_WAIT
+                              | check[c].state = C_QUEUED | check[c].state = C_MATCHED;
+    endfor;
+    pending_order[pending_count] := f;
+    pending_count := pending_count + 1;
+    if FAULT = 5 then
+      flip_epoch();
+    endif;
   endrule;
 endruleset;
+
+-- one flip serves every free that waits for one
+rule "epoch flips"
+  (exists f : free_t do free[f].state = F_PENDING & free[f].epoch_wait = W_FLIP endexists)
+  & (FAULT = 8 | epoch_count[1 - current_epoch] = 0)
+==>
+begin
+  flip_epoch();
+endrule;
 
 ruleset f : free_t do
   rule "empty free accepted"
@@ -482,31 +522,14 @@ ruleset f : free_t do
     clear_free(f);
   endrule;
 
-  rule "free becomes pending"
-    free[f].state = F_ARRIVING & (FAULT = 5 | epoch_count[1 - current_epoch] = 0)
-  ==>
-  begin
-    free[f].state := F_PENDING;
-    free[f].next_word := 0;
-    free[f].outstanding := 0;
-    free[f].flag := false;
-    free[f].failed := false;
-    free[f].epoch := current_epoch;
-    free[f].drain := true;
-    for c : check_t do
-      free[f].waits_for[c] := check[c].state = C_SENT | check[c].state = C_WAIT
-                              | check[c].state = C_QUEUED | check[c].state = C_MATCHED;
-    endfor;
-    current_epoch := 1 - current_epoch;
-    pending_order[pending_count] := f;
-    pending_count := pending_count + 1;
-  endrule;
-
+  -- the drain is recorded once, because the old epoch can fill again after a
+  -- later flip
   rule "epoch drained"
-    free[f].state = F_PENDING & free[f].drain & epoch_count[free[f].epoch] = 0
+    free[f].state = F_PENDING & free[f].epoch_wait = W_DRAIN & epoch_count[free[f].epoch] = 0
   ==>
   begin
-    free[f].drain := false;
+    free[f].epoch_wait := W_DONE;
+    undefine free[f].epoch;
   endrule;
 
   rule "bump sent"
@@ -535,7 +558,7 @@ ruleset f : free_t do
 
   rule "free acknowledged"
     free[f].state = F_PENDING & free[f].next_word = WORDS
-    & free[f].outstanding = 0 & !free[f].drain
+    & free[f].outstanding = 0 & free[f].epoch_wait = W_DONE
   ==>
   var k : 0..FREES;
   begin

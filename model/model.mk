@@ -12,7 +12,8 @@ MESSAGE_RUNS := \
   "messages_fault4 miss_entry_data HAZARD_PORT=0 ERRORS=0 FAULT=4" \
   "messages_fault5 acknowledge_before HAZARD_PORT=0 ERRORS=0 FAULT=5" \
   "messages_fault6 acknowledged_bumps CHECKS=2 FREES=1 SERIALS=1 FAULT=6" \
-  "messages_fault7 every_request_completes CHECKS=2 FREES=1 SERIALS=1 FAULT=7"
+  "messages_fault7 every_request_completes CHECKS=2 FREES=1 SERIALS=1 FAULT=7" \
+  "messages_fault8 acknowledge_before HAZARD_PORT=0 ERRORS=0 FAULT=8"
 
 # bank model: two ways, one way, the port at full rate, a main reset
 BANK_RUNS := \
