@@ -16,7 +16,8 @@ Run place-7 is ``make -j2 place`` in a clean export of commit 99076f9 with
 an empty build folder, so its netlists were synthesized from the committed
 RTL, whose last changes to the levels are commits c41cf9e (slice), 2fcf618
 (cru_order) and 0cc7821 (top). The top was placed on views written from the
-place-7 partitions.
+place-7 partitions. The cru_order netlist synthesized from commit 55f607d,
+after two later changes to its assertions, has the same sum.
 
 =========  ============  ======  ======  =========  ===========  ===============================
 Level      Netlist       Worst   TNS     Cell um2   Utilization  Scan chains
