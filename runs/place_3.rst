@@ -103,13 +103,14 @@ the next section, has a worst slack of +37.5 ps and 1,347 um2 of cells.
 Slew at the top
 ---------------
 
-Place-3 left 32 slew violations at the top on placement estimates, 25 of
-them on global-route estimates of the same database, up to 166 ps over the
+Place-3 left 32 slew violations at the top on placement estimates, and 25
+on global-route estimates of the same database, up to 166 ps over the
 limit. The nets join registers and partitions across the die, such as the
 request buses of ``u_slice2`` and ``u_slice3``, the write-hazard addresses
 into ``u_order`` and a slice's response bus into ``u_order``. They run above
-a north-row slice or up the central channel, where no buffer can stand. Placement prices every wire as an average
-signal layer, so its repair cannot see them right. The top is now buffered
+a north-row slice or up the central channel, which has no rows, so no
+buffer can stand there. Placement prices every wire as an average signal
+layer, so its repair cannot see them right. The top is now buffered
 again on its global routes. Legalization moves the buffers that the repair
 put over a partition, which makes their wires longer, so the repair keeps a
 slew margin and runs again on the new routes.
