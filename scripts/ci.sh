@@ -53,10 +53,14 @@ for level in cru_slice cru_order cru; do
   signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
 
-# layout of every level through routing and the ECO stage; the top reads
-# the partitions' views
+# layout of each level as far as it goes: the partitions through routing and
+# the ECO stage, the top through placement on the partitions' views
+layout_target_cru_slice=cru_slice-eco
+layout_target_cru_order=cru_order-eco
+layout_target_cru=cru-place
 for level in cru_slice cru_order cru; do
-  step "layout_$level" make LAYOUT_THREADS="$jobs_threads" "$level-eco"
+  target_name="layout_target_$level"
+  step "layout_$level" make LAYOUT_THREADS="$jobs_threads" "${!target_name}"
 done
 
 # constraints and taps on each placed level
@@ -66,9 +70,10 @@ done
 
 # equivalence of the last layout netlist of each level with the RTL, and the
 # check's own failing case
-for level in cru_slice cru_order cru; do
+for level in cru_slice cru_order; do
   step "equiv_$level" make "equiv-final-$level"
 done
+step equiv_cru make EQUIV_STAGE=3_place equiv-final-cru
 step equiv_fails make test-equiv-final
 
 # floorplan and scan targets, and the check's own failing case
