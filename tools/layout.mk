@@ -5,8 +5,12 @@ run_layout = LEVEL=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/
   > build/$(1)/$(2).log 2>&1 || { tail -30 build/$(1)/$(2).log; exit 1; }
 
 # run_views LEVEL,CORNER: a partition's abstract and timing view at one corner
-run_views = LEVEL=$(1) CORNER=$(2) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/stages/3_views.tcl \
-  > build/$(1)/3_views_$(2).log 2>&1 || { tail -30 build/$(1)/3_views_$(2).log; exit 1; }
+run_views = LEVEL=$(1) CORNER=$(2) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/stages/6_views.tcl \
+  > build/$(1)/6_views_$(2).log 2>&1 || { tail -30 build/$(1)/6_views_$(2).log; exit 1; }
+
+# run_gds LEVEL: the final GDS, merged by KLayout from the final DEF and the
+# cells' own GDS
+run_gds = LEVEL=$(1) tclsh flow/stages/6_gds.tcl > build/$(1)/6_gds.log 2>&1 || { tail -30 build/$(1)/6_gds.log; exit 1; }
 
 # run_picture DEF,PNG,LOG: a picture of a layout, drawn by OpenROAD at 1400
 # pixels, halved and cut to 16 colours to stay small
