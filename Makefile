@@ -8,7 +8,7 @@ PARTITIONS := cru_slice cru_order
 include tools/layout.mk
 
 .PHONY: all FORCE floorplan place floorplan-check test-floorplan-check
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco $(level)-check)
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco $(level)-final $(level)-check)
 
 all: place floorplan-check test-floorplan-check
 
@@ -22,6 +22,7 @@ update_sums = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
 
 flow_library := $(wildcard flow/lib/*.tcl)
 level_flow = flow/$(1)/setup.tcl constraints/$(1).sdc $(flow_library)
+block_layouts = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/6_final.gds))
 block_views = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),$(addprefix build/$(block)/views/$(block),.lef .slow.lib .typical.lib .fast.lib)))
 
 define layout_stages
@@ -46,8 +47,16 @@ build/$(1)/5_2_route.sums: build/$(1)/5_1_grt.odb flow/stages/5_2_route.tcl $(ca
 build/$(1)/6_eco.sums: build/$(1)/5_2_route.odb flow/$(1)/eco.tcl flow/stages/6_eco.tcl $(call level_flow,$(1)) FORCE
 	@$$(call update_sums,$$(filter-out FORCE,$$^))
 
+build/$(1)/6_final.sums: build/$(1)/6_eco.odb flow/stages/6_final.tcl $(call level_flow,$(1)) FORCE
+	@$$(call update_sums,$$(filter-out FORCE,$$^))
+
 build/$(1)/%.odb: build/$(1)/%.sums
 	$$(call run_layout,$(1),$$*)
+
+build/$(1)/6_final.def: build/$(1)/6_final.odb
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/stages/6_gds.tcl flow/stages/gds.py $(call block_layouts,$(1))
+	$$(call run_gds,$(1))
 
 build/$(1)/3_place.def: build/$(1)/3_place.odb
 
@@ -57,11 +66,12 @@ $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_2_route.odb
 $(1)-eco: build/$(1)/6_eco.odb
+$(1)-final: build/$(1)/6_final.gds $(if $(filter $(1),$(PARTITIONS)),build/$(1)/views/$(1).lef)
 
 runs/$(1)_place.png: build/$(1)/3_place.odb flow/stages/picture.tcl
 	BLOCK_LEFS="$(filter %.lef,$(call block_views,$(1)))" $$(call run_picture,build/$(1)/3_place.def,$$@,build/$(1)/picture.log)
 
-build/$(1)/views/$(1).sums: build/$(1)/3_place.odb flow/stages/3_views.tcl $(call level_flow,$(1)) FORCE
+build/$(1)/views/$(1).sums: build/$(1)/6_final.odb flow/stages/6_views.tcl $(call level_flow,$(1)) FORCE
 	@$$(call update_sums,$$(filter-out FORCE,$$^))
 
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1).sums
