@@ -23,3 +23,15 @@ set scan_enable_fanout 24
 set place_density 0.60
 set global_route_repairs 3
 set global_route_slew_margin 20
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 25
+
+# timing repair
+set timing_corners {slow fast}
+set hold_margin 10
+
+# global routing
+set routing_adjustment 0.10
