@@ -483,7 +483,7 @@ package cru_model_pkg;
       free.state = FREE_PENDING;
       free.first_granule = clip_start(base);
       free.end_granule = clip_end(base, length);
-      free.empty = free.end_granule <= free.first_granule;
+      free.empty = length == 0 || free.end_granule <= free.first_granule;
       free.key_offset = key_offset();
       free.number = all_frees.size();
       frees_by_id[id] = free;

@@ -272,6 +272,7 @@
     drain();
     writes_before = model.axi_writes;
     traffic.push_free(40'(word << 9), 40'(0));
+    traffic.push_free(40'((word << 9) + 16 * 7 + 5), 40'(0));
     traffic.push_free(REGION_LIMIT + 40'h1000, 40'(64));
     traffic.push_free(REGION_BASE - 40'h1000, 40'h1000);
     traffic.push_free(40'hFF_FFFF_FFF0, 40'(0));
