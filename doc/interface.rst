@@ -113,8 +113,10 @@ is acknowledged, and is then looked up. A check transferred in the cycle
 before a free becomes pending, or later, is compared with that free. A held check blocks the checks behind
 it on the same port, so ``chk<p>_ready`` falls once the skid buffer is full.
 
-A hit is answered 9 cycles after the cycle in which ``chk<p>_valid`` and
-``chk<p>_ready`` are both high, as is a check answered without lookup. A miss
+A hit is answered 9 cycles after it enters the input port register, as is a
+check answered without lookup: with the transfer in cycle 0, when
+``chk<p>_valid`` and ``chk<p>_ready`` are both high, ``chk<p>_rsp_valid`` is
+high in cycle 10. The hit latency figure counts register to register (9). A miss
 is answered later, in a cycle in which its port has no hit response.
 
 Free port

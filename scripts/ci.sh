@@ -48,9 +48,9 @@ done
 # synthesis of every level
 step synthesis make -j3 SYNTH_THREADS="$jobs_threads" synth
 
-# bench, lock and design at every level
+# bench, lock, design and mutants at every level
 for level in cru_slice cru_order cru; do
-  signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
+  signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
 
 # layout of each level as far as it goes: the partitions through routing and
