@@ -15,23 +15,62 @@ pending_has() {
   [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
 }
 
-step() {
+judge() {
   local key=$1
-  shift
+  local status=$2
+  local seconds=$3
   local log="$log_dir/$key.log"
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS   $key ($((SECONDS - start)) s)"
+    echo "PASS   $key ($seconds s)"
   elif pending_has "$key"; then
     listed=$((listed + 1))
-    echo "LISTED $key ($((SECONDS - start)) s): $(grep -E "^$key[[:space:]]" signoff/pending | cut -c1-160)"
+    echo "LISTED $key ($seconds s): $(grep -E "^$key[[:space:]]" signoff/pending | cut -c1-160)"
     tail -5 "$log" | sed 's/^/       /'
   else
     failed=$((failed + 1))
-    echo "FAIL   $key ($((SECONDS - start)) s)"
+    echo "FAIL   $key ($seconds s)"
     tail -20 "$log" | sed 's/^/       /'
   fi
+}
+
+step() {
+  local key=$1
+  shift
+  local start=$SECONDS
+  local status=0
+  "$@" > "$log_dir/$key.log" 2>&1 || status=$?
+  judge "$key" "$status" $((SECONDS - start))
+}
+
+# a step started in the background; finish_steps judges them in order
+started=()
+start_step() {
+  local key=$1
+  shift
+  started+=("$key")
+  (
+    start=$SECONDS
+    status=0
+    "$@" > "$log_dir/$key.log" 2>&1 || status=$?
+    echo "$status $((SECONDS - start))" > "$log_dir/$key.status"
+  ) &
+}
+
+finish_steps() {
+  wait
+  local key
+  for key in "${started[@]}"; do
+    if [ -f "$log_dir/$key.status" ]; then
+      read -r status seconds < "$log_dir/$key.status"
+    else
+      status=1
+      seconds=0
+      echo "no status written" >> "$log_dir/$key.log"
+    fi
+    judge "$key" "$status" "$seconds"
+  done
+  started=()
 }
 
 # a sign-off run passes on PASS, OPEN or PARTIAL, which it reports with exit 0
@@ -48,9 +87,10 @@ done
 # synthesis of every level
 step synthesis make -j3 SYNTH_THREADS="$jobs_threads" synth
 
-# bench, lock, design and mutants at every level
+# bench, lock, design and mutants at every level, beside the layout
+rm -f "$log_dir"/*.status
 for level in cru_slice cru_order cru; do
-  signoff_step "bench_$level" "signoff/$level.toml" --only lock,design,bench,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
+  start_step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
 
 # layout of each level as far as it goes: the partitions through routing and
@@ -62,6 +102,7 @@ for level in cru_slice cru_order cru; do
   target_name="layout_target_$level"
   step "layout_$level" make LAYOUT_THREADS="$jobs_threads" "${!target_name}"
 done
+finish_steps
 
 # constraints and taps on each placed level
 for level in cru_slice cru_order cru; do
