@@ -78,3 +78,21 @@ add_cell_grid core M9
 add_top_grid core
 add_partition_grid
 pdngen
+
+# feedthrough nets
+# A net from a die pin straight to a partition pin crosses only the 2 um
+# margin, which has no rows. Repair would put its buffer far off and draw
+# the net along the margin, which overflowed the global route at the
+# corners of cru_order, so these nets are left unbuffered.
+set feedthroughs 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+    continue
+  }
+  if {[[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} {
+    $net setDoNotTouch 1
+    incr feedthroughs
+  }
+}
+puts "floorplan: $feedthroughs feedthrough nets kept unbuffered"
