@@ -14,7 +14,8 @@ extracted with the platform's rules (``5_2_route``, ``6_eco``). Overflow is
 that of the last global route, and DRC counts every violation of the full
 check after routing. Every slice figure rests on the typical-only SRAM view
 with the SDC's 10% derate, and every top figure on partition views written
-from placed partitions, so these figures are estimates.
+from placed partitions up to run place-7 and from routed ones after it, so
+these figures are estimates.
 
 =======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 Run      Level      Netlist       Stage      WNS ps  TNS ps     Hold     Overflow  DRC      Area um2  Record
@@ -46,6 +47,10 @@ route-1  cru_order  cf10f72f949e  6_eco      0.0     0.0        +11.0    0      
 route-2  cru_order  0069bcf9c946  6_eco      0.0     0.0        +10.5    0         0        9,939     partition_route
 route-3  cru_slice  6e32b9b1faaf  6_eco      0.0     0.0        +13.0    0         0        14,011    partition_route
 route-3  cru_order  fd2ba5d45d3e  6_eco      0.0     0.0        +10.2    0         0        10,876    partition_route
+final-1  cru_slice  6e32b9b1faaf  6_final    0.0     0.0        +13.0    0         0        14,011    final_1
+final-1  cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.2    0         0        10,876    final_1
+final-1  cru        d470ef41c604  5_1_grt    -61.8   -635.1     -5.3     1,671     not run  1,466     final_1
+final-2  cru        d470ef41c604  5_1_grt    0.0     0.0        -25.6    2         not run  1,198     final_1
 =======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -62,6 +67,13 @@ and the ECO, as Clock tree and routing of the partitions describes. The top
 was not taken past placement. Of sign-off only the early run was made, on
 the placed layouts of place-6, as Placement on the second-round RTL
 records.
+
+Runs final-1 and final-2 finish the route-3 partitions (fill, final DEF
+and GDS, views from the routed layout) and take the top through its clock
+tree to global routing, first as it was and then with its feedthrough nets
+left unbuffered, as Finished partitions and the top's clock tree describes.
+Their partition rows keep the DRC count of the ECO stage. The whole sign-off
+run on the final slice is recorded in First whole sign-off of the slice.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
