@@ -8,9 +8,11 @@ foreach master $sram_masters {
 set layouts [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+# KLayout looks for a relative LEF path beside the DEF, so every path is
+# made absolute.
 foreach {block view} [array get block_views] {
-  lappend lefs $view.lef
-  lappend layouts build/$block/6_final.gds
+  lappend lefs [file normalize $view.lef]
+  lappend layouts [file normalize build/$block/6_final.gds]
 }
 
 # KLayout can end with status 0 without writing, so the GDS is looked for.

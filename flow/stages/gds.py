@@ -1,7 +1,14 @@
+import os
+
 import klayout.db as db
 
 # layout_def, layout_gds, top_cell, tech_file, lef_files and cell_gds_files
 # arrive as KLayout script variables.
+
+for path in lef_files.split() + cell_gds_files.split():
+    if not os.path.isabs(path) or not os.path.exists(path):
+        raise RuntimeError(f"gds: {path} is missing or not an absolute path")
+
 technology = db.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
