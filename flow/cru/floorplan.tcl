@@ -80,17 +80,25 @@ add_partition_grid
 pdngen
 
 # feedthrough nets
-# A net from a die pin straight to a partition pin crosses only the 2 um
-# margin, which has no rows. Repair would put its buffer far off and draw
-# the net along the margin, which overflowed the global route at the
-# corners of cru_order, so these nets are left unbuffered.
+# A net from a die pin straight to a partition pin a few microns away
+# crosses only the 2 um margin, which has no rows. Repair would put its
+# buffer far off and draw the net along the margin, which overflowed the
+# global route at the corners of cru_order, so these nets are left
+# unbuffered. Longer ones, such as the scan inputs of the slices, are not.
 set feedthroughs 0
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
     continue
   }
-  if {[[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} {
+  set iterm [lindex [$net getITerms] 0]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$bterm getBBox]
+  set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+  if {[micron $distance] <= 10} {
     $net setDoNotTouch 1
     incr feedthroughs
   }

@@ -20,7 +20,7 @@ set scan_chain_limit 2000
 set scan_enable_fanout 24
 
 # placement
-set place_density 0.45
+set place_density 0.40
 set global_route_repairs 3
 set global_route_slew_margin 20
 
