@@ -51,6 +51,10 @@ final-1  cru_slice  6e32b9b1faaf  6_final    0.0     0.0        +13.0    0      
 final-1  cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.2    0         0        10,876    final_1
 final-1  cru        d470ef41c604  5_1_grt    -61.8   -635.1     -5.3     1,671     not run  1,466     final_1
 final-2  cru        d470ef41c604  5_1_grt    0.0     0.0        -25.6    2         not run  1,198     final_1
+final-3  cru        d470ef41c604  5_1_grt    0.0     0.0        -27.4    2         not run            final_1
+final-4  cru        d470ef41c604  6_final    0.0     0.0        -42.0    0         0        1,198     final_1
+final-5  cru        d470ef41c604  5_1_grt    0.0     0.0        -24.4    1         not run            final_1
+final-6  cru        d470ef41c604  6_final    0.0     0.0        -43.0    0         0        1,394     final_1
 =======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -68,10 +72,10 @@ was not taken past placement. Of sign-off only the early run was made, on
 the placed layouts of place-6, as Placement on the second-round RTL
 records.
 
-Runs final-1 and final-2 finish the route-3 partitions (fill, final DEF
-and GDS, views from the routed layout) and take the top through its clock
-tree to global routing, first as it was and then with its feedthrough nets
-left unbuffered, as Finished partitions and the top's clock tree describes.
+Run final-1 finishes the route-3 partitions (fill, final DEF and GDS, views
+from the routed layout). Runs final-1 to final-6 take the top from its
+floorplan on those views, and final-6 routes it to its final GDS, as
+Finished partitions and the top's clock tree describes.
 Their partition rows keep the DRC count of the ECO stage. The whole sign-off
 run on the final slice is recorded in First whole sign-off of the slice.
 

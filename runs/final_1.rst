@@ -55,43 +55,60 @@ Top
 The top's tree is built from ``clk`` and ``pclk`` with the same settings as
 the partitions. The tree builder reads the partitions' insertion delay from
 their views and delays the top's registers to meet it. At the top,
-``report_clock_skew`` compares the registers (about 400 ps) with the
-partitions' clock pins (about 190 ps) and reads a skew of 215 ps. That
+``report_clock_skew`` compares the registers (about 405 ps) with the
+partitions' clock pins (about 194 ps) and reads a skew of 221 ps. That
 figure leaves out the latency inside the partitions, which their views add.
 
-Both runs reached global routing and stopped there:
+Runs final-1 to final-6 took the top from its floorplan as far as the flow
+let it go. Each changed one thing against the run before.
 
-=============================  ================  ================
-Figure                         final-1           final-2
-=============================  ================  ================
-setup at ``3_place``           +31.3             +31.3
-setup, hold at ``4_cts``       +0.3, -12.4       +19.2, -37.9
-setup, hold at ``5_1_grt``     -61.8, -5.3       +62.3, -25.6
-overflow                       1,671             2
-tightest gcell                 245%              118%
-cell area um2 at ``5_1_grt``   1,466             1,198
-=============================  ================  ================
+=======  ======================================  =========  ========  ======  ======  ===  ========
+Run      Change                                  Stopped    Overflow  Setup   Hold    DRC  Area um2
+=======  ======================================  =========  ========  ======  ======  ===  ========
+final-1  none (density 0.60)                     5_1_grt    1,671     -61.8   -5.3         1,466
+final-2  feedthrough nets unbuffered             5_1_grt    2         +62.3   -25.6        1,198
+final-3  layer adjustment 0.05, not kept         5_1_grt    2         +66.4   -27.4        
+final-4  density 0.45, adjustment 0.10           6_final    0         +98.0   -42.0   0    1,198
+final-5  only feedthroughs within 10 um          5_1_grt    1         +65.6   -24.4        
+final-6  density 0.40                            6_final    0         +78.0   -43.0   0    1,394
+=======  ======================================  =========  ========  ======  ======  ===  ========
 
-The worst setup paths of final-1 were check inputs into ``u_order`` (``chk_valid[1]`` at -61.8 ps).
-The tightest gcell, at (2.3, 354.5) um, and the rest of the overflow lay in
-the 2 um margin along the west edge of ``u_order``. The congestion report
-lists check-port nets and buffer nets there. Repair had buffered the nets
-that run from a die pin straight to a partition pin. The margin has no
-rows, so the buffers stood at the corners of ``u_order`` and the nets ran
-along the margin to them. The top's floorplan now marks these 2,784 nets
-don't-touch. Global routing then overflowed on 2 gcell edges (one on M4 and
-one on M6, the tightest at (142.5, 395.6) um), so detailed routing did not
-start, as the flow requires.
+Setup and hold are in ps over both corners at the last stage reached, on
+global-route estimates at ``5_1_grt`` and on extracted wires at
+``6_final``. Area is the top's own standard cells. The worst setup paths of
+final-1 were check inputs into ``u_order`` (``chk_valid[1]`` at -61.8 ps).
+Its tightest gcell, at (2.3, 354.5) um, and most of its overflow lay in the
+2 um margin along the west edge of ``u_order``, where the congestion report
+lists check-port nets and buffer nets. Repair had buffered the nets that
+run from a die pin straight to a partition pin. The margin has no rows, so
+the buffers stood at the corners of ``u_order`` and the nets ran along the
+margin to them. Run final-2 marks all 2,784 such nets don't-touch. Its
+overflow of 2 lay in the channels beside the east edge of ``u_order``,
+which a lower placement density cleared in final-4. The don't-touch nets of
+final-4 included the scan inputs of the south-row slices, about 300 um from
+their die pins on the east edge, and left 9 slew violations on them
+(``u_slice3/scan_in[1]`` at 433.5 ps against 320 ps). From final-5 on, only
+the 2,012 nets whose die pin lies within 10 um of the partition pin are left
+unbuffered. Run final-6 is the committed flow. Its global route first
+overflowed on 2 edges, and on none after the repair, and it leaves no slew,
+capacitance or fanout violation.
+
+The top GDS holds ``cru`` as its one top cell, with ``cru_order`` and
+``cru_slice`` as cells of their own GDS. A first merge of it could not find
+the partition LEFs, because KLayout looks for a relative LEF path beside the
+DEF, and only warned. Every LEF and GDS path is now made absolute, and the
+merge stops on one that is missing or relative. It was seen to stop on the
+relative path of the slice's GDS.
 
 Open points
 -----------
 
-* The top is not routed. Its global route overflows on 2 edges.
-* Hold misses by up to 25.6 ps at 50 check inputs of ``u_order``
-  (``chk_cap[192]`` the worst). The input arrives with the mean latency of
-  the top's registers (363 ps), and the registers of ``u_order`` are clocked
-  about 26 ps later. The nets are now left unbuffered, so hold can only be
-  met by clocking ``u_order`` earlier than the top's registers or by delay
-  inside ``u_order``.
-* The top's detailed routing, ECO, fill, final DEF and GDS were not
-  reached.
+* Hold misses at the check inputs of ``u_order``, by 43.0 ps at worst
+  (``chk_cap[192]``) with a TNS of -3,236.9 ps in final-6. The input counts
+  from the mean latency of the top's registers (about 333 ps at the slow
+  corner, where the worst paths lie), and the registers of ``u_order`` are clocked about 43 ps later.
+  These nets are left unbuffered, so the ECO cannot mend them. Clocking
+  ``u_order`` earlier, or delay inside ``u_order`` behind its check pins,
+  would.
+* The full DRC check was not run again after fill at any level.
+* The top's sign-off was not run.
