@@ -93,16 +93,19 @@ for level in cru_slice cru_order cru; do
   start_step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
 
-# layout of each level as far as it goes: the partitions through routing and
-# the ECO stage, the top through placement on the partitions' views
-layout_target_cru_slice=cru_slice-eco
-layout_target_cru_order=cru_order-eco
-layout_target_cru=cru-place
+# layout of every level to its final DEF and GDS; the top reads the
+# partitions' routed views
 for level in cru_slice cru_order cru; do
-  target_name="layout_target_$level"
-  step "layout_$level" make LAYOUT_THREADS="$jobs_threads" "${!target_name}"
+  step "layout_$level" make LAYOUT_THREADS="$jobs_threads" "$level-final"
 done
 finish_steps
+
+# slack, router DRC, routed nets and macros of each final layout, and the
+# check's own failing case
+for level in cru_slice cru_order cru; do
+  step "routed_$level" python3 scripts/check_routed.py "$level" "build/$level"
+done
+step routed_check_fails bash scripts/check_routed_fails.sh
 
 # constraints and taps on each placed level
 for level in cru_slice cru_order cru; do
@@ -111,10 +114,9 @@ done
 
 # equivalence of the last layout netlist of each level with the RTL, and the
 # check's own failing case
-for level in cru_slice cru_order; do
+for level in cru_slice cru_order cru; do
   step "equiv_$level" make "equiv-final-$level"
 done
-step equiv_cru make EQUIV_STAGE=3_place equiv-final-cru
 step equiv_fails make test-equiv-final
 
 # floorplan and scan targets, and the check's own failing case
