@@ -153,6 +153,12 @@ module cru_axi_memory #(
         request.data = '0;
         request.due = cycle + latency(model.read_latency_min, model.read_latency_max);
         reads.push_back(request);
+        begin
+          int same_bank;
+          same_bank = 0;
+          foreach (reads[i]) same_bank += int'(reads[i].id[3] == arid[3]);
+          if (same_bank > model.read_peak[SLICE * 2 + int'(arid[3])]) model.read_peak[SLICE * 2 + int'(arid[3])] = same_bank;
+        end
       end
 
       if (bvalid && bready) begin

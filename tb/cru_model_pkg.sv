@@ -166,6 +166,7 @@ package cru_model_pkg;
     int valid_delay_percent = 20;
     longint axi_writes;
     longint axi_reads;
+    int read_peak[BANKS];
 
     // traffic in flight
     cru_check checks[PORTS][256];

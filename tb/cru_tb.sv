@@ -355,6 +355,11 @@ module cru_tb;
   localparam logic [39:0] REGION_LIMIT = 40'h20_0200_0000;
   localparam logic [39:0] TAG_BASE = 40'h01_4000_0000;
 
+  // half the address space, so that tags reach bit 18
+  localparam logic [39:0] WIDE_BASE = 40'h80_0000_0000;
+  localparam logic [39:0] WIDE_LIMIT = 40'hFF_FFFF_FE00;
+  localparam int WIDE_TAG_BITS = 19;
+
   // word in a given bank and set; tag_index steps by 1 MB inside the region
   function automatic longint unsigned word_at(int bank, int set, int tag_index);
     return model.region_base + (longint'(tag_index) << 11) + (longint'(set) << 3) + longint'(bank);

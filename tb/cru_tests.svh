@@ -152,7 +152,178 @@
       check_word(word, 0, 4);
       drain();
     end
+
+    // the cases below use a region wide enough to set every tag bit, on freshly invalidated tags
+    reconfigure(WIDE_BASE, WIDE_LIMIT, TAG_BASE);
+    misses_both_ways();
+    misses_eight_entries();
+    misses_forwarded();
+    misses_spoiled_fill();
+    misses_crowded();
+    misses_bump_stream();
+    reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
     memory_speed(2, 24, 2, 24, 80, 20);
+  endtask
+
+  // two lines in every set, their tags differing in every bit; each must then hit in 9 cycles
+  task automatic misses_both_ways();
+    longint unsigned first_fill[$];
+    longint unsigned second_fill[$];
+    longint unsigned filled[BANKS][$];
+    int remaining;
+    memory_speed(6, 20, 6, 20);
+    for (int b = 0; b < BANKS; b++)
+      for (int bit_index = 0; bit_index < WIDE_TAG_BITS; bit_index++) begin
+        int single;
+        int others;
+        single = 1 << bit_index;
+        others = ((1 << WIDE_TAG_BITS) - 1) ^ single;
+        first_fill.push_back(word_at(b, 2 * bit_index, single));
+        second_fill.push_back(word_at(b, 2 * bit_index, others));
+        first_fill.push_back(word_at(b, 2 * bit_index + 1, others));
+        second_fill.push_back(word_at(b, 2 * bit_index + 1, single));
+        filled[b].push_back(word_at(b, 2 * bit_index, single));
+        filled[b].push_back(word_at(b, 2 * bit_index, others));
+        filled[b].push_back(word_at(b, 2 * bit_index + 1, others));
+        filled[b].push_back(word_at(b, 2 * bit_index + 1, single));
+      end
+    warm(first_fill);
+    warm(second_fill);
+
+    model.exact_latency_phase = 1;
+    remaining = first_fill.size() + second_fill.size();
+    while (remaining > 0) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++) begin
+        int bank;
+        bank = int'((p + cycle + 1) % BANKS);
+        if (port_free(p) && filled[bank].size() != 0) begin
+          check_any(p, (filled[bank].pop_front() << 5) | longint'(random_below(32)));
+          remaining--;
+        end
+      end
+    end
+    model.exact_latency_phase = 0;
+    drain();
+  endtask
+
+  // eight misses to different words of one bank have eight reads outstanding at once
+  task automatic misses_eight_entries();
+    memory_speed(200, 200, 6, 20);
+    for (int b = 0; b < BANKS; b++) model.read_peak[b] = 0;
+    for (int j = 0; j < 8; j++)
+      for (int p = 0; p < PORTS; p++) check_keep(p, granule_at((p + j) % BANKS, 100 + j, 'h300 + p, j));
+    drain();
+    for (int b = 0; b < BANKS; b++)
+      if (model.read_peak[b] != 8) model.fail($sformatf("bank %0d had %0d reads outstanding at most for eight misses to different words", b, model.read_peak[b]));
+  endtask
+
+  // a miss served from the writeback buffer into each miss entry in turn: the
+  // entries below it hold slow reads, and the word was bumped and then evicted
+  task automatic misses_forwarded();
+    for (int busy = 0; busy < 8; busy++) begin
+      longint unsigned bumped[BANKS];
+      memory_speed(6, 12, 500, 520);
+      for (int b = 0; b < BANKS; b++) begin
+        bumped[b] = word_at(b, 120 + busy, 'h400);
+        check_keep(b, bumped[b] << 5);
+      end
+      drain();
+      for (int b = 0; b < BANKS; b++) traffic.push_free(40'(bumped[b] << 9), 40'(64));
+      wait_frees_sent();
+      clocks(30);
+
+      // the second new line of the set takes the way of the bumped word
+      for (int line = 1; line <= 2; line++) begin
+        for (int b = 0; b < BANKS; b++) check_keep(b, granule_at(b, 120 + busy, 'h400 + line, 0));
+        wait_checks();
+        clocks(40);
+      end
+
+      memory_speed(150, 160, 500, 520);
+      for (int j = 0; j < busy; j++)
+        for (int b = 0; b < BANKS; b++) check_keep((b + j) % PORTS, granule_at(b, 130 + j, 'h410 + busy, 0));
+      clocks(busy + 12);
+      for (int b = 0; b < BANKS; b++) check_keep(b, (bumped[b] << 5) | 9);
+      wait_checks();
+      for (int b = 0; b < BANKS; b++)
+        if (model.last_latency[(bumped[b] << 5) | 9] <= HIT_LATENCY)
+          $display("misses: word 'h%0h was not evicted before its forwarded miss", bumped[b]);
+      drain();
+      for (int b = 0; b < BANKS; b++) check_word(bumped[b], 0, 5);
+      drain();
+    end
+  endtask
+
+  // a bump that reaches the miss entry of its word in each cycle around the fill request
+  task automatic misses_spoiled_fill();
+    memory_speed(20, 20, 6, 6);
+    for (int delay = 0; delay < 48; delay++) begin
+      for (int b = 0; b < BANKS; b++) check_keep(b, granule_at(b, 140 + delay, 'h420, 7));
+      clocks(delay);
+      for (int b = 0; b < BANKS; b++) traffic.push_free(40'((word_at(b, 140 + delay, 'h420) << 9) + 7 * 16), 40'(32));
+      drain();
+      for (int b = 0; b < BANKS; b++) check_word(word_at(b, 140 + delay, 'h420), 6, 4);
+    end
+    drain();
+  endtask
+
+  // a stream of one-granule frees over a missed word, so that bumps attach to
+  // its miss entry before, during and after its fill request; the entries
+  // below it hold slow reads
+  task automatic misses_bump_stream();
+    for (int busy = 0; busy < 8; busy++)
+      for (int trial = 0; trial < 2; trial++) begin
+        longint unsigned target[BANKS];
+        memory_speed(300, 300, 6, 12);
+        for (int j = 0; j < busy; j++)
+          for (int b = 0; b < BANKS; b++) check_keep((b + j) % PORTS, granule_at(b, 80 + j, 'h440 + busy * 2 + trial, 0));
+        clocks(busy + 12);
+        memory_speed(20, 24, 6, 12);
+        for (int b = 0; b < BANKS; b++) begin
+          target[b] = word_at(b, 90 + busy, 'h440 + trial);
+          check_keep(b, (target[b] << 5) | 31);
+        end
+        clocks(20);
+        for (int n = 0; n < 24; n++) begin
+          int bank;
+          bank = n % 2 + 2 * random_below(4);
+          traffic.push_free(40'((target[bank] << 9) + 16 * random_below(24)), 40'(16));
+          clocks(random_below(4));
+        end
+        drain();
+        for (int b = 0; b < BANKS; b++) check_word(target[b], 0, 24);
+        drain();
+      end
+  endtask
+
+  // more lines than a bank has miss entries, more waiters than it has credits,
+  // and bumps waiting on the same entries as checks
+  task automatic misses_crowded();
+    memory_speed(40, 160, 60, 200, 90, 10);
+    for (int round = 0; round < 3; round++) begin
+      longint unsigned lines[BANKS][$];
+      for (int b = 0; b < BANKS; b++)
+        for (int j = 0; j < 12; j++) lines[b].push_back(word_at(b, 200 + round * 12 + j, 'h430));
+      for (int t = 0; t < 120; t++) begin
+        @(posedge clk);
+        for (int p = 0; p < PORTS; p++)
+          if (port_free(p)) begin
+            int bank;
+            bank = random_below(BANKS);
+            check_any(p, (lines[bank][random_below(12)] << 5) | longint'(random_below(32)));
+          end
+        if (t % 6 == 0) begin
+          int bank;
+          bank = random_below(BANKS);
+          traffic.push_free(40'((lines[bank][random_below(12)] << 9) + 16 * random_below(32)), 40'(16 * (1 + random_below(4))));
+        end
+      end
+      drain();
+      for (int b = 0; b < BANKS; b++)
+        for (int j = 0; j < 12; j++) check_word(lines[b][j], random_below(29), 3);
+      drain();
+    end
   endtask
 
   // frees: adjacent, racing fills, around the pending match, at their limits, and large
