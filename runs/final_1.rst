@@ -100,6 +100,10 @@ DEF, and only warned. Every LEF and GDS path is now made absolute, and the
 merge stops on one that is missing or relative. It was seen to stop on the
 relative path of the slice's GDS.
 
+The netlist of the top's ECO stage in final-6 was proved equal to the RTL
+in functional mode (``make equiv-final-cru``, 2 s), with ``scan_en`` held at
+0 and the scan outputs left out.
+
 Open points
 -----------
 
