@@ -67,17 +67,17 @@ Runs place-3 to place-7 follow the second-round RTL, and Placement on the
 second-round RTL names the commit of each netlist. Run place-7 is ``make
 -j2 place`` in a clean export of commit 99076f9. Runs slice-1 to slice-4
 and route-1 to route-3 take the partitions through the clock tree, routing
-and the ECO, as Clock tree and routing of the partitions describes. The top
-was not taken past placement. Of sign-off only the early run was made, on
-the placed layouts of place-6, as Placement on the second-round RTL
-records.
+and the ECO, as Clock tree and routing of the partitions describes. In
+these runs the top was not taken past placement, and of sign-off only the
+early run was made, on the placed layouts of place-6, as Placement on the
+second-round RTL records.
 
 Run final-1 finishes the route-3 partitions (fill, final DEF and GDS, views
 from the routed layout). Runs final-1 to final-6 take the top from its
 floorplan on those views, and final-6 routes it to its final GDS, as
-Finished partitions and the top's clock tree describes.
-Their partition rows keep the DRC count of the ECO stage. The whole sign-off
-run on the final slice is recorded in First whole sign-off of the slice.
+Finished partitions and the top's clock tree describes. The partition rows
+of final-1 keep the DRC count of the ECO stage. The whole sign-off run on
+the final slice is recorded in First whole sign-off of the slice.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
