@@ -170,7 +170,8 @@ Open points
   59.2%.
 * cru_order is 80.0% utilized after the ECO of route-3, 18 points over the
   target of 62%, and its global route uses 51.2% of the tracks.
-* No fillers are placed yet, and the router reports over 200,000 empty
-  sites in cru_order's rows, which sign-off can fail.
-* Sign-off was not run on the routed layouts, and the top was not taken
-  past placement.
+* These runs place no fillers. The finishing stage of run final-1 fills
+  the rows of both partitions, as Finished partitions and the top's clock
+  tree records.
+* Sign-off was not run on these layouts. The whole run on the finished
+  slice is recorded in First whole sign-off of the slice.
