@@ -1,6 +1,5 @@
 source [file dirname [info script]]/../lib/common.tcl
 
-# Partitions enter the top as cells of their own GDS.
 set lefs [list $tech_lef {*}$cell_lefs]
 foreach master $sram_masters {
   lappend lefs $platform_dir/lef/$master.lef
@@ -8,8 +7,8 @@ foreach master $sram_masters {
 set layouts [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
-# KLayout looks for a relative LEF path beside the DEF, so every path is
-# made absolute.
+# Partitions enter the top as cells of their own GDS. KLayout looks for a
+# relative LEF path beside the DEF, so every path is made absolute.
 foreach {block view} [array get block_views] {
   lappend lefs [file normalize $view.lef]
   lappend layouts [file normalize build/$block/6_final.gds]
