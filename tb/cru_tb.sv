@@ -355,9 +355,10 @@ module cru_tb;
   localparam logic [39:0] REGION_LIMIT = 40'h20_0200_0000;
   localparam logic [39:0] TAG_BASE = 40'h01_4000_0000;
 
-  // half the address space, so that tags reach bit 18
-  localparam logic [39:0] WIDE_BASE = 40'h80_0000_0000;
-  localparam logic [39:0] WIDE_LIMIT = 40'hFF_FFFF_FE00;
+  // half the address space, so that tags reach bit 18, with tag storage in the upper half
+  localparam logic [39:0] WIDE_BASE = 40'h00_0000_0000;
+  localparam logic [39:0] WIDE_LIMIT = 40'h7F_FFFF_FE00;
+  localparam logic [39:0] WIDE_TAG_BASE = 40'h80_0000_0000;
   localparam int WIDE_TAG_BITS = 19;
 
   // word in a given bank and set; tag_index steps by 1 MB inside the region

@@ -99,25 +99,27 @@
     end
     drain();
 
-    // the miss response must find a free output slot on a port that hits every cycle
+    // the miss response must find a free output slot on a port that is answered
+    // every cycle, by hits or by checks without lookup
     memory_speed(24, 24, 4, 8);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 2 * PORTS; round++) begin
       int port;
       longint unsigned miss;
-      port = round * 2 + 1;
+      port = (round * 5 + 1) % PORTS;
       miss = granule_at(port, 210 + round, 31, 5);
       model.response_limit[miss] = 9 + 24 + 96;
-      for (int t = 0; t < 500; t++) begin
+      for (int t = 0; t < 300; t++) begin
         @(posedge clk);
         for (int p = 0; p < PORTS; p++)
           if (port_free(p)) begin
             if (p == port && t == 100) check_keep(p, miss);
+            else if (p == port && round >= PORTS) check_unchecked(p);
             else check_any(p, (hot[(p + cycle + 1) % BANKS][random_below(8)] << 5) | longint'(random_below(32)));
           end
       end
       drain();
       if (!model.last_latency.exists(miss)) model.fail("the starved miss was never answered");
-      else $display("misses: miss on port %0d under full-rate hits answered after %0d cycles", port, model.last_latency[miss]);
+      else $display("misses: miss on port %0d under full-rate %s answered after %0d cycles", port, round >= PORTS ? "checks without lookup" : "hits", model.last_latency[miss]);
     end
 
     // bump a cached word with slow write responses, evict it, and miss on it again
@@ -154,7 +156,7 @@
     end
 
     // the cases below use a region wide enough to set every tag bit, on freshly invalidated tags
-    reconfigure(WIDE_BASE, WIDE_LIMIT, TAG_BASE);
+    reconfigure(WIDE_BASE, WIDE_LIMIT, WIDE_TAG_BASE);
     misses_both_ways();
     misses_eight_entries();
     misses_forwarded();
@@ -334,18 +336,20 @@
     race_delays = '{0, 1, 2, 4, 8, 16, 30, 45, 70};
     memory_speed(6, 20, 6, 20);
 
-    // two adjacent small frees in one word, then two on one granule
-    word = word_at(1, 5, 2);
-    check_keep(0, word << 5);
-    drain();
-    traffic.push_free(40'((word << 9) + 3 * 16), 40'(16));
-    traffic.push_free(40'((word << 9) + 4 * 16), 40'(16));
-    drain();
-    traffic.push_free(40'((word << 9) + 5 * 16), 40'(16));
-    traffic.push_free(40'((word << 9) + 5 * 16), 40'(16));
-    drain();
-    check_word(word, 2, 5);
-    drain();
+    // two adjacent small frees in one word, then two on one granule, in every bank
+    for (int b = 0; b < BANKS; b++) begin
+      word = word_at(b, 5, 2);
+      check_keep(0, word << 5);
+      drain();
+      traffic.push_free(40'((word << 9) + 3 * 16), 40'(16));
+      traffic.push_free(40'((word << 9) + 4 * 16), 40'(16));
+      drain();
+      traffic.push_free(40'((word << 9) + 5 * 16), 40'(16));
+      traffic.push_free(40'((word << 9) + 5 * 16), 40'(16));
+      drain();
+      check_word(word, 2, 5);
+      drain();
+    end
 
     // a bump racing the fill of its word
     memory_speed(40, 60, 6, 20);
@@ -435,6 +439,52 @@
         drain();
       end
     end
+
+    // the free queue full: a large free ahead of the others, and a free with
+    // nothing to bump in every entry in turn, each acknowledged at once
+    memory_speed(6, 20, 300, 400);
+    begin
+      longint unsigned leading;
+      leading = word_at(0, 176, 6);
+      traffic.push_free(40'(leading << 9), 40'(16384));
+      for (int n = 0; n < 23; n++) begin
+        traffic.push_free(40'(granule_at(n % BANKS, 200 + n, 6, 0) << 4), 40'(0));
+        traffic.push_free(40'(granule_at(n % BANKS, 200 + n, 6, n) << 4), 40'(16 * (1 + n % 3)));
+      end
+      wait_frees_sent();
+      for (int n = 0; n < 23; n++) check_any(n % PORTS, granule_at(n % BANKS, 200 + n, 6, n));
+      drain();
+      for (int n = 0; n < 23; n++) check_word(word_at(n % BANKS, 200 + n, 6), n, 3);
+      for (int w = 0; w < 32; w += 5) check_word(leading + w, w, 1);
+      drain();
+    end
+
+    // checks from every port in each cycle around a free becoming pending, on
+    // granules whose tags have every bit but one set
+    reconfigure(WIDE_BASE, WIDE_LIMIT, WIDE_TAG_BASE);
+    memory_speed(6, 20, 60, 80);
+    for (int offset = -3; offset <= 4; offset++) begin
+      longint unsigned first;
+      word = word_at((offset + 8) % BANKS, 60 + offset, ((1 << WIDE_TAG_BITS) - 1) ^ (1 << (offset + 8)));
+      first = (word << 5) | 8;
+      check_keep(0, word << 5);
+      drain();
+      if (offset < 0) begin
+        for (int p = 0; p < PORTS; p++) check_keep(p, first + p);
+        clocks(-offset);
+        traffic.push_free(40'(first << 4), 40'(16 * PORTS));
+      end else begin
+        traffic.push_free(40'(first << 4), 40'(16 * PORTS));
+        clocks(offset);
+        for (int p = 0; p < PORTS; p++) check_keep(p, first + p);
+      end
+      clocks(3);
+      for (int p = 0; p < PORTS; p++) check_revoke(p, first + (p + 3) % PORTS);
+      drain();
+      check_word(word, 7, 10);
+      drain();
+    end
+    reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
 
     // frees at their limits
     memory_speed(6, 20, 6, 20);
@@ -695,6 +745,16 @@
     apb_read(REG_STATUS, data);
     if (data[3:0] != 4'h7) model.fail($sformatf("STATUS reads 'h%0h after a read error on a bump", data[3:0]));
     check_word(bump_read, 0, 4);
+    drain();
+    for (int b = 0; b < BANKS; b++) begin
+      longint unsigned failing;
+      failing = word_at(b, 17, 7);
+      model.read_error_count[model.word_address(failing)] = -1;
+      model.read_error_code[model.word_address(failing)] = RESP_SLVERR;
+      traffic.push_free(40'((failing << 9) + 16 * b), 40'(32));
+    end
+    drain();
+    for (int b = 0; b < BANKS; b++) check_word(word_at(b, 17, 7), b, 2);
     drain();
 
     // a free over several words, one of which fails once with DECERR
