@@ -124,3 +124,14 @@ The four-state simulation of the top's bench (``make sim-TEST``) fails the
 (``wait_credits_in_range``, ``writeback_credits_in_range``) see unknown values
 while ``rst`` is still unknown. With registers started at 0 the ``apb`` run
 passes.
+
+Choice of the bank count
+------------------------
+
+With these counts and the placed sizes of the routed partitions (run
+final-1: 48,172 placed instances in the slice with its taps and buffers), the
+design comes to about 287,000 placed cells with two banks per slice, against
+the plan's 276,000. A trial synthesis of the slice with three banks gave
+48,768 cells and missed 714 ps by 61 ps on the word address, and would bring
+the design to about 380,000 placed cells and 36 SRAM macros. One bank would
+leave it near 190,000. ``BANKS_PER_SLICE`` therefore stays 2.
