@@ -260,3 +260,73 @@ east edge: 3 chains of the top, 6 of ``cru_order`` and 5 of each slice. Clock
 gates pass the clock in shift through their test enable, which is
 ``scan_en``. In ``func`` the constraints hold ``scan_en`` at 0, and in
 ``shift`` at 1 with ``rst_n`` inactive and both clocks at 10 ns.
+
+Floorplan
+---------
+
+The die is 285 x 456 um, 1.6 times as tall as wide, with a 2 um core
+margin. Cell area is taken as 0.14 um2 a cell with scan flip-flops, so a
+slice needs about 6,860 um2 of cells beside 7,022 um2 of SRAM, which is
+22,390 um2 at 62%, and ``cru_order`` about 8,400 um2 of cells, 13,550 um2 at
+62%.
+
+=============  ============  ==================================================
+Region         Size (um)     Place
+=============  ============  ==================================================
+``cru_order``  136 x 100     north-west corner, on the north and west edges
+top region     136 x 100     north-east corner, on the north and east edges
+slices         136 x 165     two rows of two below, 10 um row channels and a
+                             9 um central channel; ``u_slice0`` north-west,
+                             ``u_slice1`` north-east, ``u_slice2`` south-west,
+                             ``u_slice3`` south-east; the east slices are
+                             mirrored (MY)
+=============  ============  ==================================================
+
+The widths add up to 2 + 136 + 9 + 136 + 2 = 285 um and the heights to
+2 + 100 + 10 + 165 + 10 + 165 + 2 = 454 um, so 2 um of height are left under
+the south row. The check pins lie on the west edge of ``cru_order`` on M4
+and M6, the free port on the north edge above it, APB on the north edge of
+the top region, and clocks and scan on the east edge. The AXI4 ports of the
+slices lie along the die's south edge, the north-row buses running south
+over the south row on M7, and the write-hazard pins at the middle of the
+south edge. Every north, west and east pin lies above the southern 18.24 um
+(4% of the height), so the reduced outline can keep them in place.
+
+In the slice the six SRAMs stay upright, because turned by 90 degrees their
+M4 pins would lie across the M4 tracks. Two data SRAMs stacked are 168 um
+tall, more than the slice, so the four data SRAMs stand in one row under the
+north edge, each bank's two ways facing each other across a 21.6 um compare
+channel, and each tag SRAM stands under its bank's outer way. The south
+38 um are left to the AXI4 logic. Abutting SRAMs break M4 spacing, so they
+stand 1.08 um apart.
+
+The measured utilization after placement is 59.2% in the slice and 74.9% in
+``cru_order`` (run place-7 of the run table), against the 62% that the
+outline is to be sized to at RTL freeze.
+
+Power
+-----
+
+Each partition has M1 and M2 rails under every row and M5 and M6 straps
+every 8.64 um, and its M6 straps are its supply pins. The top has M7 straps
+every 10.8 um and M8 and M9 straps every 25 um, with the VDD and VSS bump
+sites on a 50 um grid over the block as feed points. The M6 to M7 vias use a
+cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the
+default arrays break via spacing. The 3% static drop is shared as 2% for the
+top and 1% for each partition, with 3.0 mW for each 256x128 SRAM and 1.8 mW
+for each 256x64 SRAM.
+
+Timing budgets
+--------------
+
+Every path across a partition edge starts and ends at a register. A 200 um
+route on M7 from a register to the far pin, timed with the platform's
+extraction rules, takes 137 ps, 34.5 ps of it in the wire. The 714 ps period,
+less the 21 ps setup uncertainty, is therefore split as 223 ps in the
+sending level, 57 ps of route and 413 ps in the receiving level, so each
+partition input has an input delay of 280 ps and each output an output delay
+of 470 ps. Partition ports that lead to top ports add the top's own share to
+the top budget: check ports 370 in and 400 out, the free port 325, the
+write-hazard ports 470 (they are registered at the top), and AXI4 330. In
+``shift`` every port has 3,000 ps at the top and 6,000 ps at the partitions.
+The derivation and every constraint are in ``constraints/README.rst``.
