@@ -329,4 +329,4 @@ of 470 ps. Partition ports that lead to top ports add the top's own share to
 the top budget: check ports 370 in and 400 out, the free port 325, the
 write-hazard ports 470 (they are registered at the top), and AXI4 330. In
 ``shift`` every port has 3,000 ps at the top and 6,000 ps at the partitions.
-The derivation and every constraint are in ``constraints/README.rst``.
+Every constraint is listed with its reason in the constraints document.
