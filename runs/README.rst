@@ -77,7 +77,8 @@ from the routed layout). Runs final-1 to final-6 take the top from its
 floorplan on those views, and final-6 routes it to its final GDS, as
 Finished partitions and the top's clock tree describes. The partition rows
 of final-1 keep the DRC count of the ECO stage. The whole sign-off run on
-the final slice is recorded in First whole sign-off of the slice.
+the final slice is recorded in First whole sign-off of the slice, and that
+on cru_order in First whole sign-off of cru_order.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
