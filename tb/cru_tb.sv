@@ -705,6 +705,8 @@ module cru_tb;
   endfunction
 
 `include "cru_tests.svh"
+`include "cru_tests_order.svh"
+`include "cru_tests_coverage.svh"
 
   // run
   initial begin
@@ -748,7 +750,12 @@ module cru_tb;
       "resets": test_resets();
       "config": test_config();
       "random": test_random();
-      default: model.fail($sformatf("unknown test %s", test_name));
+      default: begin
+        bit found;
+        run_order_test(test_name, found);
+        if (!found) run_coverage_test(test_name, found);
+        if (!found) model.fail($sformatf("unknown test %s", test_name));
+      end
     endcase
     finish_test();
     finish_run();
