@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LAYOUT_LEVELS := cru_slice cru_order cru
 PARTITIONS := cru_slice cru_order
 
--include tools/synth.mk tools/sim.mk tools/equiv.mk model/model.mk
+-include tools/synth.mk tools/sim.mk tools/equiv.mk tools/scan.mk tools/flat.mk model/model.mk
 include tools/layout.mk
 
 .PHONY: all FORCE floorplan place floorplan-check test-floorplan-check
