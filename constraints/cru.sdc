@@ -2,6 +2,10 @@ set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
+# Layout runs name no mode. They time func but leave scan_en free and give
+# the scan ports the hold budget of shift, so that repair also mends the
+# shift paths, which sign-off times with scan_en held at 1.
+set layout_run [expr {![info exists ::env(SIGNOFF_MODE)]}]
 
 # clocks
 if {$sdc_mode eq "shift"} {
@@ -31,7 +35,7 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports rst_n]
   # shift: the APB reset is held inactive too, so that no synchronizer is reset while the chains shift
   set_case_analysis 1 [get_ports presetn]
-} else {
+} elseif {!$layout_run} {
   # func: every scan flip-flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -120,12 +124,34 @@ if {$sdc_mode eq "shift"} {
   # scan
   # scan_en is 0, so scan_in reaches only unselected mux inputs: a bound of one period
   set_max_delay -ignore_clock_latency $clock_period -from [get_ports scan_in*]
-  # scan_in is static in func and has no budget, so it is left out of hold
-  set_false_path -hold -from [get_ports scan_in*]
+  if {$layout_run} {
+    # layout: scan_in takes the hold budget of shift, the pclk chain (bit 2) on pclk
+    foreach port [get_ports scan_in*] {
+      if {[get_full_name $port] eq "scan_in\[2\]"} {
+        set_input_delay {*}$apb_outside 0 $port
+      } else {
+        set_input_delay {*}$outside 0 $port
+      }
+    }
+  } else {
+    # scan_in is static in func and has no budget, so it is left out of hold
+    set_false_path -hold -from [get_ports scan_in*]
+  }
   # scan_out carries nothing that is sampled in func: a bound of one period
   set_max_delay -ignore_clock_latency $clock_period -to [get_ports scan_out*]
-  # scan_out has no budget in func, so it is left out of hold
-  set_false_path -hold -to [get_ports scan_out*]
+  if {$layout_run} {
+    # layout: scan_out takes the hold budget of shift, the pclk chain (bit 2) on pclk
+    foreach port [get_ports scan_out*] {
+      if {[get_full_name $port] eq "scan_out\[2\]"} {
+        set_output_delay {*}$apb_outside 0 $port
+      } else {
+        set_output_delay {*}$outside 0 $port
+      }
+    }
+  } else {
+    # scan_out has no budget in func, so it is left out of hold
+    set_false_path -hold -to [get_ports scan_out*]
+  }
 }
 
 # apb bridge

@@ -2,6 +2,10 @@ set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
+# Layout runs name no mode. They time func but leave scan_en free and give
+# the scan ports the hold budget of shift, so that repair also mends the
+# shift paths, which sign-off times with scan_en held at 1.
+set layout_run [expr {![info exists ::env(SIGNOFF_MODE)]}]
 
 # clock
 if {$sdc_mode eq "shift"} {
@@ -25,7 +29,7 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # shift: the reset from the top is held inactive
   set_case_analysis 0 [get_ports rst]
-} else {
+} elseif {!$layout_run} {
   # func: every scan flip-flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -63,7 +67,10 @@ if {$sdc_mode eq "shift"} {
   set check_inputs [get_ports -filter "direction == input" chk_*]
   set check_outputs [get_ports -filter "direction == output" chk_*]
   set_input_delay {*}$outside -max 370 $check_inputs
-  set_input_delay {*}$outside -min 0 $check_inputs
+  # The check inputs come from the die's west pins on bare wires, launched at
+  # the top's mean arrival with no reconvergence credit, and their registers
+  # lie late on this tree, so the partition takes 60 ps of their hold.
+  set_input_delay {*}$outside -min -60 $check_inputs
   set_output_delay {*}$outside -max 400 $check_outputs
   set_output_delay {*}$outside -min 0 $check_outputs
 
@@ -86,10 +93,20 @@ if {$sdc_mode eq "shift"} {
   # scan
   # scan_en is 0, so scan_in reaches only unselected mux inputs: a bound of one period
   set_max_delay -ignore_clock_latency $clock_period -from [get_ports scan_in*]
-  # scan_in is static in func and has no budget, so it is left out of hold
-  set_false_path -hold -from [get_ports scan_in*]
+  if {$layout_run} {
+    # layout: scan_in takes the hold budget of shift
+    set_input_delay {*}$outside 0 [get_ports scan_in*]
+  } else {
+    # scan_in is static in func and has no budget, so it is left out of hold
+    set_false_path -hold -from [get_ports scan_in*]
+  }
   # scan_out carries nothing that is sampled in func: a bound of one period
   set_max_delay -ignore_clock_latency $clock_period -to [get_ports scan_out*]
-  # scan_out has no budget in func, so it is left out of hold
-  set_false_path -hold -to [get_ports scan_out*]
+  if {$layout_run} {
+    # layout: scan_out takes the hold budget of shift
+    set_output_delay {*}$outside 0 [get_ports scan_out*]
+  } else {
+    # scan_out has no budget in func, so it is left out of hold
+    set_false_path -hold -to [get_ports scan_out*]
+  }
 }
