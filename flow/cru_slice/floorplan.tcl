@@ -4,7 +4,7 @@ init_die $width $height $core_margin
 align_pin_tracks cru_slice $pin_layers
 
 # SRAMs
-# Two 84 um SRAMs do not fit one above the other in the slice's 165 um, and
+# Two 84 um SRAMs do not fit one above the other in the slice's 158 um, and
 # turned by 90 degrees their M4 pins would lie across the M4 tracks. The
 # macros therefore stay upright and the four data SRAMs stand in one row
 # under the north edge, starting at the west (outer) edge. The two ways of a

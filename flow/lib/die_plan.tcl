@@ -1,21 +1,21 @@
-set die_size {285 456}
+set die_size {285 465}
 set die_margin 2
 
 # partition outlines
-set partition_size(cru_order) {136 100}
-set partition_size(cru_slice) {136 165}
+set partition_size(cru_order) {136 123}
+set partition_size(cru_slice) {136 158}
 
 # The row channels are 10 um and the central channel 9 um. The north row is
 # flush with the core's north edge, and the 2 um left over lie under the
 # south row.
 set partitions {
-  u_order  cru_order   2 354 R0
-  u_slice0 cru_slice   2 179 R0
-  u_slice1 cru_slice 147 179 MY
+  u_order  cru_order   2 340 R0
+  u_slice0 cru_slice   2 172 R0
+  u_slice1 cru_slice 147 172 MY
   u_slice2 cru_slice   2   4 R0
   u_slice3 cru_slice 147   4 MY
 }
-set top_region {147 354 283 454}
+set top_region {147 340 283 463}
 
 # B0 gives up this band, so no north, west or east pin of the die may lie
 # in it.
