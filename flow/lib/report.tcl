@@ -88,7 +88,7 @@ proc report_clock_tree {name} {
 proc route_globally {name} {
   global build_dir
   set log $build_dir/reports/$name.grt
-  tee -file $log {global_route -verbose -allow_congestion}
+  tee -file $log {global_route -verbose -allow_congestion -congestion_report_file $build_dir/reports/$name.congestion.rpt}
   set summary [open $build_dir/reports/$name.routing w]
   dict for {key value} [read_route_report $log] {
     puts $summary "$key $value"

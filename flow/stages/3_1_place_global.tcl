@@ -5,6 +5,14 @@ load_stage 2_floorplan
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# port buffers
+# Partition pins are reached by wires that the level does not see, so each
+# port gets a buffer of its own. They are added ahead of placement, because
+# placed at their pins afterwards they crowded the slice's bank channels.
+# Feedthrough nets of the top are marked dont_touch in the floorplan and
+# stay bare.
+buffer_ports -inputs -outputs
+
 # first placement
 global_placement -timing_driven -density $place_density
 

@@ -7,12 +7,6 @@ load_stage 3_1_place_global
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# port buffers
-# Partition pins are reached by wires that the level does not see, so each
-# port gets a buffer of its own. Feedthrough nets of the top are marked
-# dont_touch in the floorplan and stay bare.
-buffer_ports -inputs -outputs
-
 # slew, load and fanout
 estimate_parasitics -placement
 repair_design
