@@ -67,10 +67,13 @@ if {$sdc_mode eq "shift"} {
   set check_inputs [get_ports -filter "direction == input" chk_*]
   set check_outputs [get_ports -filter "direction == output" chk_*]
   set_input_delay {*}$outside -max 370 $check_inputs
-  # The check inputs come from the die's west pins on bare wires, launched at
-  # the top's mean arrival with no reconvergence credit, and their registers
-  # lie late on this tree, so the partition takes 60 ps of their hold.
-  set_input_delay {*}$outside -min -60 $check_inputs
+  set_input_delay {*}$outside -min 0 $check_inputs
+  # The capability, tag and id come from the die's west pins on bare wires,
+  # launched at the top's mean arrival with no reconvergence credit, and the
+  # stage 0 registers that take them lie late on this tree, so the partition
+  # takes 60 ps of their hold. chk_valid also feeds the lane counters, whose
+  # setup leaves no room for that delay, and keeps the budget above.
+  set_input_delay {*}$outside -min -60 [get_ports {chk_cap* chk_tag* chk_id*}]
   set_output_delay {*}$outside -max 400 $check_outputs
   set_output_delay {*}$outside -min 0 $check_outputs
 

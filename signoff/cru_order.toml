@@ -20,8 +20,14 @@ output_ns = [0.0, 0.47]
 [[timing.port]]
 name = ["chk_*"]
 modes = ["func"]
-input_ns = [-0.06, 0.37]
+input_ns = [0.0, 0.37]
 output_ns = [0.0, 0.40]
+
+# the check payload also takes 60 ps of the top's hold
+[[timing.port]]
+name = ["chk_cap*", "chk_tag*", "chk_id*"]
+modes = ["func"]
+input_ns = [-0.06, 0.37]
 
 [[timing.port]]
 name = ["free_*"]
