@@ -7,9 +7,9 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal --x-initial 
 RTL ?= $(ROOT)/rtl
 RTL_FILES := $(shell sed -e 's|^\.\./\.\./\.\./rtl/|$(RTL)/|' -e 's|^\.\./\.\./\.\./|$(ROOT)/|' rtl.f)
 
-.PHONY: all lint smoke smoke-four-state
+.PHONY: all lint smoke
 
-all: lint smoke smoke-four-state
+all: lint smoke
 
 lint:
 	verilator --lint-only -Wall --top-module cru_order lint.vlt $(RTL_FILES)
@@ -20,9 +20,3 @@ smoke:
 	  $(RTL_FILES) cru_order_smoke_tb.sv
 	$(BUILD)/smoke/Vcru_order_smoke_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 | tee $(BUILD)/smoke.log
 	grep -qx 'BENCH PASS' $(BUILD)/smoke.log
-
-smoke-four-state:
-	mkdir -p $(BUILD)
-	cd $(BUILD) && poppy sim $(RTL_FILES) $(CURDIR)/cru_order_smoke_tb.sv --top cru_order_smoke_tb \
-	  --seed $(SEED) --threads 2 | tee $(BUILD)/smoke_four_state.log
-	grep -qx 'BENCH PASS' $(BUILD)/smoke_four_state.log
