@@ -15,3 +15,13 @@ $(addprefix sim-,$(SIM_TESTS)): sim-%:
 	  > $(SIM_DIR)/$*.log 2>&1; status=$$?; \
 	  grep -m 5 -E 'ERROR|BENCH (ERROR|FAIL)' $(SIM_DIR)/$*.log; tail -1 $(SIM_DIR)/$*.log; \
 	  test $$status -eq 0 && test "$$(tail -1 $(SIM_DIR)/$*.log)" = "BENCH PASS"
+
+# cru_order's smoke bench in poppy, in four states
+UNIT_ORDER_DIR := build/rtl_order/unit
+.PHONY: unit-order-four-state
+unit-order-four-state:
+	mkdir -p $(UNIT_ORDER_DIR)
+	poppy sim $(shell sed -e 's|^\.\./\.\./\.\./||' tests/unit/order/rtl.f) tests/unit/order/cru_order_smoke_tb.sv \
+	  --top cru_order_smoke_tb --seed $(SIM_SEED) --threads 2 > $(UNIT_ORDER_DIR)/smoke_four_state.log 2>&1; status=$$?; \
+	  tail -1 $(UNIT_ORDER_DIR)/smoke_four_state.log; \
+	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(UNIT_ORDER_DIR)/smoke_four_state.log
