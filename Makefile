@@ -108,3 +108,19 @@ test-floorplan-check: build/cru/3_place.odb tests/cases/floorplan_pin_in_band.tc
 	grep '^FAIL band: 1 north, west or east pins' build/cru/cases/pin_in_band.log
 	grep -c '^FAIL' build/cru/cases/pin_in_band.log | grep -qx 1 || { echo "the case failed for other reasons too"; exit 1; }
 	echo "floorplan check failed on the pin in the band, as it must"
+
+# Sign-off: every level rebuilt to its GDS, the whole sign-off run of each
+# level (the partitions first, since the top's run reads their verdicts),
+# recorded in runs/signoff.csv, and then the project's own checks. Every
+# part runs, and the target fails if any part fails.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift reset-x test-reset-x \
+  flat-timing test-flat-timing slvt-share test-slvt-share
+.PHONY: signoff
+signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
+	@status=0; \
+	for level in $(LAYOUT_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	done; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
