@@ -211,7 +211,7 @@ module cru
   logic                           order_enable;
   logic [WORD_BITS-1:0]           order_region_base;
   logic [WORD_BITS-1:0]           order_region_limit;
-  logic [GRANULE_BITS-1:0]        slice_tag_base;
+  logic [GRANULE_BITS-1:0]        slice_tag_base [SLICES];
 
   logic [HAZARD_PORTS-1:0]        hazard_valid;
   logic [HAZARD_PORTS-1:0]        hazard_ready;
@@ -345,7 +345,14 @@ module cru
     order_enable <= cfg_enable;
     order_region_base <= cfg_region_base;
     order_region_limit <= cfg_region_limit;
-    slice_tag_base <= cfg_tag_base;
+  end
+
+  // One copy of the tag base for each slice, placed near it. A single
+  // register reached the four slices at the far ends of the die 56 ps late.
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_tag_base[slice] <= cfg_tag_base;
+    end
   end
 
   // write-hazard edge registers
@@ -475,7 +482,7 @@ module cru
     .scan_en(scan_en),
     .scan_in(scan_in[SLICE_SCAN_BASE + 0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out(scan_out[SLICE_SCAN_BASE + 0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .cfg_tag_base(slice_tag_base),
+    .cfg_tag_base(slice_tag_base[0]),
     .init_start(init_start),
     .req_valid(req_valid[0*BANKS_PER_SLICE +: BANKS_PER_SLICE]),
     .req_op(req_op[0*BANKS_PER_SLICE*2 +: BANKS_PER_SLICE*2]),
@@ -534,7 +541,7 @@ module cru
     .scan_en(scan_en),
     .scan_in(scan_in[SLICE_SCAN_BASE + 1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out(scan_out[SLICE_SCAN_BASE + 1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .cfg_tag_base(slice_tag_base),
+    .cfg_tag_base(slice_tag_base[1]),
     .init_start(init_start),
     .req_valid(req_valid[1*BANKS_PER_SLICE +: BANKS_PER_SLICE]),
     .req_op(req_op[1*BANKS_PER_SLICE*2 +: BANKS_PER_SLICE*2]),
@@ -593,7 +600,7 @@ module cru
     .scan_en(scan_en),
     .scan_in(scan_in[SLICE_SCAN_BASE + 2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out(scan_out[SLICE_SCAN_BASE + 2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .cfg_tag_base(slice_tag_base),
+    .cfg_tag_base(slice_tag_base[2]),
     .init_start(init_start),
     .req_valid(req_valid[2*BANKS_PER_SLICE +: BANKS_PER_SLICE]),
     .req_op(req_op[2*BANKS_PER_SLICE*2 +: BANKS_PER_SLICE*2]),
@@ -652,7 +659,7 @@ module cru
     .scan_en(scan_en),
     .scan_in(scan_in[SLICE_SCAN_BASE + 3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out(scan_out[SLICE_SCAN_BASE + 3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .cfg_tag_base(slice_tag_base),
+    .cfg_tag_base(slice_tag_base[3]),
     .init_start(init_start),
     .req_valid(req_valid[3*BANKS_PER_SLICE +: BANKS_PER_SLICE]),
     .req_op(req_op[3*BANKS_PER_SLICE*2 +: BANKS_PER_SLICE*2]),
