@@ -8,6 +8,16 @@ foreach {name master x y orient} $partitions {
   [[block] findInst $name] setPlacementStatus FIRM
 }
 
+# channel junction
+# The central channel meets the north row channel under the south-east
+# corner of cru_order, where the crossbar's wires to the slices turn. Cells
+# placed there left the global route two tracks short, so the placer keeps
+# the junction and the channel's first 10 um above it free.
+lassign $top_region region_west region_south
+set junction [odb::dbBlockage_create [block] [dbu [expr {$region_west - 9}]] [dbu [expr {$region_south - 10}]] \
+  [dbu $region_west] [dbu [expr {$region_south + 10}]]]
+$junction setSoft
+
 # check and free ports
 # Each check and free pin lies straight out from its pin on cru_order, on
 # the same layer, so that these buses cross the 2 um margin without a bend.
