@@ -8,15 +8,17 @@ foreach {name master x y orient} $partitions {
   [[block] findInst $name] setPlacementStatus FIRM
 }
 
-# channel junction
-# The central channel meets the north row channel under the south-east
-# corner of cru_order, where the crossbar's wires to the slices turn. Cells
-# placed there left the global route two tracks short, so the placer keeps
-# the junction and the channel's first 10 um above it free.
-lassign $top_region region_west region_south
-set junction [odb::dbBlockage_create [block] [dbu [expr {$region_west - 9}]] [dbu [expr {$region_south - 10}]] \
-  [dbu $region_west] [dbu [expr {$region_south + 10}]]]
-$junction setSoft
+# central channel
+# The 9 um channel between cru_order and the top region carries the wires
+# of the partition's 800 east pins into the top region, and at its south end
+# meets the north row channel, where the crossbar's wires to the slices
+# turn. Cells placed in it left the global route 2 to 7 tracks short there,
+# so the placer keeps it free down to the row channel's floor. The top
+# region has room to spare for them.
+lassign $top_region region_west region_south region_east region_north
+set central_channel [odb::dbBlockage_create [block] [dbu [expr {$region_west - 9}]] [dbu [expr {$region_south - 10}]] \
+  [dbu $region_west] [dbu $region_north]]
+$central_channel setSoft
 
 # check and free ports
 # Each check and free pin lies straight out from its pin on cru_order, on
