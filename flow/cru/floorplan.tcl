@@ -10,7 +10,7 @@ foreach {name master x y orient} $partitions {
 
 # central channel
 # The 9 um channel between cru_order and the top region carries the wires
-# of the partition's 800 east pins into the top region, and at its south end
+# of the partition's 826 east pins into the top region, and at its south end
 # meets the north row channel, where the crossbar's wires to the slices
 # turn. Cells placed in it left the global route 2 to 7 tracks short there,
 # so the placer keeps it free down to the row channel's floor. The top
