@@ -53,9 +53,12 @@ build/$(1)/6_final.sums: build/$(1)/6_eco.odb flow/stages/6_final.tcl $(call lev
 build/$(1)/%.odb: build/$(1)/%.sums
 	$$(call run_layout,$(1),$$*)
 
+# The DEF is written beside the database by the stage's recipe. The GDS
+# names the database too, because on the DEF alone a rebuilt layout kept
+# the GDS of the run before.
 build/$(1)/6_final.def: build/$(1)/6_final.odb
 
-build/$(1)/6_final.gds: build/$(1)/6_final.def flow/stages/6_gds.tcl flow/stages/gds.py $(call block_layouts,$(1))
+build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/6_final.def flow/stages/6_gds.tcl flow/stages/gds.py $(call block_layouts,$(1))
 	$$(call run_gds,$(1))
 
 build/$(1)/3_place.def: build/$(1)/3_place.odb

@@ -148,3 +148,11 @@ names = [
   "chk_cap[1016]", "chk_cap[1017]", "chk_cap[1018]", "chk_cap[1019]", "chk_cap[1020]", "chk_cap[1021]", "chk_cap[1022]", "chk_cap[1023]",
 ]
 reason = "the low address bits (0 to 8), which always lie inside the base mantissa's window and so never reach the base, the address above the 40-bit physical space (40 to 63), the top mantissa, the permissions and the reserved bits (88 to 127) of a capability play no part in the version check, which compares the color with the version of the granule that holds the allocation's base"
+
+# A hazard request names a 64-byte line, so the interface ignores bits 5:0
+# of each port's address.
+[[allow]]
+what = "unread_input"
+names = ["whz_addr[0]", "whz_addr[1]", "whz_addr[2]", "whz_addr[3]", "whz_addr[4]", "whz_addr[5]",
+  "whz_addr[40]", "whz_addr[41]", "whz_addr[42]", "whz_addr[43]", "whz_addr[44]", "whz_addr[45]"]
+reason = "the write-hazard port announces a write to a 64-byte line, and the byte offset within the line (bits 5:0 of each port's address) takes no part in the overlap with a pending range"

@@ -20,6 +20,13 @@ set central_channel [odb::dbBlockage_create [block] [dbu [expr {$region_west - 9
   [dbu $region_west] [dbu $region_north]]
 $central_channel setSoft
 
+# The write-hazard buses leave the central channel westwards under the
+# partition's south-east corner to reach its pins, so the row channel under
+# those pins is kept free as well.
+set hazard_turn [odb::dbBlockage_create [block] [dbu [expr {$region_west - 35}]] [dbu [expr {$region_south - 10}]] \
+  [dbu [expr {$region_west - 9}]] [dbu $region_south]]
+$hazard_turn setSoft
+
 # check and free ports
 # Each check and free pin lies straight out from its pin on cru_order, on
 # the same layer, so that these buses cross the 2 um margin without a bend.
