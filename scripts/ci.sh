@@ -87,11 +87,14 @@ done
 # synthesis of every level
 step synthesis make -j3 SYNTH_THREADS="$jobs_threads" synth
 
-# bench, lock, design and mutants at every level, beside the layout
+# bench, lock, design, coverage and mutants at every level, beside the layout
 rm -f "$log_dir"/*.status
 for level in cru_slice cru_order cru; do
-  start_step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
+  start_step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
+# the reset check runs on the RTL, so it goes beside the layout too
+start_step reset_x make reset-x
+start_step reset_x_fails make test-reset-x
 
 # layout of every level to its final DEF and GDS; the top reads the
 # partitions' routed views
@@ -118,6 +121,15 @@ for level in cru_slice cru_order cru; do
   step "equiv_$level" make "equiv-final-$level"
 done
 step equiv_fails make test-equiv-final
+
+# scan shift through every chain of the last layout netlists, flat timing
+# across the hierarchy and the SLVT share, each with its failing case
+step scan_shift make scan-shift
+step scan_shift_fails make test-scan-shift
+step flat_timing make flat-timing
+step flat_timing_fails make test-flat-timing
+step slvt_share make slvt-share
+step slvt_share_fails make test-slvt-share
 
 # floorplan and scan targets, and the check's own failing case
 step floorplan_check make floorplan-check
