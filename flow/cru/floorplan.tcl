@@ -16,14 +16,14 @@ foreach {name master x y orient} $partitions {
 # so the placer keeps it free down to the row channel's floor. The top
 # region has room to spare for them.
 lassign $top_region region_west region_south region_east region_north
-set central_channel [odb::dbBlockage_create [block] [dbu [expr {$region_west - 9}]] [dbu [expr {$region_south - 10}]] \
+set central_channel [odb::dbBlockage_create [block] [dbu [expr {$region_west - 9}]] [dbu [expr {$region_south - $north_channel}]] \
   [dbu $region_west] [dbu $region_north]]
 $central_channel setSoft
 
 # The write-hazard buses leave the central channel westwards under the
 # partition's south-east corner to reach its pins, so the row channel under
 # those pins is kept free as well.
-set hazard_turn [odb::dbBlockage_create [block] [dbu [expr {$region_west - 35}]] [dbu [expr {$region_south - 10}]] \
+set hazard_turn [odb::dbBlockage_create [block] [dbu [expr {$region_west - 35}]] [dbu [expr {$region_south - $north_channel}]] \
   [dbu [expr {$region_west - 9}]] [dbu $region_south]]
 $hazard_turn setSoft
 
