@@ -20,7 +20,9 @@ set scan_chain_limit 2000
 set scan_enable_fanout 24
 
 # placement
-set place_density 0.40
+# The top region is mostly empty, and at 0.40 the crossbar gathered beside
+# cru_order's east pins, where the global route was a track short.
+set place_density 0.30
 set global_route_repairs 3
 set global_route_slew_margin 20
 
