@@ -32,7 +32,7 @@ for {set port 0} {$port < 2} {incr port} {
     lappend south_ports {*}[bus_slice $bus $port 2]
   }
 }
-place_pin_span $south_ports M5 south [expr {$width - 1.5}] [expr {$width - 25}]
+place_pin_span $south_ports M5 south [expr {$width - 6}] [expr {$width - 29.5}]
 
 # crossbar and bank ports
 # The east edge faces the crossbar at the west end of the top region:
@@ -58,7 +58,10 @@ for {set bank 0} {$bank < 8} {incr bank} {
     lappend east_ports {*}[bus_slice $bus $bank 8]
   }
 }
-place_pin_span $east_ports {M4 M6} east [expr {$height - 1.5}] 1.5
+# Both spans stop 6 um short of the south-east corner, because with pins of
+# both edges in the corner's routing cell the top's global route was a track
+# short there.
+place_pin_span $east_ports {M4 M6} east [expr {$height - 1.5}] 6
 
 # taps
 cut_rows_and_place_taps $macro_halo
