@@ -83,8 +83,12 @@ proc leaf_reaches_port {net port} {
   return 0
 }
 
-# Each detached macro clock pin goes onto the leaf net of the register tree
-# whose driver stands nearest to the pin.
+# Each detached macro clock pin gets a buffer of its own, of the cell that
+# drives the nearest register leaf, placed beside that driver and fed from
+# the same net, so that the macro is clocked at the registers' depth. On the
+# leaf net itself, the 25 fF SRAM pin overloaded a leaf that the tree builder
+# had sized, and the slew there passed the limit. Beside the SRAM's pin, the
+# buffer drew the net above it into the SRAM's crowded pin side.
 proc attach_macro_clocks {detached port} {
   set leaves {}
   foreach net [[block] getNets] {
@@ -92,7 +96,7 @@ proc attach_macro_clocks {detached port} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           lassign [$iterm getAvgXY] found x y
-          lappend leaves [list $net $x $y]
+          lappend leaves [list $net [$iterm getInst] $x $y]
         }
       }
     }
@@ -100,20 +104,37 @@ proc attach_macro_clocks {detached port} {
   if {[llength $leaves] == 0} {
     error "no leaf of the $port tree to hang the macros on"
   }
+  set index 0
   foreach item $detached {
     lassign $item iterm old_net
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e18
     foreach leaf $leaves {
-      lassign $leaf net x y
+      lassign $leaf net driver x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
-        set best $net
+        set best $leaf
         set best_distance $distance
       }
     }
-    odb::dbITerm_connect $iterm $best
-    puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [micron $best_distance]] um from its driver"
+    lassign $best leaf_net leaf_driver
+    set parent [tree_parent $leaf_net]
+    if {$parent eq "NULL"} {
+      error "leaf [$leaf_net getName] has no net above it"
+    }
+
+    set master [$leaf_driver getMaster]
+    set buffer [odb::dbInst_create [block] $master macro_clock_buffer_$index]
+    set net [odb::dbNet_create [block] macro_clock_$index]
+    $net setSigType CLOCK
+    odb::dbITerm_connect [$buffer findITerm A] $parent
+    odb::dbITerm_connect [$buffer findITerm Y] $net
+    odb::dbITerm_connect $iterm $net
+    lassign [$leaf_driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: [[$iterm getInst] getName] on [$buffer getName] ([$master getName]) under [$parent getName], beside [$leaf_net getName]"
+    incr index
   }
 }
