@@ -5,26 +5,40 @@ proc connect_supplies {} {
   set_voltage_domain -name CORE -power VDD -ground VSS
 }
 
-# Rails on M1 and M2 under every row, and straps on M5 and M6 every 8.64 um
-# in each direction. The M6 straps are the partition's supply pins, which
-# the top's M7 straps land on.
+# Rails on M1 and M2 under every row, M5 straps every 4.32 um and a pair of
+# them on each side edge of the core, and M6 straps every 8.64 um. The M6
+# straps are the partition's supply pins, which the top's M7 straps land on.
+# The rails are 18 nm wide, about 28 ohm/um for M1 and M2 together, so a
+# clock buffer near a row end that is fed from one side only drops several
+# millivolts. At an M5 pitch of 8.64 um such row ends beside an SRAM or at
+# the core edge lay up to 6.6 um from a strap of one net, and the slice
+# dropped 1.4% and cru_order 1.7%.
 proc add_cell_grid {grid pin_layers} {
   define_pdn_grid -name $grid -voltage_domains CORE -pins $pin_layers
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -pitch 8.64 -offset 2.16
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -pitch 4.32 -offset 2.16
+  set core [[block] getCoreArea]
+  set core_width [micron [expr {[$core xMax] - [$core xMin]}]]
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.12 -offset 0.12 \
+    -pitch [expr {$core_width - 0.6}] -number_of_straps 2
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -pitch 8.64 -offset 2.16
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
 }
 
-# The SRAM supply pins are M4 bars across the whole macro. The M5 straps of
-# the cell grid run over the macros, and these vias join the two.
+# The SRAM supply pins are M4 bars across the whole macro, which M5 straps
+# of the SRAM's own grid cross. The grid's halo keeps the core's M5 straps
+# out of the SRAM and the strip beside it, where the router reaches the
+# SRAM's M4 signal pins. With straps at 4.32 um, one of them fell in that
+# strip and the global route overflowed there.
 proc add_sram_grid {} {
-  global sram_masters
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells [join $sram_masters |] -halo 0
+  global sram_masters macro_halo
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells [join $sram_masters |] -halo $macro_halo
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 4.32 -offset 2.16
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
 
 # Top straps on M7, M8 and M9 over the whole die. M9 carries the bump
