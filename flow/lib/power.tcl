@@ -41,17 +41,63 @@ proc add_sram_grid {} {
   add_pdn_connect -grid sram -layers {M5 M6}
 }
 
-# Top straps on M7, M8 and M9 over the whole die. M9 carries the bump
-# feeds, 50 um apart for each rail, so its straps and those of M8 repeat
-# every 25 um. The M6 to M7 and M8 to M9 vias get wider cut pitches because
-# pdngen's default arrays break the kit's via spacing there.
+# Bump sites of the processor's array over the block: each rail on a 50 um
+# grid, VSS half a pitch off VDD in both directions, and the pattern centred
+# on the die. Sites are returned in die coordinates.
+proc bump_sites {net} {
+  set pitch 50.0
+  set step [expr {$pitch / 2}]
+  set die [[block] getDieArea]
+  set width [micron [$die xMax]]
+  set height [micron [$die yMax]]
+  set x0 [expr {($width - $step * floor(($width - $step) / $step)) / 2}]
+  set y0 [expr {($height - $step * floor(($height - $step) / $step)) / 2}]
+  if {$net eq "VSS"} {
+    set x0 [expr {$x0 + $step}]
+    set y0 [expr {$y0 + $step}]
+  }
+  set sites {}
+  for {set x $x0} {$x < $width} {set x [expr {$x + $pitch}]} {
+    for {set y $y0} {$y < $height} {set y [expr {$y + $pitch}]} {
+      lappend sites [list $x $y]
+    }
+  }
+  return $sites
+}
+
+# The bump sites are written beside the layout as the feed points of the
+# drop analysis, on M9, where each lands on a strap of its own net.
+proc write_bump_sources {file} {
+  set output [open $file w]
+  puts $output {[power]}
+  foreach net {VDD VSS} {
+    set points [lmap site [bump_sites $net] {format {["M9", %.3f, %.3f]} {*}$site}]
+    puts $output "sources.$net = \[[join $points {, }]\]"
+  }
+  close $output
+}
+
+# Top straps on M7, M8 and M9 over the whole die. M8 and M9 carry no signal,
+# so they form a dense mesh: 1.8 um straps, VDD and VSS alternating every
+# 5 um, so that every bump row and column of either rail lies on a strap of
+# its own net. The partitions draw about 380 mA from each rail, and with the
+# straps 25 um apart the top dropped 2.6% at its own cells.
+# The M6 to M7 and M8 to M9 vias get wider cut pitches because pdngen's
+# default arrays break the kit's via spacing there.
 proc add_top_grid {grid} {
+  global build_dir
+  set core [[block] getCoreArea]
+  set mesh_pitch 10.0
+  lassign [lindex [bump_sites VDD] 0] bump_x bump_y
+  set offset_x [expr {fmod($bump_x - [micron [$core xMin]], $mesh_pitch)}]
+  set offset_y [expr {fmod($bump_y - [micron [$core yMin]], $mesh_pitch)}]
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -pitch 25.0 -offset 6.25
-  add_pdn_stripe -grid $grid -layer M9 -width 1.6 -pitch 25.0 -offset 6.25
+  add_pdn_stripe -grid $grid -layer M8 -width 1.8 -pitch $mesh_pitch -offset $offset_y -starts_with POWER
+  add_pdn_stripe -grid $grid -layer M9 -width 1.8 -pitch $mesh_pitch -offset $offset_x -starts_with POWER
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid $grid -layers {M7 M8}
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+  write_bump_sources $build_dir/bumps.toml
 }
 
 # The partitions bring their supply out as M6 straps, which the top's M7
