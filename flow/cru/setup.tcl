@@ -37,3 +37,7 @@ set hold_margin 10
 
 # global routing
 set routing_adjustment 0.10
+# M7 carries the long wires between the levels and few pins, so it keeps a
+# smaller reserve. At 0.10 one M7 edge by cru_order's south-east corner was
+# over, at 104% of its tracks.
+set layer_adjustments {M7 0.05}
