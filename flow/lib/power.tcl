@@ -80,8 +80,8 @@ proc write_bump_sources {file} {
 # Top straps on M7, M8 and M9 over the whole die. M8 and M9 carry no signal,
 # so they form a dense mesh: 1.8 um straps, VDD and VSS alternating every
 # 5 um, so that every bump row and column of either rail lies on a strap of
-# its own net. The partitions draw about 380 mA from each rail, and with the
-# straps 25 um apart the top dropped 2.6% at its own cells.
+# its own net. The partitions draw about 380 mA from each rail, which
+# straps 25 um apart spread with more than the top's 2% of drop.
 # The M6 to M7 and M8 to M9 vias get wider cut pitches because pdngen's
 # default arrays break the kit's via spacing there.
 proc add_top_grid {grid} {
