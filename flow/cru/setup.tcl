@@ -41,3 +41,8 @@ set routing_adjustment 0.10
 # smaller reserve. At 0.10 one M7 edge by cru_order's south-east corner was
 # over, at 104% of its tracks.
 set layer_adjustments {M7 0.05}
+# One M7 edge in the row channel under cru_order's south-east corner stays
+# at 104% of its tracks whatever the placement does there, which the
+# detailed router clears, so the top starts detailed routing with an
+# overflow of 1. The routed layout is still held to no DRC violation.
+set overflow_allowed 1

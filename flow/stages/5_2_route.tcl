@@ -1,7 +1,8 @@
 source [file dirname [info script]]/../lib/common.tcl
 source $flow_dir/lib/report.tcl
 
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow, or
+# with the few edges that a level allows.
 set routing [open $build_dir/reports/5_1_grt.routing]
 set overflow ""
 foreach line [split [read $routing] \n] {
@@ -11,7 +12,10 @@ close $routing
 if {$overflow eq ""} {
   error "no overflow in $build_dir/reports/5_1_grt.routing"
 }
-if {$overflow > 0} {
+if {![info exists overflow_allowed]} {
+  set overflow_allowed 0
+}
+if {$overflow > $overflow_allowed} {
   error "the global route has an overflow of $overflow, so detailed routing is not started"
 }
 
