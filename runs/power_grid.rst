@@ -1,0 +1,172 @@
+Power grid and slice clock slew
+===============================
+
+The first whole sign-off of the slice (run signoff-slice-1) failed its
+static drop and its clock slew at TT, and the drop of ``cru_order`` and of
+the top had not been measured. This record covers the grid and clock tree
+changes that followed. Every layout run here went through the flow's
+stages in ``build/pwr/``, with 3 threads, from the synthesized netlists
+``cc9c3ecb6303`` (slice, 136 x 158 um) and ``fd2ba5d45d3e`` (``cru_order``,
+136 x 123 um). Each was judged by sign-off with ``--only ir`` and, for the
+slice, ``--only clocks``, on a copy of the level's configuration that names
+the run's final DEF.
+
+Sign-off counts each SRAM at its Liberty power plus the limits file's
+``macro_mw``, so a 256x128 macro draws 6.9 mW and a 256x64 macro 5.7 mW,
+39.1 of the slice's 54.4 mW. The grid is therefore sized for more SRAM
+power than the specification's 3.0 and 1.8 mW.
+
+Static drop in the partitions
+-----------------------------
+
+The drop maps of both partitions show a low background of 1 to 4 mV and
+hot spots at row ends. In the slice the worst points lay at the ends of the
+rows beside the SRAMs, in the bank channels and east of bank 1, and in
+``cru_order`` along the core edges, worst at the south-west corner::
+
+  fail drop/VDD: 1.4129 % (at most 1), 9.89 mV at clkbuf_leaf_39_clk (37.692, 153.63)
+  fail drop/VDD: 1.7057 % (at most 1), 11.9 mV at hold20692 (1.323, 1.35)
+
+The rails are 18 nm wide on M1 and M2, about 28 ohm/um together. With M5
+straps 8.64 um apart for each net, a row that ends at an SRAM or at the core
+edge is fed from one side only, up to 6.6 um from the nearest strap of one
+net (the first VDD strap of ``cru_order`` stood 6.5 um from its west and
+south core edges). The worst cells are clock buffers, which draw 40 to
+90 uA each; the worst one of the slice, ``clkbuf_leaf_39_clk``, also drove
+two SRAM clock pins (see below) and drew 62 uW.
+
+The grid now has M5 straps every 4.32 um and a pair of M5 straps on each
+side edge of the core, so that every row end lies within 4.3 um of a strap
+of each net and the core edges are fed at the rails' ends. The straps at
+4.32 um first made the slice's global route overflow by one track at the
+pin side of bank 1's way 1, where one strap fell into the 1.08 um strip
+between the row ends and the SRAM's M4 pins. The SRAMs' own grid therefore
+takes a halo of 1.08 um, which keeps the core's straps out of the SRAM and
+that strip, and lays its own M5 straps over the SRAM's M4 supply bars. Both
+partitions then route with no DRC violation. Before the layout runs, each
+candidate grid was rebuilt on the signoff-slice-1 placement and solved with
+that run's instance powers (build/pwr/probe), which reproduced sign-off's
+1.41% exactly and gave 0.81% for the new pitch alone.
+
+Clock slew in the slice
+-----------------------
+
+::
+
+  fail slew/func/TT: 82.678 ps (at most 60), g_bank[0].u_bank.stage_nibble[1]$_DFF_P_/CLK; 41 of 8691 pins over
+
+The 41 pins are the registers of one leaf, ``clknet_leaf_39_clk``, a
+BUFx12f at the north end of bank 0's channel. Besides its registers it
+drove the clock pins of both data SRAMs of bank 0, 25 fF each, which the
+flow takes off the net before the tree is built and hangs afterwards on the
+nearest leaf. The leaf thus drove 74 to 79 fF where the tree builder had
+sized it for about 28. It did not meet the limit at the slow corner either:
+the same leaf read 107.9 ps at SS, with 165 pins over 60 ps, and 71.2 ps at
+FF (OpenSTA on sign-off's own extraction of that run).
+
+Each SRAM clock pin now gets a buffer of its own, of the same cell as the
+nearest register leaf's driver, placed beside that driver and fed from the
+same net, so the SRAM is clocked at the depth of the registers around it.
+Placed at the SRAM's pin instead, the buffer pulled the net above it into
+the SRAM's pin side and the global route overflowed there. The tree builder
+also gets sign-off's 60 ps as ``-max_sink_slew``; in these runs it built the
+same tree with and without it.
+
+Top
+---
+
+The top's grid was rebuilt for the bump array of the plan: each rail on a
+50 um grid, VSS half a pitch off VDD in both directions, the pattern
+centred on the die. M8 and M9 carry no signal at the top, so they form a
+mesh of 1.8 um straps with VDD and VSS alternating every 5 um, and every
+bump lands on a strap of its own net. M7 is unchanged. The floorplan writes
+the bump sites, 54 for VDD and 45 for VSS on the die of 285 x 467.096 um,
+to ``bumps.toml`` in the build folder as sign-off's feed points.
+
+Sign-off's ``ir`` check could not run at the top. On the routed top of run
+final-6 its parasitics could not be read::
+
+  error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/TT.spef line 737419, syntax error
+
+The extracted SPEF holds 701 nets with an empty ``*CONN`` section. The
+first of them, ``_01268_``, joins a pin of ``u_slice0`` to a pin of
+``u_order`` and nothing else. The power check, and with it the drop, stops
+there.
+
+The top was therefore solved by the project's own run of the same solver
+(build/pwr/probe), on placed tops (stage ``3_place``) of the current
+floorplan, with the bump sites as feeds, 54.0 mW for each slice and
+38.9 mW for ``cru_order`` from their sign-off runs, and 8 mW spread evenly
+over the top's own cells, which is an assumption because the top's power
+check cannot run either. The solver puts a macro's current at the middle of
+each of its supply pin shapes. A partition's pins are its M6 straps, 134 um
+long, so the whole current of a strap meets at its middle, up to 5 um of
+1.3 ohm/um strap away from the nearest M7 via, where in the partition the
+M5 mesh spreads it along the strap. The table gives both that reading and
+one with each partition pin cut into pieces 5.4 um long in a copy of the
+abstract, which spreads the current as the partition does. These figures
+are estimates.
+
+Results
+-------
+
+==========  ====  ==========================================  ======  ======  =========
+Level       Rail  Run                                         Before  After   Share
+==========  ====  ==========================================  ======  ======  =========
+cru_slice   VDD   signoff-slice-1, ir_cru_slice_7             1.41%   0.69%   1%
+cru_slice   VSS   signoff-slice-1, ir_cru_slice_7             1.15%   0.57%   1%
+cru_order   VDD   ir_cru_order_0, ir_cru_order_1              1.71%   0.45%   1%
+cru_order   VSS   ir_cru_order_0, ir_cru_order_1              0.87%   0.47%   1%
+cru         VDD   probe on cru_0b, cru_7; pins cut            2.56%   1.69%   2%
+cru         VSS   probe on cru_0b, cru_7; pins cut            3.28%   1.84%   2%
+cru         VDD   probe on cru_0b, cru_7; solver's own pins   6.67%   5.46%   2%
+cru         VSS   probe on cru_0b, cru_7; solver's own pins   8.19%   5.56%   2%
+==========  ====  ==========================================  ======  ======  =========
+
+The before figures of the partitions are from their earlier layouts
+(final-1: the slice 136 x 165 um from netlist ``6e32b9b1faaf``,
+``cru_order`` 136 x 100 um). The top's before figures use the old grid
+with its own bump arrangement (VSS 12.5 um off VDD), since the old straps
+do not lie under the new sites. With the solver's own pins, the top's own
+cells read 2.07% (VDD) and 2.66% (VSS), against 4.09% and 5.64% before, and
+the worst points are the partition pins themselves.
+
+=====================  ===========  =====  =====  =====
+Clock-pin slew (ps)    Run          SS     TT     FF
+=====================  ===========  =====  =====  =====
+clock pins, before     final-1      107.9  82.7   71.2
+clock pins, after      cru_slice_7  48.1   39.1   35.1
+every tree pin, after  cru_slice_7  54.5   45.2   42.3
+=====================  ===========  =====  =====  =====
+
+The after figures are OpenSTA on sign-off's extraction of the final slice
+(build/pwr/ir_cru_slice_7), over every register, clock gate and SRAM clock
+pin, and separately over every input of the tree's buffers. Sign-off judges
+the registers' clock pins at TT only, and passes them::
+
+  pass slew/func/TT: 24.797 ps (at most 60), g_bank[0].u_bank.u_miss.g_entry[0].data[87]$_DFF_P_/CLK; 0 of 8691 pins over
+
+The final slice routes with no DRC violation at +11.7 ps setup and
++12.8 ps hold, and ``cru_order`` at +1.3 ps and +10.8 ps.
+
+Open points
+-----------
+
+- The top's drop is not signed off. Its sign-off run stops at the SPEF,
+  and ``signoff/cru.toml`` does not yet name the bump sites as
+  ``[power] sources``, without which the check feeds the top over all its
+  M9 straps.
+- With the solver's own model of a partition's supply pins the top reads
+  5.5% at the middle of those pins. The top's 2% holds only with the
+  current spread along them, as in the partition.
+- The top's own power was assumed (8 mW). Its grid was judged on placed
+  tops only; the top's global route overflows by one track with the old
+  grid and with the new one, so neither was routed here.
+- At the top, the 4.32 um M5 pitch takes 6% of the top's M5 and 3% of its
+  M3 routing resources, where the top's global route is tight.
+- The slice's floorplan reports that one VDD rail under each tag SRAM, 8 um
+  below its halo, has no via up over two strap pitches (PDN-0257), because
+  the SRAM grid's halo also stops the straps there. That rail reads
+  0.9 mV. A halo on the SRAMs' sides only cleared the warning, but the
+  slice's global route then overflowed by 5 tracks (run cru_slice_8), so the
+  halo stays on all four sides.
