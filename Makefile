@@ -21,7 +21,9 @@ update_sums = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 flow_library := $(wildcard flow/lib/*.tcl)
-level_flow = flow/$(1)/setup.tcl constraints/$(1).sdc $(flow_library)
+# The top's timing repairs read the partitions' views at every stage, so
+# the views are inputs of every stage of the top.
+level_flow = flow/$(1)/setup.tcl constraints/$(1).sdc $(flow_library) $(call block_views,$(1))
 block_layouts = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/6_final.gds))
 block_views = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),$(addprefix build/$(block)/views/$(block),.lef .slow.lib .typical.lib .fast.lib)))
 
