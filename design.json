@@ -82,7 +82,8 @@
       "+test=errors",
       "+test=resets",
       "+test=config",
-      "+test=random"
+      "+test=random",
+      "+test=order"
     ]
   },
   "spec": "doc/plan.rst",

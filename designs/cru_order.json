@@ -71,7 +71,8 @@
       "+test=errors",
       "+test=resets",
       "+test=config",
-      "+test=random"
+      "+test=random",
+      "+test=order"
     ]
   },
   "spec": "doc/partitions.rst",
