@@ -72,9 +72,9 @@ if {$sdc_mode eq "shift"} {
   # launched at the top's mean arrival with no reconvergence credit, and the
   # stage 0 registers that take them lie late on this tree, so the partition
   # takes 60 ps of their hold. chk_valid also feeds the lane counters, whose
-  # setup leaves no room for that delay, so it takes only 15 ps.
+  # setup leaves no room for that delay, so it takes only 30 ps.
   set_input_delay {*}$outside -min -60 [get_ports {chk_cap* chk_tag* chk_id*}]
-  set_input_delay {*}$outside -min -15 [get_ports chk_valid*]
+  set_input_delay {*}$outside -min -30 [get_ports chk_valid*]
   set_output_delay {*}$outside -max 400 $check_outputs
   set_output_delay {*}$outside -min 0 $check_outputs
 
@@ -83,7 +83,7 @@ if {$sdc_mode eq "shift"} {
   set free_outputs [get_ports -filter "direction == output" free_*]
   set_input_delay {*}$outside -max 325 $free_inputs
   # the free port also arrives on bare wires from the die's north pins
-  set_input_delay {*}$outside -min -15 $free_inputs
+  set_input_delay {*}$outside -min -30 $free_inputs
   set_output_delay {*}$outside -max 325 $free_outputs
   set_output_delay {*}$outside -min 0 $free_outputs
 

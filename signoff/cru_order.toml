@@ -29,16 +29,16 @@ name = ["chk_cap*", "chk_tag*", "chk_id*"]
 modes = ["func"]
 input_ns = [-0.06, 0.37]
 
-# chk_valid and the free port take 15 ps of it
+# chk_valid and the free port take 30 ps of it
 [[timing.port]]
 name = ["chk_valid*"]
 modes = ["func"]
-input_ns = [-0.015, 0.37]
+input_ns = [-0.03, 0.37]
 
 [[timing.port]]
 name = ["free_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.325]
+input_ns = [-0.03, 0.325]
 output_ns = [0.0, 0.325]
 
 [[timing.port]]
