@@ -103,6 +103,9 @@ for level in cru_slice cru_order cru; do
 done
 finish_steps
 
+# the bump sites that sign-off feeds the top's grid at are those of the layout
+step bump_sites diff <(grep -v '^#' signoff/cru_bumps.toml) build/cru/bumps.toml
+
 # slack, router DRC, routed nets and macros of each final layout, and the
 # check's own failing case
 for level in cru_slice cru_order cru; do

@@ -1,4 +1,4 @@
-include = "signoff/cru.limits.toml"
+include = ["signoff/cru.limits.toml", "signoff/cru_bumps.toml"]
 design = "design.json"
 
 [files]
