@@ -9,7 +9,8 @@ stages in ``build/pwr/``, with 3 threads, from the synthesized netlists
 ``cc9c3ecb6303`` (slice, 136 x 158 um) and ``fd2ba5d45d3e`` (``cru_order``,
 136 x 123 um). Each was judged by sign-off with ``--only ir`` and, for the
 slice, ``--only clocks``, on a copy of the level's configuration that names
-the run's final DEF.
+the run's final DEF. Runs are named by their folders in ``build/pwr/``,
+and sign-off's reports of run X lie in ``build/pwr/ir_X``.
 
 Sign-off counts each SRAM at its Liberty power plus the limits file's
 ``macro_mw``, so a 256x128 macro draws 6.9 mW and a 256x64 macro 5.7 mW,
@@ -22,16 +23,20 @@ Static drop in the partitions
 The drop maps of both partitions show a low background of 1 to 4 mV and
 hot spots at row ends. In the slice the worst points lay at the ends of the
 rows beside the SRAMs, in the bank channels and east of bank 1, and in
-``cru_order`` along the core edges, worst at the south-west corner::
+``cru_order`` along the core edges::
 
   fail drop/VDD: 1.4129 % (at most 1), 9.89 mV at clkbuf_leaf_39_clk (37.692, 153.63)
   fail drop/VDD: 1.7057 % (at most 1), 11.9 mV at hold20692 (1.323, 1.35)
+  fail drop/VDD: 1.3283 % (at most 1), 9.3 mV at rebuffer7419 (134.028, 87.21)
+
+The first is signoff-slice-1, the others ``cru_order`` on its earlier and
+its present outline (runs cru_order_0 and cru_order_0b).
 
 The rails are 18 nm wide on M1 and M2, about 28 ohm/um together. With M5
 straps 8.64 um apart for each net, a row that ends at an SRAM or at the core
 edge is fed from one side only, up to 6.6 um from the nearest strap of one
-net (the first VDD strap of ``cru_order`` stood 6.5 um from its west and
-south core edges). The worst cells are clock buffers, which draw 40 to
+net (the first VDD strap of ``cru_order`` stood 6.5 um from its west core
+edge). The worst cells are clock buffers, which draw 40 to
 90 uA each; the worst one of the slice, ``clkbuf_leaf_39_clk``, also drove
 two SRAM clock pins (see below) and drew 62 uW.
 
@@ -102,46 +107,55 @@ check cannot run either. The solver puts a macro's current at the middle of
 each of its supply pin shapes. A partition's pins are its M6 straps, 134 um
 long, so the whole current of a strap meets at its middle, up to 5 um of
 1.3 ohm/um strap away from the nearest M7 via, where in the partition the
-M5 mesh spreads it along the strap. The table gives both that reading and
-one with each partition pin cut into pieces 5.4 um long in a copy of the
-abstract, which spreads the current as the partition does. These figures
+M5 mesh spreads it along the strap. The table gives both that reading
+(whole pins) and one with each partition pin cut into pieces 5.4 um long
+in a copy of the abstract (pins cut), which spreads the current as the
+partition does. These figures
 are estimates.
 
 Results
 -------
 
-==========  ====  ==========================================  ======  ======  =========
-Level       Rail  Run                                         Before  After   Share
-==========  ====  ==========================================  ======  ======  =========
-cru_slice   VDD   signoff-slice-1, ir_cru_slice_7             1.41%   0.69%   1%
-cru_slice   VSS   signoff-slice-1, ir_cru_slice_7             1.15%   0.57%   1%
-cru_order   VDD   ir_cru_order_0, ir_cru_order_1              1.71%   0.45%   1%
-cru_order   VSS   ir_cru_order_0, ir_cru_order_1              0.87%   0.47%   1%
-cru         VDD   probe on cru_0b, cru_7; pins cut            2.56%   1.69%   2%
-cru         VSS   probe on cru_0b, cru_7; pins cut            3.28%   1.84%   2%
-cru         VDD   probe on cru_0b, cru_7; solver's own pins   6.67%   5.46%   2%
-cru         VSS   probe on cru_0b, cru_7; solver's own pins   8.19%   5.56%   2%
-==========  ====  ==========================================  ======  ======  =========
+=========  ====  =========================  =======  ======  =====  =====
+Level      Rail  Runs (before, after)       final-1  before  after  share
+=========  ====  =========================  =======  ======  =====  =====
+cru_slice  VDD   cru_slice_0, cru_slice_7   1.41%    0.90%   0.69%  1%
+cru_slice  VSS   cru_slice_0, cru_slice_7   1.15%    0.97%   0.57%  1%
+cru_order  VDD   cru_order_0b, cru_order_1  1.71%    1.33%   0.45%  1%
+cru_order  VSS   cru_order_0b, cru_order_1  0.87%    0.99%   0.47%  1%
+cru        VDD   cru_0b, cru_7; pins cut             2.56%   1.69%  2%
+cru        VSS   cru_0b, cru_7; pins cut             3.28%   1.84%  2%
+cru        VDD   cru_0b, cru_7; whole pins           6.67%   5.46%  2%
+cru        VSS   cru_0b, cru_7; whole pins           8.19%   5.56%  2%
+=========  ====  =========================  =======  ======  =====  =====
 
-The before figures of the partitions are from their earlier layouts
-(final-1: the slice 136 x 165 um from netlist ``6e32b9b1faaf``,
-``cru_order`` 136 x 100 um). The top's before figures use the old grid
-with its own bump arrangement (VSS 12.5 um off VDD), since the old straps
-do not lie under the new sites. With the solver's own pins, the top's own
-cells read 2.07% (VDD) and 2.66% (VSS), against 4.09% and 5.64% before, and
-the worst points are the partition pins themselves.
+The final-1 column is the earlier layouts of the partitions (the slice
+136 x 165 um from netlist ``6e32b9b1faaf``, ``cru_order`` 136 x 100 um),
+as sign-off read them (signoff-slice-1, and build/pwr/ir_cru_order_0). The
+before runs take the present outlines and netlists through the flow with
+the earlier grid and clock scripts, so they differ from the after runs in
+those scripts alone. On the present outline the earlier slice grid passes
+by a narrow margin, with its worst points at the same row ends. The top's
+before figures use the earlier grid with its own bump arrangement (VSS
+12.5 um off VDD), since the earlier straps do not lie under the new sites.
+With whole pins, the top's own cells read 2.07% (VDD) and 2.66% (VSS),
+against 4.09% and 5.64% before, and the worst points are the partition
+pins themselves.
 
-=====================  ===========  =====  =====  =====
-Clock-pin slew (ps)    Run          SS     TT     FF
-=====================  ===========  =====  =====  =====
-clock pins, before     final-1      107.9  82.7   71.2
-clock pins, after      cru_slice_7  48.1   39.1   35.1
-every tree pin, after  cru_slice_7  54.5   45.2   42.3
-=====================  ===========  =====  =====  =====
+=====================  ============  =====  =====  =====
+Clock-pin slew (ps)    Run           SS     TT     FF
+=====================  ============  =====  =====  =====
+clock pins             final-1       107.9  82.7   71.2
+clock pins             cru_slice_0   204.9  140.5  106.7
+clock pins             cru_slice_7   48.1   39.1   35.1
+every tree pin         cru_slice_7   54.5   45.2   42.3
+=====================  ============  =====  =====  =====
 
-The after figures are OpenSTA on sign-off's extraction of the final slice
-(build/pwr/ir_cru_slice_7), over every register, clock gate and SRAM clock
-pin, and separately over every input of the tree's buffers. Sign-off judges
+These are OpenSTA on sign-off's extraction of each run, over every
+register, clock gate and SRAM clock pin, and for the final slice
+(build/pwr/ir_cru_slice_7) separately over every input of the tree's
+buffers. In cru_slice_0 the worst leaf again carried both data SRAMs of
+bank 0, one of them 23.2 um from the leaf's driver. Sign-off judges
 the registers' clock pins at TT only, and passes them::
 
   pass slew/func/TT: 24.797 ps (at most 60), g_bank[0].u_bank.u_miss.g_entry[0].data[87]$_DFF_P_/CLK; 0 of 8691 pins over
@@ -164,9 +178,9 @@ Open points
   grid and with the new one, so neither was routed here.
 - At the top, the 4.32 um M5 pitch takes 6% of the top's M5 and 3% of its
   M3 routing resources, where the top's global route is tight.
-- The slice's floorplan reports that one VDD rail under each tag SRAM, 8 um
-  below its halo, has no via up over two strap pitches (PDN-0257), because
-  the SRAM grid's halo also stops the straps there. That rail reads
+- The slice's floorplan reports that the VDD rail at the lower edge of each
+  tag SRAM's halo has no via up over two strap pitches (PDN-0257), because
+  the halo also stops the straps there. That rail reads
   0.9 mV. A halo on the SRAMs' sides only cleared the warning, but the
   slice's global route then overflowed by 5 tracks (run cru_slice_8), so the
   halo stays on all four sides.
