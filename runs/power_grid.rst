@@ -166,10 +166,9 @@ The final slice routes with no DRC violation at +11.7 ps setup and
 Open points
 -----------
 
-- The top's drop is not signed off. Its sign-off run stops at the SPEF,
-  and ``signoff/cru.toml`` does not yet name the bump sites as
-  ``[power] sources``, without which the check feeds the top over all its
-  M9 straps.
+- The top's drop is not signed off. Its sign-off run stops at the SPEF.
+  The top's configuration names the bump sites as its feed points since
+  commit 1bd8c48, and no top run has read them yet.
 - With the solver's own model of a partition's supply pins the top reads
   5.5% at the middle of those pins. The top's 2% holds only with the
   current spread along them, as in the partition.
