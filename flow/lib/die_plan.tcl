@@ -1,25 +1,27 @@
-set die_size {285 467.096}
+set die_size {290.615 464.984}
 set die_margin 2
 
 # partition outlines
 set partition_size(cru_order) {136 123}
 set partition_size(cru_slice) {136 158}
 
-# The south row channel is 10 um and the central channel 9 um. The north row
-# channel is 12.096 um, because the wires to the 294 north pins of u_slice0 run along it
-# from the east to its pins, and at 10 um the global route was two tracks
-# short there; 12.096 um is a whole number of M4 and M6 pitches, so the
-# tracks of cru_order still meet the top's. The north row is flush with the
-# core's north edge, and the 2 um left over lie under the south row.
-set north_channel 12.096
+# The row channels are 10 um and 9.984 um and the central channel 9 um. The
+# north row is flush with the core's north edge, and the 2 um left over lie
+# under the south row. The die is 1.6 times as tall as wide, so it is wider
+# than the partitions and channels need: the columns stand 2.784 um inside
+# the west core edge and 4.831 um inside the east one. The north channel and
+# the west offset are whole numbers of track pitches away from the places
+# that the partitions were laid out for (M4 and M6 across, M5 upright), so
+# every partition's tracks still meet the top's.
+set north_channel 9.984
 set partitions {
-  u_order  cru_order   2 342.096 R0
-  u_slice0 cru_slice   2 172 R0
-  u_slice1 cru_slice 147 172 MY
-  u_slice2 cru_slice   2   4 R0
-  u_slice3 cru_slice 147   4 MY
+  u_order  cru_order   4.784 339.984 R0
+  u_slice0 cru_slice   4.784 172     R0
+  u_slice1 cru_slice 149.784 172     MY
+  u_slice2 cru_slice   4.784   4     R0
+  u_slice3 cru_slice 149.784   4     MY
 }
-set top_region {147 342.096 283 465.096}
+set top_region {149.784 339.984 285.784 462.984}
 
 # B0 gives up this band, so no north, west or east pin of the die may lie
 # in it.
