@@ -1,5 +1,8 @@
 set die_size {290.615 464.984}
-set die_margin 2
+# The core is the partitions' bounding box: the die is wider than the
+# columns need, and a strip of core beside a partition stubbed the top's M6
+# straps next to the check wires, which broke the end-of-line rule.
+set die_margin {4.592 2 5.023 2}
 
 # partition outlines
 set partition_size(cru_order) {136 123}
@@ -8,20 +11,20 @@ set partition_size(cru_slice) {136 158}
 # The row channels are 10 um and 9.984 um and the central channel 9 um. The
 # north row is flush with the core's north edge, and the 2 um left over lie
 # under the south row. The die is 1.6 times as tall as wide, so it is wider
-# than the partitions and channels need: the columns stand 2.784 um inside
-# the west core edge and 4.831 um inside the east one. The north channel and
-# the west offset are whole numbers of track pitches away from the places
-# that the partitions were laid out for (M4 and M6 across, M5 upright), so
-# every partition's tracks still meet the top's.
+# than the partitions and channels need, and its west and east margins are
+# 4.592 and 5.023 um. The north channel and the west offset are whole
+# numbers of track pitches away from the places that the partitions were
+# laid out for (M4 and M6 across, M5 upright), so every partition's tracks
+# still meet the top's.
 set north_channel 9.984
 set partitions {
-  u_order  cru_order   4.784 339.984 R0
-  u_slice0 cru_slice   4.784 172     R0
-  u_slice1 cru_slice 149.784 172     MY
-  u_slice2 cru_slice   4.784   4     R0
-  u_slice3 cru_slice 149.784   4     MY
+  u_order  cru_order   4.592 339.984 R0
+  u_slice0 cru_slice   4.592 172     R0
+  u_slice1 cru_slice 149.592 172     MY
+  u_slice2 cru_slice   4.592   4     R0
+  u_slice3 cru_slice 149.592   4     MY
 }
-set top_region {149.784 339.984 285.784 462.984}
+set top_region {149.592 339.984 285.592 462.984}
 
 # B0 gives up this band, so no north, west or east pin of the die may lie
 # in it.

@@ -2,8 +2,13 @@ source $flow_dir/lib/die_plan.tcl
 
 # The core is the margin's box, widened to the next site and row, so that
 # blocks placed on the margin lie inside it.
-proc init_die {width height margin} {
+# margins: one for every side, or west, south, east and north
+proc init_die {width height margins} {
   global site
+  if {[llength $margins] == 1} {
+    set margins [lrepeat 4 $margins]
+  }
+  lassign $margins west south east north
   foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
     if {$found ne "NULL"} {
@@ -12,10 +17,10 @@ proc init_die {width height margin} {
     }
   }
   set core [list \
-    [expr {floor($margin / $site_width + 1e-6) * $site_width}] \
-    [expr {floor($margin / $row_height + 1e-6) * $row_height}] \
-    [expr {ceil(($width - $margin) / $site_width - 1e-6) * $site_width}] \
-    [expr {ceil(($height - $margin) / $row_height - 1e-6) * $row_height}]]
+    [expr {floor($west / $site_width + 1e-6) * $site_width}] \
+    [expr {floor($south / $row_height + 1e-6) * $row_height}] \
+    [expr {ceil(($width - $east) / $site_width - 1e-6) * $site_width}] \
+    [expr {ceil(($height - $north) / $row_height - 1e-6) * $row_height}]]
   initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
   source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 }
