@@ -100,10 +100,10 @@ pdngen
 
 # feedthrough nets
 # A net from a die pin straight to a partition pin a few microns away
-# crosses only the margin and a strip of rows too narrow for its buffer.
-# Repair would put the buffer far off and draw the net along the margin,
-# which overflowed the global route at the corners of cru_order, so these
-# nets are left unbuffered. Longer ones, such as the scan inputs of the slices, are not.
+# crosses only the die margin, which has no rows. Repair would put its
+# buffer far off and draw the net along the margin, which overflowed the
+# global route at the corners of cru_order, so these nets are left
+# unbuffered. Longer ones, such as the scan inputs of the slices, are not.
 set feedthroughs 0
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
