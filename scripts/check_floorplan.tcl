@@ -322,7 +322,7 @@ if {$level eq "cru"} {
   checked
   set problems {}
   set boxes {}
-  set core [$block getCoreArea]
+  lassign $die_margin west_margin south_margin east_margin north_margin
   foreach inst $macros {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -336,8 +336,8 @@ if {$level eq "cru"} {
     if {[$inst getOrient] ne $want} {
       lappend problems "$name is [$inst getOrient]; a partition in the [expr {$west_half ? "west" : "east"}] column is $want"
     }
-    if {$master eq "cru_order" && (abs($x0 - [um [$core xMin]]) > 0.01
-        || abs($y1 - [um [$core yMax]]) > 0.01)} {
+    if {$master eq "cru_order" && (abs($x0 - $west_margin) > 0.01
+        || abs($y1 - ($die_height - $north_margin)) > 0.01)} {
       lappend problems "cru_order is not in the north-west corner of the core"
     }
     lappend boxes [list $name $x0 $y0 $x1 $y1]
