@@ -88,30 +88,53 @@ bump lands on a strap of its own net. M7 is unchanged. The floorplan writes
 the bump sites, 54 for VDD and 45 for VSS on the die of 285 x 467.096 um,
 to ``bumps.toml`` in the build folder as sign-off's feed points.
 
-Sign-off's ``ir`` check could not run at the top. On the routed top of run
+Sign-off's ``ir`` check could not run at first. On the routed top of run
 final-6 its parasitics could not be read::
 
   error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/TT.spef line 737419, syntax error
 
-The extracted SPEF holds 701 nets with an empty ``*CONN`` section. The
-first of them, ``_01268_``, joins a pin of ``u_slice0`` to a pin of
-``u_order`` and nothing else. The power check, and with it the drop, stops
-there.
+That SPEF held 701 nets with an empty ``*CONN`` section. The first of them,
+``_01268_``, joined a pin of ``u_slice0`` to a pin of ``u_order`` and
+nothing else. The top routed later with the new grid (``build/cru``,
+netlist ``c423a476c63a``, 98 nets from partition to partition), and its
+parasitics then read. Two sign-off runs were made on it:
 
-The top was therefore solved by the project's own run of the same solver
-(build/pwr/probe), on placed tops (stage ``3_place``) of the current
-floorplan, with the bump sites as feeds, 54.0 mW for each slice and
-38.9 mW for ``cru_order`` from their sign-off runs, and 8 mW spread evenly
-over the top's own cells, which is an assumption because the top's power
-check cannot run either. The solver puts a macro's current at the middle of
-each of its supply pin shapes. A partition's pins are its M6 straps, 134 um
-long, so the whole current of a strap meets at its middle, up to 5 um of
-1.3 ohm/um strap away from the nearest M7 via, where in the partition the
-M5 mesh spreads it along the strap. The table gives both that reading
-(whole pins) and one with each partition pin cut into pieces 5.4 um long
-in a copy of the abstract (pins cut), which spreads the current as the
-partition does. These figures
-are estimates.
+========================  ========  ========  ==================================
+Run                       VDD       VSS       Partition power
+========================  ========  ========  ==================================
+ir_cru_top                0.71%     0.60%     none: 6.7 mW in all, the top's cells
+ir_cru_top_mw             3.86%     4.72%     55.0 mW a slice, 39.9 mW cru_order
+========================  ========  ========  ==================================
+
+The first used ``signoff/cru.toml`` as it stands. No whole run of either
+partition lay under ``build/signoff``, where sign-off looks for a hardened
+block's power, so each
+partition counted 0 W, and the check passed without a note saying so. The
+second added the partitions' powers from runs cru_slice_7 and cru_order_1
+as ``macro_mw`` in a copy of the configuration::
+
+  fail drop/VDD: 3.8554 % (at most 2), 27 mV at u_slice0 (70.013, 253)
+  fail drop/VSS: 4.7189 % (at most 2), 33 mV at u_slice3 (214.987, 80.68)
+
+Its worst points are the partitions themselves, and the top's own cells
+read at most 0.94% (VDD) and 1.48% (VSS). The solver puts a macro's
+current at the middle of each of its supply pin shapes. A partition's pins
+are its M6 straps, 134 um long, so the whole current of a strap meets at
+its middle, up to 5.4 um of 1.3 ohm/um strap away from the nearest M7 via
+of its net, where in the partition the M5 mesh spreads it along the strap.
+The west column's middle (x = 70.0) lies 5 um from a VDD strap and the
+east column's (x = 215.0) 5 um from a VSS strap, which is where each rail
+is worst.
+
+To see the top's grid apart from that, the project's own run of the same
+solver (build/pwr/probe) took placed tops (stage ``3_place``) with each
+partition pin cut into pieces 5.4 um long in a copy of the abstract (pins
+cut), which spreads the current as the partition does, and for comparison
+with whole pins. It fed the bump sites, took 54.0 mW for each slice,
+38.9 mW for ``cru_order`` and 8 mW spread over the top's cells, and used
+the earlier grid with its own bump arrangement (VSS 12.5 um off VDD) as
+the before figure, since the earlier straps do not lie under the new sites.
+These figures are estimates.
 
 Results
 -------
@@ -136,11 +159,9 @@ before runs take the present outlines and netlists through the flow with
 the earlier grid and clock scripts, so they differ from the after runs in
 those scripts alone. On the present outline the earlier slice grid passes
 by a narrow margin, with its worst points at the same row ends. The top's
-before figures use the earlier grid with its own bump arrangement (VSS
-12.5 um off VDD), since the earlier straps do not lie under the new sites.
-With whole pins, the top's own cells read 2.07% (VDD) and 2.66% (VSS),
-against 4.09% and 5.64% before, and the worst points are the partition
-pins themselves.
+rows are the project's own solver runs described above. With whole pins,
+the top's own cells read 2.07% (VDD) and 2.66% (VSS) there, against 4.09%
+and 5.64% before.
 
 =====================  ============  =====  =====  =====
 Clock-pin slew (ps)    Run           SS     TT     FF
@@ -166,20 +187,25 @@ The final slice routes with no DRC violation at +11.7 ps setup and
 Open points
 -----------
 
-- The top's drop is not signed off. Its sign-off run stops at the SPEF.
-  The top's configuration names the bump sites as its feed points since
-  commit 1bd8c48, and no top run has read them yet.
-- With the solver's own model of a partition's supply pins the top reads
-  5.5% at the middle of those pins. The top's 2% holds only with the
-  current spread along them, as in the partition.
-- The top's own power was assumed (8 mW). Its grid was judged on placed
-  tops only; the top's global route overflows by one track with the old
-  grid and with the new one, so neither was routed here.
+- The top fails its 2% under sign-off, at 3.86% on VDD and 4.72% on VSS,
+  at the middles of the partitions' supply pins. With the partitions'
+  current spread along those pins, the project's own solver gives the new
+  grid 1.69% and 1.84%. A partition abstract whose supply pins are written
+  in pieces, one for each M7 strap of the top that crosses them, would let
+  sign-off spread the current as the partition does. That was tried only
+  in the solver: sign-off, given such an abstract, reported that the bump
+  sites lay on no wire and did not solve.
+- As configured, the top's sign-off counts the partitions at 0 W until
+  their whole runs lie under ``build/signoff``, and then passes.
+- The top's own power (6.7 mW in sign-off's run) was taken as 8 mW in the
+  solver runs.
 - At the top, the 4.32 um M5 pitch takes 6% of the top's M5 and 3% of its
   M3 routing resources, where the top's global route is tight.
 - The slice's floorplan reports that the VDD rail at the lower edge of each
   tag SRAM's halo has no via up over two strap pitches (PDN-0257), because
-  the halo also stops the straps there. That rail reads
-  0.9 mV. A halo on the SRAMs' sides only cleared the warning, but the
-  slice's global route then overflowed by 5 tracks (run cru_slice_8), so the
-  halo stays on all four sides.
+  the halo also stops the straps there. That rail reads 0.9 mV. A halo on
+  the SRAMs' sides only cleared the warning, but the slice's global route
+  then overflowed by 5 tracks (run cru_slice_8), so the halo stays on all
+  four sides.
+- Only the ``ir`` and ``clocks`` checks (and ``parasitics`` for the slew
+  at SS and FF) were run on these layouts, not a whole sign-off.
