@@ -264,57 +264,69 @@ gates pass the clock in shift through their test enable, which is
 Floorplan
 ---------
 
-The die is 285 x 456 um, 1.6 times as tall as wide, with a 2 um core
-margin. Cell area is taken as 0.14 um2 a cell with scan flip-flops, so a
-slice needs about 6,860 um2 of cells beside 7,022 um2 of SRAM, which is
-22,390 um2 at 62%, and ``cru_order`` about 8,400 um2 of cells, 13,550 um2 at
-62%.
+The die is 290.615 x 464.984 um (135,131 um2), 1.6 times as tall as wide,
+with a 2 um core margin at the north and south. Each partition is sized to 62% utilization after
+placement, cells and SRAMs together, so that repair, the clock tree and
+hold buffers fit without crowding the routes.
 
-=============  ============  ==================================================
-Region         Size (um)     Place
-=============  ============  ==================================================
-``cru_order``  136 x 100     north-west corner, on the north and west edges
-top region     136 x 100     north-east corner, on the north and east edges
-slices         136 x 165     two rows of two below, 10 um row channels and a
-                             9 um central channel; ``u_slice0`` north-west,
-                             ``u_slice1`` north-east, ``u_slice2`` south-west,
-                             ``u_slice3`` south-east; the east slices are
-                             mirrored (MY)
-=============  ============  ==================================================
+=============  ==============  ===================  ===========================
+Region         Size (um)       Lower left (um)      Place
+=============  ==============  ===================  ===========================
+``cru_order``  136 x 123       4.592, 339.984       north-west corner, on the
+                                                    north and west edges
+top region     136 x 123       149.592, 339.984     north-east corner, on the
+                                                    north and east edges
+``u_slice0``   136 x 158       4.592, 172           north row, west
+``u_slice1``   136 x 158       149.592, 172 (MY)    north row, east, mirrored
+``u_slice2``   136 x 158       4.592, 4             south row, west
+``u_slice3``   136 x 158       149.592, 4 (MY)      south row, east, mirrored
+=============  ==============  ===================  ===========================
 
-The widths add up to 2 + 136 + 9 + 136 + 2 = 285 um and the heights to
-2 + 100 + 10 + 165 + 10 + 165 + 2 = 454 um, so 2 um of height are left under
-the south row. The check pins lie on the west edge of ``cru_order`` on M4
-and M6, the free port on the north edge above it, APB on the north edge of
-the top region, and clocks and scan on the east edge. The AXI4 ports of the
-slices lie along the die's south edge, the north-row buses running south
-over the south row on M7, and the write-hazard pins at the middle of the
-south edge. Every north, west and east pin lies above the southern 18.24 um
-(4% of the height), so the reduced outline can keep them in place.
+The heights add up to 2 + 2 + 158 + 10 + 158 + 9.984 + 123 + 2 =
+464.984 um: 2 um are left under the south row, the south row channel is
+10 um and the north row channel 9.984 um. The widths need only 2 + 136 + 9 +
+136 + 2 = 285 um, so to keep the ratio of 1.6 the die's west and east
+margins are 4.592 and 5.023 um, and the core is the partitions' bounding
+box, with the 9 um central channel between the columns. The north channel and the west offset are
+whole numbers of M4, M5 and M6 track pitches, so the tracks of the
+partitions meet the top's. The central channel holds no cells beside
+``cru_order``, and neither does the north row channel under the partition's
+write-hazard pins, because both carry the wires of its east and south pins.
+
+The check pins lie on the west edge of ``cru_order`` on M4 and M6, the free
+port on the north edge above it, APB on the north edge of the top region,
+and clocks and scan on the east edge. The AXI4 ports of the slices lie along
+the die's south edge, the north-row buses running south over the south row
+on M7, and the write-hazard pins at the middle of the south edge. Every
+north, west and east pin lies above the southern 18.60 um (4% of the
+height), so the reduced outline can keep them in place.
 
 In the slice the six SRAMs stay upright, because turned by 90 degrees their
 M4 pins would lie across the M4 tracks. Two data SRAMs stacked are 168 um
 tall, more than the slice, so the four data SRAMs stand in one row under the
 north edge, each bank's two ways facing each other across a 21.6 um compare
 channel, and each tag SRAM stands under its bank's outer way. The south
-38 um are left to the AXI4 logic. Abutting SRAMs break M4 spacing, so they
+30 um are left to the AXI4 logic. Abutting SRAMs break M4 spacing, so they
 stand 1.08 um apart.
 
-The measured utilization after placement is 59.2% in the slice and 74.9% in
-``cru_order`` (run place-7 of the run table), against the 62% that the
-outline is to be sized to at RTL freeze.
+The measured utilization after placement is 62.1% in the slice and 61.1% in
+``cru_order`` (runs a0-4 of the run table).
 
 Power
 -----
 
-Each partition has M1 and M2 rails under every row and M5 and M6 straps
-every 8.64 um, and its M6 straps are its supply pins. The top has M7 straps
-every 10.8 um and M8 and M9 straps every 25 um, with the VDD and VSS bump
-sites on a 50 um grid over the block as feed points. The M6 to M7 vias use a
-cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the
-default arrays break via spacing. The 3% static drop is shared as 2% for the
-top and 1% for each partition, with 3.0 mW for each 256x128 SRAM and 1.8 mW
-for each 256x64 SRAM.
+Each partition has M1 and M2 rails under every row, M5 straps every 4.32 um
+with a pair more at each side edge of the core, and M6 straps every
+8.64 um, and its M6 straps are its supply pins. The SRAMs' M4 supply bars are
+crossed by M5 straps of their own, and the core's straps keep off the strip
+beside each SRAM's pins. The top has M7 straps every 10.8 um and a mesh of
+1.8 um M8 and M9 straps, VDD and VSS alternating every 5 um, laid on the
+bump array: each rail's bumps sit on a 50 um grid centred on the die, VSS
+half a pitch off VDD in both directions, and every bump lands on a strap of
+its own net. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8
+to M9 vias 0.114 um, because the default arrays break via spacing. The 3%
+static drop is shared as 2% for the top and 1% for each partition, with
+3.0 mW for each 256x128 SRAM and 1.8 mW for each 256x64 SRAM.
 
 Timing budgets
 --------------
@@ -330,3 +342,20 @@ the top budget: check ports 370 in and 400 out, the free port 325, the
 write-hazard ports 470 (they are registered at the top), and AXI4 330. In
 ``shift`` every port has 3,000 ps at the top and 6,000 ps at the partitions.
 Every constraint is listed with its reason in the constraints document.
+
+Partition inputs that are reached from die pins by bare wires, with no cell
+of the top on the way, also take part of the top's hold. The top launches
+them at the mean clock arrival of its own registers, and the launch and
+capture clocks of such a path get no reconvergence credit for their common
+tree, so ``cru_order`` gives its check capability, tag and id inputs a
+minimum input delay of -60 ps and ``chk_valid`` and the free port -30 ps,
+and the scan ports keep the hold budget of ``shift`` in every layout run.
+The AXI4 inputs of the slices keep a minimum of 0 ps for now.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 367becd, the last RTL change (one tag-base
+register for each slice), with 100% of lines and branches reached at every
+level. Since then an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.

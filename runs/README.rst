@@ -55,6 +55,16 @@ final-3  cru        d470ef41c604  5_1_grt    0.0     0.0        -27.4    2      
 final-4  cru        d470ef41c604  6_final    0.0     0.0        -42.0    0         0        1,198     final_1
 final-5  cru        d470ef41c604  5_1_grt    0.0     0.0        -24.4    1         not run            final_1
 final-6  cru        d470ef41c604  6_final    0.0     0.0        -43.0    0         0        1,394     final_1
+a0-1     cru_slice  cc9c3ecb6303  5_1_grt    0.0     0.0        +8.9     5         not run  13,871    a0_outline
+a0-1     cru_order  fd2ba5d45d3e  6_eco      0.0     0.0        -9.5     0         0        10,954    a0_outline
+a0-2     cru_slice  cc9c3ecb6303  6_final    0.0     0.0        +11.0    0         0        14,025    a0_outline
+a0-2     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +6.2     0         0        11,139    a0_outline
+a0-3     cru        c423a476c63a  5_1_grt    0.0     0.0        -6.6     1 to 7    not run            a0_outline
+a0-4     cru_slice  cc9c3ecb6303  6_final    0.0     0.0        +12.8    0         0        14,002    a0_outline
+a0-4     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.9    0         0        11,069    a0_outline
+a0-5     cru        c423a476c63a  6_final    0.0     0.0        -3.2     1         0        1,469     a0_outline
+a0-6     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.8    0         0        11,067    a0_outline
+a0-7     cru        c423a476c63a  6_final    0.0     0.0        -8.3     0         0        1,476     a0_outline
 =======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -80,6 +90,14 @@ of final-1 keep the DRC count of the ECO stage. The whole sign-off run on
 the final slice is recorded in First whole sign-off of the slice, and that
 on cru_order in First whole sign-off of cru_order.
 
+Runs a0-1 to a0-7 take every level to the A0 outline, sized for 62%
+placed utilization, as A0 outline and second sign-off round records. Run
+a0-1 is made at commit 9dba151, and a0-2 at 96ca850 (slice) and 096d105
+(cru_order). Run a0-3 is a series of
+top runs at commits 367becd to 2d47e8e, whose global routes were 1 to 7
+tracks over. Runs a0-4 are made at 2d47e8e, a0-5 at 1499bec, a0-6 at
+1117204 and a0-7 at d609ebe.
+
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
 counted. The netlist of place-0 was an earlier slice netlist of 33,768 cells
@@ -89,12 +107,13 @@ Pictures
 --------
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
-committed pictures are those of run place-7.
+committed pictures are those of runs a0-4 (the slice), a0-6 (cru_order) and
+a0-7 (the top).
 
 =========================  ===========================================
 Picture                    Content
 =========================  ===========================================
-``cru_slice_place.png``    the slice master, run place-7
-``cru_order_place.png``    cru_order, run place-7
-``cru_place.png``          the top with its five partitions, run place-7
+``cru_slice_place.png``    the slice master, run a0-4
+``cru_order_place.png``    cru_order, run a0-6
+``cru_place.png``          the top with its five partitions, run a0-7
 =========================  ===========================================
