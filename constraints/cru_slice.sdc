@@ -69,7 +69,10 @@ if {$sdc_mode eq "shift"} {
   set axi_inputs [get_ports -filter "direction == input" axi_*]
   set axi_outputs [get_ports -filter "direction == output" axi_*]
   set_input_delay {*}$outside -max 330 $axi_inputs
-  set_input_delay {*}$outside -min 0 $axi_inputs
+  # The AXI4 inputs come from the die's south pins on bare wires, launched at
+  # the top's mean arrival with no reconvergence credit, which cost up to
+  # 15 ps of hold at FF in the top, so the slice takes 25 ps of their hold.
+  set_input_delay {*}$outside -min -25 $axi_inputs
   set_output_delay {*}$outside -max 330 $axi_outputs
   set_output_delay {*}$outside -min 0 $axi_outputs
 
