@@ -96,45 +96,53 @@ final-6 its parasitics could not be read::
 That SPEF held 701 nets with an empty ``*CONN`` section. The first of them,
 ``_01268_``, joined a pin of ``u_slice0`` to a pin of ``u_order`` and
 nothing else. The top routed later with the new grid (``build/cru``,
-netlist ``c423a476c63a``, 98 nets from partition to partition), and its
-parasitics then read. Two sign-off runs were made on it:
+netlist ``c423a476c63a``), with 98 nets from partition to partition, and
+its parasitics then read. Four sign-off runs were made on the top, the
+last two after the die became 290.615 x 464.984 um:
 
-========================  ========  ========  ==================================
-Run                       VDD       VSS       Partition power
-========================  ========  ========  ==================================
-ir_cru_top                0.71%     0.60%     none: 6.7 mW in all, the top's cells
-ir_cru_top_mw             3.86%     4.72%     55.0 mW a slice, 39.9 mW cru_order
-========================  ========  ========  ==================================
+=================  ==========  ======================  ======  ======
+Run                Pins        Partition power         VDD     VSS
+=================  ==========  ======================  ======  ======
+ir_cru_top         whole       none, as configured     0.71%   0.60%
+ir_cru_top_mw      whole       55.0 and 39.9 mW        3.86%   4.72%
+ir_cru_top_mw2     whole       55.0 and 39.9 mW        3.93%   4.69%
+ir_cru_top_split2  in pieces   55.0 and 39.9 mW        1.22%   1.28%
+=================  ==========  ======================  ======  ======
 
 The first used ``signoff/cru.toml`` as it stands. No whole run of either
 partition lay under ``build/signoff``, where sign-off looks for a hardened
-block's power, so each
-partition counted 0 W, and the check passed without a note saying so. The
-second added the partitions' powers from runs cru_slice_7 and cru_order_1
-as ``macro_mw`` in a copy of the configuration::
+block's power, so each partition counted 0 W (6.7 mW in all, the top's own
+cells), and the check passed without a note saying so. The others add the
+partitions' powers from runs cru_slice_7 and cru_order_1 (55.0 mW a slice,
+39.9 mW for ``cru_order``) as ``macro_mw`` in a copy of the
+configuration::
 
-  fail drop/VDD: 3.8554 % (at most 2), 27 mV at u_slice0 (70.013, 253)
-  fail drop/VSS: 4.7189 % (at most 2), 33 mV at u_slice3 (214.987, 80.68)
+  fail drop/VDD: 3.9316 % (at most 2), 27.5 mV at u_order (72.605, 403.704)
+  fail drop/VSS: 4.6913 % (at most 2), 32.8 mV at u_slice3 (217.579, 80.68)
 
-Its worst points are the partitions themselves, and the top's own cells
-read at most 0.94% (VDD) and 1.48% (VSS). The solver puts a macro's
-current at the middle of each of its supply pin shapes. A partition's pins
-are its M6 straps, 134 um long, so the whole current of a strap meets at
-its middle, up to 5.4 um of 1.3 ohm/um strap away from the nearest M7 via
-of its net, where in the partition the M5 mesh spreads it along the strap.
-The west column's middle (x = 70.0) lies 5 um from a VDD strap and the
-east column's (x = 215.0) 5 um from a VSS strap, which is where each rail
-is worst.
+With whole pins the worst points are the partitions themselves, and the
+top's own cells read at most 0.94% (VDD) and 1.48% (VSS) in run
+ir_cru_top_mw. The solver puts a macro's current at the middle of each of
+its supply pin shapes. A partition's pins are its M6 straps, 134 um long,
+so the whole current of a strap meets at its middle, up to 5.4 um of
+1.3 ohm/um strap away from the nearest M7 via of its net, where in the
+partition the M5 mesh spreads it along the strap. The partitions' middles
+lie about 5 um from an M7 strap of one net, VDD in the west column and VSS
+in the east, which is where each rail is worst. In run ir_cru_top_split2
+each supply pin shape of the partitions' abstracts was cut into 25 pieces
+in a copy, so that the current is spread along the pins as the partition
+spreads it, and the top then passes::
 
-To see the top's grid apart from that, the project's own run of the same
-solver (build/pwr/probe) took placed tops (stage ``3_place``) with each
-partition pin cut into pieces 5.4 um long in a copy of the abstract (pins
-cut), which spreads the current as the partition does, and for comparison
-with whole pins. It fed the bump sites, took 54.0 mW for each slice,
-38.9 mW for ``cru_order`` and 8 mW spread over the top's cells, and used
-the earlier grid with its own bump arrangement (VSS 12.5 um off VDD) as
-the before figure, since the earlier straps do not lie under the new sites.
-These figures are estimates.
+  pass drop/VDD: 1.2207 % (at most 2), 8.54 mV at _06576_ (131.949, 170.64)
+  pass drop/VSS: 1.2773 % (at most 2), 8.94 mV at clkbuf_leaf_6_clk (138.618, 165.51)
+
+Before the top routed, the project's own run of the same solver
+(build/pwr/probe) judged the grid on placed tops (stage ``3_place``) of
+the die of 285 x 467.096 um, with pins cut and whole, the bump sites as
+feeds, 54.0 mW for each slice, 38.9 mW for ``cru_order`` and 8 mW spread
+over the top's cells. The earlier grid served as the before figure with
+its own bump arrangement (VSS 12.5 um off VDD), since the earlier straps
+do not lie under the new sites. These figures are estimates.
 
 Results
 -------
@@ -187,16 +195,12 @@ The final slice routes with no DRC violation at +11.7 ps setup and
 Open points
 -----------
 
-- The top fails its 2% under sign-off, at 3.86% on VDD and 4.72% on VSS,
-  at the middles of the partitions' supply pins. With the partitions'
-  current spread along those pins, the project's own solver gives the new
-  grid 1.69% and 1.84%. A partition abstract whose supply pins are written
-  in pieces, one for each M7 strap of the top that crosses them, would let
-  sign-off spread the current as the partition does. That was tried only
-  in the solver: sign-off, given such an abstract, reported that the bump
-  sites lay on no wire and did not solve.
-- As configured, the top's sign-off counts the partitions at 0 W until
-  their whole runs lie under ``build/signoff``, and then passes.
+- The top fails its 2% under sign-off with the partitions' abstracts as
+  written, at 3.93% on VDD and 4.69% on VSS, and passes at 1.22% and
+  1.28% with their supply pins in pieces. The abstracts are written by the
+  views stage, which this work did not change.
+- As configured, the top's sign-off counts the partitions at 0 W, and
+  passes, while no whole run of theirs lies under ``build/signoff``.
 - The top's own power (6.7 mW in sign-off's run) was taken as 8 mW in the
   solver runs.
 - At the top, the 4.32 um M5 pitch takes 6% of the top's M5 and 3% of its
