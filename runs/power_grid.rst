@@ -212,4 +212,10 @@ Open points
   then overflowed by 5 tracks (run cru_slice_8), so the halo stays on all
   four sides.
 - Only the ``ir`` and ``clocks`` checks (and ``parasitics`` for the slew
-  at SS and FF) were run on these layouts, not a whole sign-off.
+  at SS and FF) were run on these layouts. The whole sign-off of the slice
+  in ``build/signoff/cru_slice``, on the main build with the same scripts,
+  reads the same 0.69%, 0.57% and 24.8 ps and passes. No whole run of
+  ``cru_order`` with the new grid was judged here.
+- Once the partitions' whole runs lie under ``build/signoff``, the top's
+  sign-off takes their power and, with the abstracts as written, fails
+  its drop as in run ir_cru_top_mw2.
