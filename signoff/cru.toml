@@ -75,3 +75,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "layout swaps the flip-flops for scan flip-flops and stitches the chains by location after global placement"
+
+# apb bridge
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts an access in the APB setup phase, when PSEL is sampled high, and holds PREADY low until the access ends, so PENABLE, which the protocol raises one cycle after PSEL, carries nothing that the bridge needs"

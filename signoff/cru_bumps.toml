@@ -2,5 +2,5 @@
 # (flow/lib/power.tcl, write_bump_sources), copied here so that the sign-off
 # configuration reads without a layout. CI compares the two.
 [power]
-sources.VDD = [["M9", 17.500, 21.048], ["M9", 17.500, 71.048], ["M9", 17.500, 121.048], ["M9", 17.500, 171.048], ["M9", 17.500, 221.048], ["M9", 17.500, 271.048], ["M9", 17.500, 321.048], ["M9", 17.500, 371.048], ["M9", 17.500, 421.048], ["M9", 67.500, 21.048], ["M9", 67.500, 71.048], ["M9", 67.500, 121.048], ["M9", 67.500, 171.048], ["M9", 67.500, 221.048], ["M9", 67.500, 271.048], ["M9", 67.500, 321.048], ["M9", 67.500, 371.048], ["M9", 67.500, 421.048], ["M9", 117.500, 21.048], ["M9", 117.500, 71.048], ["M9", 117.500, 121.048], ["M9", 117.500, 171.048], ["M9", 117.500, 221.048], ["M9", 117.500, 271.048], ["M9", 117.500, 321.048], ["M9", 117.500, 371.048], ["M9", 117.500, 421.048], ["M9", 167.500, 21.048], ["M9", 167.500, 71.048], ["M9", 167.500, 121.048], ["M9", 167.500, 171.048], ["M9", 167.500, 221.048], ["M9", 167.500, 271.048], ["M9", 167.500, 321.048], ["M9", 167.500, 371.048], ["M9", 167.500, 421.048], ["M9", 217.500, 21.048], ["M9", 217.500, 71.048], ["M9", 217.500, 121.048], ["M9", 217.500, 171.048], ["M9", 217.500, 221.048], ["M9", 217.500, 271.048], ["M9", 217.500, 321.048], ["M9", 217.500, 371.048], ["M9", 217.500, 421.048], ["M9", 267.500, 21.048], ["M9", 267.500, 71.048], ["M9", 267.500, 121.048], ["M9", 267.500, 171.048], ["M9", 267.500, 221.048], ["M9", 267.500, 271.048], ["M9", 267.500, 321.048], ["M9", 267.500, 371.048], ["M9", 267.500, 421.048]]
-sources.VSS = [["M9", 42.500, 46.048], ["M9", 42.500, 96.048], ["M9", 42.500, 146.048], ["M9", 42.500, 196.048], ["M9", 42.500, 246.048], ["M9", 42.500, 296.048], ["M9", 42.500, 346.048], ["M9", 42.500, 396.048], ["M9", 42.500, 446.048], ["M9", 92.500, 46.048], ["M9", 92.500, 96.048], ["M9", 92.500, 146.048], ["M9", 92.500, 196.048], ["M9", 92.500, 246.048], ["M9", 92.500, 296.048], ["M9", 92.500, 346.048], ["M9", 92.500, 396.048], ["M9", 92.500, 446.048], ["M9", 142.500, 46.048], ["M9", 142.500, 96.048], ["M9", 142.500, 146.048], ["M9", 142.500, 196.048], ["M9", 142.500, 246.048], ["M9", 142.500, 296.048], ["M9", 142.500, 346.048], ["M9", 142.500, 396.048], ["M9", 142.500, 446.048], ["M9", 192.500, 46.048], ["M9", 192.500, 96.048], ["M9", 192.500, 146.048], ["M9", 192.500, 196.048], ["M9", 192.500, 246.048], ["M9", 192.500, 296.048], ["M9", 192.500, 346.048], ["M9", 192.500, 396.048], ["M9", 192.500, 446.048], ["M9", 242.500, 46.048], ["M9", 242.500, 96.048], ["M9", 242.500, 146.048], ["M9", 242.500, 196.048], ["M9", 242.500, 246.048], ["M9", 242.500, 296.048], ["M9", 242.500, 346.048], ["M9", 242.500, 396.048], ["M9", 242.500, 446.048]]
+sources.VDD = [["M9", 20.308, 19.992], ["M9", 20.308, 69.992], ["M9", 20.308, 119.992], ["M9", 20.308, 169.992], ["M9", 20.308, 219.992], ["M9", 20.308, 269.992], ["M9", 20.308, 319.992], ["M9", 20.308, 369.992], ["M9", 20.308, 419.992], ["M9", 70.308, 19.992], ["M9", 70.308, 69.992], ["M9", 70.308, 119.992], ["M9", 70.308, 169.992], ["M9", 70.308, 219.992], ["M9", 70.308, 269.992], ["M9", 70.308, 319.992], ["M9", 70.308, 369.992], ["M9", 70.308, 419.992], ["M9", 120.308, 19.992], ["M9", 120.308, 69.992], ["M9", 120.308, 119.992], ["M9", 120.308, 169.992], ["M9", 120.308, 219.992], ["M9", 120.308, 269.992], ["M9", 120.308, 319.992], ["M9", 120.308, 369.992], ["M9", 120.308, 419.992], ["M9", 170.308, 19.992], ["M9", 170.308, 69.992], ["M9", 170.308, 119.992], ["M9", 170.308, 169.992], ["M9", 170.308, 219.992], ["M9", 170.308, 269.992], ["M9", 170.308, 319.992], ["M9", 170.308, 369.992], ["M9", 170.308, 419.992], ["M9", 220.308, 19.992], ["M9", 220.308, 69.992], ["M9", 220.308, 119.992], ["M9", 220.308, 169.992], ["M9", 220.308, 219.992], ["M9", 220.308, 269.992], ["M9", 220.308, 319.992], ["M9", 220.308, 369.992], ["M9", 220.308, 419.992], ["M9", 270.308, 19.992], ["M9", 270.308, 69.992], ["M9", 270.308, 119.992], ["M9", 270.308, 169.992], ["M9", 270.308, 219.992], ["M9", 270.308, 269.992], ["M9", 270.308, 319.992], ["M9", 270.308, 369.992], ["M9", 270.308, 419.992]]
+sources.VSS = [["M9", 45.308, 44.992], ["M9", 45.308, 94.992], ["M9", 45.308, 144.992], ["M9", 45.308, 194.992], ["M9", 45.308, 244.992], ["M9", 45.308, 294.992], ["M9", 45.308, 344.992], ["M9", 45.308, 394.992], ["M9", 45.308, 444.992], ["M9", 95.308, 44.992], ["M9", 95.308, 94.992], ["M9", 95.308, 144.992], ["M9", 95.308, 194.992], ["M9", 95.308, 244.992], ["M9", 95.308, 294.992], ["M9", 95.308, 344.992], ["M9", 95.308, 394.992], ["M9", 95.308, 444.992], ["M9", 145.308, 44.992], ["M9", 145.308, 94.992], ["M9", 145.308, 144.992], ["M9", 145.308, 194.992], ["M9", 145.308, 244.992], ["M9", 145.308, 294.992], ["M9", 145.308, 344.992], ["M9", 145.308, 394.992], ["M9", 145.308, 444.992], ["M9", 195.308, 44.992], ["M9", 195.308, 94.992], ["M9", 195.308, 144.992], ["M9", 195.308, 194.992], ["M9", 195.308, 244.992], ["M9", 195.308, 294.992], ["M9", 195.308, 344.992], ["M9", 195.308, 394.992], ["M9", 195.308, 444.992], ["M9", 245.308, 44.992], ["M9", 245.308, 94.992], ["M9", 245.308, 144.992], ["M9", 245.308, 194.992], ["M9", 245.308, 244.992], ["M9", 245.308, 294.992], ["M9", 245.308, 344.992], ["M9", 245.308, 394.992], ["M9", 245.308, 444.992]]
