@@ -90,18 +90,19 @@ First review
      - Shift-mode port budgets covered only the scan ports.
      - medium
      - Every port has 3.0 ns in ``shift``.
-     - early sign-off run of the top in both modes
+     - whole sign-off run of the top in both modes (signoff-top-1)
    * - B1
      - Pending match and bank grant in series in one cycle.
      - high
      - The grant is computed from the decode-stage-2 registers without the
        hold, which then gates only the output valid and the credit.
-     - placed setup timing of ``cru_order`` at SS
+     - setup of ``cru_order`` at SS in its whole sign-off run
+       (signoff-order-5) and in flat timing
    * - B2
      - The B0 slice cannot stay under 66%.
      - high
-     - In B0 the row channels narrow to 4 um and the slice is about 162.8 um
-       tall.
+     - In B0 the row channels narrow to 4 um and the slice is rebuilt
+       shorter; the A0 slice is already 158 um tall at 62%.
      - utilization check on the B0 layout (not run yet)
    * - B3
      - The floorplan was 1 um wider than the die.

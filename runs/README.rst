@@ -65,6 +65,9 @@ a0-4     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.9    0      
 a0-5     cru        c423a476c63a  6_final    0.0     0.0        -3.2     1         0        1,469     a0_outline
 a0-6     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.8    0         0        11,067    a0_outline
 a0-7     cru        c423a476c63a  6_final    0.0     0.0        -8.3     0         0        1,476     a0_outline
+a0-8     cru_slice  cc9c3ecb6303  6_final    0.0     0.0        +11.6    0         0        14,024    a0_outline
+a0-9     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.4    0         0        11,066    a0_outline
+a0-9     cru        c423a476c63a  6_final    0.0     0.0        -0.4     0         0        1,490     a0_outline
 =======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -90,13 +93,14 @@ of final-1 keep the DRC count of the ECO stage. The whole sign-off run on
 the final slice is recorded in First whole sign-off of the slice, and that
 on cru_order in First whole sign-off of cru_order.
 
-Runs a0-1 to a0-7 take every level to the A0 outline, sized for 62%
+Runs a0-1 to a0-9 take every level to the A0 outline, sized for 62%
 placed utilization, as A0 outline and second sign-off round records. Run
 a0-1 is made at commit 9dba151, and a0-2 at 96ca850 (slice) and 096d105
 (cru_order). Run a0-3 is a series of
 top runs at commits 367becd to 2d47e8e, whose global routes were 1 to 7
 tracks over. Runs a0-4 are made at 2d47e8e, a0-5 at 1499bec, a0-6 at
-1117204 and a0-7 at d609ebe.
+1117204, a0-7 at d609ebe and a0-8 at e90ee4c; run a0-9 is cru_order laid out
+at e90ee4c with the views of 5eff603, and the top at 5eff603.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
@@ -107,13 +111,13 @@ Pictures
 --------
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
-committed pictures are those of runs a0-4 (the slice), a0-6 (cru_order) and
-a0-7 (the top).
+committed pictures are those of runs a0-8 (the slice) and a0-9 (cru_order
+and the top).
 
 =========================  ===========================================
 Picture                    Content
 =========================  ===========================================
-``cru_slice_place.png``    the slice master, run a0-4
-``cru_order_place.png``    cru_order, run a0-6
-``cru_place.png``          the top with its five partitions, run a0-7
+``cru_slice_place.png``    the slice master, run a0-8
+``cru_order_place.png``    cru_order, run a0-9
+``cru_place.png``          the top with its five partitions, run a0-9
 =========================  ===========================================

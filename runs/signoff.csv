@@ -1,16 +1,31 @@
 name,figure,value
+cru_order,bench_hit_latency_cycles,9
+cru_order,bench_hits_per_bank_cycle,1
+cru_order,cell_area_um2,11066.2
+cru_order,core_area_um2,16192.4
+cru_order,die_area_um2,16728
+cru_order,excepted_endpoints,24
+cru_order,exceptions,7
+cru_order,hold_slack_ns,0.010298
+cru_order,max_delays_ns,0.714
+cru_order,period_ns,0.714
+cru_order,power_mw,40.0972
+cru_order,setup_slack_ns,0.000974
+cru_order,synth_cells,67672
+cru_order,timed_endpoints,38069
+cru_order,wire_length_um,602515
 cru_slice,bench_hit_latency_cycles,9
 cru_slice,bench_hits_per_bank_cycle,1
-cru_slice,cell_area_um2,6979.48
+cru_slice,cell_area_um2,7001.55
 cru_slice,core_area_um2,20891.1
 cru_slice,die_area_um2,21488
 cru_slice,excepted_endpoints,20
 cru_slice,exceptions,7
-cru_slice,hold_slack_ns,0.010842
+cru_slice,hold_slack_ns,0.011607
 cru_slice,max_delays_ns,0.714
 cru_slice,period_ns,0.714
-cru_slice,power_mw,55.0464
-cru_slice,setup_slack_ns,0.013693
+cru_slice,power_mw,54.531
+cru_slice,setup_slack_ns,0.017651
 cru_slice,synth_cells,33890
 cru_slice,timed_endpoints,36777
-cru_slice,wire_length_um,383811
+cru_slice,wire_length_um,385172
