@@ -89,8 +89,9 @@ Flat timing on runs a0-4, a0-6 and a0-7 met setup at every corner (+4.0 ps
 at SS) after the tag base got one register for each slice, which had missed
 by 55.9 ps, and missed hold by 10.3 ps at FF in both modes, at 249
 endpoints, all on the slices' AXI4 inputs. On runs a0-8 and a0-9 all six
-runs (two modes, three corners) pass, and so does the landing checks' flat
-timing on their own layouts of commit e90ee4c.
+runs (two modes, three corners) pass, with setup +10.5 ps at SS and hold
++11.4 ps at FF as the worst, and so does the landing checks' flat timing on
+their own layouts of commit e90ee4c.
 
 Sign-off runs
 -------------
@@ -108,6 +109,13 @@ signoff-slice-4   cru_slice  a0-8    PASS              setup +17.7 ps, hold +11.
                                                        slew 23.6 ps, mutants 28 of 30
 signoff-order-5   cru_order  a0-9    PASS              setup +1.0 ps, hold +10.3 ps, drop 0.44%, clock
                                                        slew 30.0 ps, mutants 27 of 30 and 16 of 20
+signoff-top-1     cru        a0-9    FAIL              crossings: the 26 scan inputs into the
+                                                       partitions in func, unlisted; electrical:
+                                                       port_buffers open; setup +5.8 ps, hold +1.5 ps,
+                                                       drop 1.36% and 1.30% at the bump sites, levels
+                                                       pass on both partition runs
+signoff-top-2     cru        a0-9    OPEN              the same layout, with the scan inputs listed as
+                                                       static in func; only port_buffers stays open
 ================  =========  ======  ================  ==================================================
 
 A run of ``cru_order`` on an earlier layout (signoff-order-3) ended in

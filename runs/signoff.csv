@@ -1,4 +1,19 @@
 name,figure,value
+cru,bench_hit_latency_cycles,9
+cru,bench_hits_per_bank_cycle,1
+cru,cell_area_um2,1490.41
+cru,core_area_um2,84296.4
+cru,die_area_um2,135131
+cru,excepted_endpoints,452
+cru,exceptions,16
+cru,hold_slack_ns,0.001517
+cru,max_delays_ns,10.714
+cru,period_ns,0.714
+cru,power_mw,265.14
+cru,setup_slack_ns,0.005771
+cru,synth_cells,5650
+cru,timed_endpoints,12424
+cru,wire_length_um,378509
 cru_order,bench_hit_latency_cycles,9
 cru_order,bench_hits_per_bank_cycle,1
 cru_order,cell_area_um2,11066.2

@@ -63,6 +63,14 @@ scheme = "qualified"
 from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 reason = "held in clk while the acknowledge is high; pclk loads them only after the synchronized acknowledge rises"
 
+# scan
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_order.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "in func scan_en is held at 0, so every scan multiplexer in the partitions takes its functional input and scan_in is never sampled; the chains are timed in shift, where scan_in has the budget of the clock that shifts it"
+
 # resets
 [[crossing]]
 scheme = "reset"
