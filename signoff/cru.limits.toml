@@ -74,3 +74,8 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# A0 outline, 290.615 x 464.984 um
+[[goal]]
+figure = "die_area_um2"
+max = 135131.4

@@ -19,3 +19,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# A0 outline, 136 x 123 um
+[[goal]]
+figure = "die_area_um2"
+max = 16728
