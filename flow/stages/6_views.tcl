@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../lib/common.tcl
+source $flow_dir/lib/scan.tcl
 
 # The top's drop analysis feeds a pin shape's current in at its middle, so
 # one 134 um supply strap took a whole row of the partition's current at a
@@ -37,6 +38,75 @@ proc split_supply_pins {lef piece} {
   close $result
 }
 
+# The timing model's clock tree paths span the whole tree, clock gates and
+# SRAMs included (117 to 176 ps at the slow corner in the slice), while the
+# flip-flops are clocked 210 to 229 ps after the pin. The top's tree builder
+# balances its own registers to max_clock_tree_path, so the tables are
+# shifted to the flip-flops' clock arrival, measured without derates at the
+# ideal pin slew of index 0: min to the earliest and max to the latest.
+proc register_clocks {} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[master_is_register [$inst getMaster]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+# The clocks have the default waveform, so the falling edge leaves the pin
+# half a period after the rising one.
+proc clock_arrivals {pins edge} {
+  set edge_time 0.0
+  if {$edge eq "fall"} {
+    set edge_time [expr {[get_property [get_clocks clk] period] / 2.0}]
+  }
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
+    lappend arrivals $arrival
+  }
+  if {[llength $arrivals] == 0} {
+    error "no flip-flop has a clock arrival"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+}
+
+proc set_clock_tree_paths {lib arrivals} {
+  set input [open $lib]
+  set lines [split [read $input] \n]
+  close $input
+  set type ""
+  set edge ""
+  set changed 0
+  set output {}
+  foreach line $lines {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> type]} {
+      set edge ""
+    } elseif {[regexp {^\s*timing_type :} $line]} {
+      set type ""
+    }
+    if {$type ne "" && [regexp {cell_(rise|fall)\(} $line -> edge]} {
+    } elseif {$type ne "" && $edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      set values [split $values ,]
+      set target [dict get $arrivals $type $edge]
+      set shift [expr {$target - [lindex $values 0]}]
+      set values [lmap value $values {format %.2f [expr {$value + $shift}]}]
+      set line "$head[join $values ,]$tail"
+      set edge ""
+      incr changed
+    }
+    lappend output $line
+  }
+  if {$changed != 4} {
+    error "$lib: $changed clock tree path tables found, 4 expected"
+  }
+  set result [open $lib w]
+  puts -nonewline $result [join $output \n]
+  close $result
+}
+
 # The views are written from the routed layout, with the clock tree's
 # latency in them, and from the SDC without its driving cells, because the
 # timing model would count the port driver into every arc. Each corner is
@@ -49,7 +119,7 @@ read_libraries $corner
 read_db $build_dir/6_final.odb
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 file mkdir $build_dir/views
 if {$corner eq "slow"} {
@@ -57,3 +127,16 @@ if {$corner eq "slow"} {
   split_supply_pins $build_dir/views/$design.lef 5.4
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/$design.$corner.lib
+
+# flip-flop clock arrivals
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set registers [register_clocks]
+set arrivals {}
+foreach edge {rise fall} {
+  lassign [clock_arrivals $registers $edge] earliest latest count
+  dict set arrivals min $edge $earliest
+  dict set arrivals max $edge $latest
+  puts "views: $count flip-flops clocked $earliest to $latest ps after the pin ($edge)"
+}
+set_clock_tree_paths $build_dir/views/$design.$corner.lib $arrivals
