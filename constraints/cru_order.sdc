@@ -68,13 +68,12 @@ if {$sdc_mode eq "shift"} {
   set check_outputs [get_ports -filter "direction == output" chk_*]
   set_input_delay {*}$outside -max 370 $check_inputs
   set_input_delay {*}$outside -min 0 $check_inputs
-  # The capability, tag and id come from the die's west pins on bare wires,
-  # launched at the top's mean arrival with no reconvergence credit, and the
-  # stage 0 registers that take them lie late on this tree, so the partition
-  # takes 60 ps of their hold. chk_valid also feeds the lane counters, whose
-  # setup leaves no room for that delay, so it takes only 30 ps.
-  set_input_delay {*}$outside -min -60 [get_ports {chk_cap* chk_tag* chk_id*}]
-  set_input_delay {*}$outside -min -30 [get_ports chk_valid*]
+  # The check inputs come from the die's west pins through one buffer of the
+  # top, launched at the mean arrival of the top's registers with no
+  # reconvergence credit. The top clocks this partition's flip-flops at that
+  # mean, so the partition takes 25 ps of their hold: the early derate on
+  # its own tree and the balance that the top leaves.
+  set_input_delay {*}$outside -min -25 $check_inputs
   set_output_delay {*}$outside -max 400 $check_outputs
   set_output_delay {*}$outside -min 0 $check_outputs
 
@@ -82,8 +81,8 @@ if {$sdc_mode eq "shift"} {
   set free_inputs [get_ports -filter "direction == input" free_*]
   set free_outputs [get_ports -filter "direction == output" free_*]
   set_input_delay {*}$outside -max 325 $free_inputs
-  # the free port also arrives on bare wires from the die's north pins
-  set_input_delay {*}$outside -min -30 $free_inputs
+  # the free port comes from the die's north pins as the check inputs do
+  set_input_delay {*}$outside -min -25 $free_inputs
   set_output_delay {*}$outside -max 325 $free_outputs
   set_output_delay {*}$outside -min 0 $free_outputs
 

@@ -69,9 +69,11 @@ if {$sdc_mode eq "shift"} {
   set axi_inputs [get_ports -filter "direction == input" axi_*]
   set axi_outputs [get_ports -filter "direction == output" axi_*]
   set_input_delay {*}$outside -max 330 $axi_inputs
-  # The AXI4 inputs come from the die's south pins on bare wires, launched at
-  # the top's mean arrival with no reconvergence credit, which cost up to
-  # 15 ps of hold at FF in the top, so the slice takes 25 ps of their hold.
+  # The AXI4 inputs come from the die's south pins through one buffer of the
+  # top, launched at the mean arrival of the top's registers with no
+  # reconvergence credit. The top clocks the slice's flip-flops at that mean,
+  # so the slice takes 25 ps of their hold: the early derate on its own tree
+  # and the balance that the top leaves.
   set_input_delay {*}$outside -min -25 $axi_inputs
   set_output_delay {*}$outside -max 330 $axi_outputs
   set_output_delay {*}$outside -min 0 $axi_outputs

@@ -17,28 +17,17 @@ name = ["lane_*", "seq_*", "grant_*", "bank_miss_credit*", "status_idle", "evt_*
 modes = ["func"]
 output_ns = [0.0, 0.47]
 
+# the check and free inputs take 25 ps of the top's hold
 [[timing.port]]
 name = ["chk_*"]
 modes = ["func"]
-input_ns = [0.0, 0.37]
+input_ns = [-0.025, 0.37]
 output_ns = [0.0, 0.40]
-
-# the check payload also takes 60 ps of the top's hold
-[[timing.port]]
-name = ["chk_cap*", "chk_tag*", "chk_id*"]
-modes = ["func"]
-input_ns = [-0.06, 0.37]
-
-# chk_valid and the free port take 30 ps of it
-[[timing.port]]
-name = ["chk_valid*"]
-modes = ["func"]
-input_ns = [-0.03, 0.37]
 
 [[timing.port]]
 name = ["free_*"]
 modes = ["func"]
-input_ns = [-0.03, 0.325]
+input_ns = [-0.025, 0.325]
 output_ns = [0.0, 0.325]
 
 [[timing.port]]

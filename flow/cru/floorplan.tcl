@@ -89,7 +89,18 @@ foreach bus {scan_in rst_n clk scan_en pclk presetn scan_out} {
 place_pin_span $east_ports {M4 M6} east [expr {$region_north - 20}] [expr {$region_south + 20}]
 
 # taps
-cut_rows_and_place_taps $macro_halo
+# Rows come within one row of the partitions' north and south edges, so
+# that the margins over cru_order and under the slices hold the port
+# buffers. Their pins there are on M5 and M7, above the rows' metal.
+cut_rows_and_place_taps $macro_halo 0.27
+
+# west margin
+# The check pins of cru_order face the die's west edge across 4.6 um, which
+# the tap placement leaves without rows.
+set order_box [[[block] findInst u_order] getBBox]
+set core [[block] getCoreArea]
+add_margin_rows west_margin [micron [$core xMin]] [expr {[micron [$order_box yMin]] - 0.27}] \
+  [expr {[micron [$order_box xMin]] - 0.54}] [expr {[micron [$order_box yMax]] + 0.27}]
 
 # power grid
 connect_supplies
@@ -97,29 +108,3 @@ add_cell_grid core M9
 add_top_grid core
 add_partition_grid
 pdngen
-
-# feedthrough nets
-# A net from a die pin straight to a partition pin a few microns away
-# crosses only the die margin, which has no rows. Repair would put its
-# buffer far off and draw the net along the margin, which overflowed the
-# global route at the corners of cru_order, so these nets are left
-# unbuffered. Longer ones, such as the scan inputs of the slices, are not.
-set feedthroughs 0
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set box [$bterm getBBox]
-  set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
-  if {[micron $distance] <= 10} {
-    $net setDoNotTouch 1
-    incr feedthroughs
-  }
-}
-puts "floorplan: $feedthroughs feedthrough nets kept unbuffered"

@@ -138,3 +138,94 @@ proc attach_macro_clocks {detached port} {
     incr index
   }
 }
+
+# mean of a view's min and max clock tree path at the slow corner, at a
+# given slew on the clock pin
+proc view_insertion {lib slew} {
+  set input [open $lib]
+  set text [read $input]
+  close $input
+  set total 0.0
+  foreach type {min max} {
+    if {![regexp "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \\{\\s*values\\(\"(\[^\"\]*)\"" $text -> template values]} {
+      error "$lib has no rising ${type}_clock_tree_path"
+    }
+    if {![regexp "lu_table_template\\($template\\) \\{\[^\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> index]} {
+      error "$lib has no template $template"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set point 1} {$point < [llength $index]} {incr point} {
+      if {$slew <= [lindex $index $point]} {
+        set low [lindex $index [expr {$point - 1}]]
+        set high [lindex $index $point]
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $values [expr {$point - 1}]] + $share * ([lindex $values $point] - [lindex $values [expr {$point - 1}]])}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2}]
+}
+
+# The tree builder reaches the top's registers later than the partitions'
+# flip-flops, whose clock arrives at their pin plus the insertion delay of
+# the view. Each partition's clock pin is therefore delayed by a chain of
+# buffers beside it until its flip-flops are clocked, on the mean, with the
+# top's registers at the slow corner. The derates are set aside while the
+# arrivals are read.
+proc balance_partition_clocks {port buffer_cell tolerance} {
+  global block_views
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  estimate_parasitics -placement
+
+  set total 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![master_is_register [$inst getMaster]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![leaf_reaches_port [$iterm getNet] $port]} {
+      continue
+    }
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of the top on the $port tree"
+  }
+  set top_mean [expr {$total / $count}]
+  puts "clock: $count top registers clocked at [format %.1f $top_mean] ps on the mean"
+
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![info exists block_views([$master getName])]} {
+      continue
+    }
+    set lib $block_views([$master getName]).slow.lib
+    set pin [get_pins [$inst getName]/$port]
+    set chain 0
+    while {1} {
+      set arrival [get_property $pin arrival_max_rise]
+      set insertion [view_insertion $lib [get_property $pin slew_max_rise]]
+      set late [expr {$top_mean - $arrival - $insertion}]
+      if {$late <= $tolerance || $chain >= 12} {
+        break
+      }
+      lassign [[[block] findInst [$inst getName]] getLocation] x y
+      set iterm [$inst findITerm $port]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+        -location [list [micron $pin_x] [micron $pin_y]] \
+        -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+      estimate_parasitics -placement
+      incr chain
+    }
+    puts "clock: [$inst getName] $chain delay buffers, flip-flops [format %+.1f [expr {-$late}]] ps from the top's mean"
+  }
+  read_constraints
+}

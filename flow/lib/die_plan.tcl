@@ -1,8 +1,7 @@
 set die_size {290.615 464.984}
-# The core is the partitions' bounding box: the die is wider than the
-# columns need, and a strip of core beside a partition stubbed the top's M6
-# straps next to the check wires, which broke the end-of-line rule.
-set die_margin {4.592 2 5.023 2}
+# The core reaches within 0.54 um of the die edge, so that the port buffers
+# have rows between each die pin and the partition pin that it faces.
+set die_margin 0.54
 
 # partition outlines
 set partition_size(cru_order) {136 123}

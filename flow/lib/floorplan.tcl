@@ -221,8 +221,45 @@ proc place_pins_facing {ports edge {layer ""}} {
   }
 }
 
-proc cut_rows_and_place_taps {halo} {
+proc cut_rows_and_place_taps {halo {halo_y ""}} {
   global tap_master
+  if {$halo_y eq ""} {
+    set halo_y $halo
+  }
   tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+    -halo_width_x $halo -halo_width_y $halo_y -row_min_width 14
+}
+
+# Rows in a rectangle of the core that the tap placement left out, on the
+# core's row grid and with its orientation pattern, each with a tap at its
+# west end.
+proc add_margin_rows {name x0 y0 x1 y1} {
+  global site tap_master
+  set core [[block] getCoreArea]
+  set row_site "NULL"
+  foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} {
+      set row_site $found
+    }
+  }
+  set site_width [$row_site getWidth]
+  set row_height [$row_site getHeight]
+  set first [expr {int(ceil(([dbu $y0] - [$core yMin]) / double($row_height)))}]
+  set last [expr {int(floor(([dbu $y1] - [$core yMin]) / double($row_height))) - 1}]
+  set x [expr {[$core xMin] + int(ceil(([dbu $x0] - [$core xMin]) / double($site_width))) * $site_width}]
+  set sites [expr {([dbu $x1] - $x) / $site_width}]
+  set tap [[ord::get_db] findMaster $tap_master]
+  set count 0
+  for {set index $first} {$index <= $last} {incr index} {
+    set y [expr {[$core yMin] + $index * $row_height}]
+    set orient [expr {$index % 2 ? "MX" : "R0"}]
+    odb::dbRow_create [block] ${name}_$index $row_site $x $y $orient HORIZONTAL $sites $site_width
+    set inst [odb::dbInst_create [block] $tap ${name}_tap_$index]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr count
+  }
+  puts "floorplan: $count rows of $sites sites in $name"
 }

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../lib/common.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/ports.tcl
 
 load_stage 2_floorplan
 set_dont_use $dont_use_cells
@@ -9,9 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Partition pins are reached by wires that the level does not see, so each
 # port gets a buffer of its own. They are added ahead of placement, because
 # placed at their pins afterwards they crowded the slice's bank channels.
-# Feedthrough nets of the top are marked dont_touch in the floorplan and
-# stay bare.
+# At the top, a buffer between a die pin and a partition pin is placed in
+# the margin between the two.
 buffer_ports -inputs -outputs
+place_partition_port_buffers $port_buffer_window
 
 # first placement
 global_placement -timing_driven -density $place_density
