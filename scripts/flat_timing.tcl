@@ -109,6 +109,67 @@ foreach {side name} {max setup min hold} {
     -format end -digits 1 > $out_dir/$name.endpoints
 }
 
+# clock insertion delay
+# A clock pin counts at the midpoint of its early and late arrival, where
+# the derates cancel. Only a rising arrival from the rising clock edge is
+# read, because no tree here inverts, and any other pin is written out as
+# unread so that the summary fails.
+proc hardened_instance {pin} {
+  set name [get_full_name $pin]
+  foreach instance {u_order u_slice0 u_slice1 u_slice2 u_slice3} {
+    if {[string match $instance/* $name]} {
+      return $instance
+    }
+  }
+  return top
+}
+
+proc insertion_delay {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) \^\) r ([0-9.-]+):([0-9.-]+) f ---:---$} $line -> name early late]
+        && $name eq $clock} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return ""
+}
+
+set output [open $out_dir/clock_latency w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set rising [all_registers -rise_clock $clock -clock_pins]
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    if {$pin ni $rising} {
+      puts $output "unread $clock_name [get_full_name $pin] falling edge"
+    }
+  }
+  set delays {}
+  foreach pin $rising {
+    set delay [insertion_delay $pin $clock_name]
+    if {$delay eq ""} {
+      puts $output "unread $clock_name [get_full_name $pin] no rising arrival"
+      continue
+    }
+    set kind registers
+    if {[get_property [$pin instance] is_memory]} {
+      set kind srams
+    }
+    dict lappend delays "$kind all" $delay
+    dict lappend delays "$kind [hardened_instance $pin]" $delay
+  }
+  foreach key [lsort -dictionary [dict keys $delays]] {
+    lassign $key kind group
+    set values [dict get $delays $key]
+    set least [tcl::mathfunc::min {*}$values]
+    set most [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $output [format "%s %s %s %d %.1f %.1f %.1f %.1f" $kind $clock_name $group [llength $values] \
+      $least $mean $most [expr {$most - $least}]]
+  }
+}
+close $output
+
 # unconstrained endpoints
 # Two kinds are expected and counted apart: an input that drives nothing
 # (the capability bits that the unit ignores), and a register input whose

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import sys
 from pathlib import Path
 
@@ -10,6 +11,64 @@ FIGURES = (
     "unannotated_nets", "unloaded_drivers",
 )
 NUMBERS = [name for name in FIGURES if not name.endswith("_endpoint")]
+
+# largest clock skew over every register of the design, in ps, by mode and clock
+SKEW_BOUNDS_PS = {
+    ("func", "clk"): 60.0,
+    ("func", "pclk"): 1000.0,
+    ("shift", "clk"): 1000.0,
+    ("shift", "pclk"): 1000.0,
+}
+GROUPS = ("all", "top", "u_order", "u_slice0", "u_slice1", "u_slice2", "u_slice3")
+KINDS = ("registers", "srams")
+
+
+def read_latency(folder, mode):
+    """{(kind, clock, group): (count, min, mean, max, skew)} of the run's
+    clock latency report, and the reasons it fails."""
+    report = folder / "clock_latency"
+    if not report.is_file():
+        return {}, [f"no clock latency report {report}"]
+    rows = {}
+    problems = []
+    for line in report.read_text().splitlines():
+        parts = line.split()
+        if len(parts) >= 3 and parts[0] == "unread":
+            problems.append(f"{parts[1]} latency unread at {' '.join(parts[2:])}")
+            continue
+        try:
+            kind, clock, group = parts[:3]
+            count = int(parts[3])
+            figures = tuple(float(value) for value in parts[4:])
+            if (kind not in KINDS or group not in GROUPS or len(figures) != 4 or count < 1
+                    or not all(math.isfinite(value) for value in figures)):
+                raise ValueError
+        except (ValueError, IndexError):
+            problems.append(f"unread line in {report}: {line}")
+            continue
+        rows[(kind, clock, group)] = (count,) + figures
+
+    clocks = {clock for _, clock, _ in rows} | {clock for (bound_mode, clock) in SKEW_BOUNDS_PS if bound_mode == mode}
+    for clock in sorted(clocks):
+        if (mode, clock) not in SKEW_BOUNDS_PS:
+            problems.append(f"no skew bound for {clock} in {mode}")
+            continue
+        whole = rows.get(("registers", clock, "all"))
+        if whole is None:
+            problems.append(f"{report} lacks the registers of {clock}")
+            continue
+        for kind in KINDS:
+            counts = [rows[(kind, clock, group)][0] for group in GROUPS[1:] if (kind, clock, group) in rows]
+            total = rows.get((kind, clock, "all"), (0,))[0]
+            if sum(counts) != total:
+                problems.append(f"{report}: the {kind} of {clock} by instance add up to {sum(counts)}, not {total}")
+        bound = SKEW_BOUNDS_PS[(mode, clock)]
+        if whole[4] > bound:
+            means = ", ".join(f"{group} {rows[('registers', clock, group)][2]:.1f}"
+                              for group in GROUPS[1:] if ("registers", clock, group) in rows)
+            problems.append(f"{clock} skew {whole[4]:.1f} ps over {whole[0]} registers exceeds the bound of "
+                            f"{bound:.1f} ps (mean insertion delay {means})")
+    return rows, problems
 
 
 def read_run(folder):
@@ -51,7 +110,45 @@ def read_run(folder):
         problems.append(f"{figures['unconstrained_endpoints']:.0f} unconstrained endpoints")
     if figures["unannotated_nets"] > 0:
         problems.append(f"{figures['unannotated_nets']:.0f} loaded nets without parasitics")
+    figures["latency"], latency_problems = read_latency(folder, figures["mode"])
+    problems.extend(latency_problems)
     return figures, problems
+
+
+def latency_tables(runs):
+    """Lines of the clock latency tables: the mean insertion delay of each
+    hardened instance at a glance, then every figure of every group."""
+    lines = ["clock insertion delay, mean by instance (ps)"]
+    header = f"{'run':<14} {'clock':<5} {'kind':<9} " + " ".join(f"{group:>8}" for group in GROUPS) + \
+        f" {'skew':>7} {'bound':>7}"
+    lines.append(header)
+    lines.append("-" * len(header))
+    for name, figures in runs:
+        rows = figures["latency"]
+        for clock in sorted({clock for _, clock, _ in rows}):
+            bound = SKEW_BOUNDS_PS.get((figures["mode"], clock))
+            for kind in KINDS:
+                if (kind, clock, "all") not in rows:
+                    continue
+                means = " ".join(f"{rows[(kind, clock, group)][2]:>8.1f}" if (kind, clock, group) in rows
+                                 else f"{'-':>8}" for group in GROUPS)
+                judged = f"{bound:>7.1f}" if kind == "registers" and bound is not None else f"{'-':>7}"
+                lines.append(f"{name:<14} {clock:<5} {kind:<9} {means} {rows[(kind, clock, 'all')][4]:>7.1f} {judged}")
+    lines.append("")
+    lines.append("clock insertion delay by instance (ps)")
+    header = f"{'run':<14} {'clock':<5} {'kind':<9} {'group':<8} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}"
+    lines.append(header)
+    lines.append("-" * len(header))
+    for name, figures in runs:
+        rows = figures["latency"]
+        for clock in sorted({clock for _, clock, _ in rows}):
+            for kind in KINDS:
+                for group in GROUPS:
+                    if (kind, clock, group) in rows:
+                        count, least, mean, most, skew = rows[(kind, clock, group)]
+                        lines.append(f"{name:<14} {clock:<5} {kind:<9} {group:<8} {count:>6} {least:>7.1f} "
+                                     f"{mean:>7.1f} {most:>7.1f} {skew:>7.1f}")
+    return lines
 
 
 def sums_of(path):
@@ -168,6 +265,9 @@ def main():
                          f"{figures['setup_worst_endpoint']}")
             lines.append(f"{folder.name} hold {figures['hold_worst_slack_ps']:.1f} ps "
                          f"{figures['hold_worst_endpoint']}")
+    lines.append("")
+    lines.extend(latency_tables([(folder.name, figures) for folder in folders
+                                 for figures in [read_run(folder)[0]] if figures is not None]))
     hierarchy = check_hierarchy(layouts, top_sums, view_sums)
     if hierarchy:
         failed += 1
