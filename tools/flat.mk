@@ -48,10 +48,11 @@ flat-timing: $(FLAT_NETLISTS)
 	  $(addprefix --layout ,$(FLAT_LAYOUT_SUMS)) --top-sums build/cru/2_floorplan.sums \
 	  $(foreach block,$(PARTITIONS),--view-sums build/$(block)/views/$(block).sums)
 
-# The check must fail on three bad inputs: the parasitics of u_slice2 left
-# out and the main clock 100 ps shorter than the specification's, each at
-# the slow corner in func, and a top laid out on another version of the
-# slice's LEF view.
+# The check must fail on six bad inputs: the parasitics of u_slice2 left
+# out, the main clock 100 ps shorter than the specification's, and the clock
+# pin of u_slice2 held at 500 ps of latency, each at the slow corner in func;
+# a top laid out on another version of the slice's LEF view; and a latency
+# report without its line for every register on clk, or with an unread one.
 test-flat-timing: $(FLAT_NETLISTS)
 	rm -rf $(FLAT_DIR)/cases
 	mkdir -p $(FLAT_DIR)/cases
@@ -75,7 +76,28 @@ test-flat-timing: $(FLAT_NETLISTS)
 	  echo "flat timing passed a top laid out on another slice view"; exit 1; fi
 	grep '^FAIL layouts: the top was laid out on another version of build/cru_slice/views/cru_slice.lef$$' \
 	  $(FLAT_DIR)/cases/other_slice_view.txt
-	echo "flat timing failed on the three bad inputs, as it must"
+	{ cat constraints/cru.sdc; echo 'set_clock_latency 500 -clock clk [get_pins u_slice2/clk]'; } \
+	  > $(FLAT_DIR)/cases/late_slice2.sdc
+	$(call run_flat_timing,func,slow,$(FLAT_DIR)/cases/late_slice2,FLAT_SDC=$(FLAT_DIR)/cases/late_slice2.sdc)
+	if python3 scripts/flat_timing_summary.py $(FLAT_DIR)/cases/late_slice2.txt $(FLAT_DIR)/cases/late_slice2 \
+	  > /dev/null; then echo "flat timing passed u_slice2 clocked at 500 ps"; exit 1; fi
+	grep '^registers clk u_slice2 [0-9]* 500.0 500.0 500.0 0.0$$' $(FLAT_DIR)/cases/late_slice2/clock_latency
+	grep '^FAIL late_slice2: clk skew [0-9.]* ps over [0-9]* registers exceeds the bound .* u_slice2 500.0' \
+	  $(FLAT_DIR)/cases/late_slice2.txt
+	! grep -q 'could not run' $(FLAT_DIR)/cases/late_slice2.txt
+	rm -rf $(FLAT_DIR)/cases/no_clk_latency $(FLAT_DIR)/cases/unread_latency
+	cp -r $(FLAT_DIR)/cases/late_slice2 $(FLAT_DIR)/cases/no_clk_latency
+	sed -i '/^registers clk all /d' $(FLAT_DIR)/cases/no_clk_latency/clock_latency
+	if python3 scripts/flat_timing_summary.py $(FLAT_DIR)/cases/no_clk_latency.txt $(FLAT_DIR)/cases/no_clk_latency \
+	  > /dev/null; then echo "flat timing passed a latency report without clk"; exit 1; fi
+	grep '^FAIL no_clk_latency: .*/clock_latency lacks the registers of clk$$' $(FLAT_DIR)/cases/no_clk_latency.txt
+	cp -r $(FLAT_DIR)/cases/late_slice2 $(FLAT_DIR)/cases/unread_latency
+	sed -i 's/^\(registers clk top [0-9]*\) [0-9.]*/\1 ---/' $(FLAT_DIR)/cases/unread_latency/clock_latency
+	if python3 scripts/flat_timing_summary.py $(FLAT_DIR)/cases/unread_latency.txt $(FLAT_DIR)/cases/unread_latency \
+	  > /dev/null; then echo "flat timing passed an unread latency line"; exit 1; fi
+	grep '^FAIL unread_latency: unread line in .*/clock_latency: registers clk top [0-9]* ---' \
+	  $(FLAT_DIR)/cases/unread_latency.txt
+	echo "flat timing failed on the six bad inputs, as it must"
 
 slvt-share: $(FLAT_NETLISTS)
 	python3 scripts/slvt_share.py $(FLAT_DIR)/slvt_share.txt cru $(FLAT_NETLISTS)
