@@ -71,6 +71,50 @@ The summary ``build/flat/summary.txt`` gives the figures of every run, and
 each run folder holds the 20 worst paths of each side, the 200 worst
 endpoints, the output of ``check_setup`` and the annotation report.
 
+Clock insertion delay and skew
+------------------------------
+
+Sign-off judges clock skew over the registers of one level only, so each
+flat session also writes ``clock_latency`` into its run folder. It gives the
+insertion delay from the clock port to every flip-flop and latch clock pin
+through the trees and parasitics of all three levels, for each clock of the
+mode. A pin counts at the midpoint of its early and late arrival, where the
+5% derates cancel. The SRAM clock pins are listed apart from the registers.
+Each group is given over the whole design and for the top's own registers,
+``u_order`` and ``u_slice0`` to ``u_slice3``, with the count, least, mean
+and largest delay and the skew (largest less least). The summary prints the
+mean of each instance beside the skew, then every figure. A run fails when
+the skew of a clock's registers exceeds its bound, when a clock has no
+bound, and when the report is missing, lacks the registers of a clock, has
+a line that cannot be read, or names a pin without a rising arrival. The
+SRAMs' skew is reported but not judged.
+
+The bounds stand in ``SKEW_BOUNDS_PS`` of ``scripts/flat_timing_summary.py``
+and are provisional until the plan derives them. ``clk`` in func has 60 ps,
+twice the 30 ps by which the sign-off clock check lets a port register stand
+off the mean arrival. ``pclk``, and both clocks in shift, have 1,000 ps,
+twice 5% of their 10 ns period.
+
+On runs a0-8 and a0-9, with the scripts of commit 47a5194, the registers'
+skew on ``clk`` is almost all the offset between the top and the
+partitions. Inside each instance it is 8.0 to 21.9 ps. Shift gives the same
+figures as func, because both modes clock the same trees. Delays are in ps,
+means for the instances.
+
+======  ========  =====  =========  ===============  ==========  =========
+Corner  clk skew  Top    cru_order  Slices           SRAM skew   pclk skew
+======  ========  =====  =========  ===============  ==========  =========
+SS      70.1      367.9  421.2      415.6 to 417.4   39.1        1.3
+TT      53.5      277.2  317.1      312.3 to 319.6   34.3        1.1
+FF      49.4      224.6  257.3      253.4 to 263.8   31.1        1.2
+======  ========  =====  =========  ===============  ==========  =========
+
+The partitions' registers are clocked 48 to 53 ps after the top's at SS and
+29 to 39 ps after them at FF, although the top's tree is built to meet the
+partitions' insertion delay. The cause was not traced. At SS the skew
+exceeds the 60 ps bound, so ``make flat-timing`` fails in func at SS and
+passes the other five runs. The 85 ``pclk`` registers all sit in the top.
+
 SLVT share
 ----------
 
@@ -94,18 +138,29 @@ checks fail on these inputs for the reason given.
 ===============================================  ====================================================
 Case                                             Seen to fail with
 ===============================================  ====================================================
-func at SS without the SPEF of ``u_slice2``      ``FAIL no_slice2_spef: 46086 loaded nets without
+func at SS without the SPEF of ``u_slice2``      ``FAIL no_slice2_spef: 45888 loaded nets without
                                                  parasitics``
-func at SS with ``clk`` at 614 ps                ``FAIL tight_clock: setup WNS -121.1 ps, TNS
-                                                 -281162.8 ps, 14181 endpoints``
+func at SS with ``clk`` at 614 ps                ``FAIL tight_clock: setup WNS -89.5 ps, TNS
+                                                 -225568.9 ps, 11290 endpoints``
 a top floorplan sum of another slice LEF view    ``FAIL layouts: the top was laid out on another
                                                  version of build/cru_slice/views/cru_slice.lef``
+func at SS with ``u_slice2/clk`` at 500 ps       ``FAIL late_slice2: clk skew 135.7 ps over 45246
+                                                 registers exceeds the bound of 60.0 ps``, and
+                                                 ``u_slice2`` at 500.0 ps in the report
+a latency report without the line of ``clk``     ``FAIL no_clk_latency: ... lacks the registers of
+                                                 clk``
+a latency report with an unread figure           ``FAIL unread_latency: unread line in ...:
+                                                 registers clk top 1289 --- 367.9 372.2 8.0``
 every LVT cell of the slice renamed to SLVT      ``cru_slice ... 100.0% FAIL``, ``cru whole ... 73.0%
                                                  FAIL``
 ===============================================  ====================================================
 
-The case lines are those of the last test run, on the partition layouts
-rebuilt after commit 9dba151.
+The case lines are those of the last test run, on runs a0-8 and a0-9. The
+case of ``u_slice2`` sets a clock latency of 500 ps on that pin in a copy of
+the SDC. The real skew at SS already exceeds the provisional bound, so the
+case also asks for that instance's row at 500.0 ps, which only the set
+latency gives. The unread figure is the least delay of the top's registers
+written as ``---``.
 
 Results
 -------
