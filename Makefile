@@ -115,17 +115,27 @@ test-floorplan-check: build/cru/3_place.odb tests/cases/floorplan_pin_in_band.tc
 	echo "floorplan check failed on the pin in the band, as it must"
 
 # Sign-off: every level rebuilt to its GDS, the whole sign-off run of each
-# level (the partitions first, since the top's run reads their verdicts),
-# recorded in runs/signoff.csv, and then the project's own checks. Every
-# part runs, and the target fails if any part fails.
-SIGNOFF_THREADS ?= 8
+# level (the partitions side by side, then the top, whose run reads their
+# verdicts), recorded in runs/signoff.csv, and then the project's own
+# checks. Every part runs, and the target fails if any part fails or a
+# level's verdict is other than SIGNOFF PASS.
+SIGNOFF_THREADS ?= 6
 OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift reset-x test-reset-x \
   flat-timing test-flat-timing slvt-share test-slvt-share
 .PHONY: signoff
 signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
-	@status=0; \
-	for level in $(LAYOUT_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	@mkdir -p build/signoff_logs; status=0; \
+	for level in $(PARTITIONS); do \
+	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record > build/signoff_logs/$$level.log 2>&1; \
+	    echo $$? > build/signoff_logs/$$level.status; } & \
+	done; wait; \
+	for level in $(PARTITIONS); do \
+	  echo "$$level: $$(tail -1 build/signoff_logs/$$level.log)"; \
+	  [ "$$(cat build/signoff_logs/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	  tail -1 build/signoff_logs/$$level.log | grep -q 'SIGNOFF PASS' || status=1; \
 	done; \
+	signoff run signoff/cru.toml -j $(SIGNOFF_THREADS) --record > build/signoff_logs/cru.log 2>&1 || status=1; \
+	echo "cru: $$(tail -1 build/signoff_logs/cru.log)"; \
+	tail -1 build/signoff_logs/cru.log | grep -q 'SIGNOFF PASS' || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status

@@ -265,7 +265,7 @@ Floorplan
 ---------
 
 The die is 290.615 x 464.984 um (135,131 um2), 1.6 times as tall as wide,
-with a 2 um core margin at the north and south. Each partition is sized to 62% utilization after
+with 2 um between the partitions and the north and south edges. Each partition is sized to 62% utilization after
 placement, cells and SRAMs together, so that repair, the clock tree and
 hold buffers fit without crowding the routes.
 
@@ -283,15 +283,28 @@ top region     136 x 123       149.592, 339.984     north-east corner, on the
 =============  ==============  ===================  ===========================
 
 The heights add up to 2 + 2 + 158 + 10 + 158 + 9.984 + 123 + 2 =
-464.984 um: 2 um are left under the south row, the south row channel is
-10 um and the north row channel 9.984 um. The widths need only 2 + 136 + 9 +
-136 + 2 = 285 um, so to keep the ratio of 1.6 the die's west and east
-margins are 4.592 and 5.023 um, and the core is the partitions' bounding
-box, with the 9 um central channel between the columns. The north channel and the west offset are
-whole numbers of M4, M5 and M6 track pitches, so the tracks of the
-partitions meet the top's. The central channel holds no cells beside
-``cru_order``, and neither does the north row channel under the partition's
-write-hazard pins, because both carry the wires of its east and south pins.
+464.984 um: 4 um lie under the south row, the south row channel is 10 um
+and the north row channel 9.984 um. The widths need only 136 + 9 + 136 =
+281 um, so to keep the ratio of 1.6 the die's west and east margins are
+4.592 and 5.023 um, with the 9 um central channel between the columns. The
+north channel and the west offset are whole numbers of M4, M5 and M6 track
+pitches, so the tracks of the partitions meet the top's. The central channel
+holds no cells beside ``cru_order``, and neither does the north row channel
+under the partition's write-hazard pins, because both carry the wires of its
+east and south pins.
+
+The core reaches within 0.54 um of the die edge, so the margins between the
+die pins and the partitions have rows. Rows come within 0.27 um of the
+partitions' north and south edges and 1.08 um of their east and west edges,
+and rows narrower than 14 um are dropped, except for the west margin beside
+``cru_order``, which gets 456 rows of 3.51 um with a tap each. Every top port
+whose buffer meets a partition pin has that buffer in the margin between its
+die pin and the partition edge that the pin faces, in pin order, as near the
+pin along the edge as the rows allow and spread over the margin's rows:
+1,192 check buffers west of ``cru_order``, 100 free-port buffers over it,
+1,440 AXI4 buffers under the south row and 52 scan and reset buffers by the
+east edge. The buffers are fixed before global placement and kept as they
+are.
 
 The check pins lie on the west edge of ``cru_order`` on M4 and M6, the free
 port on the north edge above it, APB on the north edge of the top region,
@@ -343,14 +356,36 @@ write-hazard ports 470 (they are registered at the top), and AXI4 330. In
 ``shift`` every port has 3,000 ps at the top and 6,000 ps at the partitions.
 Every constraint is listed with its reason in the constraints document.
 
-Partition inputs that are reached from die pins by bare wires, with no cell
-of the top on the way, also take part of the top's hold. The top launches
-them at the mean clock arrival of its own registers, and the launch and
-capture clocks of such a path get no reconvergence credit for their common
-tree, so ``cru_order`` gives its check capability, tag and id inputs a
-minimum input delay of -60 ps and ``chk_valid`` and the free port -30 ps,
-and the scan ports keep the hold budget of ``shift`` in every layout run.
-The AXI4 inputs of the slices keep a minimum of 0 ps for now.
+Partition inputs that are reached from die pins through one port buffer
+of the top also take part of the top's hold. The top launches them at the
+mean clock arrival of its own registers, and the launch and capture clocks
+of such a path get no reconvergence credit for their common tree. The top's
+tree clocks the partitions' flip-flops at that mean (section Clock balance),
+so what remains is the early derate on the partition's own tree, 5% of
+about 250 ps at FF, and the balance of up to 9 ps that the top leaves. ``cru_order`` therefore gives its check and
+free inputs, and the slice its AXI4 inputs, a minimum input delay of
+-25 ps. The outputs that leave through a top buffer keep a minimum output
+delay of 0 ps, because the buffer, at 8 ps or more at FF, covers the same
+balance on the way out. The scan ports keep the hold budget of ``shift`` in
+every layout run.
+
+Clock balance
+-------------
+
+The top's tree drives its own registers and the partitions' clock pins.
+Each partition's view gives, as its clock tree paths, the earliest and the
+latest clock arrival at its flip-flops after the pin, measured on the routed
+partition without derates: 210 to 229 ps in the slice and 205 to 227 ps in
+``cru_order`` at SS. The tree builder balances the top's registers against
+these, and after it the top delays each partition's clock pin by a chain of
+BUFx12f buffers, about 17 ps each at SS, while that brings the mean of the
+partition's flip-flops nearer to the mean of the top's registers at SS. This
+leaves at most half a buffer, about 9 ps, between the two. The flat timing check then measures the
+clock arrival at every register of all three levels at each corner and mode.
+The sign-off clocks check holds each level's port registers within 30 ps of
+their mean, so over the whole design the skew of ``clk`` in ``func`` is
+bounded at twice that, 60 ps, and ``make signoff`` fails above it. The
+10 ns clocks are bounded at 1,000 ps, 10% of their period.
 
 RTL freeze
 ----------

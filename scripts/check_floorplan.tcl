@@ -17,7 +17,11 @@ set top_layer(cru) M7
 set chain_clocks(cru_slice) {0 clk 1 clk 2 clk 3 clk 4 clk}
 set chain_clocks(cru_order) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk}
 set chain_clocks(cru) {0 clk 1 clk 2 pclk}
-set macro_keepout 1.0
+# cells keep this far from a macro, across its east and west edges and
+# across its north and south edges; the top's margin rows come nearer
+set macro_keepout(cru_slice) {1.0 1.0}
+set macro_keepout(cru_order) {1.0 1.0}
+set macro_keepout(cru) {0.5 0.25}
 # the slice's south edge is left to the AXI4 logic
 set slice_axi_band 30.0
 set max_channel 10.0
@@ -322,7 +326,6 @@ if {$level eq "cru"} {
   checked
   set problems {}
   set boxes {}
-  lassign $die_margin west_margin south_margin east_margin north_margin
   foreach inst $macros {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -336,9 +339,9 @@ if {$level eq "cru"} {
     if {[$inst getOrient] ne $want} {
       lappend problems "$name is [$inst getOrient]; a partition in the [expr {$west_half ? "west" : "east"}] column is $want"
     }
-    if {$master eq "cru_order" && (abs($x0 - $west_margin) > 0.01
-        || abs($y1 - ($die_height - $north_margin)) > 0.01)} {
-      lappend problems "cru_order is not in the north-west corner of the core"
+    lassign [lindex [partition_placements $master] 0] planned_name planned_x planned_y
+    if {$master eq "cru_order" && (abs($x0 - $planned_x) > 0.01 || abs($y0 - $planned_y) > 0.01)} {
+      lappend problems "cru_order is not at its planned place, $planned_x $planned_y"
     }
     lappend boxes [list $name $x0 $y0 $x1 $y1]
   }
@@ -386,10 +389,11 @@ checked
 set intruders {}
 foreach macro $macros {
   lassign [box_of $macro] x0 y0 x1 y1
-  set x0 [expr {$x0 - $macro_keepout}]
-  set y0 [expr {$y0 - $macro_keepout}]
-  set x1 [expr {$x1 + $macro_keepout}]
-  set y1 [expr {$y1 + $macro_keepout}]
+  lassign $macro_keepout($level) keepout_x keepout_y
+  set x0 [expr {$x0 - $keepout_x}]
+  set y0 [expr {$y0 - $keepout_y}]
+  set x1 [expr {$x1 + $keepout_x}]
+  set y1 [expr {$y1 + $keepout_y}]
   foreach inst $cells {
     if {![$inst isPlaced]} {
       continue
@@ -401,9 +405,9 @@ foreach macro $macros {
   }
 }
 if {[llength $intruders]} {
-  fail keepout "[llength $intruders] cells within $macro_keepout um of a macro, such as [lrange $intruders 0 2]"
+  fail keepout "[llength $intruders] cells within $macro_keepout($level) um of a macro, such as [lrange $intruders 0 2]"
 } else {
-  pass keepout "no cell within $macro_keepout um of a macro"
+  pass keepout "no cell within $macro_keepout($level) um of a macro (across east and west, north and south edges)"
 }
 set unplaced_cells 0
 foreach inst $cells {

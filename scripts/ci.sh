@@ -96,12 +96,15 @@ done
 start_step reset_x make reset-x
 start_step reset_x_fails make test-reset-x
 
-# layout of every level to its final DEF and GDS; the top reads the
-# partitions' routed views
+# layout of every level to its final DEF and GDS, the partitions side by
+# side; the top reads the partitions' routed views
+step layout_partitions make -j2 LAYOUT_THREADS="$jobs_threads" cru_slice-final cru_order-final
+step layout_cru make LAYOUT_THREADS="$jobs_threads" cru-final
+
+# constraints and taps on each placed level, beside the rest
 for level in cru_slice cru_order cru; do
-  step "layout_$level" make LAYOUT_THREADS="$jobs_threads" "$level-final"
+  start_step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/3_place.def" -j 2 --out "$log_dir/signoff_${level}_early"
 done
-finish_steps
 
 # the bump sites that sign-off feeds the top's grid at are those of the layout
 step bump_sites diff <(grep -v '^#' signoff/cru_bumps.toml) build/cru/bumps.toml
@@ -112,11 +115,6 @@ for level in cru_slice cru_order cru; do
   step "routed_$level" python3 scripts/check_routed.py "$level" "build/$level"
 done
 step routed_check_fails bash scripts/check_routed_fails.sh
-
-# constraints and taps on each placed level
-for level in cru_slice cru_order cru; do
-  signoff_step "early_$level" "signoff/$level.toml" --early "build/$level/3_place.def" -j "$jobs_threads" --out "$log_dir/signoff_${level}_early"
-done
 
 # equivalence of the last layout netlist of each level with the RTL, and the
 # check's own failing case
@@ -137,6 +135,9 @@ step slvt_share_fails make test-slvt-share
 # floorplan and scan targets, and the check's own failing case
 step floorplan_check make floorplan-check
 step floorplan_check_fails make test-floorplan-check
+
+# the bench, mutants, coverage and early runs started above
+finish_steps
 
 echo "ci: $listed listed misses"
 echo "$passed passed, $failed failed"

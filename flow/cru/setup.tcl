@@ -30,7 +30,7 @@ set global_route_slew_margin 20
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 25
-set clock_delay_cell BUFx2_ASAP7_75t_L
+set clock_delay_cell BUFx12f_ASAP7_75t_L
 set clock_balance_tolerance 5
 
 # timing repair

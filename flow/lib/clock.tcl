@@ -147,10 +147,12 @@ proc view_insertion {lib slew} {
   close $input
   set total 0.0
   foreach type {min max} {
-    if {![regexp "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \\{\\s*values\\(\"(\[^\"\]*)\"" $text -> template values]} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"}]
+    if {![regexp $pattern $text -> template values]} {
       error "$lib has no rising ${type}_clock_tree_path"
     }
-    if {![regexp "lu_table_template\\($template\\) \\{\[^\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> index]} {
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"}]
+    if {![regexp $pattern $text -> index]} {
       error "$lib has no template $template"
     }
     set index [split $index ,]
@@ -208,24 +210,33 @@ proc balance_partition_clocks {port buffer_cell tolerance} {
     }
     set lib $block_views([$master getName]).slow.lib
     set pin [get_pins [$inst getName]/$port]
-    set chain 0
+    set chain {}
     while {1} {
       set arrival [get_property $pin arrival_max_rise]
       set insertion [view_insertion $lib [get_property $pin slew_max_rise]]
       set late [expr {$top_mean - $arrival - $insertion}]
-      if {$late <= $tolerance || $chain >= 12} {
+      if {[llength $chain] && abs($late) > abs($before)} {
+        # the last buffer overshot by more than it gained
+        remove_buffers [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+        estimate_parasitics -placement
+        set late $before
         break
       }
-      lassign [[[block] findInst [$inst getName]] getLocation] x y
+      if {$late <= $tolerance || [llength $chain] >= 12} {
+        break
+      }
+      set before $late
       set iterm [$inst findITerm $port]
       lassign [$iterm getAvgXY] found pin_x pin_y
-      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
         -location [list [micron $pin_x] [micron $pin_y]] \
-        -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+        -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay]
+      lappend chain [get_full_name $buffer]
       estimate_parasitics -placement
-      incr chain
+      puts "clock: [$inst getName] pin at [format %.1f $arrival] ps, flip-flops [format %+.1f [expr {-$late}]] ps from the top's mean, delay buffer [lindex $chain end]"
     }
-    puts "clock: [$inst getName] $chain delay buffers, flip-flops [format %+.1f [expr {-$late}]] ps from the top's mean"
+    puts "clock: [$inst getName] [llength $chain] delay buffers, flip-flops [format %+.1f [expr {-$late}]] ps from the top's mean"
   }
   read_constraints
 }
