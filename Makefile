@@ -5,7 +5,7 @@ LAYOUT_LEVELS := cru_slice cru_order cru
 PARTITIONS := cru_slice cru_order
 
 -include tools/synth.mk tools/sim.mk tools/equiv.mk tools/scan.mk tools/flat.mk model/model.mk
-include tools/layout.mk
+include tools/layout.mk tools/handoff.mk
 
 .PHONY: all FORCE floorplan place floorplan-check test-floorplan-check
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco $(level)-final $(level)-check)
@@ -129,3 +129,138 @@ signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Hand-off
+# Each revision names its top level and its partitions' levels. The module of
+# a level is its name without the revision suffix, so the B0 slice level
+# cru_slice_b0 hands off cru_slice. The netlist and SPEF files are those of
+# the flat timing run, written from each level's final database.
+REVISIONS := A0 B0
+revision_top_A0 := cru
+revision_partitions_A0 := cru_order cru_slice
+revision_top_B0 := cru_b0
+revision_partitions_B0 := cru_order cru_slice_b0
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_FLAT_RUNS := func.slow func.typical func.fast shift.slow shift.fast
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+level_design = $(patsubst %_b0,%,$(1))
+revision_levels = $(revision_top_$(1)) $(revision_partitions_$(1))
+partition_modules = $(foreach level,$(revision_partitions_$(1)),$(call level_design,$(level)))
+handoff_scripts := flow/stages/handoff_abstract.tcl scripts/handoff_block.tcl scripts/handoff_flat.tcl \
+  scripts/handoff_gds.py scripts/handoff_manifest.py tests/cases/handoff_top.v
+
+.PHONY: handoff $(addprefix handoff-,$(REVISIONS)) test-handoff
+
+# levels that only a revision names get the netlist and SPEF rules too
+$(foreach level,$(filter-out $(LAYOUT_LEVELS),$(sort $(foreach revision,$(REVISIONS),$(call revision_levels,$(revision))))),\
+  $(eval $(call flat_parasitics,$(level))))
+
+# handoff_revision REVISION: the views of one revision, each read back once
+# by the tool that takes it, and the manifest written last
+define handoff_revision
+$(HANDOFF_DIR)/$(1)/manifest.rst: $(foreach level,$(call revision_levels,$(1)),build/$(level)/6_final.odb) .WAIT \
+  build/$(revision_top_$(1))/6_final.gds \
+  $(foreach level,$(call revision_levels,$(1)),build/$(level)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/6_final.$(corner).spef)) \
+  $(handoff_scripts)
+	@start=$$$$(date +%s); \
+	folder=$(HANDOFF_DIR)/$(1); work=$(HANDOFF_DIR)/work/$(1); design=$(call level_design,$(revision_top_$(1))); \
+	rm -rf $$$$folder $$$$work && mkdir -p $$$$folder $$$$work || exit 1; \
+	echo "hand-off $(1): databases"; \
+	sha256sum $(foreach level,$(call revision_levels,$(1)),build/$(level)/6_final.odb) > $$$$work/databases.sums || exit 1; \
+	for level in $(call revision_levels,$(1)); do \
+	  sha256sum --quiet -c $(FLAT_DIR)/$$$$level.layout.sums || { echo "build/$$$$level/6_final.v was written from another database"; exit 1; }; \
+	done; \
+	echo "hand-off $(1): GDS, netlists and SPEF"; \
+	cp build/$(revision_top_$(1))/6_final.gds $$$$folder/$$$$design.gds || exit 1; \
+	for level in $(call revision_levels,$(1)); do \
+	  module=$$$${level%_b0}; \
+	  cp build/$$$$level/6_final.v $$$$folder/$$$$module.v || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do cp build/$$$$level/6_final.$$$$corner.spef $$$$folder/$$$$module.$$$$corner.spef || exit 1; done; \
+	done; \
+	echo "hand-off $(1): abstract"; \
+	$(call run_handoff_abstract,$(revision_top_$(1)),$$$$folder,$$$$work/abstract.log) || { tail -30 $$$$work/abstract.log; exit 1; }; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "hand-off $(1): timing model at $$$$corner"; \
+	  $(call run_handoff_flat,model,$$$$design,$(call partition_modules,$(1)),func,$$$$corner,$$$$folder,$$$$work/model_$$$$corner.log,$(revision_top_$(1))) \
+	    || { tail -30 $$$$work/model_$$$$corner.log; exit 1; }; \
+	done; \
+	for mode in $(HANDOFF_MODES); do \
+	  echo "hand-off $(1): $$$$mode constraints"; \
+	  $(call run_handoff_flat,sdc,$$$$design,$(call partition_modules,$(1)),$$$$mode,slow,$$$$folder,$$$$work/sdc_$$$$mode.log,$(revision_top_$(1))) \
+	    || { tail -30 $$$$work/sdc_$$$$mode.log; exit 1; }; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "hand-off $(1): abstract and $$$$corner model on the small top"; \
+	  $(call run_handoff_block,$$$$design,$$$$corner,$$$$folder,$$$$work/block_$$$$corner.log) \
+	    || { tail -30 $$$$work/block_$$$$corner.log; exit 1; }; \
+	done; \
+	for run in $(HANDOFF_FLAT_RUNS); do \
+	  echo "hand-off $(1): netlists, SPEF and SDC flat, $$$$run"; \
+	  $(call run_handoff_flat,check,$$$$design,$(call partition_modules,$(1)),$$$${run%.*},$$$${run#*.},$$$$folder,$$$$work/flat_$$$$run.log) \
+	    || { tail -30 $$$$work/flat_$$$$run.log; exit 1; }; \
+	done; \
+	for mode in $(HANDOFF_MODES); do \
+	  written=$$$$(grep "^timing $$$$mode slow: " $$$$work/sdc_$$$$mode.log); \
+	  read=$$$$(grep "^timing $$$$mode slow: " $$$$work/flat_$$$$mode.slow.log); \
+	  if [ -z "$$$$written" ] || [ "$$$$written" != "$$$$read" ]; then \
+	    echo "the written $$$$mode SDC times the block otherwise than the level's own constraints"; \
+	    echo "own:     $$$$written"; echo "written: $$$$read"; exit 1; \
+	  fi; \
+	  echo "PASS $$$$design $$$$mode SDC, flat at slow as the level's own: $$$${read#timing $$$$mode slow: }" \
+	    > $$$$work/sdc_$$$$mode.check; \
+	done; \
+	echo "hand-off $(1): GDS"; \
+	$(HANDOFF_PYTHON) scripts/handoff_gds.py $$$$folder/$$$$design.gds --design $$$$design --netlist $$$$folder/$$$$design.v \
+	  --lef $$$$folder/$$$$design.lef $(addprefix --partition ,$(call partition_modules,$(1))) \
+	  > $$$$work/gds.log 2>&1 || { tail -30 $$$$work/gds.log; exit 1; }; \
+	sha256sum --quiet -c $$$$work/databases.sums || { echo "a database changed while the hand-off was written"; exit 1; }; \
+	python3 scripts/handoff_manifest.py $$$$folder --revision $(1) --design $$$$design --top-level $(revision_top_$(1)) \
+	  $(foreach level,$(revision_partitions_$(1)),--partition $(level):$(call level_design,$(level))) \
+	  --databases $$$$work/databases.sums \
+	  $$$$(for log in $$$$work/sdc_*.check $$$$work/block_*.log $$$$work/flat_*.log $$$$work/gds.log; do echo --readback $$$$log; done) \
+	  || exit 1; \
+	grep -h '^PASS' $$$$work/*.check $$$$work/block_*.log $$$$work/flat_*.log $$$$work/gds.log; \
+	echo "hand-off $(1): $$$$(( $$$$(date +%s) - start )) s"
+
+handoff-$(1): $(HANDOFF_DIR)/$(1)/manifest.rst
+endef
+$(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+handoff: $(addprefix handoff-,$(REVISIONS))
+
+# The read-back checks must fail on an abstract without the pin chk0_valid,
+# a func SDC that names the port apb_pselx, a slice SPEF with one net and
+# a GDS whose slice cell is empty. Each case is a copy of the A0 hand-off
+# with one file replaced.
+test-handoff: $(HANDOFF_DIR)/A0/manifest.rst tests/cases/handoff_gds_empty_cell.py
+	@cases=$(HANDOFF_DIR)/cases/readback; status=0; \
+	rm -rf $$cases && mkdir -p $$cases || exit 1; \
+	for case in no_pin bad_port no_slice_nets; do cp -al $(HANDOFF_DIR)/A0 $$cases/$$case || exit 1; done; \
+	rm $$cases/no_pin/cru.lef; \
+	awk '/^  PIN chk0_valid$$/ { skip = 1 } !skip { print } /^  END chk0_valid$$/ { skip = 0 }' \
+	  $(HANDOFF_DIR)/A0/cru.lef > $$cases/no_pin/cru.lef; \
+	if $(call run_handoff_block,cru,slow,$$cases/no_pin,$$cases/no_pin.log); then \
+	  echo "the abstract check passed an abstract without chk0_valid"; status=1; fi; \
+	grep '^FAIL pins: 0 only in the abstract .*, 1 only in the model (chk0_valid)' $$cases/no_pin.log || status=1; \
+	rm $$cases/bad_port/cru.func.sdc; \
+	sed 's/get_ports {apb_psel}/get_ports {apb_pselx}/' $(HANDOFF_DIR)/A0/cru.func.sdc > $$cases/bad_port/cru.func.sdc; \
+	if $(call run_handoff_flat,check,cru,cru_order cru_slice,func,slow,$$cases/bad_port,$$cases/bad_port.log); then \
+	  echo "the flat check passed an SDC that names a port that does not exist"; status=1; fi; \
+	grep -q "port 'apb_pselx' not found" $$cases/bad_port.log || status=1; \
+	rm $$cases/no_slice_nets/cru_slice.slow.spef; \
+	awk '/^\*D_NET/ { nets++ } nets <= 1 { print } nets == 1 && /^\*END/ { exit }' \
+	  $(HANDOFF_DIR)/A0/cru_slice.slow.spef > $$cases/no_slice_nets/cru_slice.slow.spef; \
+	if $(call run_handoff_flat,check,cru,cru_order cru_slice,func,slow,$$cases/no_slice_nets,$$cases/no_slice_nets.log); then \
+	  echo "the flat check passed a slice SPEF with one net"; status=1; fi; \
+	grep '^FAIL [0-9]* loaded drivers have no or partial parasitics' $$cases/no_slice_nets.log || status=1; \
+	$(HANDOFF_PYTHON) tests/cases/handoff_gds_empty_cell.py $(HANDOFF_DIR)/A0/cru.gds $$cases/empty_slice.gds --cell cru_slice || exit 1; \
+	if $(HANDOFF_PYTHON) scripts/handoff_gds.py $$cases/empty_slice.gds --design cru --netlist $(HANDOFF_DIR)/A0/cru.v \
+	  --lef $(HANDOFF_DIR)/A0/cru.lef --partition cru_order --partition cru_slice > $$cases/empty_slice.log 2>&1; then \
+	  echo "the GDS check passed a GDS with an empty slice"; status=1; fi; \
+	grep '^FAIL cell cru_slice holds no layout' $$cases/empty_slice.log || status=1; \
+	rm -f $$cases/empty_slice.gds; \
+	if [ $$status = 0 ]; then echo "the read-back checks failed on the four broken copies, as they must"; fi; \
+	exit $$status
+
