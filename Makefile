@@ -151,7 +151,7 @@ partition_modules = $(foreach level,$(revision_partitions_$(1)),$(call level_des
 handoff_scripts := flow/stages/handoff_abstract.tcl scripts/handoff_block.tcl scripts/handoff_flat.tcl \
   scripts/handoff_gds.py scripts/handoff_manifest.py tests/cases/handoff_top.v
 
-.PHONY: handoff $(addprefix handoff-,$(REVISIONS)) test-handoff
+.PHONY: handoff $(addprefix handoff-,$(REVISIONS)) test-handoff compare-pins test-compare-pins
 
 # levels that only a revision names get the netlist and SPEF rules too
 $(foreach level,$(filter-out $(LAYOUT_LEVELS),$(sort $(foreach revision,$(REVISIONS),$(call revision_levels,$(revision))))),\
@@ -264,3 +264,40 @@ test-handoff: $(HANDOFF_DIR)/A0/manifest.rst tests/cases/handoff_gds_empty_cell.
 	if [ $$status = 0 ]; then echo "the read-back checks failed on the four broken copies, as they must"; fi; \
 	exit $$status
 
+# Pins of the two revisions, from their final DEFs and the hand-off
+# abstracts. It fails while either revision is missing.
+compare-pins: build/$(revision_top_A0)/6_final.def build/$(revision_top_B0)/6_final.def \
+  $(HANDOFF_DIR)/A0/manifest.rst $(HANDOFF_DIR)/B0/manifest.rst scripts/compare_pins.py
+	python3 scripts/compare_pins.py --design $(call level_design,$(revision_top_A0)) \
+	  --base-def build/$(revision_top_A0)/6_final.def --base-lef $(HANDOFF_DIR)/A0/$(call level_design,$(revision_top_A0)).lef \
+	  --reduced-def build/$(revision_top_B0)/6_final.def --reduced-lef $(HANDOFF_DIR)/B0/$(call level_design,$(revision_top_B0)).lef
+
+# The comparison must pass a reduced copy of the A0 pins made as the
+# specification asks, and fail on a copy with one west pin moved by a track
+# and on one with two neighbouring south pins exchanged.
+test-compare-pins: build/cru/6_final.def $(HANDOFF_DIR)/A0/manifest.rst scripts/compare_pins.py tests/cases/reduced_pins.py
+	@cases=$(HANDOFF_DIR)/cases/pins; status=0; \
+	rm -rf $$cases || exit 1; \
+	for case in good west_track south_swap; do \
+	  mkdir -p $$cases/$$case && python3 tests/cases/reduced_pins.py --case $$case --def build/cru/6_final.def \
+	    --lef $(HANDOFF_DIR)/A0/cru.lef --out-def $$cases/$$case/cru.def --out-lef $$cases/$$case/cru.lef \
+	    > $$cases/$$case.made || { cat $$cases/$$case.made; exit 1; }; \
+	  python3 scripts/compare_pins.py --base-def build/cru/6_final.def --base-lef $(HANDOFF_DIR)/A0/cru.lef \
+	    --reduced-def $$cases/$$case/cru.def --reduced-lef $$cases/$$case/cru.lef > $$cases/$$case.log; \
+	  echo $$? > $$cases/$$case.status; \
+	done; \
+	if [ "$$(cat $$cases/good.status)" != 0 ] || ! grep -q '^PINS MATCH' $$cases/good.log; then \
+	  cat $$cases/good.log; echo "the comparison failed on the good reduced copy"; status=1; fi; \
+	if [ "$$(cat $$cases/west_track.status)" != 1 ]; then echo "the comparison passed a west pin moved by a track"; status=1; fi; \
+	grep '^FAIL DEF west: ' $$cases/west_track.log || status=1; \
+	grep '^FAIL LEF west: ' $$cases/west_track.log || status=1; \
+	[ "$$(grep -c '^FAIL' $$cases/west_track.log)" = 2 ] || { echo "the moved west pin failed other checks too"; status=1; }; \
+	if [ "$$(cat $$cases/south_swap.status)" != 1 ]; then echo "the comparison passed two exchanged south pins"; status=1; fi; \
+	for kind in DEF LEF; do \
+	  grep "^FAIL $$kind south: " $$cases/south_swap.log || status=1; \
+	  grep "^FAIL $$kind south order: " $$cases/south_swap.log || status=1; \
+	done; \
+	[ "$$(grep -c '^FAIL' $$cases/south_swap.log)" = 4 ] || { echo "the exchanged south pins failed other checks too"; status=1; }; \
+	rm -f $$cases/*/cru.def; \
+	if [ $$status = 0 ]; then echo "the pin comparison passed the good copy and failed on both broken ones, as it must"; fi; \
+	exit $$status
