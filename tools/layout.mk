@@ -8,6 +8,15 @@ run_layout = LEVEL=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/
 run_views = LEVEL=$(1) CORNER=$(2) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/stages/6_views.tcl \
   > build/$(1)/6_views_$(2).log 2>&1 || { tail -30 build/$(1)/6_views_$(2).log; exit 1; }
 
+# run_extraction LEVEL: the parasitics of the final DEF, extracted by OpenROAD
+run_extraction = LEVEL=$(1) openroad -no_splash -exit flow/stages/6_extract.tcl \
+  > build/$(1)/6_extract.log 2>&1 || { tail -30 build/$(1)/6_extract.log; exit 1; }
+
+# run_report_case LEVEL,FOLDER: the last report on the layout and parasitics
+# in FOLDER
+run_report_case = LEVEL=$(1) BUILD_DIR=$(2) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/stages/6_report.tcl \
+  > $(2)/6_report.log 2>&1
+
 # run_gds LEVEL: the final GDS, merged by KLayout from the final DEF and the
 # cells' own GDS
 run_gds = LEVEL=$(1) tclsh flow/stages/6_gds.tcl > build/$(1)/6_gds.log 2>&1 || { tail -30 build/$(1)/6_gds.log; exit 1; }
