@@ -59,6 +59,17 @@ proc read_constraints {} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 }
 
+# The SDC measures the port budgets from the register nearest the mean clock
+# arrival, which it looks up as it is read. A stage that loads a database
+# reads it before any wire is estimated or extracted, and then picks the
+# register by bare pin latencies (3.5 ps early on cru_order's routed tree at
+# the slow corner), so the routed stages read the SDC again on their wires.
+proc read_port_budgets {} {
+  global sdc_file
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 proc load_netlist {} {
   global netlist_file design
   read_libraries slow

@@ -16,6 +16,7 @@ if {[info exists layer_adjustments]} {
 # global route
 route_globally 5_1_grt_first
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage 5_1_grt_first
 
 # repair on the routed wires

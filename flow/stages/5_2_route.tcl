@@ -39,5 +39,6 @@ report_route_drc 5_2_route_check $check_drc_file
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_port_budgets
 report_stage 5_2_route
 save_stage 5_2_route 1

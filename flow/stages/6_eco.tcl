@@ -9,6 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 regexp {^(M\d+)-(M\d+)$} $signal_layers -> bottom_layer top_layer
 
 # repairs on the routed layout
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_port_budgets
 source $flow_dir/$level/eco.tcl
 
 # whole layout checked again

@@ -13,5 +13,6 @@ check_placement -verbose
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_port_budgets
 report_stage 6_final
 save_stage 6_final 1
