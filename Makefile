@@ -7,7 +7,7 @@ PARTITIONS := cru_slice cru_order
 -include tools/synth.mk tools/sim.mk tools/equiv.mk tools/scan.mk tools/flat.mk model/model.mk
 include tools/layout.mk
 
-.PHONY: all FORCE floorplan place floorplan-check test-floorplan-check
+.PHONY: all FORCE floorplan place floorplan-check test-floorplan-check test-final-report
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco $(level)-final $(level)-check)
 
 all: place floorplan-check test-floorplan-check
@@ -65,13 +65,20 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/6_final.def flow/stage
 
 build/$(1)/3_place.def: build/$(1)/3_place.odb
 
+# The last report times the final layout on the parasitics of its DEF.
+build/$(1)/6_final.spef: build/$(1)/6_final.def flow/stages/6_extract.tcl
+	$$(call run_extraction,$(1))
+
+build/$(1)/reports/6_report.summary: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/stages/6_report.tcl $(call level_flow,$(1))
+	$$(call run_layout,$(1),6_report)
+
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb runs/$(1)_place.png
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_2_route.odb
 $(1)-eco: build/$(1)/6_eco.odb
-$(1)-final: build/$(1)/6_final.gds $(if $(filter $(1),$(PARTITIONS)),build/$(1)/views/$(1).lef)
+$(1)-final: build/$(1)/6_final.gds build/$(1)/reports/6_report.summary $(if $(filter $(1),$(PARTITIONS)),build/$(1)/views/$(1).lef)
 
 runs/$(1)_place.png: build/$(1)/3_place.odb flow/stages/picture.tcl
 	BLOCK_LEFS="$(filter %.lef,$(call block_views,$(1)))" $$(call run_picture,build/$(1)/3_place.def,$$@,build/$(1)/picture.log)
@@ -113,6 +120,17 @@ test-floorplan-check: build/cru/3_place.odb tests/cases/floorplan_pin_in_band.tc
 	grep '^FAIL band: 1 north, west or east pins' build/cru/cases/pin_in_band.log
 	grep -c '^FAIL' build/cru/cases/pin_in_band.log | grep -qx 1 || { echo "the case failed for other reasons too"; exit 1; }
 	echo "floorplan check failed on the pin in the band, as it must"
+
+# The last report must stop on parasitics that leave out one routed net of
+# cru_order.
+test-final-report: build/cru_order/6_final.odb build/cru_order/6_final.spef tests/cases/spef_without_net.awk flow/stages/6_report.tcl flow/lib/report.tcl
+	mkdir -p build/cru_order/cases/report
+	ln -sf $(abspath build/cru_order/6_final.odb) build/cru_order/cases/report/6_final.odb
+	awk -v net='chk_cap[85]' -f tests/cases/spef_without_net.awk build/cru_order/6_final.spef > build/cru_order/cases/report/6_final.spef
+	if $(call run_report_case,cru_order,build/cru_order/cases/report); then \
+	  echo "the last report passed parasitics without chk_cap[85]"; exit 1; fi
+	grep 'routed nets without parasitics: 1, such as chk_cap\[85\]' build/cru_order/cases/report/6_report.log
+	echo "the last report stopped on the missing net, as it must"
 
 # Sign-off: every level rebuilt to its GDS, the whole sign-off run of each
 # level (the partitions first, since the top's run reads their verdicts),

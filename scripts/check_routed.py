@@ -115,7 +115,7 @@ def main():
     level = sys.argv[1]
     folder = Path(sys.argv[2])
     problems = []
-    summary = folder / "reports" / "6_final.summary"
+    summary = folder / "reports" / "6_report.summary"
     check_slack(read_summary(summary, problems), summary, problems)
     check_drc(folder / "reports" / "6_eco_check.drc", problems)
     macros = check_def(folder / "6_final.def", problems)

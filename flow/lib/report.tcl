@@ -146,3 +146,40 @@ proc report_route_drc {name drc_file} {
   close $summary
   puts "drc_violations $violations"
 }
+
+# A net that a parasitics file leaves out is timed as a bare pin, so the
+# stage stops at every routed net without parasitics. Drivers without a net
+# or without a wire (unread inputs, unloaded outputs) pass.
+proc check_parasitics {} {
+  tee -variable text -quiet {report_parasitic_annotation -report_unannotated}
+  set missing {}
+  foreach line [split $text \n] {
+    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      error "unread line of the annotation report: $line"
+    }
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+      error "the annotation report names $name, which is no pin or port"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net] || $net eq "NULL"} {
+      continue
+    }
+    set wired [[block] findNet [get_full_name $net]]
+    if {$wired eq "NULL"} {
+      error "net [get_full_name $net] of $name is not in the layout"
+    }
+    if {[$wired getWire] ne "NULL"} {
+      lappend missing [get_full_name $net]
+    }
+  }
+  if {[llength $missing]} {
+    error "routed nets without parasitics: [llength $missing], such as [join [lrange $missing 0 4] {, }]"
+  }
+}

@@ -8,7 +8,7 @@ from pathlib import Path
 source = Path(sys.argv[1])
 target = Path(sys.argv[2])
 (target / "reports").mkdir(parents=True, exist_ok=True)
-for name in ("6_final.summary", "6_eco_check.drc"):
+for name in ("6_report.summary", "6_eco_check.drc"):
     shutil.copy(source / "reports" / name, target / "reports" / name)
 
 layout = (source / "6_final.def").read_text()
