@@ -31,9 +31,10 @@ set clock_skew_limit 25
 # timing repair
 set timing_corners {slow fast}
 set hold_margin 10
-# Sign-off read cru_order's routed setup 3.3 ps worse than the flow's own
-# extraction did, so the routed repair aims 5 ps above zero.
-set setup_margin 5
+# The router's extraction read single routed paths of cru_order up to
+# 3.3 ps faster than the final extraction of the same layout did, so the
+# routed repair aims 3.5 ps above zero.
+set setup_margin 3.5
 
 # global routing
 set routing_adjustment 0.10
