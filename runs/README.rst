@@ -100,7 +100,9 @@ a0-1 is made at commit 9dba151, and a0-2 at 96ca850 (slice) and 096d105
 top runs at commits 367becd to 2d47e8e, whose global routes were 1 to 7
 tracks over. Runs a0-4 are made at 2d47e8e, a0-5 at 1499bec, a0-6 at
 1117204, a0-7 at d609ebe and a0-8 at e90ee4c; run a0-9 is cru_order laid out
-at e90ee4c with the views of 5eff603, and the top at 5eff603.
+at e90ee4c with the views of 5eff603, and the top at 5eff603. Flow and
+sign-off setup of cru_order compares the flow's timing of runs a0-8 and a0-9
+with sign-off's.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not

@@ -80,7 +80,10 @@ Setup margin
 Sign-off read ``cru_order``'s setup at SS as -2.8 ps on the lane counters
 (signoff-order-4, run a0-6) where the flow's own extraction read +0.5 ps.
 The routed repair of every level now aims 5 ps above zero, and run a0-9
-reads +1.0 ps at sign-off.
+reads +1.0 ps at sign-off. The record Flow and sign-off setup of
+``cru_order`` traces the gap to the register that the SDC took as the port
+budgets' reference before the wires were extracted and to the router's own
+extraction, and the repair now aims 3.5 ps above zero.
 
 Flat timing
 -----------
