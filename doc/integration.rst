@@ -1,0 +1,578 @@
+Ingham-CRU integration
+======================
+
+Ingham-CRU is handed to the chip as one hard block, ``cru``, in two
+revisions of the same frozen RTL. A0 is laid out on the base outline and B0
+on the same outline without its southern band, for the B0 stepping in which
+the system cache to the south grows. The block contains the check-and-order
+partition ``cru_order`` (instance ``u_order``), four placements of the slice
+``cru_slice`` (``u_slice0`` to ``u_slice3``) and 24 SRAM macros inside the
+slices. Its signals route up to M7, and it takes its supply on M9 from the
+processor's bump array. Every port and register is given in the interface
+document, and the port budgets in the constraints document, section "Top
+port budgets".
+
+Each figure names the run that made it. Layout runs are rows of the table
+in Layout runs, whole sign-off runs are listed in A0 outline and second
+sign-off round with their figures in ``runs/signoff.csv``, and flat timing
+is the check described in Flat timing and SLVT share. Run a0-10 is the
+present A0 layout of all three levels, with the top's port buffers in the
+die margins. Its slice has the same final DEF as run a0-8. B0 is not laid
+out yet, and its figures read "not yet run".
+
+Outlines
+--------
+
+The chip's frame is that of A0. B0 is as wide as A0, its west, north and
+east edges lie on those of A0, and it gives up the southern 18.624 um of
+A0. That is 97 steps of 0.192 um, the shortest length that is a whole
+number of both the M4 and the M6 track pitch, rounded up from the
+specification's 4% of the height (18.599 um), so the horizontal tracks of
+the kept die stay where A0 has them. B0's origin therefore lies 18.624 um
+above A0's, and a point at (x, y) in B0's own frame lies at
+(x, y + 18.624) in the chip's frame.
+
+========  =================  ==========  ==================  ==========
+Revision  Die (um)           Area (um2)  Origin in the chip  Top level
+========  =================  ==========  ==================  ==========
+A0        290.615 x 464.984  135,131     0, 0                ``cru``
+B0        290.615 x 446.360  129,719     0, 18.624           ``cru_b0``
+========  =================  ==========  ==================  ==========
+
+The partitions are placed as follows, each revision in its own frame. The
+A0 places are those of the floorplan in ``flow/lib/die_plan.tcl``. The B0
+places are planned and not yet laid out.
+
+============  ===========================  ===============================  ===========
+Instance      A0 size, lower left (um)     B0 size, lower left (um)         Orientation
+============  ===========================  ===============================  ===========
+``u_order``   136 x 123, 4.592, 339.984    136 x 123, 4.592, 321.360        R0
+top region    136 x 123, 149.592, 339.984  136 x 123, 149.592, 321.360
+``u_slice0``  136 x 158, 4.592, 172        136 x 150.672, 4.592, 160.704    R0
+``u_slice1``  136 x 158, 149.592, 172      136 x 150.672, 149.592, 160.704  MY
+``u_slice2``  136 x 158, 4.592, 4          136 x 150.672, 4.592, 4.032      R0
+``u_slice3``  136 x 158, 149.592, 4        136 x 150.672, 149.592, 4.032    MY
+============  ===========================  ===============================  ===========
+
+``cru_order`` and the top region keep their places in the chip. B0 places
+the same ``cru_order`` layout, and a slice rebuilt 7.328 um shorter from
+the A0 slice's netlist (level ``cru_slice_b0``, module ``cru_slice``).
+
+Pins
+----
+
+The block has 2,962 pins: 179 on the north edge, 1,192 on the west edge,
+63 on the east edge, 1,526 on the south edge and the two supply pins.
+They were counted on the final DEF of run a0-10, with the reader of the pin
+comparison, and equal those of the A0 hand-off abstract of run a0-9. Spans
+are given in the chip's frame for A0. Signal pins are 0.024 x 0.084 um on M5, 0.084 x
+0.024 um on M4, 0.070 x 0.032 um on M6 and 0.032 x 0.070 um on M7.
+
+=============================  =====  ======  =====  ===================================
+Ports                          Edge   Layers  Pins   Span along the edge (um)
+=============================  =====  ======  =====  ===================================
+``chk0_`` to ``chk7_``         west   M4, M6  1,192  y 341.568 to 461.408, 149 pins a
+                                                     port, ``chk0_`` northmost
+``free_``                      north  M5      100    x 52.800 to 92.424
+``apb_``                       north  M5      79     x 209.856 to 249.336
+``axi0_``, ``axi1_``           south  M7      720    x 20.864 to 124.320 and 165.888 to
+                                                     269.280
+``axi2_``, ``axi3_``           south  M5      720    x 20.880 to 124.296 and 165.888 to
+                                                     269.304
+``whz0_``, ``whz1_``           south  M5      86     x 141.168 to 149.448
+``scan_in``                    east   M4, M6  29     y 404.928 to 441.864
+``rst_n``, ``clk``,            east   M4, M6  5      y 398.400 to 404.576, in this order
+``scan_en``, ``pclk``,                               from north to south
+``presetn``
+``scan_out``                   east   M4, M6  29     y 361.104 to 398.040
+``VDD``, ``VSS``               none   M9      2      28 straps each, see Power
+=============================  =====  ======  =====  ===================================
+
+The AXI4 pins of each slice lie under that slice. The north row's buses run
+south over the south row on M7, so ``axi0_`` and ``axi1_`` lie on M7 and
+``axi2_`` and ``axi3_`` on M5 under the same x range.
+
+In B0 every north, west and east pin keeps its position, layer and shape in
+the chip's frame. Every south pin keeps its x, layer, shape and order and
+moves 18.624 um north with the edge, so it keeps its distance from the
+south edge. No north, west or east pin of A0 lies in the band (the lowest,
+``chk7_``, starts at y 341.568 um), and the floorplan check fails a pin
+there.
+
+Port buffers
+~~~~~~~~~~~~
+
+The top's ports are buffered ahead of global placement (``buffer_ports``
+inserted 1,916 input and 1,035 output buffers in run a0-10). The 2,784
+buffers that stand between a die pin and a partition pin are placed in the
+margin between the pin and the partition edge that it faces, in pin order,
+and fixed before global placement:
+
+=====  ========  ============================================
+Edge   Buffers   Margin
+=====  ========  ============================================
+west   1,192     west of ``cru_order``, 456 rows of 3.51 um
+north  100       over ``cru_order``
+south  1,440     under the south row of slices
+east   52        by the east edge
+=====  ========  ============================================
+
+The other port buffers are placed with the top's logic.
+
+Clocks and resets
+-----------------
+
+=========  ==========  ==========  ========  =====================================
+Clock      ``func``    ``shift``   Pin       Sinks
+=========  ==========  ==========  ========  =====================================
+``clk``    714 ps      10 ns       east, M4  45,246 registers and 24 SRAMs
+``pclk``   10 ns       10 ns       east, M4  85 registers, all in the top
+=========  ==========  ==========  ========  =====================================
+
+The clocks are asynchronous to each other. The sinks are counted by flat
+timing on run a0-10.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Flat timing on run a0-10 gives the insertion delay from the die's clock pin
+through the trees of all three levels to every register and SRAM clock pin,
+at the midpoint of its early and late arrival, so the 5% derates cancel.
+The modes give the same figures. Delays are in ps.
+
+======  ===========================  =====  =====  ===========  ===========  =============  ============
+Corner  ``clk`` registers, mean      Skew   Top    ``u_order``  Slices       SRAMs, mean    ``pclk``,
+        (least to largest)                                                   (skew)         mean (skew)
+======  ===========================  =====  =====  ===========  ===========  =============  ============
+SS      411.0 (401.1 to 427.1)       26.1   411.1  407.6        408.2 to     430.0 (45.2)   101.3 (2.7)
+                                                                416.2
+TT      311.4 (300.1 to 321.5)       21.4   308.0  306.3        311.5 to     326.6 (29.3)   75.4 (2.5)
+                                                                313.8
+FF      254.3 (241.1 to 265.4)       24.3   248.0  248.4        252.8 to     267.1 (26.4)   60.8 (2.5)
+                                                                258.5
+======  ===========================  =====  =====  ===========  ===========  =============  ============
+
+The top's clock tree drives its own registers and the partitions' clock
+pins. The tree builder balances the top's registers against the
+partitions' measured clock arrival, and each partition's clock pin is then
+delayed by a chain of BUFx12f buffers until the mean of its flip-flops lies
+within half a buffer (about 9 ps at SS) of the top's mean. The scheme and
+its bounds are given in the design specification, section "Clock balance".
+``make signoff`` fails when the skew of ``clk`` over all registers in
+``func`` exceeds 60 ps. The timing models carry the insertion delay as the
+clock tree path of each clock pin, so the chip's tree builder can balance
+the block's pins against its own sinks.
+
+Resets
+~~~~~~
+
+=============  ==============================  ==================================
+Reset          Minimum low time                Clears
+=============  ==============================  ==================================
+``rst_n``      64 ``clk`` cycles and four      every check, free, pending range,
+               ``pclk`` cycles                 cache line, miss, writeback,
+                                               counter and configuration
+                                               register, and the AXI4
+                                               interfaces (their ARESETn)
+``presetn``    four ``pclk`` cycles and four   the APB side of the bridge only
+               ``clk`` cycles
+=============  ==============================  ==================================
+
+These are the rules of the interface document, section "Reset lengths".
+Both resets are asserted asynchronously, may be asserted at any time, alone
+or together, and each is released through a synchronizer in its own
+domain. While the main domain is in reset no traffic port is ready and
+every APB access ends with PSLVERR. After a main reset the enable bit is 0,
+so the traffic ports stay not ready until software has programmed the
+region and the tag storage and set the enable. The APB manager that
+configures the block must therefore not depend on its check, free or
+write-hazard ports. In ``shift`` both resets must be held inactive.
+
+Timing budgets and models
+-------------------------
+
+The top's port budgets are those of the constraints document, section "Top
+port budgets", with every input driven by BUFx4_ASAP7_75t_L and every
+output loaded with 5 fF. Each budget counts from the mean clock arrival at
+the block's registers, not from the clock pin, so at SS it lies 411 ps
+after the edge at the ``clk`` pin (flat timing on run a0-10). A check input
+may thus change at most 330 ps after the clock edge as the registers see
+it. The minimum input and output delays are 0 ps against the same
+reference. Inside the block the cycle is shared between the levels as the
+design specification, section "Timing budgets", gives.
+
+The timing models are written from the block timed flat, with the three
+netlists linked and each level's extracted parasitics read, one session for
+each corner. Their arcs therefore run from the die pins, and they count
+the clock tree from the clock pin, as ordinary block models do. The
+partitions' own views are not used for them (see Hand-off views). The
+hand-off SDC sets the port budgets against the register whose clock arrival
+lies nearest the mean over all registers of the block at SS, and that
+register serves every corner. Flat timing of run a0-10 passes every mode
+and corner, with setup +9.5 ps at SS and hold +11.6 ps at FF, both in
+``func``.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's only supply pins. Each is 28 straps of
+1.8 um on M9, running from y 0.531 to 464.679 um in A0, VDD at x 9.408 um
+and every 10 um after it, VSS 5 um east of each VDD strap. The top's M8
+straps cross them at the same pitches, and the partitions' M6 straps meet
+the top's M7 straps, which feed the mesh.
+
+The block takes its supply from the processor's bump array. Each rail's
+bumps lie on a 50 um grid centred on the die, VSS half a pitch off VDD in
+both directions, and every bump lands on an M9 strap of its own net. The
+top's floorplan writes the sites to ``build/cru/bumps.toml``, and
+``signoff/cru_bumps.toml`` is a generated copy of that file, which CI
+compares with the layout's. In A0 there are 54 VDD sites at x 20.308 +
+50i um (i from 0 to 5) and y 19.992 + 50j um (j from 0 to 8), and 45 VSS
+sites at x 45.308 + 50i um (i from 0 to 4) and y 44.992 + 50j um (j from 0
+to 8). Sign-off takes these sites as the ideal supply points of the drop
+analysis.
+
+The specification's 3% static drop on each rail is shared out as 2% for
+the top and 1% for each partition, since the drops of the levels add. The
+specification assumes 3.0 mW for each 256x128 SRAM and 1.8 mW for each
+256x64 SRAM. Sign-off counts each SRAM at its Liberty power plus these
+figures, 6.9 mW and 5.7 mW, so the drop is judged at more SRAM power than
+the specification assumes (Power grid and slice clock slew).
+
+==============  ======  ======  ======  ===============
+Level           Limit   VDD     VSS     Run
+==============  ======  ======  ======  ===============
+``cru_slice``   1%      0.78%   0.46%   signoff-slice-4
+``cru_order``   1%      0.44%   0.43%   signoff-order-5
+``cru``         2%      1.36%   1.30%   signoff-top-2
+==============  ======  ======  ======  ===============
+
+The worst sum, the top's VDD drop and a slice's, is 2.14% of the 3%
+(signoff-top-2 and signoff-slice-4).
+
+The power of the block is taken by sign-off on the bench's workload run
+(``+test=workload``, 4,993 ns with ``clk`` at 714 ps), in ``func`` at the
+typical corner, with the activity of a simulation without cell delays, so
+glitch power is left out. The top's figure counts each partition instance
+at the power of its own level's run.
+
+=======================  ========  ===============
+Part                     mW        Run
+=======================  ========  ===============
+each slice               54.53     signoff-slice-4
+of which its six SRAMs   39.11     signoff-slice-4
+``cru_order``            40.10     signoff-order-5
+the top's own cells      6.92      signoff-top-2
+the block                265.14    signoff-top-2
+=======================  ========  ===============
+
+At the typical corner's 0.7 V the block draws about 380 mA from each rail.
+These runs were made on layouts a0-8 and a0-9. The slice of run a0-10 has
+the final DEF of a0-8, and no whole sign-off run has been made of the top or
+``cru_order`` of run a0-10.
+
+Test
+----
+
+Scan uses mux-D flip-flops (SDFH), stitched by location after global
+placement into chains of at most 2,000 flip-flops, with separate chains for
+``clk`` and ``pclk``. Each level's chains end on its own scan ports, and
+the top brings all 29 out on the east edge. In ``shift`` the tester drives
+``scan_en`` high, holds ``rst_n`` and ``presetn`` high, and runs both
+clocks at 10 ns (100 MHz). Clock gates pass the clock in shift through
+their test enable, which is ``scan_en``. In ``func`` ``scan_en`` must be
+low.
+
+==========  ===============  =======  ============================
+Bits        Level            Clock    Flip-flops in each chain
+==========  ===============  =======  ============================
+0, 1        ``cru``          clk      643, 642
+2           ``cru``          pclk     79
+3 to 8      ``u_order``      clk      1,533 (bits 3 to 7), 1,528
+9 to 13     ``u_slice0``     clk      1,739 (bits 9 to 12), 1,735
+14 to 18    ``u_slice1``     clk      1,739 (bits 14 to 17), 1,735
+19 to 23    ``u_slice2``     clk      1,739 (bits 19 to 22), 1,735
+24 to 28    ``u_slice3``     clk      1,739 (bits 24 to 27), 1,735
+==========  ===============  =======  ============================
+
+The lengths are those of the floorplan check (``make floorplan-check``) on
+the placed layouts of run a0-10. Every flip-flop except the synchronizers'
+is in a chain, 45,321 in all. A chain may invert between ``scan_in`` and
+``scan_out``, so pattern generation must take each chain's polarity from
+the netlist. The scan shift check (``make scan-shift``) drives a pattern
+through every chain of the final netlists. It passed on an earlier
+layout and is not yet run on run a0-10.
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x128`` and ``fakeram_256x64``) have a typical
+Liberty view only, and the kit gives their layout as abstracts. The
+following figures rest on that view and are estimates:
+
+* every timing figure of the slice and every flat timing figure, which
+  time the SRAMs from the typical view with a 10% derate at every corner,
+  and the SRAM clock pins' insertion delay above.
+* every power figure of the slice and the block, of which the SRAMs make
+  156.4 mW of the block's 265.14 mW (signoff-slice-4 and signoff-top-2),
+  and the drop figures of the slice and the top.
+
+A0 and B0
+---------
+
+====================  ========================================  ========================================
+Item                  A0                                        B0
+====================  ========================================  ========================================
+die                   290.615 x 464.984 um                      290.615 x 446.360 um, origin 18.624 um
+                                                                north of A0's
+levels                ``cru``, ``cru_order``, ``cru_slice``     ``cru_b0``, ``cru_order``,
+                                                                ``cru_slice_b0``
+slice outline         136 x 158 um                              136 x 150.672 um
+slice utilization     62.1% placed (run a0-10), target 62%      not yet run, at most 66%
+``cru_order``         61.1% placed (run a0-10)                  the same layout at the same place in the
+                                                                chip
+row channel between   10 um                                     6 um
+the slice rows
+north, west and east  as in Pins                                the same positions, layers and shapes in
+pins                                                            the chip's frame
+south pins            on the south edge                         the same x, layers, shapes and order,
+                                                                18.624 um north in the chip's frame
+supply straps         y 0.531 to 464.679 um                     the same x and widths over B0's height,
+                                                                not yet run
+bump sites            54 VDD and 45 VSS                         not yet run
+sign-off              SIGNOFF PASS in signoff-slice-4 and       not yet run
+                      signoff-order-5, SIGNOFF OPEN in
+                      signoff-top-2
+power and drop        as in Power                               not yet run
+====================  ========================================  ========================================
+
+The B0 column gives the plan, and no B0 figure is measured yet. Every
+other target of the specification is the same for both revisions.
+
+Hand-off views
+--------------
+
+The block is handed over once for each revision, as a folder of views
+written from the final databases of its three levels. The views describe
+the whole block, the top with ``cru_order`` and the four placements of
+``cru_slice`` inside it.
+
+Folder
+~~~~~~
+
+``make handoff-A0`` and ``make handoff-B0`` write ``build/handoff/A0`` and
+``build/handoff/B0``, and ``make handoff`` writes both. A revision names
+its top level and its partition levels, and a B0 level keeps the module of
+its A0 level, so both folders hold the same file names. The prerequisites
+of the target are the final databases of the three levels, and the target
+fails while one of them is missing, as the B0 databases are now. No
+hand-off file is committed.
+
+======================  ================================================  ===============================
+File                    Content                                           Written by
+======================  ================================================  ===============================
+``cru.gds``             the whole block, the partitions' GDS merged in    the layout flow (final GDS of
+                                                                          the top), copied
+``cru.lef``             abstract of the top, every layer in use blocked   the router, from the top's
+                        over the die                                      final database
+``cru.CORNER.lib``      timing model of the block in ``func`` at the      the timer, flat, one session
+                        slow, typical and fast corners                    a corner
+``MODULE.v``            netlists of ``cru``, ``cru_order`` and            the router, from each final
+                        ``cru_slice``, without taps, end caps and fill    database
+``MODULE.CORNER.spef``  parasitics of the same three at each corner       the router's extraction
+``cru.MODE.sdc``        constraints of ``func`` and ``shift``, written    the timer, flat
+                        flat
+``manifest.rst``        every file with its SHA-256, the SHA-256 of each  ``scripts/handoff_manifest.py``
+                        database, the commit and the read-back results
+======================  ================================================  ===============================
+
+The netlists and SPEF files are the ones that flat timing reads
+(``6_final.v`` and ``6_final.CORNER.spef`` of each level), and the target
+checks that they were written from the present databases. It also checks
+that no database changed while the folder was written. The logs of every
+session stay in ``build/handoff/work/REVISION``.
+
+Times and capacitances are in ps and fF in the timing models and the SDC
+files. The SPEF files give their own units in their headers. The three SPEF
+files of a level come from one extraction, because the kit's extraction
+rules hold a single corner. The SRAM cells of the GDS are empty, since the
+kit gives the SRAMs as abstracts only.
+
+Timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models and the SDC files are written from the block timed flat,
+with the three netlists linked under ``cru``, the top's SPEF file read onto
+the top and each partition's file onto each of its instances. Each corner's
+model is written in a session of its own, from the ``func`` constraints
+without their ``set_driving_cell`` lines, because the model would otherwise
+count the port driver into every arc. The partitions' own timing views are
+not used, because they are written without the wires inside the
+partitions. On the databases of runs a0-8 and a0-9, a slow model of the top
+built on those views had its 1,038 clock-to-output arcs 70 ps earlier on
+average (243 ps at most) and its clock tree 74 ps shorter than the flat
+model.
+
+Each mode's SDC is the level's own SDC, read by the timer in that mode and
+written out flat with its driving cells. Its port budgets refer to the
+register whose clock arrival lies nearest the mean over all registers of
+the block at the slow corner, as in flat timing.
+
+Read-back
+~~~~~~~~~
+
+Each view is read once by the tool that takes it, and a view that cannot be
+read fails the target.
+
+======================  ==================================  ==================================================
+Views                   Read by                             Checked
+======================  ==================================  ==================================================
+GDS                     KLayout                             ``cru`` is the only top cell and spans the die of
+                        (``scripts/handoff_gds.py``)        the abstract, ``cru_order`` and ``cru_slice``
+                                                            have layout and are placed as often as the top
+                                                            netlist places them, and every other cell but the
+                                                            SRAMs has layout
+abstract and models     the timer, under                    the block of the abstract and the cell of the
+                        ``tests/cases/handoff_top.v``, one  model have the same signal pins with the same
+                        session a corner                    directions, and setup and hold paths run through
+                        (``scripts/handoff_block.tcl``)     a check port and the APB port both ways
+netlists, SPEF and SDC  the timer, flat                     the netlists link, every driver with a load has
+                        (``scripts/handoff_flat.tcl``),     parasitics, the SDC names no missing object, and
+                        ``func`` at three corners and       both clocks reach registers
+                        ``shift`` at the slow and fast
+                        corners
+SDC                     the same runs at the slow corner    the written SDC gives the same count of
+                                                            unconstrained endpoints, WNS, TNS and violations
+                                                            as the level's own SDC
+======================  ==================================  ==================================================
+
+The A0 hand-off was made at commit 87bb647 from the databases of runs a0-8
+(``cru_slice``) and a0-9 (``cru_order`` and ``cru``), in 117 s with 4
+threads. Every read-back passed. The abstract is 290.615 x 464.984 um with
+2,960 signal pins, the same as the model's at every corner. The GDS has the
+top cell ``cru`` alone, with one ``cru_order`` and four ``cru_slice``. In
+the flat runs 124 drivers without a load have no wire and no parasitics,
+and every other driver has both.
+
+==========  ==========  =========  =========
+Mode        Corner      Setup ps   Hold ps
+==========  ==========  =========  =========
+``func``    slow        +10.5      +31.0
+``func``    typical     +115.0     +18.1
+``func``    fast        +157.4     +11.4
+``shift``   slow        +6,479.4   +31.0
+``shift``   fast        +6,696.5   +11.4
+==========  ==========  =========  =========
+
+These equal the figures of flat timing on the same databases, except setup
+in ``func`` at the fast corner, where flat timing reads 159.2 ps because it
+takes the reference register at that corner.
+
+``make test-handoff`` (30 s) passes only when the checks fail on four copies
+of the A0 folder with one file broken.
+
+==================================  ===================================================================
+Copy                                What the check printed
+==================================  ===================================================================
+abstract without ``chk0_valid``     ``FAIL pins: 0 only in the abstract (), 1 only in the model
+                                    (chk0_valid), 0 of another direction ()``
+``func`` SDC naming ``apb_pselx``   the timer's warning ``port 'apb_pselx' not found``, which fails the
+                                    session
+slice SPEF with its first net only  ``FAIL 184420 loaded drivers have no or partial parasitics``
+GDS with an empty ``cru_slice``     ``FAIL cell cru_slice holds no layout``
+==================================  ===================================================================
+
+Pin comparison
+~~~~~~~~~~~~~~
+
+``scripts/compare_pins.py`` compares the pins of the two revisions twice,
+from the final DEF of each top and from each hand-off abstract, and checks
+each abstract against its own DEF. It places B0 in the chip's frame as in
+Outlines, taking the band as A0's height less B0's. A pin belongs to the
+edge that its shapes touch, and the supply pins are judged apart.
+
+=====================  ==========================================================================
+Pins                   Rule
+=====================  ==========================================================================
+north, west and east   the same shapes on the same layers at the same place in the chip's frame
+south                  the same shapes on the same layers at the same place relative to the die's
+                       south-west corner, so moved north by the band in the chip's frame, and the
+                       same order from west to east
+supply                 the same layers and widths at the same place in the chip's frame, with
+                       each strap's north end in place and its south end at the same distance
+                       from the south edge
+on two edges or none   the same shapes at the same place in the chip's frame, and listed
+=====================  ==========================================================================
+
+B0 must also be as wide as A0 and at most 96% as tall, and a pin of one
+revision alone is a fault. The script prints a line for each class of pins
+with its count and verdict, up to ten lines of detail for each fault, and
+ends with ``PINS MATCH`` (exit 0) or ``PINS DIFFER`` (exit 1). A file that
+is missing or holds a pin statement that it does not read ends it with
+exit 2.
+
+``make compare-pins`` compares the two revisions. It fails now, because B0
+is not laid out and ``build/cru_b0/6_final.def`` does not exist.
+
+``make test-compare-pins`` (11 s) runs the comparison on reduced copies of
+the A0 pins made by ``tests/cases/reduced_pins.py``. Each copy of the final
+DEF and abstract has a die of 290.615 x 446.384 um, the tallest in DEF
+units that is at most 96% of A0, so the band is 18.6 um (B0 itself gives
+up 18.624 um). North, west and
+east pins move down by the band, south pins stay at the south edge, and the
+supply straps lose the band at their north end. The other DEF sections are
+copied as they are and not read. The target passes only when the good copy
+passes and the two broken ones fail on their fault alone.
+
+==============  ===========================================================================
+Copy            Change and result
+==============  ===========================================================================
+``good``        none, ``PINS MATCH``
+``west_track``  ``chk0_valid`` moved north by one M4 track (0.048 um), ``FAIL DEF west:
+                1191 of 1192 pins in place`` and the same for the abstract, nothing else
+``south_swap``  the neighbours ``axi2_araddr[0]`` and ``axi2_araddr[1]`` on M5 exchanged,
+                ``FAIL DEF south: 1524 of 1526 pins moved by the band`` and ``FAIL DEF south
+                order``, the same for the abstract, nothing else
+==============  ===========================================================================
+
+Open items
+----------
+
+``signoff/pending`` holds no row at this commit. The block is not signed
+off, for these reasons:
+
+* The top's last whole sign-off run (signoff-top-2, layout a0-9) ended in
+  SIGNOFF OPEN on ``port_buffers``, with 2,012 top ports on a bare wire to a
+  partition pin. Run a0-10 places these buffers in the margins, but no
+  whole sign-off run has been made of its top or its ``cru_order``. Its
+  slice has the final DEF that signoff-slice-4 passed.
+* B0 is not laid out, so none of its sign-off runs, figures or hand-off
+  views exists, ``make compare-pins`` fails, and the B0 slice's
+  utilization (at most 66%) is unmeasured.
+* ``make signoff`` has not been run end to end as one command.
+* The A0 hand-off folder and its figures above come from runs a0-8 and
+  a0-9 and predate run a0-10.
+* The scan shift check has not been run on the netlists of run a0-10.
+* The power and drop figures of ``cru_order`` and the top come from layouts
+  a0-9, which run a0-10 has replaced.
+
+Known weaknesses of the views and checks:
+
+* The pin comparison has run only on reduced copies of A0.
+* The specification gives no rule for the supply pins. The comparison
+  assumes that the B0 top builds its grid from its own die edges as A0
+  does.
+* The floorplan centres the bump sites on each revision's own die. For B0
+  that puts VDD rows at y 23.180 + 50j um in B0's frame, which is 41.804 +
+  50j um in the chip's frame against 19.992 + 50j um in A0. If the
+  processor's bump array is fixed in the chip, B0's drop would be judged at
+  feed points that the chip does not have. The M9 straps keep their x, so a
+  bump at A0's sites would still land on a strap of its own net. This is
+  read from the floorplan script, since no B0 floorplan has been made.
+* The timing models leave out the exceptions that end at ports (the bounds
+  on ``scan_out``), so a model times those outputs as ordinary outputs.
+* The top's own sign-off takes the reference register of the port budgets
+  among the top's registers alone. An earlier version of the hand-off wrote
+  the SDC on the top with the partitions' views, and so took that register.
+  Timed flat, that SDC missed hold by 11.1 ps at the fast corner at
+  ``u_slice2/u_axi.r_data[52]`` in both modes.
