@@ -28,10 +28,10 @@ set clock_skew_limit 25
 # timing repair
 set timing_corners {slow fast}
 set hold_margin 10
-# The router's extraction read single routed paths of cru_order up to
-# 3.3 ps faster than the final extraction of the same layout did, so the
-# routed repair aims 3.5 ps above zero.
-set setup_margin 3.5
+# The router's extraction reads the long nets of the output ports up to
+# 5 ps faster than the final extraction of the same layout does (lane_tag[29]
+# +3.8 ps against -1.2 ps), so the routed repair aims 6 ps above zero.
+set setup_margin 6
 
 # global routing
 set routing_adjustment 0.10

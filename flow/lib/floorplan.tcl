@@ -232,7 +232,7 @@ proc cut_rows_and_place_taps {halo {halo_y ""}} {
 
 # Rows in a rectangle of the core that the tap placement left out, on the
 # core's row grid and with its orientation pattern, each with a tap at its
-# west end.
+# west end. Row places that an existing row already covers are skipped.
 proc add_margin_rows {name x0 y0 x1 y1} {
   global site tap_master
   set core [[block] getCoreArea]
@@ -250,9 +250,19 @@ proc add_margin_rows {name x0 y0 x1 y1} {
   set x [expr {[$core xMin] + int(ceil(([dbu $x0] - [$core xMin]) / double($site_width))) * $site_width}]
   set sites [expr {([dbu $x1] - $x) / $site_width}]
   set tap [[ord::get_db] findMaster $tap_master]
+  set taken {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x + $sites * $site_width && [$box xMax] > $x} {
+      dict set taken [$box yMin] 1
+    }
+  }
   set count 0
   for {set index $first} {$index <= $last} {incr index} {
     set y [expr {[$core yMin] + $index * $row_height}]
+    if {[dict exists $taken $y]} {
+      continue
+    }
     set orient [expr {$index % 2 ? "MX" : "R0"}]
     odb::dbRow_create [block] ${name}_$index $row_site $x $y $orient HORIZONTAL $sites $site_width
     set inst [odb::dbInst_create [block] $tap ${name}_tap_$index]
