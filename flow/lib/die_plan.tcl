@@ -40,3 +40,8 @@ proc partition_placements {master} {
   }
   return $found
 }
+
+# the reduced outline
+if {[info exists revision] && $revision eq "B0"} {
+  source [file join [file dirname [info script]] die_plan_b0.tcl]
+}
