@@ -26,9 +26,9 @@ EQUIV_STAGE ?= 6_eco
 EQUIV_SOURCE ?= .
 EQUIV_WORK := build/equiv_work
 
-.PHONY: equiv-final $(addprefix equiv-final-,$(SYNTH_LEVELS)) test-equiv-final
+.PHONY: equiv-final $(addprefix equiv-final-,$(SYNTH_LEVELS) $(B0_LEVELS)) test-equiv-final
 
-equiv-final: $(addprefix equiv-final-,$(SYNTH_LEVELS))
+equiv-final: $(addprefix equiv-final-,$(SYNTH_LEVELS) $(B0_LEVELS))
 
 # The router wrote the database, and OpenROAD cannot read it. The sum of the
 # database read goes beside the netlist, so that the check can follow the
@@ -64,6 +64,13 @@ endef
 $(addprefix equiv-final-,$(SYNTH_LEVELS)): equiv-final-%: build/%/$(EQUIV_STAGE).v tools/eqcheck/%_final.yaml tools/drop_ports.tcl tools/netlist_source.py
 	python3 tools/netlist_source.py $* build/$*/$(EQUIV_STAGE).v $(EQUIV_SOURCE)
 	$(call run_final_equiv,$*,build/$*/$(EQUIV_STAGE).v,$(EQUIV_WORK)/$*_final)
+	test "$$(cat $(EQUIV_WORK)/$*_final/status)" -eq 0
+
+# A B0 level is proved against the RTL, job and synthesis hints of its A0 level.
+$(addprefix equiv-final-,$(B0_LEVELS)): equiv-final-%: build/%/$(EQUIV_STAGE).v tools/drop_ports.tcl tools/netlist_source.py \
+    $(foreach level,$(B0_LEVELS),tools/eqcheck/$(call level_design,$(level))_final.yaml)
+	python3 tools/netlist_source.py $* build/$*/$(EQUIV_STAGE).v $(EQUIV_SOURCE) $(call level_design,$*)
+	$(call run_final_equiv,$(call level_design,$*),build/$*/$(EQUIV_STAGE).v,$(EQUIV_WORK)/$*_final)
 	test "$$(cat $(EQUIV_WORK)/$*_final/status)" -eq 0
 
 # The check must find a slice netlist with one gate changed unequal (exit 1),

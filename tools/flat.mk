@@ -3,10 +3,10 @@ FLAT_TIMEOUT ?= 900
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
 FLAT_DIR := build/flat
-FLAT_NETLISTS := $(foreach level,$(LAYOUT_LEVELS),build/$(level)/6_final.v)
-FLAT_LAYOUT_SUMS := $(foreach level,$(LAYOUT_LEVELS),$(FLAT_DIR)/$(level).layout.sums)
+FLAT_NETLISTS := $(foreach level,$(A0_LEVELS),build/$(level)/6_final.v)
+FLAT_LAYOUT_SUMS := $(foreach level,$(A0_LEVELS),$(FLAT_DIR)/$(level).layout.sums)
 
-.PHONY: flat-parasitics flat-timing test-flat-timing slvt-share test-slvt-share
+.PHONY: flat-parasitics flat-timing test-flat-timing slvt-share slvt-share-b0 test-slvt-share
 
 # The final netlist and SPEF files of a level are written again when the sum
 # of its final database or of the stage script changes. The database is
@@ -79,6 +79,9 @@ test-flat-timing: $(FLAT_NETLISTS)
 
 slvt-share: $(FLAT_NETLISTS)
 	python3 scripts/slvt_share.py $(FLAT_DIR)/slvt_share.txt cru $(FLAT_NETLISTS)
+
+slvt-share-b0: build/cru_slice_b0/6_final.v
+	python3 scripts/slvt_share.py $(FLAT_DIR)/slvt_share_b0.txt cru_slice build/cru_slice_b0/6_final.v
 
 # The check must fail on a copy of the slice netlist with every LVT cell
 # renamed to its SLVT twin.

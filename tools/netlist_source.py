@@ -5,6 +5,9 @@ import sys
 
 level, netlist, source = sys.argv[1], sys.argv[2], sys.argv[3]
 build = f"build/{level}/"
+# a B0 level is laid out from the synthesized netlist of its A0 level
+design = sys.argv[4] if len(sys.argv) > 4 else level
+synthesized = f"build/{design}/1_synth.v"
 
 
 def sha256(path):
@@ -20,10 +23,10 @@ def recorded_input(sums):
     with open(sums) as file:
         for line in file:
             digest, path = line.split()
-            if path.startswith(build) and (path.endswith(".odb") or path.endswith("1_synth.v")):
+            if (path.startswith(build) and path.endswith(".odb")) or path == synthesized:
                 found.append((path, digest))
     if len(found) != 1:
-        sys.exit(f"{sums} names {len(found)} inputs from {build}, not one")
+        sys.exit(f"{sums} names {len(found)} inputs from {build} or {synthesized}, not one")
     return found[0]
 
 
@@ -50,7 +53,7 @@ while True:
     path, digest = recorded_input(sums_of(path))
 
 # and the synthesized netlist from the RTL that the reference is read from
-with open(f"{build}synth_run.json") as file:
+with open(f"build/{design}/synth_run.json") as file:
     inputs = [item for item in json.load(file)["inputs"] if item["role"] == "rtl"]
 if not inputs:
     sys.exit(f"{level}: the synthesis record lists no RTL")

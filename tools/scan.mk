@@ -1,4 +1,4 @@
-SCAN_LEVELS := cru_slice cru_order cru
+SCAN_LEVELS := cru_slice cru_order cru cru_slice_b0
 SCAN_DIR := build/scan
 SCAN_THREADS ?= 2
 SCAN_TIMEOUT ?= 900
@@ -39,9 +39,10 @@ $(SCAN_DIR)/$(1)/stitch.log: $(SCAN_DIR)/$(1)/netlist.v
 endef
 $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_copy,$(level))))
 
-# run_scan LEVEL,DIR,NETLISTS,LOGS: the bench of LEVEL in DIR, on the netlist
-# files NETLISTS (the level's first) and the stitch logs LOGS; leaves the exit
-# status in DIR/status and the log in DIR/scan.log
+# run_scan MODULE,DIR,NETLISTS,LOGS: the bench of the level whose module is
+# MODULE in DIR, on the netlist files NETLISTS (the level's first) and the
+# stitch logs LOGS; leaves the exit status in DIR/status and the log in
+# DIR/scan.log
 define run_scan
 mkdir -p $(2)
 python3 tests/scan/scan_bench.py $(1) $(firstword $(3)) $(2) $(4)
@@ -64,7 +65,7 @@ scan_passed = test "$$(cat $(1)/status)" -eq 0 && \
 
 define scan_level
 scan-shift-$(1): $(SCAN_MODELS) $(SCAN_BENCH) $(call scan_netlists,$(1)) $(call scan_logs,$(1))
-	$$(call run_scan,$(1),$(SCAN_DIR)/$(1)/run,$(call scan_netlists,$(1)),$(call scan_logs,$(1)))
+	$$(call run_scan,$(call level_design,$(1)),$(SCAN_DIR)/$(1)/run,$(call scan_netlists,$(1)),$(call scan_logs,$(1)))
 	grep -E '^(chain [0-9]+:|SCAN|.*(error|Error|ERROR))' $(SCAN_DIR)/$(1)/run/scan.log | head -40
 	$$(call scan_passed,$(SCAN_DIR)/$(1)/run)
 endef
