@@ -2,14 +2,19 @@ set level $::env(LEVEL)
 set def_file $::env(CHECK_DEF)
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/lib/platform.tcl
-source $root/flow/lib/die_plan.tcl
 source $root/flow/$level/setup.tcl
+source $root/flow/lib/die_plan.tcl
+if {![info exists revision]} {
+  set revision A0
+}
 
 # targets of the specification and the plan
 # The outlines are sized to 62% of the frozen netlist. The placed design is
 # held to that within 2 points, the growth that placement's repair brings.
 set utilization_target 0.62
 set utilization_tolerance 0.02
+# B0 partitions are held to the specification's bar alone
+set utilization_limit(B0) 0.66
 set chain_limit 2000
 set top_layer(cru_slice) M6
 set top_layer(cru_order) M6
@@ -18,8 +23,9 @@ set chain_clocks(cru_slice) {0 clk 1 clk 2 clk 3 clk 4 clk}
 set chain_clocks(cru_order) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk}
 set chain_clocks(cru) {0 clk 1 clk 2 pclk}
 set macro_keepout 1.0
-# the slice's south edge is left to the AXI4 logic
-set slice_axi_band 30.0
+# The slice's south edge is left to the AXI4 logic. B0's slice is 7.3 um
+# shorter with its SRAMs still under the north edge, so its band is narrower.
+set slice_axi_band [expr {$revision eq "B0" ? 22.5 : 30.0}]
 set max_channel 10.0
 
 set failures 0
@@ -66,7 +72,7 @@ set die_height [um [$die dy]]
 
 # outline
 checked
-if {$level eq "cru"} {
+if {$design eq "cru"} {
   lassign $die_size width height
   set ratio [expr {$die_height / $die_width}]
   if {abs($die_width - $width) > 0.01 || abs($die_height - $height) > 0.01 || abs($ratio - 1.6) > 0.001} {
@@ -75,7 +81,7 @@ if {$level eq "cru"} {
     pass outline "die $die_width x $die_height um, height over width [format %.3f $ratio]"
   }
 } else {
-  lassign $partition_size($level) width height
+  lassign $partition_size($design) width height
   if {abs($die_width - $width) > 0.01 || abs($die_height - $height) > 0.01} {
     fail outline "partition $die_width x $die_height um, the plan has $width x $height"
   } else {
@@ -102,11 +108,19 @@ foreach inst [$block getInsts] {
   }
 }
 checked
-if {$level ne "cru"} {
+if {$design ne "cru"} {
   set utilization [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]
-  set text [format "%.1f%% (cells %.0f um2, macros %.0f um2, outline %.0f um2); the target is %.0f%%" \
-    [expr {100 * $utilization}] $cell_area $macro_area [expr {$die_width * $die_height}] [expr {100 * $utilization_target}]]
-  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  set text [format "%.1f%% (cells %.0f um2, macros %.0f um2, outline %.0f um2)" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {$die_width * $die_height}]]
+  if {[info exists utilization_limit($revision)]} {
+    set bar [format %.0f%% [expr {100 * $utilization_limit($revision)}]]
+    append text "; $revision allows at most $bar"
+    set missed [expr {$utilization > $utilization_limit($revision)}]
+  } else {
+    append text [format "; the target is %.0f%%" [expr {100 * $utilization_target}]]
+    set missed [expr {abs($utilization - $utilization_target) > $utilization_tolerance}]
+  }
+  if {$missed} {
     fail utilization $text
   } else {
     pass utilization $text
@@ -115,7 +129,7 @@ if {$level ne "cru"} {
 
 # routing layers
 checked
-set limit $top_layer($level)
+set limit $top_layer($design)
 set limit_level [[[ord::get_db_tech] findLayer $limit] getRoutingLevel]
 regexp {\-(M\d+)$} $signal_layers -> flow_top
 if {$flow_top ne $limit} {
@@ -197,7 +211,7 @@ foreach bterm [$block getBTerms] {
   }
   incr counted
   lassign [pin_side $bterm] side x y bottom layer
-  foreach {pattern want} $side_rules($level) {
+  foreach {pattern want} $side_rules($design) {
     if {[string match $pattern $name]} {
       break
     }
@@ -206,7 +220,7 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "$name on the $side edge"
   }
   set pin($name) [list $side $x $y $bottom $layer]
-  if {$level eq "cru" && $side ne "south" && $bottom < $south_band} {
+  if {$design eq "cru" && $revision eq "A0" && $side ne "south" && $bottom < $south_band} {
     lappend band_pins "$name at y [format %.2f $bottom]"
   }
 }
@@ -218,7 +232,7 @@ if {[llength $misplaced]} {
 } else {
   pass pins "$counted pins, each on its edge"
 }
-if {$level eq "cru"} {
+if {$design eq "cru" && $revision eq "A0"} {
   checked
   if {[llength $band_pins]} {
     fail band "[llength $band_pins] north, west or east pins in the southern [format %.2f $south_band] um, such as [lrange $band_pins 0 4]"
@@ -227,8 +241,76 @@ if {$level eq "cru"} {
   }
 }
 
+# pins kept from A0
+# B0 cuts the south of the outline, so north, west and east pins keep their
+# layer and their place measured from the north edge, and south pins keep
+# their layer and x, which also keeps their order.
+proc def_pins {file} {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]
+      || ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height]} {
+    error "$file has no units or die area"
+  }
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0} {
+    error "$file has no pins"
+  }
+  set pins [dict create]
+  foreach statement [lrange [split [string range $text $start $end] ";"] 1 end-1] {
+    if {[regexp {USE (POWER|GROUND)} $statement]} {
+      continue
+    }
+    if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
+        $statement -> name layer x0 y0 x1 y1 x y]} {
+      error "unread pin in $file: [string trim $statement]"
+    }
+    dict set pins $name [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}] $layer]
+  }
+  return [list [expr {double($width) / $units}] [expr {double($height) / $units}] $pins]
+}
+
+if {$revision ne "A0"} {
+  checked
+  set reference_def build/$design/2_floorplan.def
+  if {[catch {def_pins $reference_def} reference]} {
+    fail revision "the A0 pins cannot be read: $reference"
+  } else {
+    lassign $reference reference_width reference_height reference_pins
+    set moved {}
+    foreach name [lsort [array names pin]] {
+      lassign $pin($name) side x y bottom layer
+      if {![dict exists $reference_pins $name]} {
+        lappend moved "$name is not in A0"
+        continue
+      }
+      lassign [dict get $reference_pins $name] a0_x a0_y a0_layer
+      if {$side eq "south"} {
+        set shift [expr {max(abs($x - $a0_x), abs($y - $a0_y))}]
+      } else {
+        set shift [expr {max(abs($x - $a0_x), abs(($die_height - $y) - ($reference_height - $a0_y)))}]
+      }
+      if {$layer ne $a0_layer || $shift > 0.0005} {
+        lappend moved "$name on $layer at [format {%.3f %.3f} $x $y], in A0 on $a0_layer at [format {%.3f %.3f} $a0_x $a0_y]"
+      }
+    }
+    foreach name [dict keys $reference_pins] {
+      if {![info exists pin($name)]} {
+        lappend moved "$name of A0 is missing"
+      }
+    }
+    if {[llength $moved]} {
+      fail revision "[llength $moved] pins not where A0 has them, such as [lrange $moved 0 2]"
+    } else {
+      pass revision "[array size pin] pins on A0's layers, north, west and east pins at A0's distance from the north edge, south pins at A0's x"
+    }
+  }
+}
+
 # pins by interface within their edge
-if {$level eq "cru_slice"} {
+if {$design eq "cru_slice"} {
   checked
   set west_bank_pin $die_width
   foreach name [array names pin] {
@@ -242,7 +324,7 @@ if {$level eq "cru_slice"} {
     pass pins "bank ports in the east half of the north edge, from x [format %.2f $west_bank_pin]"
   }
 }
-if {$level eq "cru_order"} {
+if {$design eq "cru_order"} {
   checked
   set wrong {}
   foreach name [array names pin] {
@@ -266,7 +348,7 @@ proc box_of {inst} {
   set box [$inst getBBox]
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-if {$level eq "cru_slice"} {
+if {$design eq "cru_slice"} {
   checked
   set problems {}
   set placed_macros 0
@@ -313,12 +395,12 @@ if {$level eq "cru_slice"} {
       fail macros $problem
     }
   } else {
-    pass macros "6 SRAMs upright, each bank's data SRAMs facing across its channel, the south [format %.0f $slice_axi_band] um free"
+    pass macros "6 SRAMs upright, each bank's data SRAMs facing across its channel, the south [format %g $slice_axi_band] um free"
   }
 }
 
 # partitions at the top
-if {$level eq "cru"} {
+if {$design eq "cru"} {
   checked
   set problems {}
   set boxes {}
@@ -514,7 +596,7 @@ foreach inst $cells {
 }
 set in_chain [dict create]
 set chain_count 0
-dict for {index clock} $chain_clocks($level) {
+dict for {index clock} $chain_clocks($design) {
   checked
   set port "scan_in\[$index\]"
   set bterm [$block findBTerm $port]
