@@ -96,6 +96,11 @@ done
 start_step reset_x make reset-x
 start_step reset_x_fails make test-reset-x
 
+# The B0 slice has the design and bench of cru_slice, so only its locked
+# limits are compared. Its layout needs no other level and runs beside A0's.
+signoff_step lock_cru_slice_b0 signoff/cru_slice_b0.toml --only lock --out "$log_dir/signoff_cru_slice_b0_lock"
+start_step layout_cru_slice_b0 make LAYOUT_THREADS="$jobs_threads" cru_slice_b0-final
+
 # layout of every level to its final DEF and GDS; the top reads the
 # partitions' routed views
 for level in cru_slice cru_order cru; do
@@ -108,19 +113,19 @@ step bump_sites diff <(grep -v '^#' signoff/cru_bumps.toml) build/cru/bumps.toml
 
 # slack, router DRC, routed nets and macros of each final layout, and the
 # check's own failing case
-for level in cru_slice cru_order cru; do
+for level in cru_slice cru_order cru cru_slice_b0; do
   step "routed_$level" python3 scripts/check_routed.py "$level" "build/$level"
 done
 step routed_check_fails bash scripts/check_routed_fails.sh
 
 # constraints and taps on each placed level
-for level in cru_slice cru_order cru; do
+for level in cru_slice cru_order cru cru_slice_b0; do
   signoff_step "early_$level" "signoff/$level.toml" --early "build/$level/3_place.def" -j "$jobs_threads" --out "$log_dir/signoff_${level}_early"
 done
 
 # equivalence of the last layout netlist of each level with the RTL, and the
 # check's own failing case
-for level in cru_slice cru_order cru; do
+for level in cru_slice cru_order cru cru_slice_b0; do
   step "equiv_$level" make "equiv-final-$level"
 done
 step equiv_fails make test-equiv-final
@@ -132,6 +137,7 @@ step scan_shift_fails make test-scan-shift
 step flat_timing make flat-timing
 step flat_timing_fails make test-flat-timing
 step slvt_share make slvt-share
+step slvt_share_b0 make slvt-share-b0
 step slvt_share_fails make test-slvt-share
 
 # floorplan and scan targets, and the check's own failing case
