@@ -92,21 +92,22 @@ rm -f "$log_dir"/*.status
 for level in cru_slice cru_order cru; do
   start_step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
+# The B0 slice has the design and bench of cru_slice, so only its locked
+# limits are compared.
+start_step lock_cru_slice_b0 signoff run signoff/cru_slice_b0.toml --only lock --out "$log_dir/signoff_cru_slice_b0_lock"
 # the reset check runs on the RTL, so it goes beside the layout too
 start_step reset_x make reset-x
 start_step reset_x_fails make test-reset-x
 
-# The B0 slice has the design and bench of cru_slice, so only its locked
-# limits are compared. Its layout needs no other level and runs beside A0's.
-signoff_step lock_cru_slice_b0 signoff/cru_slice_b0.toml --only lock --out "$log_dir/signoff_cru_slice_b0_lock"
-start_step layout_cru_slice_b0 make LAYOUT_THREADS="$jobs_threads" cru_slice_b0-final
+# layout of every level to its final DEF and GDS, the partitions and the B0
+# slice side by side; the top reads the partitions' routed views
+step layout_partitions make -j3 LAYOUT_THREADS="$jobs_threads" cru_slice-final cru_order-final cru_slice_b0-final
+step layout_cru make LAYOUT_THREADS="$jobs_threads" cru-final
 
-# layout of every level to its final DEF and GDS; the top reads the
-# partitions' routed views
-for level in cru_slice cru_order cru; do
-  step "layout_$level" make LAYOUT_THREADS="$jobs_threads" "$level-final"
+# constraints and taps on each placed level, beside the rest
+for level in cru_slice cru_order cru cru_slice_b0; do
+  start_step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/3_place.def" -j 2 --out "$log_dir/signoff_${level}_early"
 done
-finish_steps
 
 # the bump sites that sign-off feeds the top's grid at are those of the layout
 step bump_sites diff <(grep -v '^#' signoff/cru_bumps.toml) build/cru/bumps.toml
@@ -117,11 +118,6 @@ for level in cru_slice cru_order cru cru_slice_b0; do
   step "routed_$level" python3 scripts/check_routed.py "$level" "build/$level"
 done
 step routed_check_fails bash scripts/check_routed_fails.sh
-
-# constraints and taps on each placed level
-for level in cru_slice cru_order cru cru_slice_b0; do
-  signoff_step "early_$level" "signoff/$level.toml" --early "build/$level/3_place.def" -j "$jobs_threads" --out "$log_dir/signoff_${level}_early"
-done
 
 # equivalence of the last layout netlist of each level with the RTL, and the
 # check's own failing case
@@ -143,6 +139,9 @@ step slvt_share_fails make test-slvt-share
 # floorplan and scan targets, and the check's own failing case
 step floorplan_check make floorplan-check
 step floorplan_check_fails make test-floorplan-check
+
+# the bench, mutants, coverage and early runs started above
+finish_steps
 
 echo "ci: $listed listed misses"
 echo "$passed passed, $failed failed"
