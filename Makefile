@@ -2,7 +2,8 @@
 SHELL := /bin/bash
 
 A0_LEVELS := cru_slice cru_order cru
-B0_LEVELS := cru_slice_b0
+B0_TOP := cru_b0
+B0_LEVELS := cru_slice_b0 $(B0_TOP)
 LAYOUT_LEVELS := $(A0_LEVELS) $(B0_LEVELS)
 PARTITIONS := cru_slice cru_order
 
@@ -31,10 +32,12 @@ flow_library := $(wildcard flow/lib/*.tcl)
 # the views are inputs of every stage of the top.
 level_flow = $(call level_script,$(1),setup) constraints/$(call level_design,$(1)).sdc $(flow_library) $(call block_views,$(1))
 level_script = $(sort flow/$(1)/$(2).tcl flow/$(call level_design,$(1))/$(2).tcl)
-block_layouts = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/6_final.gds))
+# the partitions' levels of a top
+top_blocks = $(if $(filter cru,$(1)),$(PARTITIONS),$(if $(filter $(B0_TOP),$(1)),cru_order cru_slice_b0))
+block_layouts = $(foreach block,$(call top_blocks,$(1)),build/$(block)/6_final.gds)
 # a B0 level's pins are compared with the floorplan of its A0 level
 a0_floorplan = $(if $(filter $(1),$(B0_LEVELS)),build/$(call level_design,$(1))/2_floorplan.odb)
-block_views = $(if $(filter cru,$(1)),$(foreach block,$(PARTITIONS),$(addprefix build/$(block)/views/$(block),.lef .slow.lib .typical.lib .fast.lib)))
+block_views = $(foreach block,$(call top_blocks,$(1)),$(addprefix build/$(block)/views/$(call level_design,$(block)),.lef .slow.lib .typical.lib .fast.lib))
 
 define layout_stages
 build/$(1)/2_floorplan.sums: build/$(call level_design,$(1))/1_synth.v $(call level_script,$(1),floorplan) flow/stages/2_floorplan.tcl $(call level_flow,$(1)) $(call block_views,$(1)) FORCE
@@ -156,33 +159,33 @@ test-final-report: build/cru_order/6_final.odb build/cru_order/6_final.spef test
 	echo "the last report stopped on the missing net, as it must"
 
 # Sign-off: every level rebuilt to its GDS, the whole sign-off run of each
-# level (the partitions side by side, then the top, whose run reads their
-# verdicts, then the B0 levels), recorded in runs/signoff.csv, and then the
-# project's own checks. Every part runs, and the target fails if any part fails or a
-# level's verdict is other than SIGNOFF PASS.
-SIGNOFF_THREADS ?= 6
+# level, recorded in runs/signoff.csv, and then the project's own checks.
+# The partitions of both revisions run side by side, then both tops, whose
+# runs read their partitions' verdicts. Every part runs, and the target fails
+# if any part fails or a level's verdict is other than SIGNOFF PASS.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_PARTITIONS := $(PARTITIONS) $(filter-out $(B0_TOP),$(B0_LEVELS))
+SIGNOFF_TOPS := cru $(B0_TOP)
 OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift reset-x test-reset-x \
-  flat-timing test-flat-timing slvt-share slvt-share-b0 test-slvt-share
-.PHONY: signoff
-signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
-	@mkdir -p build/signoff_logs; status=0; \
-	for level in $(PARTITIONS); do \
+  flat-timing test-flat-timing slvt-share slvt-share-b0 test-slvt-share compare-pins test-compare-pins
+
+# run_signoff_group LEVELS: whole sign-off runs side by side; each leaves its
+# log and exit status in build/signoff_logs
+run_signoff_group = for level in $(1); do \
 	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record > build/signoff_logs/$$level.log 2>&1; \
 	    echo $$? > build/signoff_logs/$$level.status; } & \
 	done; wait; \
-	for level in $(PARTITIONS); do \
+	for level in $(1); do \
 	  echo "$$level: $$(tail -1 build/signoff_logs/$$level.log)"; \
 	  [ "$$(cat build/signoff_logs/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	  tail -1 build/signoff_logs/$$level.log | grep -q 'SIGNOFF PASS' || status=1; \
-	done; \
-	signoff run signoff/cru.toml -j $(SIGNOFF_THREADS) --record > build/signoff_logs/cru.log 2>&1 || status=1; \
-	echo "cru: $$(tail -1 build/signoff_logs/cru.log)"; \
-	tail -1 build/signoff_logs/cru.log | grep -q 'SIGNOFF PASS' || status=1; \
-	for level in $(B0_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record > build/signoff_logs/$$level.log 2>&1 || status=1; \
-	  echo "$$level: $$(tail -1 build/signoff_logs/$$level.log)"; \
-	  tail -1 build/signoff_logs/$$level.log | grep -q 'SIGNOFF PASS' || status=1; \
-	done; \
+	done
+
+.PHONY: signoff
+signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
+	@mkdir -p build/signoff_logs; rm -f build/signoff_logs/*.status; status=0; \
+	$(call run_signoff_group,$(SIGNOFF_PARTITIONS)); \
+	$(call run_signoff_group,$(SIGNOFF_TOPS)); \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -92,36 +92,39 @@ rm -f "$log_dir"/*.status
 for level in cru_slice cru_order cru; do
   start_step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
-# The B0 slice has the design and bench of cru_slice, so only its locked
-# limits are compared.
-start_step lock_cru_slice_b0 signoff run signoff/cru_slice_b0.toml --only lock --out "$log_dir/signoff_cru_slice_b0_lock"
+# The B0 levels have the design and bench of their A0 levels, so only their
+# locked limits are compared.
+for level in cru_slice_b0 cru_b0; do
+  start_step "lock_$level" signoff run "signoff/$level.toml" --only lock --out "$log_dir/signoff_${level}_lock"
+done
 # the reset check runs on the RTL, so it goes beside the layout too
 start_step reset_x make reset-x
 start_step reset_x_fails make test-reset-x
 
 # layout of every level to its final DEF and GDS, the partitions and the B0
-# slice side by side; the top reads the partitions' routed views
+# slice side by side, then both tops, which read the partitions' routed views
 step layout_partitions make -j3 LAYOUT_THREADS="$jobs_threads" cru_slice-final cru_order-final cru_slice_b0-final
-step layout_cru make LAYOUT_THREADS="$jobs_threads" cru-final
+step layout_tops make -j2 LAYOUT_THREADS="$jobs_threads" cru-final cru_b0-final
 
 # constraints and taps on each placed level, beside the rest
-for level in cru_slice cru_order cru cru_slice_b0; do
+for level in cru_slice cru_order cru cru_slice_b0 cru_b0; do
   start_step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/3_place.def" -j 2 --out "$log_dir/signoff_${level}_early"
 done
 
 # the bump sites that sign-off feeds the top's grid at are those of the layout
 step bump_sites diff <(grep -v '^#' signoff/cru_bumps.toml) build/cru/bumps.toml
+step bump_sites_b0 diff <(grep -v '^#' signoff/cru_b0_bumps.toml) build/cru_b0/bumps.toml
 
 # slack, router DRC, routed nets and macros of each final layout, and the
 # check's own failing case
-for level in cru_slice cru_order cru cru_slice_b0; do
+for level in cru_slice cru_order cru cru_slice_b0 cru_b0; do
   step "routed_$level" python3 scripts/check_routed.py "$level" "build/$level"
 done
 step routed_check_fails bash scripts/check_routed_fails.sh
 
 # equivalence of the last layout netlist of each level with the RTL, and the
 # check's own failing case
-for level in cru_slice cru_order cru cru_slice_b0; do
+for level in cru_slice cru_order cru cru_slice_b0 cru_b0; do
   step "equiv_$level" make "equiv-final-$level"
 done
 step equiv_fails make test-equiv-final

@@ -3,6 +3,11 @@ set die_size {290.615 464.984}
 # have rows between each die pin and the partition pin that it faces.
 set die_margin 0.54
 
+# The chip's frame is that of A0: the die of A0 and the place of this
+# revision's origin in it.
+set chip_die_size $die_size
+set chip_origin {0 0}
+
 # partition outlines
 set partition_size(cru_order) {136 123}
 set partition_size(cru_slice) {136 158}

@@ -3,6 +3,7 @@
 # slices lose 7.328 um each and the row channel 4 um, and cru_order, the top
 # region and every north, west and east pin keep their places in the chip.
 set die_size {290.615 446.360}
+set chip_origin {0 18.624}
 set partition_size(cru_slice) {136 150.672}
 
 set partitions {

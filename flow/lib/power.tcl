@@ -43,23 +43,32 @@ proc add_sram_grid {} {
 
 # Bump sites of the processor's array over the block: each rail on a 50 um
 # grid, VSS half a pitch off VDD in both directions, and the pattern centred
-# on the die. Sites are returned in die coordinates.
+# on the A0 die. The array is fixed in the chip, so a revision whose die
+# lies elsewhere in the chip's frame (chip_origin) takes the sites of that
+# array that fall on it. Sites are returned in die coordinates.
 proc bump_sites {net} {
+  global chip_die_size chip_origin
   set pitch 50.0
   set step [expr {$pitch / 2}]
+  lassign $chip_die_size chip_width chip_height
+  lassign $chip_origin origin_x origin_y
   set die [[block] getDieArea]
   set width [micron [$die xMax]]
   set height [micron [$die yMax]]
-  set x0 [expr {($width - $step * floor(($width - $step) / $step)) / 2}]
-  set y0 [expr {($height - $step * floor(($height - $step) / $step)) / 2}]
+  set x0 [expr {($chip_width - $step * floor(($chip_width - $step) / $step)) / 2}]
+  set y0 [expr {($chip_height - $step * floor(($chip_height - $step) / $step)) / 2}]
   if {$net eq "VSS"} {
     set x0 [expr {$x0 + $step}]
     set y0 [expr {$y0 + $step}]
   }
   set sites {}
-  for {set x $x0} {$x < $width} {set x [expr {$x + $pitch}]} {
-    for {set y $y0} {$y < $height} {set y [expr {$y + $pitch}]} {
-      lappend sites [list $x $y]
+  for {set x $x0} {$x < $chip_width} {set x [expr {$x + $pitch}]} {
+    for {set y $y0} {$y < $chip_height} {set y [expr {$y + $pitch}]} {
+      set die_x [expr {$x - $origin_x}]
+      set die_y [expr {$y - $origin_y}]
+      if {$die_x > 0 && $die_x < $width && $die_y > 0 && $die_y < $height} {
+        lappend sites [list $die_x $die_y]
+      }
     }
   }
   return $sites
