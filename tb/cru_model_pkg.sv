@@ -105,8 +105,11 @@ package cru_model_pkg;
     bit exact_latency;
     bit workload;
     bit may_hold;
+    bit must_hold = 0;
     int limit;
+    longint answer_cycle = 0;
     cru_free holders[$];
+    cru_check ahead[$];
   endclass
 
   class cru_hazard;
@@ -343,6 +346,25 @@ package cru_model_pkg;
       end
     endfunction
 
+    // A check reaches the pending match two cycles after its transfer, unless
+    // a check ahead of it on its port still waits in decode stage 2. Each
+    // check ahead that was answered within 9 cycles of this transfer had left
+    // that stage in time, since the last 8 stages take a cycle each.
+    function bit reached_match_in_time(cru_check check);
+      foreach (check.ahead[i])
+        if (check.ahead[i].answer_cycle == 0 || check.ahead[i].answer_cycle > check.transfer_cycle + 9) return 0;
+      return 1;
+    endfunction
+
+    // The hold result is registered the cycle after the match, so a check
+    // there is surely held only by a free acknowledged four or more cycles
+    // after its transfer. A free acknowledged sooner may have left the queue.
+    function bit held_past_match(cru_check check);
+      foreach (check.holders[i])
+        if (check.holders[i].ack_cycle >= check.transfer_cycle + 4) return 1;
+      return 0;
+    endfunction
+
     // check port
 
     function string answer_name(bit revoke);
@@ -390,8 +412,11 @@ package cru_model_pkg;
           touched_words[check.key >> 5] = 1;
           misses_min++;
         end
-        if (check.holders.size() > 0 && !port_blocked(port)) holds_min++;
+        check.must_hold = check.holders.size() > 0 && !port_blocked(port);
       end
+      if (outstanding[port] != 0)
+        for (int i = 0; i < 256; i++)
+          if (checks[port][i] != null) check.ahead.push_back(checks[port][i]);
       checks[port][id] = check;
       outstanding[port]++;
     endfunction
@@ -406,6 +431,9 @@ package cru_model_pkg;
       end
       checks[port][id] = null;
       outstanding[port]--;
+      check.answer_cycle = cycle;
+      check.must_hold &= reached_match_in_time(check);
+      check.ahead.delete();
       // port register to port register: the input port register loads at the
       // transfer edge, and the output port register one edge before the bench samples it
       latency = int'(cycle - check.transfer_cycle) - 1;
@@ -430,6 +458,7 @@ package cru_model_pkg;
       end
       count_lookups++;
       if (check.may_hold) holds_max++;
+      if (check.must_hold && held_past_match(check)) holds_min++;
       foreach (check.holders[i]) begin
         cru_free free;
         free = check.holders[i];
