@@ -178,6 +178,11 @@ module cru_axi_memory #(
       awready <= 0;
       wready <= 0;
       arready <= 0;
+      if (model.ready_in_reset) begin
+        awready <= chance(model.ready_percent);
+        wready <= chance(model.ready_percent);
+        arready <= chance(model.ready_percent);
+      end
       bvalid <= 0;
       rvalid <= 0;
     end else begin
@@ -191,7 +196,7 @@ module cru_axi_memory #(
         for (int i = 0; i < writes.size(); i++)
           if (writes[i].due <= cycle && id_free_before(writes, i)) eligible.push_back(i);
         bvalid <= 0;
-        if (eligible.size() > 0 && !chance(model.valid_delay_percent)) begin
+        if (eligible.size() > 0 && !model.responses_held && !chance(model.valid_delay_percent)) begin
           int pick;
           pick = eligible[$urandom_range(eligible.size() - 1)];
           write_now = writes[pick];
@@ -209,7 +214,7 @@ module cru_axi_memory #(
         for (int i = 0; i < reads.size(); i++)
           if (reads[i].due <= cycle && id_free_before(reads, i)) eligible.push_back(i);
         rvalid <= 0;
-        if (eligible.size() > 0 && !chance(model.valid_delay_percent)) begin
+        if (eligible.size() > 0 && !model.responses_held && !chance(model.valid_delay_percent)) begin
           int pick;
           logic [1:0] response;
           pick = eligible[$urandom_range(eligible.size() - 1)];

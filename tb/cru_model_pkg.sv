@@ -167,6 +167,8 @@ package cru_model_pkg;
     int write_latency_max = 24;
     int ready_percent = 80;
     int valid_delay_percent = 20;
+    bit responses_held = 0;
+    bit ready_in_reset = 0;
     longint axi_writes;
     longint axi_reads;
     int read_peak[BANKS];

@@ -707,6 +707,7 @@ module cru_tb;
 `include "cru_tests.svh"
 `include "cru_tests_order.svh"
 `include "cru_tests_coverage.svh"
+`include "cru_tests_reset.svh"
 
   // run
   initial begin
@@ -732,13 +733,14 @@ module cru_tb;
     reset_fall = 0;
     reset_seen = 1;
     fork
-      both_resets_pulse();
+      if (reset_run(test_name)) minimum_resets_now(1, 1);
+      else both_resets_pulse();
       begin
         clocks(RESET_GRACE);
         armed = 1;
       end
     join
-    start_unit();
+    if (!reset_run(test_name)) start_unit();
 
     case (test_name)
       "workload": test_workload();
@@ -754,6 +756,7 @@ module cru_tb;
         bit found;
         run_order_test(test_name, found);
         if (!found) run_coverage_test(test_name, found);
+        if (!found) run_reset_test(test_name, found);
         if (!found) model.fail($sformatf("unknown test %s", test_name));
       end
     endcase
