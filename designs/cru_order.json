@@ -72,7 +72,9 @@
       "+test=resets",
       "+test=config",
       "+test=random",
-      "+test=order"
+      "+test=order",
+      "+test=reset_domains",
+      "+test=reset_start"
     ]
   },
   "spec": "doc/partitions.rst",

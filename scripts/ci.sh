@@ -95,6 +95,7 @@ done
 # the reset check runs on the RTL, so it goes beside the layout too
 start_step reset_x make reset-x
 start_step reset_x_fails make test-reset-x
+start_step reset_tests make -j3 -k reset-tests
 
 # layout of every level to its final DEF and GDS; the top reads the
 # partitions' routed views
