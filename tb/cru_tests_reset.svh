@@ -62,15 +62,15 @@
   // of each clock after the release.
   function automatic longint release_point(longint earliest);
     longint period;
-    longint lead;
+    longint early_by;
     longint edge_count;
     longint at;
     longint phase;
     period = clk_period_ps();
-    lead = period * 3 / 10;
-    edge_count = (earliest + lead - clk_rise_ps + period - 1) / period;
+    early_by = period * 3 / 10;
+    edge_count = (earliest + early_by - clk_rise_ps + period - 1) / period;
     forever begin
-      at = clk_rise_ps + edge_count * period - lead;
+      at = clk_rise_ps + edge_count * period - early_by;
       phase = (at - pclk_rise_ps) % 10000;
       if (at >= earliest && phase >= 1000 && phase <= 4000) return at;
       edge_count++;
