@@ -325,6 +325,48 @@ stand 1.08 um apart.
 The measured utilization after placement is 62.1% in the slice and 61.1% in
 ``cru_order`` (runs a0-4 of the run table).
 
+Reduced outline
+~~~~~~~~~~~~~~~
+
+B0 removes the southern 18.624 um of the die. The specification asks for 4%
+of A0's height, 18.599 um, which is rounded up to 97 steps of 0.192 um, the
+smallest length that is a whole number of both M4 (0.048 um) and M6
+(0.064 um) pitches, so the horizontal tracks of the kept die stay where they
+were. The die is 290.615 x 446.360 um (129,719 um2), and every north, west and
+east pin keeps its place and layer in the chip.
+
+=============  ================  ===================  ==========================
+Region         Size (um)         Lower left (um)      Change from A0
+=============  ================  ===================  ==========================
+``cru_order``  136 x 123         4.592, 321.360       none, same place in the
+                                                      chip
+top region     136 x 123         149.592, 321.360     none
+``u_slice0``   136 x 150.672     4.592, 160.704       7.328 um shorter
+``u_slice1``   136 x 150.672     149.592, 160.704     7.328 um shorter, mirrored
+                                 (MY)
+``u_slice2``   136 x 150.672     4.592, 4.032         7.328 um shorter
+``u_slice3``   136 x 150.672     149.592, 4.032 (MY)  7.328 um shorter, mirrored
+=============  ================  ===================  ==========================
+
+The heights add up to 4.032 + 150.672 + 6 + 150.672 + 9.984 + 123 + 2 =
+446.360 um. ``cru_order`` is reused with its layout and views, and the north
+channel stays 9.984 um. The strip under the south row is 4.032 um, for the
+top's buffers of the AXI4 and write-hazard ports. The row channel between the
+slice rows narrows from 10 to 6 um, since the top's cells leave it. The two
+slice rows then get 301.344 um, so the slice is 150.672 um tall. The row pitch
+of 156.672 um is 816 steps of 0.192 um, so both rows see the same M4 and M6
+track offsets, and the columns do not move, so the slice's M5 pins meet the
+top's tracks at every placement as in A0.
+
+The B0 slice (level ``cru_slice_b0``) is laid out from the A0 slice's netlist
+and floorplan script on the shorter outline. Its cells and SRAMs take about
+13,300 um2, 64.9% of the 20,491 um2 outline after placement (run b0-2)
+against the specification's 66%. The SRAMs stay under the north edge, so the band left to
+the AXI4 logic shrinks from 30 um to 22.7 um. Every slice pin keeps its edge,
+layer and x, and the north pins keep their distance from the north edge, so
+the bank ports of the north row stay where A0 had them in the chip and the
+AXI4 pins keep their order along the south edge.
+
 Power
 -----
 
