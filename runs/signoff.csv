@@ -44,3 +44,18 @@ cru_slice,setup_slack_ns,0.017651
 cru_slice,synth_cells,33890
 cru_slice,timed_endpoints,36777
 cru_slice,wire_length_um,385172
+cru_slice_b0,bench_hit_latency_cycles,9
+cru_slice_b0,bench_hits_per_bank_cycle,1
+cru_slice_b0,cell_area_um2,6942.79
+cru_slice_b0,core_area_um2,19915.2
+cru_slice_b0,die_area_um2,20491.4
+cru_slice_b0,excepted_endpoints,20
+cru_slice_b0,exceptions,7
+cru_slice_b0,hold_slack_ns,0.011679
+cru_slice_b0,max_delays_ns,0.714
+cru_slice_b0,period_ns,0.714
+cru_slice_b0,power_mw,54.3615
+cru_slice_b0,setup_slack_ns,0.019774
+cru_slice_b0,synth_cells,33890
+cru_slice_b0,timed_endpoints,36777
+cru_slice_b0,wire_length_um,375820
