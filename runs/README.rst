@@ -17,58 +17,60 @@ with the SDC's 10% derate, and every top figure on partition views written
 from placed partitions up to run place-7 and from routed ones after it, so
 these figures are estimates.
 
-=======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
-Run      Level      Netlist       Stage      WNS ps  TNS ps     Hold     Overflow  DRC      Area um2  Record
-=======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
-place-0  cru_slice  earlier       3_place    -25.0   -61.8      not run  not run   not run  13,177    slice_floorplan
-place-1  cru_slice  b6be4376d40a  3_place    0.0     0.0        not run  not run   not run  13,147    place_1
-place-1  cru_order  478501220438  3_place    -36.7   -2,603.6   not run  not run   not run  9,141     place_1
-place-1  cru        bc225122d671  3_place    -169.1  -12,790.1  not run  not run   not run  1,267     place_1
-place-2  cru_slice  b6be4376d40a  3_place    0.0     0.0        not run  not run   not run  13,147
-place-2  cru_order  29f7bf9f1323  3_place    -32.5   -874.7     not run  not run   not run  9,057
-place-2  cru        bc225122d671  3_place    -180.0  -11,968.6  not run  not run   not run  1,254
-place-3  cru_slice  5b787a61b545  3_place    -11.9   -106.1     not run  not run   not run  13,119    place_3
-place-3  cru        d470ef41c604  3_place    -7.1    -7.1       not run  not run   not run  1,295     place_3
-place-4  cru_order  a21065d71062  3_place    -54.4   -7,391.4   not run  not run   not run  9,287     place_3
-place-5  cru_slice  02c7dee36893  3_place    0.0     0.0        not run  not run   not run  13,266    place_3
-place-5  cru_order  cf10f72f949e  3_place    0.0     0.0        not run  not run   not run  9,459     place_3
-place-5  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,355     place_3
-place-6  cru_order  0069bcf9c946  3_place    0.0     0.0        not run  not run   not run  9,316     place_3
-place-6  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,347     place_3
-place-7  cru_slice  6e32b9b1faaf  3_place    0.0     0.0        not run  not run   not run  13,288    place_3
-place-7  cru_order  fd2ba5d45d3e  3_place    0.0     0.0        not run  not run   not run  10,190    place_3
-place-7  cru        d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,333     place_3
-slice-1  cru_slice  5b787a61b545  5_2_route  0.0     0.0        +2.3     0         446      13,755    partition_route
-slice-2  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +8.1     1         7        13,856    partition_route
-slice-3  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +0.4     1         0        13,857    partition_route
-slice-4  cru_slice  02c7dee36893  5_2_route  0.0     0.0        +8.5     0         0        14,247    partition_route
-route-1  cru_slice  02c7dee36893  6_eco      0.0     0.0        +10.7    1         0        13,941    partition_route
-route-1  cru_order  cf10f72f949e  6_eco      0.0     0.0        +11.0    0         0        10,128    partition_route
-route-2  cru_order  0069bcf9c946  6_eco      0.0     0.0        +10.5    0         0        9,939     partition_route
-route-3  cru_slice  6e32b9b1faaf  6_eco      0.0     0.0        +13.0    0         0        14,011    partition_route
-route-3  cru_order  fd2ba5d45d3e  6_eco      0.0     0.0        +10.2    0         0        10,876    partition_route
-final-1  cru_slice  6e32b9b1faaf  6_final    0.0     0.0        +13.0    0         0        14,011    final_1
-final-1  cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.2    0         0        10,876    final_1
-final-1  cru        d470ef41c604  5_1_grt    -61.8   -635.1     -5.3     1,671     not run  1,466     final_1
-final-2  cru        d470ef41c604  5_1_grt    0.0     0.0        -25.6    2         not run  1,198     final_1
-final-3  cru        d470ef41c604  5_1_grt    0.0     0.0        -27.4    2         not run            final_1
-final-4  cru        d470ef41c604  6_final    0.0     0.0        -42.0    0         0        1,198     final_1
-final-5  cru        d470ef41c604  5_1_grt    0.0     0.0        -24.4    1         not run            final_1
-final-6  cru        d470ef41c604  6_final    0.0     0.0        -43.0    0         0        1,394     final_1
-a0-1     cru_slice  cc9c3ecb6303  5_1_grt    0.0     0.0        +8.9     5         not run  13,871    a0_outline
-a0-1     cru_order  fd2ba5d45d3e  6_eco      0.0     0.0        -9.5     0         0        10,954    a0_outline
-a0-2     cru_slice  cc9c3ecb6303  6_final    0.0     0.0        +11.0    0         0        14,025    a0_outline
-a0-2     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +6.2     0         0        11,139    a0_outline
-a0-3     cru        c423a476c63a  5_1_grt    0.0     0.0        -6.6     1 to 7    not run            a0_outline
-a0-4     cru_slice  cc9c3ecb6303  6_final    0.0     0.0        +12.8    0         0        14,002    a0_outline
-a0-4     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.9    0         0        11,069    a0_outline
-a0-5     cru        c423a476c63a  6_final    0.0     0.0        -3.2     1         0        1,469     a0_outline
-a0-6     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.8    0         0        11,067    a0_outline
-a0-7     cru        c423a476c63a  6_final    0.0     0.0        -8.3     0         0        1,476     a0_outline
-a0-8     cru_slice  cc9c3ecb6303  6_final    0.0     0.0        +11.6    0         0        14,024    a0_outline
-a0-9     cru_order  fd2ba5d45d3e  6_final    0.0     0.0        +10.4    0         0        11,066    a0_outline
-a0-9     cru        c423a476c63a  6_final    0.0     0.0        -0.4     0         0        1,490     a0_outline
-=======  =========  ============  =========  ======  =========  =======  ========  =======  ========  ===============
+=======  ============  ============  =========  ======  =========  =======  ========  =======  ========  ===============
+Run      Level         Netlist       Stage      WNS ps  TNS ps     Hold     Overflow  DRC      Area um2  Record
+=======  ============  ============  =========  ======  =========  =======  ========  =======  ========  ===============
+place-0  cru_slice     earlier       3_place    -25.0   -61.8      not run  not run   not run  13,177    slice_floorplan
+place-1  cru_slice     b6be4376d40a  3_place    0.0     0.0        not run  not run   not run  13,147    place_1
+place-1  cru_order     478501220438  3_place    -36.7   -2,603.6   not run  not run   not run  9,141     place_1
+place-1  cru           bc225122d671  3_place    -169.1  -12,790.1  not run  not run   not run  1,267     place_1
+place-2  cru_slice     b6be4376d40a  3_place    0.0     0.0        not run  not run   not run  13,147
+place-2  cru_order     29f7bf9f1323  3_place    -32.5   -874.7     not run  not run   not run  9,057
+place-2  cru           bc225122d671  3_place    -180.0  -11,968.6  not run  not run   not run  1,254
+place-3  cru_slice     5b787a61b545  3_place    -11.9   -106.1     not run  not run   not run  13,119    place_3
+place-3  cru           d470ef41c604  3_place    -7.1    -7.1       not run  not run   not run  1,295     place_3
+place-4  cru_order     a21065d71062  3_place    -54.4   -7,391.4   not run  not run   not run  9,287     place_3
+place-5  cru_slice     02c7dee36893  3_place    0.0     0.0        not run  not run   not run  13,266    place_3
+place-5  cru_order     cf10f72f949e  3_place    0.0     0.0        not run  not run   not run  9,459     place_3
+place-5  cru           d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,355     place_3
+place-6  cru_order     0069bcf9c946  3_place    0.0     0.0        not run  not run   not run  9,316     place_3
+place-6  cru           d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,347     place_3
+place-7  cru_slice     6e32b9b1faaf  3_place    0.0     0.0        not run  not run   not run  13,288    place_3
+place-7  cru_order     fd2ba5d45d3e  3_place    0.0     0.0        not run  not run   not run  10,190    place_3
+place-7  cru           d470ef41c604  3_place    0.0     0.0        not run  not run   not run  1,333     place_3
+slice-1  cru_slice     5b787a61b545  5_2_route  0.0     0.0        +2.3     0         446      13,755    partition_route
+slice-2  cru_slice     02c7dee36893  5_2_route  0.0     0.0        +8.1     1         7        13,856    partition_route
+slice-3  cru_slice     02c7dee36893  5_2_route  0.0     0.0        +0.4     1         0        13,857    partition_route
+slice-4  cru_slice     02c7dee36893  5_2_route  0.0     0.0        +8.5     0         0        14,247    partition_route
+route-1  cru_slice     02c7dee36893  6_eco      0.0     0.0        +10.7    1         0        13,941    partition_route
+route-1  cru_order     cf10f72f949e  6_eco      0.0     0.0        +11.0    0         0        10,128    partition_route
+route-2  cru_order     0069bcf9c946  6_eco      0.0     0.0        +10.5    0         0        9,939     partition_route
+route-3  cru_slice     6e32b9b1faaf  6_eco      0.0     0.0        +13.0    0         0        14,011    partition_route
+route-3  cru_order     fd2ba5d45d3e  6_eco      0.0     0.0        +10.2    0         0        10,876    partition_route
+final-1  cru_slice     6e32b9b1faaf  6_final    0.0     0.0        +13.0    0         0        14,011    final_1
+final-1  cru_order     fd2ba5d45d3e  6_final    0.0     0.0        +10.2    0         0        10,876    final_1
+final-1  cru           d470ef41c604  5_1_grt    -61.8   -635.1     -5.3     1,671     not run  1,466     final_1
+final-2  cru           d470ef41c604  5_1_grt    0.0     0.0        -25.6    2         not run  1,198     final_1
+final-3  cru           d470ef41c604  5_1_grt    0.0     0.0        -27.4    2         not run            final_1
+final-4  cru           d470ef41c604  6_final    0.0     0.0        -42.0    0         0        1,198     final_1
+final-5  cru           d470ef41c604  5_1_grt    0.0     0.0        -24.4    1         not run            final_1
+final-6  cru           d470ef41c604  6_final    0.0     0.0        -43.0    0         0        1,394     final_1
+a0-1     cru_slice     cc9c3ecb6303  5_1_grt    0.0     0.0        +8.9     5         not run  13,871    a0_outline
+a0-1     cru_order     fd2ba5d45d3e  6_eco      0.0     0.0        -9.5     0         0        10,954    a0_outline
+a0-2     cru_slice     cc9c3ecb6303  6_final    0.0     0.0        +11.0    0         0        14,025    a0_outline
+a0-2     cru_order     fd2ba5d45d3e  6_final    0.0     0.0        +6.2     0         0        11,139    a0_outline
+a0-3     cru           c423a476c63a  5_1_grt    0.0     0.0        -6.6     1 to 7    not run            a0_outline
+a0-4     cru_slice     cc9c3ecb6303  6_final    0.0     0.0        +12.8    0         0        14,002    a0_outline
+a0-4     cru_order     fd2ba5d45d3e  6_final    0.0     0.0        +10.9    0         0        11,069    a0_outline
+a0-5     cru           c423a476c63a  6_final    0.0     0.0        -3.2     1         0        1,469     a0_outline
+a0-6     cru_order     fd2ba5d45d3e  6_final    0.0     0.0        +10.8    0         0        11,067    a0_outline
+a0-7     cru           c423a476c63a  6_final    0.0     0.0        -8.3     0         0        1,476     a0_outline
+a0-8     cru_slice     cc9c3ecb6303  6_final    0.0     0.0        +11.6    0         0        14,024    a0_outline
+a0-9     cru_order     fd2ba5d45d3e  6_final    0.0     0.0        +10.4    0         0        11,066    a0_outline
+a0-9     cru           c423a476c63a  6_final    0.0     0.0        -0.4     0         0        1,490     a0_outline
+b0-1     cru_slice_b0  cc9c3ecb6303  6_final    0.0     0.0        +12.1    0         0        13,991    b0_slice
+b0-2     cru_slice_b0  cc9c3ecb6303  6_final    0.0     0.0        +12.0    0         0        13,965    b0_slice
+=======  ============  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
 empty build folder, so its netlists were synthesized from the committed RTL.
@@ -104,6 +106,10 @@ at e90ee4c with the views of 5eff603, and the top at 5eff603. Flow and
 sign-off setup of cru_order compares the flow's timing of runs a0-8 and a0-9
 with sign-off's.
 
+Runs b0-1 and b0-2 lay out the B0 slice from the netlist of run a0-8, as
+B0 slice records. Run b0-1 is made with the flow of commit 31f1673, and b0-2
+at commit 3a93437.
+
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
 counted. The netlist of place-0 was an earlier slice netlist of 33,768 cells
@@ -113,13 +119,14 @@ Pictures
 --------
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
-committed pictures are those of runs a0-8 (the slice) and a0-9 (cru_order
-and the top).
+committed pictures are those of runs a0-8 (the slice), a0-9 (cru_order
+and the top) and b0-2 (the B0 slice).
 
-=========================  ===========================================
-Picture                    Content
-=========================  ===========================================
-``cru_slice_place.png``    the slice master, run a0-8
-``cru_order_place.png``    cru_order, run a0-9
-``cru_place.png``          the top with its five partitions, run a0-9
-=========================  ===========================================
+============================  ===========================================
+Picture                       Content
+============================  ===========================================
+``cru_slice_place.png``       the slice master, run a0-8
+``cru_order_place.png``       cru_order, run a0-9
+``cru_place.png``             the top with its five partitions, run a0-9
+``cru_slice_b0_place.png``    the B0 slice master, run b0-2
+============================  ===========================================
