@@ -92,10 +92,14 @@ Not run
   timing of B0, the top's drop with the slice's power and the die-level pin
   comparison are not run, and the slice's port budgets are those of A0.
 * The landing checks as a whole (``scripts/ci.sh``) were not run with the B0
-  slice. Each of its B0 steps was run alone as listed above, and the
-  floorplan check's failing cases were run by hand, because
-  ``make test-floorplan-check`` also needs the A0 top, which was not laid out
-  here.
+  slice. Each of its B0 steps was run alone as listed above, with
+  ``make floorplan-check`` and ``make test-floorplan-check`` on the A0
+  levels laid out at commit 3a93437 beside it. On those A0 levels the
+  floorplan check prints the same lines as before the B0 rules, and the
+  final DEFs of the A0 slice and top equal those of a build without the B0
+  changes. The CI step that lays out both A0 partitions and the B0 slice side
+  by side (``make -j3``) was not timed, so its length is estimated only from
+  the times above.
 * The SRAM view is typical only, so every timing and power figure is an
   estimate.
 * Mutants run on the RTL and bench that the B0 slice shares with
