@@ -1,4 +1,4 @@
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 6
 
 # run_layout LEVEL,STAGE: one stage script of flow/stages in the router
 run_layout = LEVEL=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/stages/$(2).tcl \
