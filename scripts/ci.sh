@@ -103,9 +103,10 @@ start_step reset_x_fails make test-reset-x
 start_step reset_tests make -j3 -k reset-tests
 
 # layout of every level to its final DEF and GDS, the partitions and the B0
-# slice side by side, then both tops, which read the partitions' routed views
-step layout_partitions make -j3 LAYOUT_THREADS="$jobs_threads" cru_slice-final cru_order-final cru_slice_b0-final
-step layout_tops make -j2 LAYOUT_THREADS="$jobs_threads" cru-final cru_b0-final
+# slice side by side, then both tops, which read the partitions' routed views;
+# the flow pins its own thread count, so CI lays out what sign-off signs
+step layout_partitions make -j3 cru_slice-final cru_order-final cru_slice_b0-final
+step layout_tops make -j2 cru-final cru_b0-final
 
 # constraints and taps on each placed level, beside the rest
 for level in cru_slice cru_order cru cru_slice_b0 cru_b0; do

@@ -102,16 +102,6 @@ set core [[block] getCoreArea]
 add_margin_rows west_margin [micron [$core xMin]] [expr {[micron [$order_box yMin]] - 0.27}] \
   [expr {[micron [$order_box xMin]] - 0.54}] [expr {[micron [$order_box yMax]] + 0.27}]
 
-# central channel between the slices
-# Crossbar wires from the top region to the south row run 330 um down this
-# channel, which the tap placement leaves without rows, and without rows
-# repair could not put a repeater on them.
-set west_slice [[[block] findInst u_slice2] getBBox]
-set east_slice [[[block] findInst u_slice3] getBBox]
-set north_slice [[[block] findInst u_slice0] getBBox]
-add_margin_rows central_channel [expr {[micron [$west_slice xMax]] + $macro_halo}] [expr {[micron [$west_slice yMin]] + 0.27}] \
-  [expr {[micron [$east_slice xMin]] - $macro_halo}] [expr {[micron [$north_slice yMax]] - 0.27}]
-
 # power grid
 connect_supplies
 add_cell_grid core M9

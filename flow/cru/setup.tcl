@@ -36,10 +36,10 @@ set clock_balance_tolerance 5
 # timing repair
 set timing_corners {slow fast}
 set hold_margin 10
-# The router's extraction read single routed paths of cru_order up to
-# 3.3 ps faster than the final extraction of the same layout did, so the
-# routed repair aims 3.5 ps above zero.
-set setup_margin 3.5
+# The final extraction read the top's longest wires, from the crossbar to
+# the south row, up to 9.6 ps slower than the router's own did (run a0-11),
+# so the routed repair aims 12 ps above zero.
+set setup_margin 12
 
 # global routing
 set routing_adjustment 0.10
@@ -47,8 +47,9 @@ set routing_adjustment 0.10
 # smaller reserve. At 0.10 one M7 edge by cru_order's south-east corner was
 # over, at 104% of its tracks.
 set layer_adjustments {M7 0.05}
-# One M7 edge in the row channel under cru_order's south-east corner stays
-# at 104% of its tracks whatever the placement does there, which the
-# detailed router clears, so the top starts detailed routing with an
-# overflow of 1. The routed layout is still held to no DRC violation.
-set overflow_allowed 1
+# One or two M7 edges in the row channel under cru_order's south-east
+# corner stay at 104% of their tracks whatever the placement does there,
+# which the detailed router clears, so the top starts detailed routing with
+# an overflow of up to 2. The routed layout is still held to no DRC
+# violation.
+set overflow_allowed 2

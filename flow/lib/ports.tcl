@@ -108,18 +108,6 @@ if {![info exists port_buffer_window]} {
   set port_buffer_window 20
 }
 
-# A buffer whose partition pin lies far from its die pin, such as those of
-# the north row's AXI4 ports, drives the long wire itself, so it is a strong
-# one.
-set long_port_net 50
-set long_port_buffer BUFx8_ASAP7_75t_L
-
-proc bterm_partition_distance {bterm iterm} {
-  set box [$bterm getBBox]
-  lassign [$iterm getAvgXY] found x y
-  return [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-}
-
 # rows as {name row xMin yMin xMax yMax}, and the occupied spans of each
 proc row_occupancy {} {
   global row_spans row_table
@@ -222,7 +210,7 @@ proc free_place {margin width target_x target_y site_width} {
 }
 
 proc place_partition_port_buffers {window} {
-  global row_spans long_port_net long_port_buffer
+  global row_spans
   set buffers [partition_port_buffers]
   if {[llength $buffers] == 0} {
     return
@@ -237,21 +225,16 @@ proc place_partition_port_buffers {window} {
     set edge [port_edge $bterm]
     set box [$bterm getBBox]
     set position [expr {$edge in {west east} ? [$box yCenter] : [$box xCenter]}]
-    lappend ordered [list $edge $position $bterm $buffer $iterm]
+    lappend ordered [list $edge $position $bterm $buffer]
   }
   set ordered [lsort -integer -index 1 $ordered]
 
   set counts {}
   foreach item $ordered {
-    lassign $item edge position bterm buffer iterm
+    lassign $item edge position bterm buffer
     set box [$bterm getBBox]
     set margin [port_margin $bterm $edge $window]
     set master [$buffer getMaster]
-    if {[bterm_partition_distance $bterm $iterm] > [dbu $long_port_net]} {
-      set strong [[ord::get_db] findMaster $long_port_buffer]
-      $buffer swapMaster $strong
-      set master $strong
-    }
     set place [free_place $margin [$master getWidth] [$box xCenter] [$box yCenter] [[$master getSite] getWidth]]
     if {[llength $place] == 0} {
       error "no room for the buffer of port [$bterm getName] between its pin and the partition"
