@@ -19,6 +19,11 @@ set scan_chains {clk {0 1} pclk {2}}
 set scan_chain_limit 2000
 set scan_enable_fanout 24
 
+# port buffers
+# The check inputs reach cru_order through their port buffer alone, and
+# behind BUFx2 chk7_valid missed setup by 7.4 ps in the final report.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
 # placement
 # The top region is mostly empty, and at 0.40 the crossbar gathered beside
 # cru_order's east pins, where the global route was a track short.

@@ -11,6 +11,7 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_masters {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
 set scan_buffer_master BUFx4_ASAP7_75t_L
+set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # timing libraries by corner, as synthesis reads them
 set corner_libraries(slow) {}

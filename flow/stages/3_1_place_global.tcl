@@ -11,8 +11,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # port gets a buffer of its own. They are added ahead of placement, because
 # placed at their pins afterwards they crowded the slice's bank channels.
 # At the top, a buffer between a die pin and a partition pin is placed in
-# the margin between the two.
-buffer_ports -inputs -outputs
+# the margin between the two. Left to choose, buffer_ports took the SLVT
+# BUFx3 for every port, and the top's cells were 35.4% SLVT, against 25%.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 place_partition_port_buffers $port_buffer_window
 
 # first placement
