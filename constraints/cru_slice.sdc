@@ -68,7 +68,7 @@ if {$sdc_mode eq "shift"} {
   # axi4
   set axi_inputs [get_ports -filter "direction == input" axi_*]
   set axi_outputs [get_ports -filter "direction == output" axi_*]
-  set_input_delay {*}$outside -max 330 $axi_inputs
+  set_input_delay {*}$outside -max 340 $axi_inputs
   # The AXI4 inputs come from the die's south pins through one buffer of the
   # top, launched at the mean arrival of the top's registers with no
   # reconvergence credit. The top clocks the slice's flip-flops at that mean,

@@ -21,13 +21,13 @@ output_ns = [0.0, 0.47]
 [[timing.port]]
 name = ["chk_*"]
 modes = ["func"]
-input_ns = [-0.025, 0.37]
+input_ns = [-0.025, 0.38]
 output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["free_*"]
 modes = ["func"]
-input_ns = [-0.025, 0.325]
+input_ns = [-0.025, 0.335]
 output_ns = [0.0, 0.325]
 
 [[timing.port]]

@@ -20,7 +20,7 @@ output_ns = [0.0, 0.47]
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [-0.025, 0.33]
+input_ns = [-0.025, 0.34]
 output_ns = [0.0, 0.33]
 
 [[timing.port]]
