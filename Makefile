@@ -78,7 +78,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/6_final.def flow/stage
 build/$(1)/3_place.def: build/$(1)/3_place.odb
 
 # The last report times the final layout on the parasitics of its DEF.
-build/$(1)/6_final.spef: build/$(1)/6_final.def flow/stages/6_extract.tcl
+build/$(1)/6_final.spef: build/$(1)/6_final.odb build/$(1)/6_final.def flow/stages/6_extract.tcl
 	$$(call run_extraction,$(1))
 
 build/$(1)/reports/6_report.summary: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/stages/6_report.tcl $(call level_flow,$(1))

@@ -4,6 +4,8 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/lib/platform.tcl
 source $root/flow/$level/setup.tcl
 source $root/flow/lib/die_plan.tcl
+# B0 gives up 18.624 um, 4% of A0's height rounded up to the track grid
+set south_band 18.624
 if {![info exists revision]} {
   set revision A0
 }
@@ -76,11 +78,13 @@ set die_height [um [$die dy]]
 
 # outline
 checked
+# B0 is A0's outline without its southern band, so only A0 keeps the ratio
 if {$design eq "cru"} {
   lassign $die_size width height
   set ratio [expr {$die_height / $die_width}]
-  if {abs($die_width - $width) > 0.01 || abs($die_height - $height) > 0.01 || abs($ratio - 1.6) > 0.001} {
-    fail outline "die $die_width x $die_height um, height over width $ratio; the target is 1.6"
+  set ratio_missed [expr {$revision eq "A0" && abs($ratio - 1.6) > 0.001}]
+  if {abs($die_width - $width) > 0.01 || abs($die_height - $height) > 0.01 || $ratio_missed} {
+    fail outline "die $die_width x $die_height um, height over width $ratio; the target is 1.6 in A0 and the die plan's size"
   } else {
     pass outline "die $die_width x $die_height um, height over width [format %.3f $ratio]"
   }
