@@ -164,6 +164,9 @@ test-final-report: build/cru_order/6_final.odb build/cru_order/6_final.spef test
 # runs read their partitions' verdicts. Every part runs, and the target fails
 # if any part fails or a level's verdict is other than SIGNOFF PASS.
 SIGNOFF_THREADS ?= 4
+# SIGNOFF_FLAGS="--record --release" applies the release bars, under which
+# nothing may stand open
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_PARTITIONS := $(PARTITIONS) $(filter-out $(B0_TOP),$(B0_LEVELS))
 SIGNOFF_TOPS := cru $(B0_TOP)
 OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift reset-x test-reset-x \
@@ -172,7 +175,7 @@ OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift re
 # run_signoff_group LEVELS: whole sign-off runs side by side; each leaves its
 # log and exit status in build/signoff_logs
 run_signoff_group = for level in $(1); do \
-	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record > build/signoff_logs/$$level.log 2>&1; \
+	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_logs/$$level.log 2>&1; \
 	    echo $$? > build/signoff_logs/$$level.status; } & \
 	done; wait; \
 	for level in $(1); do \
