@@ -5,8 +5,12 @@ FLAT_CORNERS := slow typical fast
 FLAT_DIR := build/flat
 FLAT_NETLISTS := $(foreach level,$(A0_LEVELS),build/$(level)/6_final.v)
 FLAT_LAYOUT_SUMS := $(foreach level,$(A0_LEVELS),$(FLAT_DIR)/$(level).layout.sums)
+# B0: its top and slice with cru_order, timed in a folder of their own
+FLAT_B0_DIR := build/flat_b0
+FLAT_B0_LEVELS := $(B0_TOP) cru_order $(filter-out $(B0_TOP),$(B0_LEVELS))
+FLAT_B0_NETLISTS := $(foreach level,$(FLAT_B0_LEVELS),build/$(level)/6_final.v)
 
-.PHONY: flat-parasitics flat-timing test-flat-timing slvt-share slvt-share-b0 test-slvt-share
+.PHONY: flat-parasitics flat-timing flat-timing-b0 test-flat-timing slvt-share slvt-share-b0 test-slvt-share
 
 # The final netlist and SPEF files of a level are written again when the sum
 # of its final database or of the stage script changes. The database is
@@ -47,6 +51,14 @@ flat-timing: $(FLAT_NETLISTS)
 	python3 scripts/flat_timing_summary.py $(FLAT_DIR)/summary.txt $(addprefix $(FLAT_DIR)/runs/,$(flat_runs)) \
 	  $(addprefix --layout ,$(FLAT_LAYOUT_SUMS)) --top-sums build/cru/2_floorplan.sums \
 	  $(foreach block,$(PARTITIONS),--view-sums build/$(block)/views/$(block).sums)
+
+flat-timing-b0: $(FLAT_B0_NETLISTS)
+	@start=$$(date +%s); \
+	$(foreach run,$(flat_runs),$(call run_flat_timing,$(basename $(run)),$(subst .,,$(suffix $(run))),$(FLAT_B0_DIR)/runs/$(run),FLAT_TOP=$(B0_TOP) FLAT_SLICE=$(filter-out $(B0_TOP),$(B0_LEVELS))); echo "$(run) exit $$(cat $(FLAT_B0_DIR)/runs/$(run)/status)";) \
+	echo "flat timing runs: $$(( $$(date +%s) - start )) s"
+	python3 scripts/flat_timing_summary.py $(FLAT_B0_DIR)/summary.txt $(addprefix $(FLAT_B0_DIR)/runs/,$(flat_runs)) \
+	  $(foreach level,$(FLAT_B0_LEVELS),--layout $(FLAT_DIR)/$(level).layout.sums) --top-sums build/$(B0_TOP)/2_floorplan.sums \
+	  --view-sums build/cru_order/views/cru_order.sums --view-sums build/$(filter-out $(B0_TOP),$(B0_LEVELS))/views/cru_slice.sums
 
 # The check must fail on six bad inputs: the parasitics of u_slice2 left
 # out, the main clock 100 ps shorter than the specification's, and the clock

@@ -1,4 +1,4 @@
-SCAN_LEVELS := cru_slice cru_order cru cru_slice_b0
+SCAN_LEVELS := cru_slice cru_order cru cru_slice_b0 cru_b0
 SCAN_DIR := build/scan
 SCAN_THREADS ?= 2
 SCAN_TIMEOUT ?= 900
@@ -8,7 +8,7 @@ SCAN_BENCH_MODELS := tb/models/asap7_icg.sv tb/models/fakeram_256x128.sv tb/mode
 SCAN_BENCH := tests/scan/scan_chain_check.sv tests/scan/scan_shift_tb.sv tests/scan/scan_bench.py
 
 # netlists and stitch logs that each level's check reads
-scan_levels_of = $(if $(filter cru,$(1)),cru cru_order cru_slice,$(1))
+scan_levels_of = $(if $(filter cru,$(1)),cru cru_order cru_slice,$(if $(filter cru_b0,$(1)),cru_b0 cru_order cru_slice_b0,$(1)))
 scan_netlists = $(foreach level,$(call scan_levels_of,$(1)),$(SCAN_DIR)/$(level)/netlist.v)
 scan_logs = $(foreach level,$(call scan_levels_of,$(1)),$(SCAN_DIR)/$(level)/stitch.log)
 
