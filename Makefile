@@ -170,7 +170,7 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_PARTITIONS := $(PARTITIONS) $(filter-out $(B0_TOP),$(B0_LEVELS))
 SIGNOFF_TOPS := cru $(B0_TOP)
 OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift reset-x test-reset-x \
-  flat-timing test-flat-timing slvt-share slvt-share-b0 test-slvt-share compare-pins test-compare-pins
+  flat-timing flat-timing-b0 test-flat-timing slvt-share slvt-share-b0 test-slvt-share compare-pins test-compare-pins
 
 # run_signoff_group LEVELS: whole sign-off runs side by side; each leaves its
 # log and exit status in build/signoff_logs

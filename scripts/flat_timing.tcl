@@ -9,6 +9,16 @@ if {[info exists ::env(FLAT_SDC)]} {
   set sdc_file $::env(FLAT_SDC)
 }
 set left_out {}
+# The levels of the revision: A0 by default, B0 with FLAT_TOP=cru_b0 and
+# FLAT_SLICE=cru_slice_b0. Every level keeps its module's name.
+set top_level cru
+set slice_level cru_slice
+if {[info exists ::env(FLAT_TOP)]} {
+  set top_level $::env(FLAT_TOP)
+}
+if {[info exists ::env(FLAT_SLICE)]} {
+  set slice_level $::env(FLAT_SLICE)
+}
 if {[info exists ::env(FLAT_LEAVE_OUT)]} {
   set left_out $::env(FLAT_LEAVE_OUT)
 }
@@ -23,7 +33,7 @@ foreach lib $corner_libraries($corner) {
 }
 
 # netlists
-foreach level {cru cru_order cru_slice} {
+foreach level [list $top_level cru_order $slice_level] {
   read_verilog build/$level/6_final.v
 }
 link_design cru
@@ -31,14 +41,13 @@ link_design cru
 # parasitics
 # A top net that drives several pins of one partition meets a SPEF entry
 # for each of them, and the timer sums these (STA-3280).
-set parasitics {
-  cru       {}
-  cru_order u_order
-  cru_slice u_slice0
-  cru_slice u_slice1
-  cru_slice u_slice2
-  cru_slice u_slice3
-}
+set parasitics [list \
+  $top_level   {} \
+  cru_order    u_order \
+  $slice_level u_slice0 \
+  $slice_level u_slice1 \
+  $slice_level u_slice2 \
+  $slice_level u_slice3]
 foreach {level instance} $parasitics {
   if {$instance in $left_out || ($instance eq "" && "cru" in $left_out)} {
     puts "parasitics of [expr {$instance eq "" ? "cru" : $instance}] left out"
@@ -65,7 +74,7 @@ set_propagated_clock [all_clocks]
 # set later is timed wrongly until the file is read again. The loads sit on
 # top ports, so only the top's file is read once more.
 if {"cru" ni $left_out} {
-  read_spef build/cru/6_final.$corner.spef
+  read_spef build/$top_level/6_final.$corner.spef
 }
 
 proc picoseconds {seconds} {
