@@ -80,7 +80,7 @@ if {$sdc_mode eq "shift"} {
   # free port
   set free_inputs [get_ports -filter "direction == input" free_*]
   set free_outputs [get_ports -filter "direction == output" free_*]
-  set_input_delay {*}$outside -max 335 $free_inputs
+  set_input_delay {*}$outside -max 350 $free_inputs
   # the free port comes from the die's north pins as the check inputs do
   set_input_delay {*}$outside -min -25 $free_inputs
   set_output_delay {*}$outside -max 325 $free_outputs

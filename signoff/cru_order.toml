@@ -27,7 +27,7 @@ output_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["free_*"]
 modes = ["func"]
-input_ns = [-0.025, 0.335]
+input_ns = [-0.025, 0.35]
 output_ns = [0.0, 0.325]
 
 [[timing.port]]
