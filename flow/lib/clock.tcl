@@ -178,11 +178,116 @@ proc view_insertion {lib slew} {
 # buffers beside it until its flip-flops are clocked, on the mean, with the
 # top's registers at the slow corner. The derates are set aside while the
 # arrivals are read.
+# CLK pins of the top's registers on the port's tree, by the net that
+# clocks them
+proc top_register_clocks {port} {
+  set by_net {}
+  foreach inst [[block] getInsts] {
+    if {![master_is_register [$inst getMaster]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![leaf_reaches_port [$iterm getNet] $port]} {
+      continue
+    }
+    dict lappend by_net [[$iterm getNet] getName] [$inst getName]/CLK
+  }
+  if {[dict size $by_net] == 0} {
+    error "no register of the top on the $port tree"
+  }
+  return $by_net
+}
+
+proc top_register_mean {port} {
+  set total 0.0
+  set count 0
+  dict for {net pins} [top_register_clocks $port] {
+    foreach pin $pins {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# the partition instances with a view, each with its flip-flops' mean clock
+# arrival: the arrival at its clock pin plus the view's insertion delay
+proc partition_clock_arrivals {port} {
+  global block_views
+  set found {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![info exists block_views([$master getName])]} {
+      continue
+    }
+    set lib $block_views([$master getName]).slow.lib
+    set pin [get_pins [$inst getName]/$port]
+    set insertion [view_insertion $lib [get_property $pin slew_max_rise]]
+    lappend found $inst [expr {[get_property $pin arrival_max_rise] + $insertion}]
+  }
+  return $found
+}
+
+# Where the tree clocks a partition's flip-flops later than the top's
+# registers, which no delay at the partition's pin can mend, each net that
+# clocks top registers gets a delay buffer ahead of them, one level at a
+# time, until their mean reaches the latest partition's flip-flops or the
+# next level would overshoot by more than it gains.
+proc delay_top_registers {port buffer_cell tolerance} {
+  set latest -1e9
+  foreach {inst arrival} [partition_clock_arrivals $port] {
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set top_mean [top_register_mean $port]
+  set early [expr {$latest - $top_mean}]
+  puts "clock: top registers at [format %.1f $top_mean] ps on the mean, latest partition flip-flops at [format %.1f $latest] ps"
+  set levels 0
+  while {$early > $tolerance && $levels < 6} {
+    set added {}
+    set index 0
+    dict for {net_name pins} [top_register_clocks $port] {
+      set net [[block] findNet $net_name]
+      set location {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set location [list [micron [lindex [$iterm getAvgXY] 1]] [micron [lindex [$iterm getAvgXY] 2]]]
+        }
+      }
+      if {$location eq {}} {
+        set bbox [[lindex [$net getITerms] 0] getBBox]
+        set location [list [micron [$bbox xMin]] [micron [$bbox yMin]]]
+      }
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pins] -location $location \
+        -buffer_name top_clock_delay -net_name top_clock_delay]
+      lappend added [get_full_name $buffer]
+      incr index
+    }
+    estimate_parasitics -placement
+    set before $early
+    set top_mean [top_register_mean $port]
+    set early [expr {$latest - $top_mean}]
+    if {abs($early) > abs($before)} {
+      # the level overshot by more than it gained
+      if {[llength $added]} {
+        remove_buffers {*}$added
+      }
+      estimate_parasitics -placement
+      set top_mean [top_register_mean $port]
+      set early [expr {$latest - $top_mean}]
+      break
+    }
+    incr levels
+    puts "clock: top registers delayed by level $levels, [llength $added] buffers, mean [format %.1f $top_mean] ps"
+  }
+  puts "clock: top registers [format %+.1f [expr {-$early}]] ps from the latest partition's flip-flops after $levels delay levels"
+}
+
 proc balance_partition_clocks {port buffer_cell tolerance} {
   global block_views
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   estimate_parasitics -placement
+  delay_top_registers $port $buffer_cell $tolerance
 
   set total 0.0
   set count 0
