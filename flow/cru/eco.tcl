@@ -42,5 +42,9 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
 # The check and free valid inputs reach cru_order's lane counters through
 # their port buffer alone, and the routed repair cannot touch it: in the
 # first A0 run of the 380 ps check budget they missed setup by up to 2.5 ps
-# in the final report. Those buffers become SLVT in place.
-speed_up_port_buffers $setup_margin [expr {$hold_margin + 5}]
+# in the final report. Those buffers become SLVT in place. The final
+# extraction reads the long wires from the south pins to the north row's
+# AXI4 inputs up to 11 ps slower than the router's (axi1_rdata[36], 1.0 ps
+# in the final report where the router's extraction read more than 12), so
+# a buffer is judged 10 ps above the repair's margin.
+speed_up_port_buffers [expr {$setup_margin + 10}] [expr {$hold_margin + 5}]
