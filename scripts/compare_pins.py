@@ -5,6 +5,10 @@ from fractions import Fraction
 # The reduced outline gives up the southern 4% of the base die's height.
 BAND_FRACTION = Fraction(4, 100)
 DETAIL_LINES = 10
+# A supply strap ends at the core's edge, and the core's edges lie on the
+# row grid (0.27 um), which a band that is no whole number of rows does not
+# keep; so a strap's end may lie up to one row from where the die edge puts it.
+SUPPLY_END_TOLERANCE = Fraction(27, 100)
 
 # DEF orientation as a map of a shape's offset from the pin's placement
 ORIENTATIONS = {
@@ -281,11 +285,18 @@ def compare(kind, base, reduced, base_name, reduced_name):
             expected = sorted(
                 (layer, x0 + north_dx, (y0 + south_dy if y0 < by0 + band else y0 + north_dy), x1 + north_dx, y1 + north_dy)
                 for layer, x0, y0, x1, y1 in old_shapes)
-            rule = "with ends that follow the die edges"
+            rule = "with ends that follow the die edges within a row"
         else:
             expected = shifted(old_shapes, north_dx, north_dy)
             rule = "in place in the chip's frame"
-        if sorted(new.shapes) != expected:
+        if where == "supply":
+            matched = len(new.shapes) == len(expected) and all(
+                a[0] == b[0] and a[1] == b[1] and a[3] == b[3]
+                and abs(a[2] - b[2]) <= SUPPLY_END_TOLERANCE and abs(a[4] - b[4]) <= SUPPLY_END_TOLERANCE
+                for a, b in zip(sorted(new.shapes), expected))
+        else:
+            matched = sorted(new.shapes) == expected
+        if not matched:
             faults.append((where, f"{name} is not {rule}: {reduced_name} has {shapes_text(new.shapes)},"
                                   f" {base_name} gives {shapes_text(expected)} in {reduced_name}'s frame"))
         if where in ("inside", "corner"):
@@ -308,7 +319,7 @@ def compare(kind, base, reduced, base_name, reduced_name):
     counted = {}
     for where, _ in faults:
         counted[where] = counted.get(where, 0) + 1
-    rules = {"south": "moved by the band", "supply": "with ends that follow the die edges"}
+    rules = {"south": "moved by the band", "supply": "with ends that follow the die edges within a row"}
     for where in ("north", "west", "east", "south", "supply", "inside", "corner"):
         names = sides.get(where, [])
         if not names:
