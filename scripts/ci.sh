@@ -92,10 +92,12 @@ rm -f "$log_dir"/*.status
 for level in cru_slice cru_order cru; do
   start_step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs_threads" --out "$log_dir/signoff_${level}_bench"
 done
-# The B0 levels have the design and bench of their A0 levels, so only their
-# locked limits are compared.
+# The B0 levels have the design and bench of their A0 levels, so their
+# locked limits are compared, with the design check of their configuration:
+# where no lock folder lies beside the checkout, the lock check has nothing
+# to judge, and a run that judges nothing fails.
 for level in cru_slice_b0 cru_b0; do
-  start_step "lock_$level" signoff run "signoff/$level.toml" --only lock --out "$log_dir/signoff_${level}_lock"
+  start_step "lock_$level" signoff run "signoff/$level.toml" --only lock,design -j "$jobs_threads" --out "$log_dir/signoff_${level}_lock"
 done
 # the reset check runs on the RTL, so it goes beside the layout too
 start_step reset_x make reset-x
