@@ -164,32 +164,43 @@ test-final-report: build/cru_order/6_final.odb build/cru_order/6_final.spef test
 # runs read their partitions' verdicts. Every part runs, and the target fails
 # if any part fails or a level's verdict is other than SIGNOFF PASS.
 SIGNOFF_THREADS ?= 4
-# SIGNOFF_FLAGS="--record --release" applies the release bars, under which
-# nothing may stand open
+# flags of every whole run; the release bars need a run of their own
+# (make release), since a release compares its figures with the record
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_PARTITIONS := $(PARTITIONS) $(filter-out $(B0_TOP),$(B0_LEVELS))
 SIGNOFF_TOPS := cru $(B0_TOP)
 OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift reset-x test-reset-x \
   flat-timing flat-timing-b0 test-flat-timing slvt-share slvt-share-b0 test-slvt-share compare-pins test-compare-pins
 
-# run_signoff_group LEVELS: whole sign-off runs side by side; each leaves its
-# log and exit status in build/signoff_logs
+# run_signoff_group LEVELS,FLAGS,LOGS: whole sign-off runs side by side;
+# each leaves its log and exit status in the folder LOGS
 run_signoff_group = for level in $(1); do \
-	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_logs/$$level.log 2>&1; \
-	    echo $$? > build/signoff_logs/$$level.status; } & \
+	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(2) > $(3)/$$level.log 2>&1; \
+	    echo $$? > $(3)/$$level.status; } & \
 	done; wait; \
 	for level in $(1); do \
-	  echo "$$level: $$(tail -1 build/signoff_logs/$$level.log)"; \
-	  [ "$$(cat build/signoff_logs/$$level.status 2>/dev/null)" = 0 ] || status=1; \
-	  tail -1 build/signoff_logs/$$level.log | grep -q 'SIGNOFF PASS' || status=1; \
+	  echo "$$level: $$(tail -1 $(3)/$$level.log)"; \
+	  [ "$$(cat $(3)/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	  tail -1 $(3)/$$level.log | grep -q 'SIGNOFF PASS' || status=1; \
 	done
 
 .PHONY: signoff
 signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
 	@mkdir -p build/signoff_logs; rm -f build/signoff_logs/*.status; status=0; \
-	$(call run_signoff_group,$(SIGNOFF_PARTITIONS)); \
-	$(call run_signoff_group,$(SIGNOFF_TOPS)); \
+	$(call run_signoff_group,$(SIGNOFF_PARTITIONS),$(SIGNOFF_FLAGS),build/signoff_logs); \
+	$(call run_signoff_group,$(SIGNOFF_TOPS),$(SIGNOFF_FLAGS),build/signoff_logs); \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# Release: the whole run of every level of both revisions with the release
+# bars, on the layouts and record that make signoff left. Each writes its
+# reports to build/release/LEVEL, so that the tops' runs still read the
+# partitions' verdicts of make signoff.
+.PHONY: release
+release:
+	@mkdir -p build/release_logs; rm -f build/release_logs/*.status; status=0; \
+	$(call run_signoff_group,$(SIGNOFF_PARTITIONS),--release --out build/release/$$level,build/release_logs); \
+	$(call run_signoff_group,$(SIGNOFF_TOPS),--release --out build/release/$$level,build/release_logs); \
 	exit $$status
 
 # Hand-off
