@@ -138,6 +138,7 @@ step equiv_fails make test-equiv-final
 step scan_shift make scan-shift
 step scan_shift_fails make test-scan-shift
 step flat_timing make flat-timing
+step flat_timing_b0 make flat-timing-b0
 step flat_timing_fails make test-flat-timing
 step slvt_share make slvt-share
 step slvt_share_b0 make slvt-share-b0
