@@ -350,7 +350,7 @@ compare-pins: build/$(revision_top_A0)/6_final.def build/$(revision_top_B0)/6_fi
 test-compare-pins: build/cru/6_final.def $(HANDOFF_DIR)/A0/manifest.rst scripts/compare_pins.py tests/cases/reduced_pins.py
 	@cases=$(HANDOFF_DIR)/cases/pins; status=0; \
 	rm -rf $$cases || exit 1; \
-	for case in good west_track south_swap; do \
+	for case in good west_track south_swap supply_short; do \
 	  mkdir -p $$cases/$$case && python3 tests/cases/reduced_pins.py --case $$case --def build/cru/6_final.def \
 	    --lef $(HANDOFF_DIR)/A0/cru.lef --out-def $$cases/$$case/cru.def --out-lef $$cases/$$case/cru.lef \
 	    > $$cases/$$case.made || { cat $$cases/$$case.made; exit 1; }; \
@@ -370,6 +370,10 @@ test-compare-pins: build/cru/6_final.def $(HANDOFF_DIR)/A0/manifest.rst scripts/
 	  grep "^FAIL $$kind south order: " $$cases/south_swap.log || status=1; \
 	done; \
 	[ "$$(grep -c '^FAIL' $$cases/south_swap.log)" = 4 ] || { echo "the exchanged south pins failed other checks too"; status=1; }; \
+	if [ "$$(cat $$cases/supply_short.status)" != 1 ]; then echo "the comparison passed VDD straps 0.5 um short"; status=1; fi; \
+	grep '^FAIL DEF supply: 1 of 2 ' $$cases/supply_short.log || status=1; \
+	grep '^FAIL LEF supply: 1 of 2 ' $$cases/supply_short.log || status=1; \
+	[ "$$(grep -c '^FAIL' $$cases/supply_short.log)" = 2 ] || { echo "the short VDD straps failed other checks too"; status=1; }; \
 	rm -f $$cases/*/cru.def; \
-	if [ $$status = 0 ]; then echo "the pin comparison passed the good copy and failed on both broken ones, as it must"; fi; \
+	if [ $$status = 0 ]; then echo "the pin comparison passed the good copy and failed on the three broken ones, as it must"; fi; \
 	exit $$status

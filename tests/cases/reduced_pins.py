@@ -14,13 +14,15 @@ from decimal import Decimal
 #   good        the copy as described
 #   west_track  one west pin moved north by one track of its layer
 #   south_swap  two neighbouring south pins on one layer exchanged
+#   supply_short  the VDD straps end 0.5 um (nearly two rows) short of their
+#               place at the north edge
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_in", required=True)
 parser.add_argument("--lef", dest="lef_in", required=True)
 parser.add_argument("--design", default="cru")
 parser.add_argument("--out-def", required=True)
 parser.add_argument("--out-lef", required=True)
-parser.add_argument("--case", choices=["good", "west_track", "south_swap"], required=True)
+parser.add_argument("--case", choices=["good", "west_track", "south_swap", "supply_short"], required=True)
 parser.add_argument("--west-pin", default="chk0_valid")
 args = parser.parse_args()
 
@@ -115,6 +117,13 @@ elif args.case == "south_swap":
     moves[pair[1]] = (first_place[1] - second_place[1], first_place[2] - second_place[2])
     print(f"south_swap: {pair[0]} and {pair[1]} exchanged")
 
+short = {}  # supply pin name: DEF units that its straps lose at the north end
+if args.case == "supply_short":
+    if sides.get("VDD") != "supply":
+        sys.exit("VDD is not a supply pin")
+    short["VDD"] = units // 2
+    print(f"supply_short: the VDD straps end {units // 2} units short at the north")
+
 # reduced DEF
 lines[die_line] = f"DIEAREA ( 0 0 ) ( {width} {reduced_height} ) ;\n"
 for pin_name, pin in pins.items():
@@ -127,7 +136,7 @@ for pin_name, pin in pins.items():
             if y + band // 2 + y0 >= band:
                 sys.exit(f"supply pin {pin_name} has a shape that does not reach into the band")
             lines[shape_index] = layer_shape.sub(
-                lambda match: f"{match.group(1)}{x0} {y0 + band // 2}{match.group(5)}{x1} {y1 - band // 2}{match.group(8)}",
+                lambda match: f"{match.group(1)}{x0} {y0 + band // 2}{match.group(5)}{x1} {y1 - band // 2 - short.get(pin_name, 0)}{match.group(8)}",
                 lines[shape_index])
     elif where != "south":
         y -= band
@@ -160,7 +169,7 @@ with open(args.lef_in) as stream:
                 where = sides[pin_name]
                 dx, dy = (Decimal(value) / scale for value in moves.get(pin_name, (0, 0)))
                 if where == "supply":
-                    y1 -= band_um
+                    y1 -= band_um + Decimal(short.get(pin_name, 0)) / scale
                 elif where != "south":
                     y0 -= band_um
                     y1 -= band_um
