@@ -85,7 +85,9 @@ First review
        and accesses end at once with PSLVERR; after either reset each side
        waits for the other's handshake to be idle.
      - ``apb`` and ``resets`` (access during a main reset, ``presetn``
-       alone in each cycle of a transfer)
+       alone in each cycle of a transfer); ``reset_domains`` and
+       ``reset_sweep`` (each reset alone and both together, and a reset in
+       every ``clk`` cycle of an APB read and write)
    * - L5
      - Shift-mode port budgets covered only the scan ports.
      - medium
@@ -101,9 +103,10 @@ First review
    * - B2
      - The B0 slice cannot stay under 66%.
      - high
-     - In B0 the row channels narrow to 4 um and the slice is rebuilt
-       shorter; the A0 slice is already 158 um tall at 62%.
-     - utilization check on the B0 layout (not run yet)
+     - In B0 the row channel between the slice rows narrows to 6 um, and the
+       slice is rebuilt 150.672 um tall, 64.9% utilized after placement.
+     - floorplan check on the B0 slice (run b0-2) and its whole sign-off run
+       (signoff-b0-2, SIGNOFF PASS)
    * - B3
      - The floorplan was 1 um wider than the die.
      - medium

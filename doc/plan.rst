@@ -393,8 +393,20 @@ less the 21 ps setup uncertainty, is therefore split as 223 ps in the
 sending level, 57 ps of route and 413 ps in the receiving level, so each
 partition input has an input delay of 280 ps and each output an output delay
 of 470 ps. Partition ports that lead to top ports add the top's own share to
-the top budget: check ports 370 in and 400 out, the free port 325, the
-write-hazard ports 470 (they are registered at the top), and AXI4 330. In
+the top budget: check ports 380 in and 400 out, the free port 350 in and
+325 out, the write-hazard ports 470 (they are registered at the top), and
+AXI4 340 in and 330 out. The inputs take 10 ps more than the outputs
+because the top launches them from the mean of its own registers, which
+shares only the trunk of the tree with the partition's flip-flops, so the
+derates cost them about that much more at the top than in the partition
+(``free_valid`` and ``axi1_arready`` missed by 1.4 and 2.1 ps in run
+a0-11, and ``chk7_valid`` by 0.4 ps in A0 and 9.3 ps in B0 in run a0-12).
+The free port's inputs take 15 ps more again: flat timing launches them
+from the mean of all the block's registers, and at 335 ps they missed it by
+0.4 ps at SS (``u_free.in_len[13]``, run a0-13). The check and free valid
+inputs, which reach ``cru_order``'s lane counters through their port buffer
+alone, get an SLVT port buffer where the routed top leaves them short of
+the setup margin (four ports in run a0-13). In
 ``shift`` every port has 3,000 ps at the top and 6,000 ps at the partitions.
 Every constraint is listed with its reason in the constraints document.
 
@@ -422,7 +434,12 @@ partition without derates: 210 to 229 ps in the slice and 205 to 227 ps in
 these, and after it the top delays each partition's clock pin by a chain of
 BUFx12f buffers, about 17 ps each at SS, while that brings the mean of the
 partition's flip-flops nearer to the mean of the top's registers at SS. This
-leaves at most half a buffer, about 9 ps, between the two. The flat timing check then measures the
+leaves at most half a buffer, about 9 ps, between the two. Delay at a pin
+cannot make a partition earlier, so where the tree builder clocks a
+partition's flip-flops later than the top's registers, the top's registers
+are delayed first, by a buffer ahead of each of their leaf nets, one level
+at a time, until their mean reaches the latest partition's; one B0 top was
+built with its south slices 60 ps late. The flat timing check then measures the
 clock arrival at every register of all three levels at each corner and mode.
 The sign-off clocks check holds each level's port registers within 30 ps of
 their mean, so over the whole design the skew of ``clk`` in ``func`` is
