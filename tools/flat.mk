@@ -114,8 +114,9 @@ test-flat-timing: $(FLAT_NETLISTS)
 slvt-share: $(FLAT_NETLISTS)
 	python3 scripts/slvt_share.py $(FLAT_DIR)/slvt_share.txt cru $(FLAT_NETLISTS)
 
-slvt-share-b0: build/cru_slice_b0/6_final.v
-	python3 scripts/slvt_share.py $(FLAT_DIR)/slvt_share_b0.txt cru_slice build/cru_slice_b0/6_final.v
+slvt-share-b0: $(FLAT_B0_NETLISTS)
+	python3 scripts/slvt_share.py $(FLAT_DIR)/slvt_share_b0.txt cru build/$(filter-out $(B0_TOP),$(B0_LEVELS))/6_final.v \
+	  build/cru_order/6_final.v build/$(B0_TOP)/6_final.v
 
 # The check must fail on a copy of the slice netlist with every LVT cell
 # renamed to its SLVT twin.
