@@ -7,11 +7,13 @@ foreach master $sram_masters {
 set layouts [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
-# Partitions enter the top as cells of their own GDS. KLayout looks for a
-# relative LEF path beside the DEF, so every path is made absolute.
+# Partitions enter the top as cells of their own GDS, taken from the level
+# whose views the top was laid out on (build/LEVEL/views/MODULE), since a
+# B0 level keeps its A0 module's name. KLayout looks for a relative LEF path
+# beside the DEF, so every path is made absolute.
 foreach {block view} [array get block_views] {
   lappend lefs [file normalize $view.lef]
-  lappend layouts [file normalize build/$block/6_final.gds]
+  lappend layouts [file normalize [file dirname [file dirname $view]]/6_final.gds]
 }
 
 # KLayout can end with status 0 without writing, so the GDS is looked for.
