@@ -164,6 +164,10 @@ test-final-report: build/cru_order/6_final.odb build/cru_order/6_final.spef test
 # runs read their partitions' verdicts. Every part runs, and the target fails
 # if any part fails or a level's verdict is other than SIGNOFF PASS.
 SIGNOFF_THREADS ?= 4
+# The tops' runs come after the partitions' and are drc-bound: in signoff-3
+# the A0 top's deck ran 282 windows of about 2.6 minutes each, which at 4
+# threads takes about three hours, so the two tops take 7 threads each.
+SIGNOFF_TOP_THREADS ?= 7
 # flags of every whole run; the release bars need a run of their own
 # (make release), since a release compares its figures with the record
 SIGNOFF_FLAGS ?= --record
@@ -175,7 +179,7 @@ OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift re
 # run_signoff_group LEVELS,FLAGS,LOGS: whole sign-off runs side by side;
 # each leaves its log and exit status in the folder LOGS
 run_signoff_group = for level in $(1); do \
-	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(2) > $(3)/$$level.log 2>&1; \
+	  { signoff run signoff/$$level.toml -j $(or $(4),$(SIGNOFF_THREADS)) $(2) > $(3)/$$level.log 2>&1; \
 	    echo $$? > $(3)/$$level.status; } & \
 	done; wait; \
 	for level in $(1); do \
@@ -188,7 +192,7 @@ run_signoff_group = for level in $(1); do \
 signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
 	@mkdir -p build/signoff_logs; rm -f build/signoff_logs/*.status; status=0; \
 	$(call run_signoff_group,$(SIGNOFF_PARTITIONS),$(SIGNOFF_FLAGS),build/signoff_logs); \
-	$(call run_signoff_group,$(SIGNOFF_TOPS),$(SIGNOFF_FLAGS),build/signoff_logs); \
+	$(call run_signoff_group,$(SIGNOFF_TOPS),$(SIGNOFF_FLAGS),build/signoff_logs,$(SIGNOFF_TOP_THREADS)); \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -200,7 +204,7 @@ signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
 release:
 	@mkdir -p build/release_logs; rm -f build/release_logs/*.status; status=0; \
 	$(call run_signoff_group,$(SIGNOFF_PARTITIONS),--release --out build/release/$$level,build/release_logs); \
-	$(call run_signoff_group,$(SIGNOFF_TOPS),--release --out build/release/$$level,build/release_logs); \
+	$(call run_signoff_group,$(SIGNOFF_TOPS),--release --out build/release/$$level,build/release_logs,$(SIGNOFF_TOP_THREADS)); \
 	exit $$status
 
 # Hand-off
