@@ -92,21 +92,24 @@ First review
      - Shift-mode port budgets covered only the scan ports.
      - medium
      - Every port has 3.0 ns in ``shift``.
-     - whole sign-off run of the top in both modes (signoff-top-1)
+     - whole sign-off run of the top in both modes (signoff-top-1, and
+       signoff-3 at commit 447f5c3, SIGNOFF PASS)
    * - B1
      - Pending match and bank grant in series in one cycle.
      - high
      - The grant is computed from the decode-stage-2 registers without the
        hold, which then gates only the output valid and the credit.
      - setup of ``cru_order`` at SS in its whole sign-off run
-       (signoff-order-5) and in flat timing
+       (signoff-order-5; +6.5 ps in signoff-3) and in flat timing of both
+       revisions
    * - B2
      - The B0 slice cannot stay under 66%.
      - high
      - In B0 the row channel between the slice rows narrows to 6 um, and the
-       slice is rebuilt 150.672 um tall, 64.9% utilized after placement.
-     - floorplan check on the B0 slice (run b0-2) and its whole sign-off run
-       (signoff-b0-2, SIGNOFF PASS)
+       slice is rebuilt 150.672 um tall, 65.0% utilized after placement
+       (run b0-4).
+     - floorplan check on the B0 slice (runs b0-2 and b0-4) and its whole
+       sign-off runs (signoff-b0-2 and signoff-3, SIGNOFF PASS)
    * - B3
      - The floorplan was 1 um wider than the die.
      - medium

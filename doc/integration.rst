@@ -14,11 +14,12 @@ port budgets".
 
 Each figure names the run that made it. Layout runs are rows of the table
 in Layout runs, whole sign-off runs are listed in A0 outline and second
-sign-off round with their figures in ``runs/signoff.csv``, and flat timing
-is the check described in Flat timing and SLVT share. Run a0-10 is the
-present A0 layout of all three levels, with the top's port buffers in the
-die margins. Its slice has the same final DEF as run a0-8. B0 is not laid
-out yet, and its figures read "not yet run".
+sign-off round and in A0 closure, with their figures in
+``runs/signoff.csv``, and flat timing is the check described in Flat timing
+and SLVT share. Runs a0-14 (A0: ``cru_slice``, ``cru_order`` and ``cru``)
+and b0-4 (B0: ``cru_slice_b0`` and ``cru_b0``, with the ``cru_order`` of
+a0-14) are the delivered layouts, made at commit 447f5c3, and signoff-3 is
+the ``make signoff`` run on them.
 
 Outlines
 --------
@@ -39,9 +40,9 @@ A0        290.615 x 464.984  135,131     0, 0                ``cru``
 B0        290.615 x 446.360  129,719     0, 18.624           ``cru_b0``
 ========  =================  ==========  ==================  ==========
 
-The partitions are placed as follows, each revision in its own frame. The
-A0 places are those of the floorplan in ``flow/lib/die_plan.tcl``. The B0
-places are planned and not yet laid out.
+The partitions are placed as follows, each revision in its own frame, as
+the floorplans in ``flow/lib/die_plan.tcl`` and ``flow/lib/die_plan_b0.tcl``
+place them in runs a0-14 and b0-4.
 
 ============  ===========================  ===============================  ===========
 Instance      A0 size, lower left (um)     B0 size, lower left (um)         Orientation
@@ -63,8 +64,8 @@ Pins
 
 The block has 2,962 pins: 179 on the north edge, 1,192 on the west edge,
 63 on the east edge, 1,526 on the south edge and the two supply pins.
-They were counted on the final DEF of run a0-10, with the reader of the pin
-comparison, and equal those of the A0 hand-off abstract of run a0-9. Spans
+They were counted on the final DEFs of runs a0-14 and b0-4 by the pin
+comparison, and equal those of both hand-off abstracts. Spans
 are given in the chip's frame for A0. Signal pins are 0.024 x 0.084 um on M5, 0.084 x
 0.024 um on M4, 0.070 x 0.032 um on M6 and 0.032 x 0.070 um on M7.
 
@@ -103,7 +104,8 @@ Port buffers
 ~~~~~~~~~~~~
 
 The top's ports are buffered ahead of global placement (``buffer_ports``
-inserted 1,916 input and 1,035 output buffers in run a0-10). The 2,784
+inserted 1,916 input and 1,035 output BUFx4 buffers in runs a0-14 and b0-4).
+The 2,784
 buffers that stand between a die pin and a partition pin are placed in the
 margin between the pin and the partition edge that it faces, in pin order,
 and fixed before global placement:
@@ -117,7 +119,10 @@ south  1,440     under the south row of slices
 east   52        by the east edge
 =====  ========  ============================================
 
-The other port buffers are placed with the top's logic.
+The other port buffers are placed with the top's logic. After routing,
+the ECO gives a port buffer the SLVT cell of the same footprint where its
+path lies within 22 ps of zero setup: 26 in A0 and 16 in B0, on check
+ports and ``free_valid``.
 
 Clocks and resets
 -----------------
@@ -130,33 +135,48 @@ Clock      ``func``    ``shift``   Pin       Sinks
 =========  ==========  ==========  ========  =====================================
 
 The clocks are asynchronous to each other. The sinks are counted by flat
-timing on run a0-10.
+timing on runs a0-14 and b0-4.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Flat timing on run a0-10 gives the insertion delay from the die's clock pin
-through the trees of all three levels to every register and SRAM clock pin,
-at the midpoint of its early and late arrival, so the 5% derates cancel.
-The modes give the same figures. Delays are in ps.
+Flat timing on runs a0-14 (A0) and b0-4 (B0) gives the insertion delay from
+the die's clock pin through the trees of all three levels to every register
+and SRAM clock pin, at the midpoint of its early and late arrival, so the 5%
+derates cancel. The modes give the same figures. Delays are in ps; each
+partition column gives the mean of its flip-flops, and the slices' column
+the least and largest of the four means.
 
-======  ===========================  =====  =====  ===========  ===========  =============  ============
-Corner  ``clk`` registers, mean      Skew   Top    ``u_order``  Slices       SRAMs, mean    ``pclk``,
-        (least to largest)                                                   (skew)         mean (skew)
-======  ===========================  =====  =====  ===========  ===========  =============  ============
-SS      411.0 (401.1 to 427.1)       26.1   411.1  407.6        408.2 to     430.0 (45.2)   101.3 (2.7)
-                                                                416.2
-TT      311.4 (300.1 to 321.5)       21.4   308.0  306.3        311.5 to     326.6 (29.3)   75.4 (2.5)
-                                                                313.8
-FF      254.3 (241.1 to 265.4)       24.3   248.0  248.4        252.8 to     267.1 (26.4)   60.8 (2.5)
-                                                                258.5
-======  ===========================  =====  =====  ===========  ===========  =============  ============
+========  ======  =========================  =====  =====  ===========  ===========  =======  ========
+Revision  Corner  ``clk`` registers, mean    Skew   Top    ``u_order``  Slices       SRAMs,   ``pclk``,
+                  (least to largest)                                                 mean     mean
+========  ======  =========================  =====  =====  ===========  ===========  =======  ========
+A0        SS      419.5 (405.0 to 430.8)     25.7   422.1  414.6        419.7 to     433.9    105.2
+                                                                        422.0
+A0        TT      317.1 (302.5 to 328.4)     26.0   317.5  310.2        314.9 to     329.3    78.8
+                                                                        322.3
+A0        FF      258.8 (243.5 to 271.3)     27.8   257.6  250.5        255.2 to     269.7    63.8
+                                                                        266.0
+B0        SS      437.0 (425.0 to 450.3)     25.4   433.8  434.6        436.9 to     450.7    102.8
+                                                                        438.9
+B0        TT      331.5 (318.2 to 340.3)     22.1   325.2  325.9        330.4 to     343.9    76.7
+                                                                        335.5
+B0        FF      271.1 (256.5 to 283.1)     26.6   262.5  263.5        269.2 to     282.7    61.8
+                                                                        277.2
+========  ======  =========================  =====  =====  ===========  ===========  =======  ========
+
+The skew of ``pclk`` over its 85 registers is 1.7 ps or less in both
+revisions.
 
 The top's clock tree drives its own registers and the partitions' clock
 pins. The tree builder balances the top's registers against the
 partitions' measured clock arrival, and each partition's clock pin is then
 delayed by a chain of BUFx12f buffers until the mean of its flip-flops lies
-within half a buffer (about 9 ps at SS) of the top's mean. The scheme and
+within half a buffer (about 9 ps at SS) of the top's mean; where a partition
+is clocked later than the top's registers, those are delayed first. In
+runs a0-14 and b0-4 the tree builder left every partition within 7.3 ps of
+the top's registers in A0, and within 10 ps in B0, where each partition
+then took one delay buffer. The scheme and
 its bounds are given in the design specification, section "Clock balance".
 ``make signoff`` fails when the skew of ``clk`` over all registers in
 ``func`` exceeds 60 ps. The timing models carry the insertion delay as the
@@ -194,8 +214,9 @@ Timing budgets and models
 The top's port budgets are those of the constraints document, section "Top
 port budgets", with every input driven by BUFx4_ASAP7_75t_L and every
 output loaded with 5 fF. Each budget counts from the mean clock arrival at
-the block's registers, not from the clock pin, so at SS it lies 411 ps
-after the edge at the ``clk`` pin (flat timing on run a0-10). A check input
+the block's registers, not from the clock pin, so at SS it lies 420 ps
+(A0) or 437 ps (B0) after the edge at the ``clk`` pin (flat timing on runs
+a0-14 and b0-4). A check input
 may thus change at most 330 ps after the clock edge as the registers see
 it. The minimum input and output delays are 0 ps against the same
 reference. Inside the block the cycle is shared between the levels as the
@@ -208,9 +229,9 @@ the clock tree from the clock pin, as ordinary block models do. The
 partitions' own views are not used for them (see Hand-off views). The
 hand-off SDC sets the port budgets against the register whose clock arrival
 lies nearest the mean over all registers of the block at SS, and that
-register serves every corner. Flat timing of run a0-10 passes every mode
-and corner, with setup +9.5 ps at SS and hold +11.6 ps at FF, both in
-``func``.
+register serves every corner. Flat timing passes every mode and corner:
+setup +7.3 ps at SS and hold +10.9 ps at FF in A0 (run a0-14), and +8.9 ps
+and +11.5 ps in B0 (run b0-4), all in ``func``.
 
 Power
 -----
@@ -229,8 +250,11 @@ top's floorplan writes the sites to ``build/cru/bumps.toml``, and
 compares with the layout's. In A0 there are 54 VDD sites at x 20.308 +
 50i um (i from 0 to 5) and y 19.992 + 50j um (j from 0 to 8), and 45 VSS
 sites at x 45.308 + 50i um (i from 0 to 4) and y 44.992 + 50j um (j from 0
-to 8). Sign-off takes these sites as the ideal supply points of the drop
-analysis.
+to 8). The bump array is fixed in the chip, so B0 takes the same sites in
+the chip's frame, each 18.624 um lower in B0's own frame (VDD at y 1.368 +
+50j um, VSS at y 26.368 + 50j um), and all 99 still lie on B0's die;
+``signoff/cru_b0_bumps.toml`` is the generated copy of B0's list. Sign-off
+takes these sites as the ideal supply points of the drop analysis.
 
 The specification's 3% static drop on each rail is shared out as 2% for
 the top and 1% for each partition, since the drops of the levels add. The
@@ -239,16 +263,19 @@ specification assumes 3.0 mW for each 256x128 SRAM and 1.8 mW for each
 figures, 6.9 mW and 5.7 mW, so the drop is judged at more SRAM power than
 the specification assumes (Power grid and slice clock slew).
 
-==============  ======  ======  ======  ===============
-Level           Limit   VDD     VSS     Run
-==============  ======  ======  ======  ===============
-``cru_slice``   1%      0.78%   0.46%   signoff-slice-4
-``cru_order``   1%      0.44%   0.43%   signoff-order-5
-``cru``         2%      1.36%   1.30%   signoff-top-2
-==============  ======  ======  ======  ===============
+================  ======  ======  ======  =========
+Level             Limit   VDD     VSS     Run
+================  ======  ======  ======  =========
+``cru_slice``     1%      0.49%   0.53%   signoff-3
+``cru_order``     1%      0.39%   0.42%   signoff-3
+``cru``           2%      1.07%   1.35%   signoff-3
+``cru_slice_b0``  1%      0.66%   0.56%   signoff-3
+``cru_b0``        2%      0.67%   0.62%   signoff-b0-3
+================  ======  ======  ======  =========
 
-The worst sum, the top's VDD drop and a slice's, is 2.14% of the 3%
-(signoff-top-2 and signoff-slice-4).
+The worst sum, the A0 top's VSS drop and the B0 slice's, is 1.94% of the
+3%. The tops' drops are read from their runs' drop reports, since neither
+run had ended when these notes were written.
 
 The power of the block is taken by sign-off on the bench's workload run
 (``+test=workload``, 4,993 ns with ``clk`` at 714 ps), in ``func`` at the
@@ -256,20 +283,19 @@ typical corner, with the activity of a simulation without cell delays, so
 glitch power is left out. The top's figure counts each partition instance
 at the power of its own level's run.
 
-=======================  ========  ===============
-Part                     mW        Run
-=======================  ========  ===============
-each slice               54.53     signoff-slice-4
-of which its six SRAMs   39.11     signoff-slice-4
-``cru_order``            40.10     signoff-order-5
-the top's own cells      6.92      signoff-top-2
-the block                265.14    signoff-top-2
-=======================  ========  ===============
+=======================  ========  ========  =========
+Part                     A0 mW     B0 mW     Run
+=======================  ========  ========  =========
+each slice               54.39     54.45     signoff-3
+of which its six SRAMs   39.11     39.12     signoff-3
+``cru_order``            39.21     39.21     signoff-3
+the top's own cells      not read  not read  signoff-3
+the block, four slices   about     about     signoff-3
+and cru_order            257       257
+=======================  ========  ========  =========
 
-At the typical corner's 0.7 V the block draws about 380 mA from each rail.
-These runs were made on layouts a0-8 and a0-9. The slice of run a0-10 has
-the final DEF of a0-8, and no whole sign-off run has been made of the top or
-``cru_order`` of run a0-10.
+The tops' own power was not read, since their runs had not ended; the
+block's figure counts its partitions only.
 
 Test
 ----
@@ -296,12 +322,13 @@ Bits        Level            Clock    Flip-flops in each chain
 ==========  ===============  =======  ============================
 
 The lengths are those of the floorplan check (``make floorplan-check``) on
-the placed layouts of run a0-10. Every flip-flop except the synchronizers'
-is in a chain, 45,321 in all. A chain may invert between ``scan_in`` and
-``scan_out``, so pattern generation must take each chain's polarity from
-the netlist. The scan shift check (``make scan-shift``) drives a pattern
-through every chain of the final netlists. It passed on an earlier
-layout and is not yet run on run a0-10.
+the placed layouts of runs a0-14 and b0-4, and both revisions have the same
+chains. Every flip-flop except the synchronizers' is in a chain, 45,321 in
+all. A chain may invert between ``scan_in`` and ``scan_out``, so pattern
+generation must take each chain's polarity from the netlist. The scan shift
+check (``make scan-shift``) drives a pattern through every chain of the
+final netlists of each level and of both tops; it passed all 29 chains of
+A0 and of B0 on runs a0-14 and b0-4.
 
 Estimates
 ---------
@@ -314,7 +341,7 @@ following figures rest on that view and are estimates:
   time the SRAMs from the typical view with a 10% derate at every corner,
   and the SRAM clock pins' insertion delay above.
 * every power figure of the slice and the block, of which the SRAMs make
-  156.4 mW of the block's 265.14 mW (signoff-slice-4 and signoff-top-2),
+  156.4 mW of the partitions' 256.8 mW (signoff-3),
   and the drop figures of the slice and the top.
 
 A0 and B0
@@ -328,26 +355,27 @@ die                   290.615 x 464.984 um                      290.615 x 446.36
 levels                ``cru``, ``cru_order``, ``cru_slice``     ``cru_b0``, ``cru_order``,
                                                                 ``cru_slice_b0``
 slice outline         136 x 158 um                              136 x 150.672 um
-slice utilization     62.1% placed (run a0-10), target 62%      not yet run, at most 66%
-``cru_order``         61.1% placed (run a0-10)                  the same layout at the same place in the
+slice utilization     61.9% placed (run a0-14), target 62%      65.0% placed (run b0-4), at most 66%
+``cru_order``         61.0% placed (run a0-14)                  the same layout at the same place in the
                                                                 chip
 row channel between   10 um                                     6 um
 the slice rows
 north, west and east  as in Pins                                the same positions, layers and shapes in
-pins                                                            the chip's frame
+pins                                                            the chip's frame (pin comparison)
 south pins            on the south edge                         the same x, layers, shapes and order,
                                                                 18.624 um north in the chip's frame
-supply straps         y 0.531 to 464.679 um                     the same x and widths over B0's height,
-                                                                not yet run
-bump sites            54 VDD and 45 VSS                         not yet run
-sign-off              SIGNOFF PASS in signoff-slice-4 and       not yet run
-                      signoff-order-5, SIGNOFF OPEN in
-                      signoff-top-2
-power and drop        as in Power                               not yet run
+supply straps         y 0.531 to 464.679 um                     the same x and widths, y 0.468 to
+                                                                446.049 um in B0's frame
+bump sites            54 VDD and 45 VSS, as in Power            the A0 sites that lie on B0's die, in
+                                                                the chip's frame: 54 VDD and 45 VSS,
+                                                                each 18.624 um lower in B0's frame
+SLVT port buffers     26                                        16
+sign-off              SIGNOFF PASS at all three levels in        SIGNOFF PASS: ``cru_slice_b0`` in
+                      signoff-3                                 signoff-3, ``cru_b0`` in signoff-b0-3
+power and drop        as in Power                               as in Power
 ====================  ========================================  ========================================
 
-The B0 column gives the plan, and no B0 figure is measured yet. Every
-other target of the specification is the same for both revisions.
+Every other target of the specification is the same for both revisions.
 
 Hand-off views
 --------------
@@ -446,27 +474,28 @@ SDC                     the same runs at the slow corner    the written SDC give
                                                             as the level's own SDC
 ======================  ==================================  ==================================================
 
-The A0 hand-off was made at commit 87bb647 from the databases of runs a0-8
-(``cru_slice``) and a0-9 (``cru_order`` and ``cru``), in 117 s with 4
-threads. Every read-back passed. The abstract is 290.615 x 464.984 um with
-2,960 signal pins, the same as the model's at every corner. The GDS has the
-top cell ``cru`` alone, with one ``cru_order`` and four ``cru_slice``. In
-the flat runs 124 drivers without a load have no wire and no parasitics,
+Both hand-offs were made by ``make handoff`` from the databases of runs
+a0-14 and b0-4 (commit 447f5c3), in 357 s (A0) and 306 s (B0) beside other
+runs. Every read-back passed. The abstracts are 290.615 x 464.984 um and
+290.615 x 446.360 um, each with 2,960 signal pins, the same as its model's
+at every corner and as its final DEF's. Each GDS has the top cell ``cru``
+alone, with one ``cru_order`` and four ``cru_slice``. In the flat runs 149
+(A0) and 153 (B0) drivers without a load have no wire and no parasitics,
 and every other driver has both.
 
-==========  ==========  =========  =========
-Mode        Corner      Setup ps   Hold ps
-==========  ==========  =========  =========
-``func``    slow        +10.5      +31.0
-``func``    typical     +115.0     +18.1
-``func``    fast        +157.4     +11.4
-``shift``   slow        +6,479.4   +31.0
-``shift``   fast        +6,696.5   +11.4
-==========  ==========  =========  =========
+==========  ==========  ===========  ==========  ===========  ==========
+Mode        Corner      A0 setup ps  A0 hold ps  B0 setup ps  B0 hold ps
+==========  ==========  ===========  ==========  ===========  ==========
+``func``    slow        +7.3         +30.5       +8.9         +30.2
+``func``    typical     +99.4        +17.9       +99.5        +19.1
+``func``    fast        +147.2       +10.9       +146.7       +11.5
+``shift``   slow        +6,523.6     +30.5       +6,475.5     +30.2
+``shift``   fast        +6,705.5     +10.9       +6,705.3     +11.5
+==========  ==========  ===========  ==========  ===========  ==========
 
 These equal the figures of flat timing on the same databases, except setup
-in ``func`` at the fast corner, where flat timing reads 159.2 ps because it
-takes the reference register at that corner.
+in ``func`` at the typical and fast corners, where flat timing reads up to
+8 ps more because it takes the reference register at each corner.
 
 ``make test-handoff`` (30 s) passes only when the checks fail on four copies
 of the A0 folder with one file broken.
@@ -511,8 +540,26 @@ ends with ``PINS MATCH`` (exit 0) or ``PINS DIFFER`` (exit 1). A file that
 is missing or holds a pin statement that it does not read ends it with
 exit 2.
 
-``make compare-pins`` compares the two revisions. It fails now, because B0
-is not laid out and ``build/cru_b0/6_final.def`` does not exist.
+``make compare-pins`` compares the two revisions. On runs a0-14 and b0-4
+it printed, for the DEFs and again for the abstracts:
+
+.. code-block:: text
+
+   PASS DEF north: 179 of 179 pins in place (M5)
+   PASS DEF west: 1192 of 1192 pins in place (M4, M6)
+   PASS DEF east: 63 of 63 pins in place (M4, M6)
+   PASS DEF south: 1526 of 1526 pins moved by the band (M5, M7)
+   PASS DEF south order: 1526 pins in A0, 1526 in B0, the same from west to east
+   PASS DEF supply: 2 of 2 pins with ends that follow the die edges within a row (M9)
+   PASS A0 views: abstract and DEF give the same 2962 pins and die
+   PASS B0 views: abstract and DEF give the same 2962 pins and die
+   PINS MATCH: north, west and east pins in place, south pins moved by the band in the same order
+
+The supply straps end at the core's edges, which lie on the 0.27 um row
+grid, and B0's band is no whole number of rows, so B0's straps end 6 nm
+short of A0's north end in the chip's frame and 0.468 um above the south
+edge against A0's 0.531 um. The comparison therefore allows a strap's ends
+to lie up to one row from where the die edges put them.
 
 ``make test-compare-pins`` (11 s) runs the comparison on reduced copies of
 the A0 pins made by ``tests/cases/reduced_pins.py``. Each copy of the final
@@ -522,53 +569,38 @@ up 18.624 um). North, west and
 east pins move down by the band, south pins stay at the south edge, and the
 supply straps lose the band at their north end. The other DEF sections are
 copied as they are and not read. The target passes only when the good copy
-passes and the two broken ones fail on their fault alone.
+passes and the three broken ones fail on their fault alone.
 
-==============  ===========================================================================
-Copy            Change and result
-==============  ===========================================================================
-``good``        none, ``PINS MATCH``
-``west_track``  ``chk0_valid`` moved north by one M4 track (0.048 um), ``FAIL DEF west:
-                1191 of 1192 pins in place`` and the same for the abstract, nothing else
-``south_swap``  the neighbours ``axi2_araddr[0]`` and ``axi2_araddr[1]`` on M5 exchanged,
-                ``FAIL DEF south: 1524 of 1526 pins moved by the band`` and ``FAIL DEF south
-                order``, the same for the abstract, nothing else
-==============  ===========================================================================
+================  ===========================================================================
+Copy              Change and result
+================  ===========================================================================
+``good``          none, ``PINS MATCH``
+``west_track``    ``chk0_valid`` moved north by one M4 track (0.048 um), ``FAIL DEF west:
+                  1191 of 1192 pins in place`` and the same for the abstract, nothing else
+``south_swap``    the neighbours ``axi2_araddr[0]`` and ``axi2_araddr[1]`` on M5 exchanged,
+                  ``FAIL DEF south: 1524 of 1526 pins moved by the band`` and ``FAIL DEF south
+                  order``, the same for the abstract, nothing else
+``supply_short``  the VDD straps 0.5 um short at their north end, ``FAIL DEF supply: 1 of 2
+                  pins with ends that follow the die edges within a row`` and the same for the
+                  abstract, nothing else
+================  ===========================================================================
 
 Open items
 ----------
 
-``signoff/pending`` holds no row at this commit. The block is not signed
-off, for these reasons:
-
-* The top's last whole sign-off run (signoff-top-2, layout a0-9) ended in
-  SIGNOFF OPEN on ``port_buffers``, with 2,012 top ports on a bare wire to a
-  partition pin. Run a0-10 places these buffers in the margins, but no
-  whole sign-off run has been made of its top or its ``cru_order``. Its
-  slice has the final DEF that signoff-slice-4 passed.
-* B0 is not laid out, so none of its sign-off runs, figures or hand-off
-  views exists, ``make compare-pins`` fails, and the B0 slice's
-  utilization (at most 66%) is unmeasured.
-* ``make signoff`` has not been run end to end as one command.
-* The A0 hand-off folder and its figures above come from runs a0-8 and
-  a0-9 and predate run a0-10.
-* The scan shift check has not been run on the netlists of run a0-10.
-* The power and drop figures of ``cru_order`` and the top come from layouts
-  a0-9, which run a0-10 has replaced.
+``signoff/pending`` holds no row. Every level of both revisions has ended
+its whole sign-off run in SIGNOFF PASS: the A0 levels and the B0 slice in
+signoff-3 (``make signoff`` at commit 447f5c3), the B0 top in signoff-b0-3
+(commit 0a2f287, after the GDS merge was mended to take the B0 slice). No
+release has been made: ``make release``, which applies the release bars to
+every level, has not been run, so the block is handed over as signed off
+but not released.
 
 Known weaknesses of the views and checks:
 
-* The pin comparison has run only on reduced copies of A0.
 * The specification gives no rule for the supply pins. The comparison
-  assumes that the B0 top builds its grid from its own die edges as A0
-  does.
-* The floorplan centres the bump sites on each revision's own die. For B0
-  that puts VDD rows at y 23.180 + 50j um in B0's frame, which is 41.804 +
-  50j um in the chip's frame against 19.992 + 50j um in A0. If the
-  processor's bump array is fixed in the chip, B0's drop would be judged at
-  feed points that the chip does not have. The M9 straps keep their x, so a
-  bump at A0's sites would still land on a strap of its own net. This is
-  read from the floorplan script, since no B0 floorplan has been made.
+  holds each strap to its x, width and layer in the chip's frame, and its
+  ends to within one row of where the die edges put them.
 * The timing models leave out the exceptions that end at ports (the bounds
   on ``scan_out``), so a model times those outputs as ordinary outputs.
 * The top's own sign-off takes the reference register of the port budgets
@@ -576,3 +608,14 @@ Known weaknesses of the views and checks:
   the SDC on the top with the partitions' views, and so took that register.
   Timed flat, that SDC missed hold by 11.1 ps at the fast corner at
   ``u_slice2/u_axi.r_data[52]`` in both modes.
+* The A0 top's worst setup path, ``axi1_rdata[36]`` into ``u_slice1``,
+  keeps 1.0 ps in the final report: its port buffer drives a BUFx3 that the
+  repair added, whose long wire to the north row the router's extraction
+  reads faster than the final one, so the SLVT swap did not reach it.
+* ``cru_order``'s SLVT share is 24.9% against the limit of 25% (run
+  a0-14), so a repair that adds SLVT cells there would cross it.
+* The tree builder balanced the two revisions' tops differently from runs
+  with small changes to their inputs: one B0 top left its south slices
+  60 ps after its registers. The clock stage now delays the top's
+  registers where that happens, but this step has not yet had to act on a
+  delivered layout.

@@ -70,6 +70,16 @@ a0-9     cru_order     fd2ba5d45d3e  6_final    0.0     0.0        +10.4    0   
 a0-9     cru           c423a476c63a  6_final    0.0     0.0        -0.4     0         0        1,490     a0_outline
 b0-1     cru_slice_b0  cc9c3ecb6303  6_final    0.0     0.0        +12.1    0         0        13,991    b0_slice
 b0-2     cru_slice_b0  cc9c3ecb6303  6_final    0.0     0.0        +12.0    0         0        13,965    b0_slice
+a0-13    cru_slice     4135152d24ef  6_report   0.0     0.0        +10.9    0         0        13,994    a0_closure
+a0-13    cru_order     1f2b7440debd  6_report   0.0     0.0        +10.3    0         0        11,042    a0_closure
+a0-13    cru           c423a476c63a  6_report   -2.5    -5.2       +12.7    1         0        1,726     a0_closure
+b0-3     cru_slice_b0  4135152d24ef  6_report   0.0     0.0        +11.6    0         0        14,017    a0_closure
+b0-3     cru_b0        c423a476c63a  6_report   0.0     0.0        +12.9    0         0        1,787     a0_closure
+a0-14    cru_slice     4135152d24ef  6_report   0.0     0.0        +10.9    0         0        13,994    a0_closure
+a0-14    cru_order     d85061965e1c  6_report   0.0     0.0        +9.6     0         0        10,920    a0_closure
+a0-14    cru           c423a476c63a  6_report   0.0     0.0        +12.3    1         0        1,759     a0_closure
+b0-4     cru_slice_b0  4135152d24ef  6_report   0.0     0.0        +11.6    0         0        14,017    a0_closure
+b0-4     cru_b0        c423a476c63a  6_report   0.0     0.0        +13.4    0         0        1,822     a0_closure
 =======  ============  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -110,6 +120,19 @@ Runs b0-1 and b0-2 lay out the B0 slice from the netlist of run a0-8, as
 B0 slice records. Run b0-1 is made with the flow of commit 31f1673, and b0-2
 at commit 3a93437.
 
+Runs a0-10 to a0-14 and b0-3 and b0-4 are described in A0 closure. Runs
+a0-10 to a0-12 were made in a build folder that was lost with its machine,
+so only the figures that A0 closure quotes were kept, and they have no row.
+Runs a0-13 and b0-3 are the layouts of commit 592c88a (``make signoff`` run
+signoff-2), and a0-14 and b0-4 those of commit 447f5c3 (signoff-3), each
+made by ``make -j3 signoff`` in a clean clone at 6 threads a level. Their
+figures are those of the last report (``6_report``), which times the final
+layout on OpenROAD's extraction of its DEF at the slow and fast corners.
+The a0-13 top row is before the SLVT port buffers of A0 closure; with them
+it read +3.3 ps. From a0-13 on, the slice's netlist is synthesized with the
+340 ps AXI4 budget, so its sum changed, and the B0 slice is laid out from
+the same netlist as the A0 slice.
+
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
 counted. The netlist of place-0 was an earlier slice netlist of 33,768 cells
@@ -119,14 +142,15 @@ Pictures
 --------
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
-committed pictures are those of runs a0-8 (the slice), a0-9 (cru_order
-and the top) and b0-2 (the B0 slice).
+committed pictures are those of run a0-14 (the slice, cru_order and the
+top) and b0-4 (the B0 slice and the B0 top).
 
 ============================  ===========================================
 Picture                       Content
 ============================  ===========================================
-``cru_slice_place.png``       the slice master, run a0-8
-``cru_order_place.png``       cru_order, run a0-9
-``cru_place.png``             the top with its five partitions, run a0-9
-``cru_slice_b0_place.png``    the B0 slice master, run b0-2
+``cru_slice_place.png``       the slice master, run a0-14
+``cru_order_place.png``       cru_order, run a0-14
+``cru_place.png``             the top with its five partitions, run a0-14
+``cru_slice_b0_place.png``    the B0 slice master, run b0-4
+``cru_b0_place.png``          the B0 top with its five partitions, run b0-4
 ============================  ===========================================

@@ -16,46 +16,46 @@ cru,timed_endpoints,12424
 cru,wire_length_um,378509
 cru_order,bench_hit_latency_cycles,9
 cru_order,bench_hits_per_bank_cycle,1
-cru_order,cell_area_um2,11066.2
+cru_order,cell_area_um2,10919.7
 cru_order,core_area_um2,16192.4
 cru_order,die_area_um2,16728
 cru_order,excepted_endpoints,24
 cru_order,exceptions,7
-cru_order,hold_slack_ns,0.010298
+cru_order,hold_slack_ns,0.011175
 cru_order,max_delays_ns,0.714
 cru_order,period_ns,0.714
-cru_order,power_mw,40.0972
-cru_order,setup_slack_ns,0.000974
-cru_order,synth_cells,67672
+cru_order,power_mw,39.2121
+cru_order,setup_slack_ns,0.006548
+cru_order,synth_cells,68356
 cru_order,timed_endpoints,38069
-cru_order,wire_length_um,602515
+cru_order,wire_length_um,609541
 cru_slice,bench_hit_latency_cycles,9
 cru_slice,bench_hits_per_bank_cycle,1
-cru_slice,cell_area_um2,7001.55
+cru_slice,cell_area_um2,6971.38
 cru_slice,core_area_um2,20891.1
 cru_slice,die_area_um2,21488
 cru_slice,excepted_endpoints,20
 cru_slice,exceptions,7
-cru_slice,hold_slack_ns,0.011607
+cru_slice,hold_slack_ns,0.010928
 cru_slice,max_delays_ns,0.714
 cru_slice,period_ns,0.714
-cru_slice,power_mw,54.531
-cru_slice,setup_slack_ns,0.017651
-cru_slice,synth_cells,33890
+cru_slice,power_mw,54.3879
+cru_slice,setup_slack_ns,0.0304
+cru_slice,synth_cells,33867
 cru_slice,timed_endpoints,36777
-cru_slice,wire_length_um,385172
+cru_slice,wire_length_um,378185
 cru_slice_b0,bench_hit_latency_cycles,9
 cru_slice_b0,bench_hits_per_bank_cycle,1
-cru_slice_b0,cell_area_um2,6942.79
+cru_slice_b0,cell_area_um2,6995.03
 cru_slice_b0,core_area_um2,19915.2
 cru_slice_b0,die_area_um2,20491.4
 cru_slice_b0,excepted_endpoints,20
 cru_slice_b0,exceptions,7
-cru_slice_b0,hold_slack_ns,0.011679
+cru_slice_b0,hold_slack_ns,0.011572
 cru_slice_b0,max_delays_ns,0.714
 cru_slice_b0,period_ns,0.714
-cru_slice_b0,power_mw,54.3615
-cru_slice_b0,setup_slack_ns,0.019774
-cru_slice_b0,synth_cells,33890
+cru_slice_b0,power_mw,54.4523
+cru_slice_b0,setup_slack_ns,0.017285
+cru_slice_b0,synth_cells,33867
 cru_slice_b0,timed_endpoints,36777
-cru_slice_b0,wire_length_um,375820
+cru_slice_b0,wire_length_um,381043
