@@ -62,6 +62,10 @@ module cru_axi_memory #(
     return int'($urandom_range(99)) < percent;
   endfunction
 
+  function automatic bit held_word(longint unsigned word_address);
+    return model.read_hold_until.exists(word_address) && model.read_hold_until[word_address] > cycle;
+  endfunction
+
   function automatic bit id_free_before(ref transaction_t list[$], int index);
     for (int i = 0; i < index; i++)
       if (list[i].id == list[index].id) return 0;
@@ -151,7 +155,10 @@ module cru_axi_memory #(
         request.id = arid;
         request.word_address = longint'(araddr[39:4]);
         request.data = '0;
-        request.due = cycle + latency(model.read_latency_min, model.read_latency_max);
+        if (model.read_latency_word.exists(request.word_address))
+          request.due = cycle + model.read_latency_word[request.word_address];
+        else
+          request.due = cycle + latency(model.read_latency_min, model.read_latency_max);
         reads.push_back(request);
         begin
           int same_bank;
@@ -212,7 +219,7 @@ module cru_axi_memory #(
         int eligible[$];
         eligible.delete();
         for (int i = 0; i < reads.size(); i++)
-          if (reads[i].due <= cycle && id_free_before(reads, i)) eligible.push_back(i);
+          if (reads[i].due <= cycle && id_free_before(reads, i) && !held_word(reads[i].word_address)) eligible.push_back(i);
         rvalid <= 0;
         if (eligible.size() > 0 && !model.responses_held && !chance(model.valid_delay_percent)) begin
           int pick;

@@ -165,6 +165,8 @@ package cru_model_pkg;
     int read_latency_max = 24;
     int write_latency_min = 2;
     int write_latency_max = 24;
+    int read_latency_word[longint unsigned];
+    longint read_hold_until[longint unsigned];
     int ready_percent = 80;
     int valid_delay_percent = 20;
     bit responses_held = 0;

@@ -704,6 +704,11 @@ module cru_tb;
     model.valid_delay_percent = delay_percent;
   endfunction
 
+  // a read of this word that takes exactly this many cycles, whatever the memory speed
+  function automatic void read_delay(longint unsigned word, int cycles);
+    model.read_latency_word[model.word_address(word)] = cycles;
+  endfunction
+
 `include "cru_tests.svh"
 `include "cru_tests_order.svh"
 `include "cru_tests_coverage.svh"
