@@ -591,11 +591,44 @@
       drain();
     end
 
+    hazards_queued();
+
     // both ports every cycle, with frees and checks over the same lines
     memory_speed(6, 30, 20, 90, 85, 15);
     make_pool(12, 2);
     random_traffic(1500, 30, 40, 100);
     drain();
+  endtask
+
+  // On each port a request held by a free that is soon acknowledged is
+  // followed by one held by a slow free and one to three that nothing holds,
+  // so that the second waits in the queue while later requests arrive. The
+  // rounds move it through every place of the queue.
+  task automatic hazards_queued();
+    longint unsigned quick[8];
+    longint unsigned slow[8];
+    longint unsigned warm_list[$];
+    memory_speed(6, 12, 6, 12);
+    for (int round = 0; round < 8; round++) begin
+      quick[round] = word_at(round % BANKS, 150 + round, 5);
+      slow[round] = word_at((round + 3) % BANKS, 170 + round, 5);
+      warm_list.push_back(quick[round]);
+    end
+    warm(warm_list);
+
+    for (int round = 0; round < 8; round++) begin
+      read_delay(slow[round], 300);
+      traffic.push_free(40'(quick[round] << 9), 40'(128));
+      traffic.push_free(40'(slow[round] << 9), 40'(128));
+      wait_frees_sent();
+      clocks(4);
+      for (int h = 0; h < HAZARD_PORTS; h++) begin
+        traffic.push_hazard(h, 40'(quick[round] << 9) + 40'(64 * h + 5));
+        traffic.push_hazard(h, 40'(slow[round] << 9) + 40'(64 * h + 9));
+        for (int n = 0; n <= round % 3; n++) traffic.push_hazard(h, 40'(slow[round] << 9) + 40'(256 + 64 * n));
+      end
+      drain();
+    end
   endtask
 
   // every register, PSLVERR cases and counters
