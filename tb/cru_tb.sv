@@ -389,6 +389,33 @@ module cru_tb;
     return cap;
   endfunction
 
+  // A capability whose rebuilt base is the granule's first byte through the
+  // correction +1 or -1 of the upper address bits. It returns 0 where the base
+  // has no such encoding at this exponent.
+  function automatic bit corrected_capability(longint unsigned granule, logic [3:0] color, int exponent, int correction, output logic [127:0] cap);
+    logic [39:0] base;
+    logic [2:0] base_top;
+    logic [13:0] middle;
+    longint upper;
+    base = 40'(granule << 4);
+    base_top = 3'(base >> (exponent + 11));
+    cap = '0;
+    if ((base & ((40'd1 << exponent) - 1)) != 0) return 0;
+    if (correction > 0 && base_top < 2) return 0;
+    if (correction < 0 && base_top != 0) return 0;
+    middle = 14'($urandom());
+    middle[13:11] = correction > 0 ? 3'(random_below(int'(base_top) - 1)) : 3'd7;
+    upper = longint'(base >> (exponent + 14)) - longint'(correction);
+    cap = {$urandom(), $urandom(), $urandom(), $urandom()};
+    cap[67:64] = color;
+    cap[73:68] = exponent == 26 ? 6'(26 + random_below(38)) : 6'(exponent);
+    cap[87:74] = 14'(base >> exponent);
+    cap[39:0] = 40'((upper << (exponent + 14)) + (longint'(middle) << exponent) + (longint'($urandom()) & ((longint'(1) << exponent) - 1)));
+    if (capability_base(cap) != base)
+      model.fail($sformatf("bench built a capability for granule 'h%0h with exponent %0d and correction %0d that rebuilds 'h%0h", granule, exponent, correction, capability_base(cap)));
+    return 1;
+  endfunction
+
   function automatic void check_keep(int port, longint unsigned granule);
     traffic.push_check(port, capability(granule, model.settled_version(granule)), 1);
   endfunction

@@ -962,6 +962,37 @@
     end
     check_word(words[0], 0, 2);
     drain();
+
+    reconfigure(WIDE_BASE, WIDE_LIMIT, WIDE_TAG_BASE);
+    checks_corrected_bases();
+    reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
+  endtask
+
+  // checks whose base needs the correction of its upper address bits, from
+  // every port at every exponent, answered keep and revoke
+  task automatic checks_corrected_bases();
+    memory_speed(6, 20, 6, 20);
+    for (int exponent = 0; exponent <= 26; exponent++)
+      for (int correction = -1; correction <= 1; correction += 2)
+        for (int p = 0; p < PORTS; p++) begin
+          logic [39:0] base;
+          longint unsigned granule;
+          logic [3:0] version;
+          logic [127:0] cap;
+          do begin
+            base = 40'({$urandom(), $urandom()}) & 40'h7F_FFFF_FFFF;
+            base &= ~((40'd1 << (exponent > 4 ? exponent : 4)) - 1);
+            base[exponent + 11 +: 3] = correction > 0 ? 3'(2 + random_below(exponent == 26 ? 2 : 6)) : 3'd0;
+          end while (longint'(base >> 9) >= model.region_limit);
+          granule = longint'(base >> 4);
+          version = model.settled_version(granule);
+          if (!corrected_capability(granule, version, exponent, correction, cap))
+            model.fail($sformatf("bench found no capability for base 'h%0h with exponent %0d and correction %0d", base, exponent, correction));
+          traffic.push_check(p, cap, 1);
+          void'(corrected_capability(granule, version + 4'(1 + random_below(15)), exponent, correction, cap));
+          traffic.push_check(p, cap, 1);
+        end
+    drain();
   endtask
 
   // a random mix
