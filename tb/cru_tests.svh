@@ -789,6 +789,7 @@
     drain();
     for (int b = 0; b < BANKS; b++) check_word(word_at(b, 17, 7), b, 2);
     drain();
+    errors_failed_bump_places();
 
     // a free over several words, one of which fails once with DECERR
     model.write_error_count[model.word_address(write_decerr)] = 1;
@@ -812,6 +813,30 @@
     pool.push_back(write_slverr);
     random_traffic(1200, 40, 30, 10);
     drain();
+  endtask
+
+  // a bump on a word whose read fails, in every place of the waiting list,
+  // with the places below it held by checks on a slow line
+  task automatic errors_failed_bump_places();
+    for (int place = 0; place < 16; place++) begin
+      longint unsigned held[BANKS];
+      longint unsigned failing[BANKS];
+      for (int b = 0; b < BANKS; b++) begin
+        held[b] = word_at(b, 30, 8 + place);
+        failing[b] = word_at(b, 31, 8 + place);
+        read_delay(held[b], 120);
+        model.read_error_count[model.word_address(failing[b])] = -1;
+        model.read_error_code[model.word_address(failing[b])] = RESP_SLVERR;
+      end
+      for (int n = 0; n < place; n++)
+        for (int b = 0; b < BANKS; b++) check_keep((b + n) % PORTS, (held[b] << 5) | longint'(n));
+      wait_sent();
+      clocks(12);
+      for (int b = 0; b < BANKS; b++) traffic.push_free(40'((failing[b] << 9) + 16 * b), 40'(32));
+      drain();
+      for (int b = 0; b < BANKS; b++) check_word(failing[b], b, 2);
+      drain();
+    end
   endtask
 
   // resets of each domain, alone and together, at their minimum length
