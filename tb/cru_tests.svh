@@ -161,6 +161,7 @@
     misses_eight_entries();
     misses_forwarded();
     misses_spoiled_fill();
+    misses_full_list();
     misses_crowded();
     misses_bump_stream();
     reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
@@ -268,6 +269,63 @@
       for (int b = 0; b < BANKS; b++) check_word(word_at(b, 140 + delay, 'h420), 6, 4);
     end
     drain();
+  endtask
+
+  // The last place of the waiting list holds a bump on a slow line while a
+  // line in another miss entry is answered. That entry must fill without
+  // waiting for the bump, so the line then hits.
+  task automatic misses_full_list();
+    memory_speed(20, 20, 6, 12);
+    for (int fast_entry = 0; fast_entry < 8; fast_entry++) begin
+      longint unsigned slow[BANKS][$];
+      longint unsigned fast[BANKS];
+      int slow_lines;
+      int waited;
+      bit answered;
+      slow_lines = fast_entry == 0 ? 1 : fast_entry;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int j = 0; j < slow_lines; j++) begin
+          slow[b].push_back(word_at(b, 60 + j, 'h700 + fast_entry));
+          read_delay(slow[b][j], 400);
+        end
+        fast[b] = word_at(b, 70, 'h700 + fast_entry);
+        read_delay(fast[b], 60);
+      end
+
+      // the lines ahead of the fast one take the lower entries
+      if (fast_entry == 0) begin
+        for (int b = 0; b < BANKS; b++) check_keep(b, (fast[b] << 5) | 1);
+        wait_sent();
+        clocks(12);
+      end
+      for (int n = 0; n < 14; n++)
+        for (int b = 0; b < BANKS; b++) check_keep((b + n) % PORTS, (slow[b][n < slow_lines ? n : 0] << 5) | longint'(n + 2));
+      wait_sent();
+      clocks(12);
+      if (fast_entry != 0) begin
+        for (int b = 0; b < BANKS; b++) check_keep(b, (fast[b] << 5) | 1);
+        wait_sent();
+        clocks(12);
+      end
+      for (int b = 0; b < BANKS; b++) traffic.push_free(40'((slow[b][0] << 9) + 16 * 30), 40'(16));
+
+      // the fast line must be installed soon after its answer
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        answered = 1;
+        for (int b = 0; b < BANKS; b++) answered &= model.last_latency.exists((fast[b] << 5) | 1);
+      end while (!answered && waited < 300);
+      clocks(30);
+      for (int b = 0; b < BANKS; b++) begin
+        model.response_limit[(fast[b] << 5) | 2] = HIT_LATENCY;
+        check_keep(b, (fast[b] << 5) | 2);
+      end
+      drain();
+      for (int b = 0; b < BANKS; b++) check_word(slow[b][0], 29, 3);
+      drain();
+    end
   endtask
 
   // a stream of one-granule frees over a missed word, so that bumps attach to
