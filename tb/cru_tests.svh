@@ -161,6 +161,7 @@
     misses_eight_entries();
     misses_forwarded();
     misses_spoiled_fill();
+    misses_spoiled_fill_entries();
     misses_full_list();
     misses_crowded();
     misses_bump_stream();
@@ -268,6 +269,66 @@
       drain();
       for (int b = 0; b < BANKS; b++) check_word(word_at(b, 140 + delay, 'h420), 6, 4);
     end
+    drain();
+  endtask
+
+  // The same race in every miss entry. The entries below the target hold
+  // reads that outlast the case. Another line of the bank, with three checks
+  // and a bump waiting on it, is answered just before the target's bump
+  // arrives. Its waiters are older, so the target's bump is applied late and
+  // the fill must be dropped. Each bank runs two cycles after the one before
+  // it, as its free does. The push and lag ranges were found by sweeping.
+  task automatic misses_spoiled_fill_entries();
+    int tag;
+    memory_speed(20, 20, 6, 6);
+    tag = 'h800;
+    for (int entry = 0; entry < 8; entry++)
+      for (int push = -4; push <= -2; push++)
+        for (int lag = 4; lag <= 5; lag++) begin
+          int held_lines;
+          longint release_cycle;
+          held_lines = entry == 0 ? 0 : entry - 1;
+          tag++;
+          for (int b = 0; b < BANKS; b++) begin
+            model.read_hold_until[model.word_address(word_at(b, 100, tag))] = cycle + 100000;
+            model.read_hold_until[model.word_address(word_at(b, 140, tag))] = cycle + 100000;
+          end
+          for (int j = 0; j < held_lines; j++)
+            for (int b = 0; b < BANKS; b++) begin
+              read_delay(word_at(b, 200 + j, tag), 400);
+              check_keep((b + j) % PORTS, word_at(b, 200 + j, tag) << 5);
+            end
+          clocks(held_lines + 12);
+
+          // the other line takes its entry first, except for entry 0
+          for (int step = 0; step < 2; step++)
+            if ((step == 0) == (entry != 0)) begin
+              for (int n = 0; n < 3; n++)
+                for (int b = 0; b < BANKS; b++) check_keep((b + n) % PORTS, granule_at(b, 100, tag, n));
+              for (int b = 0; b < BANKS; b++) traffic.push_free(40'((word_at(b, 100, tag) << 9) + 16 * 20), 40'(16));
+              wait_sent();
+              clocks(20);
+            end else begin
+              for (int b = 0; b < BANKS; b++) check_keep(b, granule_at(b, 140, tag, 7));
+              wait_sent();
+              clocks(20);
+            end
+          clocks(20);
+
+          release_cycle = cycle + 20;
+          for (int b = 0; b < BANKS; b++) begin
+            model.read_hold_until[model.word_address(word_at(b, 140, tag))] = release_cycle + 2 * b;
+            model.read_hold_until[model.word_address(word_at(b, 100, tag))] = release_cycle + 2 * b + lag;
+          end
+          clocks(20 + push);
+          for (int b = 0; b < BANKS; b++) traffic.push_free(40'((word_at(b, 140, tag) << 9) + 7 * 16), 40'(32));
+          drain();
+          for (int b = 0; b < BANKS; b++) begin
+            check_word(word_at(b, 140, tag), 6, 4);
+            check_word(word_at(b, 100, tag), 19, 3);
+          end
+          wait_checks();
+        end
     drain();
   endtask
 
