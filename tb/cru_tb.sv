@@ -464,7 +464,7 @@ module cru_tb;
       waited++;
       if (waited > limit) begin
         model.report_stuck();
-        return;
+        finish_run();
       end
     end
     clocks(40);

@@ -10,7 +10,7 @@
       waited++;
       if (waited > limit) begin
         model.report_stuck();
-        break;
+        finish_run();
       end
     end
   endtask
