@@ -332,61 +332,67 @@
     drain();
   endtask
 
-  // The last place of the waiting list holds a bump on a slow line while a
-  // line in another miss entry is answered. That entry must fill without
-  // waiting for the bump, so the line then hits.
+  // A bump on a slow line waits in each place of the waiting list while lines
+  // in the other miss entries are answered. Their fills wait only for bumps on
+  // their own words (plan, section "Bank"), so each of those lines must then
+  // hit in 9 cycles. The slow line is the first or the last of the eight to
+  // take an entry, unless the bump comes before its first check.
   task automatic misses_full_list();
     memory_speed(20, 20, 6, 12);
-    for (int fast_entry = 0; fast_entry < 8; fast_entry++) begin
-      longint unsigned slow[BANKS][$];
-      longint unsigned fast[BANKS];
-      int slow_lines;
-      int waited;
-      bit answered;
-      slow_lines = fast_entry == 0 ? 1 : fast_entry;
-      for (int b = 0; b < BANKS; b++) begin
-        for (int j = 0; j < slow_lines; j++) begin
-          slow[b].push_back(word_at(b, 60 + j, 'h700 + fast_entry));
-          read_delay(slow[b][j], 400);
+    for (int place = 0; place < 16; place++)
+      for (int slow = 0; slow < 8; slow += 7) begin
+        int tag;
+        int arrivals[$];
+        int waited;
+        bit answered;
+        tag = 'h700 + place * 2 + slow / 7;
+        for (int b = 0; b < BANKS; b++)
+          for (int l = 0; l < 8; l++)
+            if (l == slow) read_delay(word_at(b, 60 + l, tag), 450);
+            else model.read_hold_until[model.word_address(word_at(b, 60 + l, tag))] = cycle + 100000;
+
+        // arrivals in the order of their places: each line's first check, checks
+        // on the slow line up to the bump's place, and the bump (-1)
+        for (int l = 0; l < 8; l++) arrivals.push_back(l);
+        while (arrivals.size() < place) arrivals.push_back(slow);
+        arrivals.insert(place, -1);
+        foreach (arrivals[k]) begin
+          if (arrivals[k] < 0) begin
+            for (int b = 0; b < BANKS; b++) traffic.push_free(40'((word_at(b, 60 + slow, tag) << 9) + 16 * 30), 40'(16));
+            wait_sent();
+            clocks(16);
+          end else begin
+            for (int b = 0; b < BANKS; b++) check_keep((b + k) % PORTS, granule_at(b, 60 + arrivals[k], tag, k));
+            wait_sent();
+            clocks(6);
+          end
         end
-        fast[b] = word_at(b, 70, 'h700 + fast_entry);
-        read_delay(fast[b], 60);
-      end
 
-      // the lines ahead of the fast one take the lower entries
-      if (fast_entry == 0) begin
-        for (int b = 0; b < BANKS; b++) check_keep(b, (fast[b] << 5) | 1);
-        wait_sent();
-        clocks(12);
+        // the fast lines are answered, and then must be installed
+        for (int b = 0; b < BANKS; b++)
+          for (int l = 0; l < 8; l++)
+            if (l != slow) model.read_hold_until[model.word_address(word_at(b, 60 + l, tag))] = cycle;
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+          answered = 1;
+          for (int b = 0; b < BANKS; b++)
+            for (int l = 0; l < 8; l++)
+              if (l != slow) answered &= model.last_latency.exists(granule_at(b, 60 + l, tag, l < place ? l : l + 1));
+        end while (!answered && waited < 300);
+        clocks(120);
+        for (int b = 0; b < BANKS; b++)
+          for (int l = 0; l < 8; l++)
+            if (l != slow) begin
+              model.response_limit[granule_at(b, 60 + l, tag, 31)] = HIT_LATENCY;
+              check_keep(b, granule_at(b, 60 + l, tag, 31));
+            end
+        drain();
+        for (int b = 0; b < BANKS; b++) check_word(word_at(b, 60 + slow, tag), 29, 3);
+        wait_checks();
       end
-      for (int n = 0; n < 14; n++)
-        for (int b = 0; b < BANKS; b++) check_keep((b + n) % PORTS, (slow[b][n < slow_lines ? n : 0] << 5) | longint'(n + 2));
-      wait_sent();
-      clocks(12);
-      if (fast_entry != 0) begin
-        for (int b = 0; b < BANKS; b++) check_keep(b, (fast[b] << 5) | 1);
-        wait_sent();
-        clocks(12);
-      end
-      for (int b = 0; b < BANKS; b++) traffic.push_free(40'((slow[b][0] << 9) + 16 * 30), 40'(16));
-
-      // the fast line must be installed soon after its answer
-      waited = 0;
-      do begin
-        @(posedge clk);
-        waited++;
-        answered = 1;
-        for (int b = 0; b < BANKS; b++) answered &= model.last_latency.exists((fast[b] << 5) | 1);
-      end while (!answered && waited < 300);
-      clocks(30);
-      for (int b = 0; b < BANKS; b++) begin
-        model.response_limit[(fast[b] << 5) | 2] = HIT_LATENCY;
-        check_keep(b, (fast[b] << 5) | 2);
-      end
-      drain();
-      for (int b = 0; b < BANKS; b++) check_word(slow[b][0], 29, 3);
-      drain();
-    end
+    drain();
   endtask
 
   // a stream of one-granule frees over a missed word, so that bumps attach to
