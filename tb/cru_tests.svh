@@ -163,6 +163,7 @@
     misses_spoiled_fill();
     misses_spoiled_fill_entries();
     misses_full_list();
+    misses_entry_reuse();
     misses_crowded();
     misses_bump_stream();
     reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
@@ -393,6 +394,68 @@
         wait_checks();
       end
     drain();
+  endtask
+
+  // The youngest of a line's checks waits for a miss-answer credit after
+  // every other check of the line is answered and its fill is written, while
+  // a miss on another line waits for a free entry. The entry must not be
+  // reused before that check is answered, so the check must see its own
+  // line's version. Each pair gives the place of that check and the entry of
+  // the line, three places for each entry, and the other entries hold reads
+  // that outlast the case.
+  task automatic misses_entry_reuse();
+    int pairs[$][2];
+    memory_speed(20, 20, 6, 12);
+    for (int entry = 0; entry < 8; entry++) begin
+      pairs.push_back('{entry + 2, entry});
+      pairs.push_back('{entry + 5, entry});
+      pairs.push_back('{14, entry});
+    end
+    foreach (pairs[n]) begin
+      int place;
+      int entry;
+      int tag;
+      int checks;
+      int arrivals[$];
+      place = pairs[n][0];
+      entry = pairs[n][1];
+      tag = 'h900 + n;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int l = 0; l < 8; l++)
+          if (l != entry) read_delay(word_at(b, 60 + l, tag), 450);
+        model.read_hold_until[model.word_address(word_at(b, 60 + entry, tag))] = cycle + 100000;
+      end
+
+      // The lines of the lower entries, then an odd number of checks on the
+      // line, the last in the given place, so that the last waits alone for
+      // a credit, since credits come back in pairs. Other lines fill the
+      // places between, and the waiting miss comes last.
+      checks = place - entry + 1;
+      if (checks > 7) checks = 7;
+      if (checks % 2 == 0) checks--;
+      for (int l = 0; l < entry; l++) arrivals.push_back(l);
+      for (int k = 0; k < checks - 1; k++) arrivals.push_back(entry);
+      for (int l = entry + 1; l < 8; l++)
+        if (arrivals.size() < place) arrivals.push_back(l);
+      while (arrivals.size() < place) arrivals.push_back(entry == 0 ? 1 : 0);
+      arrivals.push_back(entry);
+      for (int l = 0; l < 8; l++) begin
+        bit found;
+        found = 0;
+        foreach (arrivals[k]) found |= arrivals[k] == l;
+        if (!found) arrivals.push_back(l);
+      end
+      arrivals.push_back(8);
+      foreach (arrivals[k]) begin
+        for (int b = 0; b < BANKS; b++) check_keep((b + k) % PORTS, granule_at(b, 60 + arrivals[k], tag, k));
+        wait_sent();
+        clocks(6);
+      end
+      clocks(20);
+      for (int b = 0; b < BANKS; b++) model.read_hold_until[model.word_address(word_at(b, 60 + entry, tag))] = cycle;
+      drain();
+      arrivals.delete();
+    end
   endtask
 
   // a stream of one-granule frees over a missed word, so that bumps attach to
