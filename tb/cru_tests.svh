@@ -335,9 +335,9 @@
 
   // A bump on a slow line waits in each place of the waiting list while lines
   // in the other miss entries are answered. Their fills wait only for bumps on
-  // their own words (plan, section "Bank"), so each of those lines must then
-  // hit in 9 cycles. The slow line is the first or the last of the eight to
-  // take an entry, unless the bump comes before its first check.
+  // their own words, so each of those lines must then hit in 9 cycles. The
+  // slow line is the first or the last of the eight to take an entry, unless
+  // the bump comes before its first check.
   task automatic misses_full_list();
     memory_speed(20, 20, 6, 12);
     for (int place = 0; place < 16; place++)
