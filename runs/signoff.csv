@@ -1,19 +1,34 @@
 name,figure,value
 cru,bench_hit_latency_cycles,9
 cru,bench_hits_per_bank_cycle,1
-cru,cell_area_um2,1490.41
-cru,core_area_um2,84296.4
+cru,cell_area_um2,1758.96
+cru,core_area_um2,134388
 cru,die_area_um2,135131
 cru,excepted_endpoints,452
 cru,exceptions,16
-cru,hold_slack_ns,0.001517
+cru,hold_slack_ns,0.012392
 cru,max_delays_ns,10.714
 cru,period_ns,0.714
-cru,power_mw,265.14
-cru,setup_slack_ns,0.005771
+cru,power_mw,265.853
+cru,setup_slack_ns,0.001384
 cru,synth_cells,5650
 cru,timed_endpoints,12424
-cru,wire_length_um,378509
+cru,wire_length_um,386544
+cru_b0,bench_hit_latency_cycles,9
+cru_b0,bench_hits_per_bank_cycle,1
+cru_b0,cell_area_um2,1821.84
+cru_b0,core_area_um2,128994
+cru_b0,die_area_um2,129719
+cru_b0,excepted_endpoints,452
+cru_b0,exceptions,16
+cru_b0,hold_slack_ns,0.013403
+cru_b0,max_delays_ns,10.714
+cru_b0,period_ns,0.714
+cru_b0,power_mw,266.151
+cru_b0,setup_slack_ns,0.014856
+cru_b0,synth_cells,5650
+cru_b0,timed_endpoints,12424
+cru_b0,wire_length_um,371088
 cru_order,bench_hit_latency_cycles,9
 cru_order,bench_hits_per_bank_cycle,1
 cru_order,cell_area_um2,10919.7
