@@ -902,8 +902,40 @@
     memory_speed(2, 24, 2, 24, 80, 20);
     apb_read(REG_HOLDS, data);
     if (data != 32'd3) model.fail($sformatf("HOLDS reads %0d after three held checks", data));
+    apb_status_busy();
     check_registers();
     check_registers();
+  endtask
+
+  // One check at a time on each port in turn, each sent 9 cycles after the
+  // one before, so that a check is always between its transfer and its
+  // response. STATUS read meanwhile must never report the unit idle.
+  task automatic apb_status_busy();
+    logic [31:0] data;
+    bit streaming;
+    int idle_reads;
+    for (int port = 0; port < PORTS; port++) begin
+      streaming = 1;
+      idle_reads = 0;
+      fork
+        while (streaming) begin
+          @(posedge clk);
+          check_unchecked(port);
+          clocks(8);
+        end
+        begin
+          clocks(40);
+          for (int i = 0; i < 24; i++) begin
+            apb_read(REG_STATUS, data);
+            if (data[0]) idle_reads++;
+          end
+          streaming = 0;
+        end
+      join
+      if (idle_reads > 0)
+        model.fail($sformatf("STATUS read idle %0d times of 24 while checks from port %0d were in flight", idle_reads, port));
+      drain();
+    end
   endtask
 
   // DRAM read and write errors
