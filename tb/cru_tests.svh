@@ -164,6 +164,7 @@
     misses_spoiled_fill_entries();
     misses_full_list();
     misses_entry_reuse();
+    misses_place_reuse();
     misses_crowded();
     misses_bump_stream();
     reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
@@ -455,6 +456,48 @@
       for (int b = 0; b < BANKS; b++) model.read_hold_until[model.word_address(word_at(b, 60 + entry, tag))] = cycle;
       drain();
       arrivals.delete();
+    end
+  endtask
+
+  // A place r of every bank's waiting list is given to a check on line C
+  // while an older check on C waits in a higher place h. Line X holds the
+  // places below r and between, and line B takes place r first and is
+  // answered once every place up to h is taken, so the second check on C
+  // finds r the lowest free place. Both checks on C become ready to answer
+  // in the same cycle.
+  task automatic misses_place_reuse();
+    int pairs[$][2];
+    memory_speed(20, 20, 6, 12);
+    pairs = '{'{5, 12}, '{0, 15}, '{3, 7}, '{8, 14}, '{1, 2}, '{11, 13}};
+    foreach (pairs[n]) begin
+      int reused;
+      int higher;
+      int tag;
+      int lines[$];
+      reused = pairs[n][0];
+      higher = pairs[n][1];
+      tag = 'hA00 + n;
+      for (int b = 0; b < BANKS; b++)
+        for (int line = 70; line <= 72; line++) model.read_hold_until[model.word_address(word_at(b, line, tag))] = cycle + 100000;
+
+      // line numbers by place: 70 is X, 71 is B, 72 is C
+      for (int k = 0; k < higher; k++) lines.push_back(k == reused ? 71 : 70);
+      lines.push_back(72);
+      foreach (lines[k]) begin
+        for (int b = 0; b < BANKS; b++) check_keep((b + k) % PORTS, granule_at(b, lines[k], tag, k));
+        wait_sent();
+        clocks(6);
+      end
+      for (int b = 0; b < BANKS; b++) model.read_hold_until[model.word_address(word_at(b, 71, tag))] = cycle;
+      clocks(80);
+      for (int b = 0; b < BANKS; b++) check_keep((b + 3) % PORTS, granule_at(b, 72, tag, 31));
+      wait_sent();
+      clocks(20);
+      for (int b = 0; b < BANKS; b++) model.read_hold_until[model.word_address(word_at(b, 72, tag))] = cycle;
+      clocks(100);
+      for (int b = 0; b < BANKS; b++) model.read_hold_until[model.word_address(word_at(b, 70, tag))] = cycle;
+      drain();
+      lines.delete();
     end
   endtask
 
