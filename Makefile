@@ -11,7 +11,7 @@ PARTITIONS := cru_slice cru_order
 # level.
 level_design = $(patsubst %_b0,%,$(1))
 
--include tools/synth.mk tools/sim.mk tools/equiv.mk tools/scan.mk tools/flat.mk model/model.mk
+-include tools/synth.mk tools/sim.mk tools/equiv.mk tools/scan.mk tools/flat.mk model/model.mk tests/mutants/mutants.mk
 include tools/layout.mk tools/handoff.mk
 
 .PHONY: all FORCE floorplan place floorplan-check test-floorplan-check test-final-report
