@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Hand-made copies of the RTL for surviving mutants, made under build/.
-
-Simulation copies are the whole rtl/ folder with one edit, for the bench.
-Proof copies are single modules without their concurrent assertions (as the
-mutant check reads them), the original under its own name and the mutant
-under NAME_mutant, next to the proof harnesses of this folder.
-"""
 import pathlib
 import shutil
 import sys
@@ -133,6 +126,8 @@ def module_text(name):
 def main():
     out = pathlib.Path(sys.argv[1])
 
+    # whole copies for the bench
+
     for copy, (name, old, new) in SIMULATION_COPIES.items():
         folder = out / copy
         if folder.exists():
@@ -141,6 +136,7 @@ def main():
         target = folder / name
         target.write_text(replace_once(target.read_text(), old, new, name))
 
+    # single modules for the proofs, the mutant renamed NAME_mutant
     proofs = out / "proofs"
     proofs.mkdir(parents=True, exist_ok=True)
     for name in PROOF_MODULES:
