@@ -18,8 +18,9 @@ sign-off round and in A0 closure, with their figures in
 ``runs/signoff.csv``, and flat timing is the check described in Flat timing
 and SLVT share. Runs a0-14 (A0: ``cru_slice``, ``cru_order`` and ``cru``)
 and b0-4 (B0: ``cru_slice_b0`` and ``cru_b0``, with the ``cru_order`` of
-a0-14) are the delivered layouts, made at commit 447f5c3, and signoff-3 is
-the ``make signoff`` run on them.
+a0-14) are the delivered layouts, made at commit 447f5c3 and made again
+with equal final DEFs at commit 8213f05 by signoff-4, the ``make signoff``
+run that signed them off.
 
 Outlines
 --------
@@ -266,16 +267,15 @@ the specification assumes (Power grid and slice clock slew).
 ================  ======  ======  ======  =========
 Level             Limit   VDD     VSS     Run
 ================  ======  ======  ======  =========
-``cru_slice``     1%      0.49%   0.53%   signoff-3
-``cru_order``     1%      0.39%   0.42%   signoff-3
-``cru``           2%      1.07%   1.35%   signoff-3
-``cru_slice_b0``  1%      0.66%   0.56%   signoff-3
-``cru_b0``        2%      0.67%   0.62%   signoff-b0-3
+``cru_slice``     1%      0.49%   0.53%   signoff-4
+``cru_order``     1%      0.39%   0.42%   signoff-4
+``cru``           2%      1.07%   1.35%   signoff-4
+``cru_slice_b0``  1%      0.66%   0.56%   signoff-4
+``cru_b0``        2%      1.24%   1.34%   signoff-4
 ================  ======  ======  ======  =========
 
-The worst sum, the A0 top's VSS drop and the B0 slice's, is 1.94% of the
-3%. The tops' drops are read from their runs' drop reports, since neither
-run had ended when these notes were written.
+The worst sum of a top's drop and a slice's on one rail is 1.90% of the
+3%, in B0 on both rails (VDD 1.24% and 0.66%, VSS 1.34% and 0.56%).
 
 The power of the block is taken by sign-off on the bench's workload run
 (``+test=workload``, 4,993 ns with ``clk`` at 714 ps), in ``func`` at the
@@ -286,16 +286,12 @@ at the power of its own level's run.
 =======================  ========  ========  =========
 Part                     A0 mW     B0 mW     Run
 =======================  ========  ========  =========
-each slice               54.39     54.45     signoff-3
-of which its six SRAMs   39.11     39.12     signoff-3
-``cru_order``            39.21     39.21     signoff-3
-the top's own cells      not read  not read  signoff-3
-the block, four slices   about     about     signoff-3
-and cru_order            257       257
+each slice               54.39     54.45     signoff-4
+of which its six SRAMs   39.11     39.12     signoff-4
+``cru_order``            39.21     39.21     signoff-4
+the top's own cells      9.09      9.13      signoff-4
+the block                265.85    266.15    signoff-4
 =======================  ========  ========  =========
-
-The tops' own power was not read, since their runs had not ended; the
-block's figure counts its partitions only.
 
 Test
 ----
@@ -341,7 +337,7 @@ following figures rest on that view and are estimates:
   time the SRAMs from the typical view with a 10% derate at every corner,
   and the SRAM clock pins' insertion delay above.
 * every power figure of the slice and the block, of which the SRAMs make
-  156.4 mW of the partitions' 256.8 mW (signoff-3),
+  156.4 mW of the partitions' 256.8 mW (signoff-4),
   and the drop figures of the slice and the top.
 
 A0 and B0
@@ -370,8 +366,8 @@ bump sites            54 VDD and 45 VSS, as in Power            the A0 sites tha
                                                                 the chip's frame: 54 VDD and 45 VSS,
                                                                 each 18.624 um lower in B0's frame
 SLVT port buffers     26                                        16
-sign-off              SIGNOFF PASS at all three levels in        SIGNOFF PASS: ``cru_slice_b0`` in
-                      signoff-3                                 signoff-3, ``cru_b0`` in signoff-b0-3
+sign-off              SIGNOFF PASS at all three levels in       SIGNOFF PASS at both levels in
+                      signoff-4                                 signoff-4
 power and drop        as in Power                               as in Power
 ====================  ========================================  ========================================
 
@@ -588,13 +584,13 @@ Copy              Change and result
 Open items
 ----------
 
-``signoff/pending`` holds no row. Every level of both revisions has ended
-its whole sign-off run in SIGNOFF PASS: the A0 levels and the B0 slice in
-signoff-3 (``make signoff`` at commit 447f5c3), the B0 top in signoff-b0-3
-(commit 0a2f287, after the GDS merge was mended to take the B0 slice). No
-release has been made: ``make release``, which applies the release bars to
-every level, has not been run, so the block is handed over as signed off
-but not released.
+``signoff/pending`` holds no row. Every level of both revisions ended its
+whole sign-off run in SIGNOFF PASS in signoff-4 (``make signoff`` at
+commit 8213f05), and the project's own checks passed in it. The B0 top's
+run in it was repeated after an out-of-memory kill, so the command itself
+exited with status 1. No release has been made: ``make release``, which
+applies the release bars to every level, has not been run to its end, so
+the block is handed over as signed off but not released.
 
 Known weaknesses of the views and checks:
 

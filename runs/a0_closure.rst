@@ -372,7 +372,9 @@ cru_b0         +14.9     +13.4     1.34%    22.8     266.15    28 of 30
 The top's power counts each partition with the power of its own run
 (256.76 mW of the 265.85 mW in A0). The mutants checks of signoff-4 left the
 survivors listed in the testbench's notes (section "Surviving mutants").
-The cases added after it, at commit f5b3b5d, catch all but one of the
-tops' six and four of the slice's seven in sign-off's own mutants check
-(``--only mutants``) on the bench of that commit, which is not part of
-signoff-4.
+The cases added after it (up to commit ed09271) catch five of the tops'
+six, five of the slice's seven and one of ``cru_order``'s seven in
+sign-off's own mutants check (``--only mutants``) on the later bench, which
+is not part of signoff-4. The testbench's notes give the cause and result
+for each, with the SBY proofs of the survivors that cannot be seen at the
+ports.
