@@ -58,7 +58,8 @@ module free_queue_miter
   logic [SLOT_BITS-1:0]        seq_slot [2];
   logic                        sequencer_idle [2];
 
-  assign issue_valid = issue_valid_in;
+  // a bump take of the bank arbiter needs the offer's valid
+  assign issue_valid = issue_valid_in && offer_valid[0];
 
   for (genvar i = 0; i < 2; i++) begin : g_sequencer
     cru_bump_sequencer u_sequencer (
@@ -109,12 +110,11 @@ module free_queue_miter
   always_comb begin
     if (!started) assume (rst);
     assume (!scan_en);
-`ifdef WITH_SEQUENCER
-    assume (!issue_valid || offer_valid[0]);
-`else
+`ifndef WITH_SEQUENCER
     // the sequencer takes only an offered free
     assume (!next_take_in || next_valid[0]);
 `endif
+`ifndef INVARIANT
     if (started) begin
       assert (free_ready[0] == free_ready[1]);
       assert (free_ack_valid[0] == free_ack_valid[1]);
@@ -181,7 +181,116 @@ module free_queue_miter
       assert (sequencer_idle[0] == sequencer_idle[1]);
       assert (next_take[0] == next_take[1]);
 `endif
+`ifdef SEQUENCER_STATE
+      assert (g_sequencer[0].u_sequencer.load_valid == g_sequencer[1].u_sequencer.load_valid);
+      assert (g_sequencer[0].u_sequencer.load_slot == g_sequencer[1].u_sequencer.load_slot);
+      assert (g_sequencer[0].u_sequencer.load_start == g_sequencer[1].u_sequencer.load_start);
+      assert (g_sequencer[0].u_sequencer.load_last == g_sequencer[1].u_sequencer.load_last);
+      assert (g_sequencer[0].u_sequencer.offer_line == g_sequencer[1].u_sequencer.offer_line);
+      assert (g_sequencer[0].u_sequencer.offer_left == g_sequencer[1].u_sequencer.offer_left);
+      assert (g_sequencer[0].u_sequencer.offer_first == g_sequencer[1].u_sequencer.offer_first);
+      assert (g_sequencer[0].u_sequencer.offer_low == g_sequencer[1].u_sequencer.offer_low);
+      assert (g_sequencer[0].u_sequencer.offer_high == g_sequencer[1].u_sequencer.offer_high);
+`endif
+    end
+`endif
+  end
+`ifdef QUEUE_INVARIANTS
+
+  // invariants of the unmutated queue and sequencer
+  //
+  // Each invariant task asserts one group and assumes every group a cycle
+  // earlier, which proves the conjunction by one-step induction in parts,
+  // because the solver does not finish it as one query. The miter task
+  // assumes them a cycle late too, so it rests on those tasks.
+  localparam int ENTRIES = PENDING_ENTRIES;
+
+  // lowered by the task that must fail
+`ifndef ORDER_BOUND
+`define ORDER_BOUND 22
+`endif
+
+  logic [ENTRIES-1:0]   unissued;
+  logic [ENTRIES-1:0]   finished;
+  logic [5:0]           unissued_count;
+  logic [5:0]           reserved_count;
+  logic [5:0]           order_count;
+  logic                 load_valid;
+  logic [SLOT_BITS-1:0] load_slot;
+  logic [SLOT_BITS-1:0] offer_slot;
+  logic [SLOT_BITS-1:0] last_slot;
+  logic                 room_held;
+  logic                 ack_held;
+  logic                 count_held;
+  logic                 sequencer_held;
+  logic                 last_held;
+  logic [ENTRIES-1:0]   place_held;
+  logic                 all_held;
+  logic                 held_before = 1'b1;
+
+  assign unissued = u_original.allocated & u_original.visible & ~u_original.issued;
+  assign finished = u_original.allocated & u_original.issued;
+  assign order_count = 6'(u_original.order_count);
+  assign reserved_count = 6'(u_original.allocated_count) + 6'(u_original.in_valid) + 6'(u_original.clip_valid);
+  assign load_valid = g_sequencer[0].u_sequencer.load_valid;
+  assign load_slot = g_sequencer[0].u_sequencer.load_slot;
+  assign offer_slot = issue_slot[0];
+  assign last_slot = seq_slot[0];
+
+  always_comb begin
+    unissued_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      unissued_count = unissued_count + 6'(unissued[i]);
     end
   end
+
+  always_comb begin
+    // room for every accepted free
+    room_held = reserved_count <= 6'(ENTRIES) && (!free_ready[0] || reserved_count < 6'(ENTRIES));
+
+    // acknowledge pipeline
+    ack_held = (u_original.ackable_q & ~finished) == '0 && (u_original.ack_pick & ~finished) == '0 &&
+               (u_original.ackable_q & u_original.ack_pick) == '0;
+
+    // frees on their way to the banks
+    count_held = order_count + 6'(load_valid) + 6'(offer_valid[0]) == unissued_count;
+    sequencer_held = (!load_valid || (load_slot < 5'(ENTRIES) && unissued[load_slot])) &&
+                     (!offer_valid[0] || (offer_slot < 5'(ENTRIES) && unissued[offer_slot])) &&
+                     (!(load_valid && offer_valid[0]) || load_slot != offer_slot);
+    for (int k = 0; k < ENTRIES; k++) begin
+      place_held[k] = 1'b1;
+      if (6'(k) < order_count) begin
+        place_held[k] = u_original.order_slot[k] < 5'(ENTRIES) && unissued[u_original.order_slot[k]] &&
+                        (!load_valid || load_slot != u_original.order_slot[k]) &&
+                        (!offer_valid[0] || offer_slot != u_original.order_slot[k]);
+        for (int j = 0; j < k; j++) begin
+          place_held[k] = place_held[k] && u_original.order_slot[j] != u_original.order_slot[k];
+        end
+      end
+    end
+
+    // The free granted last stays allocated for two cycles after its grant,
+    // so the order holds at most 22 frees whenever the sequencer can take one.
+    last_held = (load_valid || offer_valid[0] || order_count <= 6'd1) &&
+                (!(load_valid && !offer_valid[0] && order_count >= 6'd2) ||
+                 (last_slot < 5'(ENTRIES) && finished[last_slot] && !u_original.ack_pick[last_slot])) &&
+                (!(!load_valid && offer_valid[0] && order_count >= 6'd3) ||
+                 (last_slot < 5'(ENTRIES) && finished[last_slot])) &&
+                (load_valid || order_count <= 6'(`ORDER_BOUND));
+
+    all_held = !started || (room_held && ack_held && count_held && sequencer_held && last_held && &place_held);
+  end
+
+  always_ff @(posedge clk) begin
+    held_before <= all_held;
+  end
+
+  always_comb begin
+    assume (held_before);
+`ifdef INVARIANT
+    if (started) assert (`INVARIANT);
+`endif
+  end
+`endif
 
 endmodule
