@@ -138,6 +138,7 @@ module cru_axi_memory #(
         request.data = '0;
         request.due = 0;
         model.memory_write_address(SLICE, request.word_address);
+        model.watched_write_address(request.word_address);
         write_addresses.push_back(request);
       end
       if (wvalid && wready) write_data.push_back(wdata);
@@ -152,6 +153,7 @@ module cru_axi_memory #(
         transaction_t request;
         check_address("read", arid[3], araddr);
         model.memory_read_address(SLICE, longint'(araddr[39:4]));
+        model.watched_read_address(longint'(araddr[39:4]), arid);
         request.id = arid;
         request.word_address = longint'(araddr[39:4]);
         request.data = '0;
@@ -174,6 +176,7 @@ module cru_axi_memory #(
       end
       if (rvalid && rready) begin
         model.memory_read_done(SLICE, read_now.word_address, rresp);
+        model.watched_read_data(read_now.word_address);
         read_busy = 0;
       end
     end

@@ -209,6 +209,18 @@ package cru_model_pkg;
     // per-granule bounds and the last latency seen, for directed cases
     int response_limit[longint unsigned];
     int last_latency[longint unsigned];
+    longint last_answer[longint unsigned];
+
+    // port events that a directed case reads to confirm that it met its race:
+    // AXI4 handshakes of the words it watches, and every write-hazard transfer
+    // and grant by port
+    bit watched_word[longint unsigned];
+    longint read_address_cycle[longint unsigned];
+    logic [3:0] read_address_id[longint unsigned];
+    longint read_data_cycle[longint unsigned];
+    longint write_address_cycle[longint unsigned];
+    longint hazard_transfer_cycles[HAZARD_PORTS][$];
+    longint hazard_grant_cycles[HAZARD_PORTS][$];
 
     function new();
       cycle = 0;
@@ -448,6 +460,7 @@ package cru_model_pkg;
       if (check.exact_latency && latency != HIT_LATENCY)
         fail($sformatf("port %0d ID %0d answered after %0d cycles without contention, not %0d", port, id, latency, HIT_LATENCY));
       last_latency[check.granule] = latency;
+      last_answer[check.granule] = cycle;
       if (check.limit > 0 && latency > check.limit)
         fail($sformatf("port %0d ID %0d (granule 'h%0h) answered after %0d cycles, over its bound of %0d", port, id, check.granule, latency, check.limit));
       if (check.workload) begin
@@ -613,6 +626,7 @@ package cru_model_pkg;
       hazard.transfer_cycle = cycle;
       find_holders(0, 1, address, hazard.holders);
       hazards[port].push_back(hazard);
+      hazard_transfer_cycles[port].push_back(cycle);
     endfunction
 
     function void hazard_grant(int port);
@@ -622,6 +636,7 @@ package cru_model_pkg;
         return;
       end
       hazard = hazards[port].pop_front();
+      hazard_grant_cycles[port].push_back(cycle);
       if (cycle - hazard.transfer_cycle < 4)
         fail($sformatf("write-hazard port %0d granted line 'h%0h %0d cycles after its transfer", port, hazard.address[39:6], cycle - hazard.transfer_cycle));
       foreach (hazard.holders[i]) begin
@@ -652,6 +667,28 @@ package cru_model_pkg;
         if (word_address >= first && word_address <= last) return 1;
       end
       return 0;
+    endfunction
+
+    function void watch_word(longint unsigned word_address);
+      watched_word[word_address] = 1;
+      read_address_cycle.delete(word_address);
+      read_address_id.delete(word_address);
+      read_data_cycle.delete(word_address);
+      write_address_cycle.delete(word_address);
+    endfunction
+
+    function void watched_read_address(longint unsigned word_address, logic [3:0] id);
+      if (!watched_word.exists(word_address)) return;
+      read_address_cycle[word_address] = cycle;
+      read_address_id[word_address] = id;
+    endfunction
+
+    function void watched_read_data(longint unsigned word_address);
+      if (watched_word.exists(word_address)) read_data_cycle[word_address] = cycle;
+    endfunction
+
+    function void watched_write_address(longint unsigned word_address);
+      if (watched_word.exists(word_address)) write_address_cycle[word_address] = cycle;
     endfunction
 
     function void memory_write_address(int slice, longint unsigned word_address);
@@ -741,7 +778,11 @@ package cru_model_pkg;
           dropped_frees++;
         end
       active_frees.delete();
-      for (int h = 0; h < HAZARD_PORTS; h++) hazards[h].delete();
+      for (int h = 0; h < HAZARD_PORTS; h++) begin
+        hazards[h].delete();
+        hazard_transfer_cycles[h].delete();
+        hazard_grant_cycles[h].delete();
+      end
       region_base = 0;
       region_limit = 0;
       tag_base = 0;

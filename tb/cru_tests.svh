@@ -280,20 +280,35 @@
   // arrives. Its waiters are older, so the target's bump is applied late and
   // the fill must be dropped. Each bank runs two cycles after the one before
   // it, as its free does. The push and lag ranges were found by sweeping.
+  // +spoil_shift=N moves every target bump N cycles, to show that the
+  // confirmation below fails when the rounds miss the race.
   task automatic misses_spoiled_fill_entries();
     int tag;
+    int shift;
+    int met[BANKS][8];
+    int rounds;
+    int rounds_met;
+    int pairs_met;
     memory_speed(20, 20, 6, 6);
+    shift = 0;
+    void'($value$plusargs("spoil_shift=%d", shift));
+    rounds = 0;
+    rounds_met = 0;
+    foreach (met[b, e]) met[b][e] = 0;
     tag = 'h800;
     for (int entry = 0; entry < 8; entry++)
       for (int push = -4; push <= -2; push++)
         for (int lag = 4; lag <= 5; lag++) begin
           int held_lines;
+          int first_free;
           longint release_cycle;
           held_lines = entry == 0 ? 0 : entry - 1;
           tag++;
           for (int b = 0; b < BANKS; b++) begin
             model.read_hold_until[model.word_address(word_at(b, 100, tag))] = cycle + 100000;
             model.read_hold_until[model.word_address(word_at(b, 140, tag))] = cycle + 100000;
+            model.watch_word(model.word_address(word_at(b, 100, tag)));
+            model.watch_word(model.word_address(word_at(b, 140, tag)));
           end
           for (int j = 0; j < held_lines; j++)
             for (int b = 0; b < BANKS; b++) begin
@@ -322,9 +337,20 @@
             model.read_hold_until[model.word_address(word_at(b, 140, tag))] = release_cycle + 2 * b;
             model.read_hold_until[model.word_address(word_at(b, 100, tag))] = release_cycle + 2 * b + lag;
           end
-          clocks(20 + push);
+          clocks(20 + push + shift);
+          first_free = model.all_frees.size();
           for (int b = 0; b < BANKS; b++) traffic.push_free(40'((word_at(b, 140, tag) << 9) + 7 * 16), 40'(32));
           drain();
+
+          // read the port events before the checks below can read the words again
+          for (int b = 0; b < BANKS; b++) begin
+            int target_entry;
+            rounds++;
+            if (spoiled_fill_race(b, tag, first_free, release_cycle, $sformatf("entry %0d push %0d lag %0d", entry, push, lag), target_entry)) begin
+              rounds_met++;
+              met[b][target_entry]++;
+            end
+          end
           for (int b = 0; b < BANKS; b++) begin
             check_word(word_at(b, 140, tag), 6, 4);
             check_word(word_at(b, 100, tag), 19, 3);
@@ -332,7 +358,60 @@
           wait_checks();
         end
     drain();
+
+    pairs_met = 0;
+    foreach (met[b, e]) begin
+      if (met[b][e] > 0) pairs_met++;
+      else model.fail($sformatf("misses_spoiled_fill_entries: no round showed the race's order at the ports in bank %0d, miss entry %0d", b, e));
+    end
+    $display("misses_spoiled_fill_entries: %0d of %0d rounds showed the race's order at the ports, in %0d of 64 pairs of bank and miss entry", rounds_met, rounds, pairs_met);
   endtask
+
+  // What the ports show of the race in one bank: the two lines took
+  // different miss entries (axi<s>_arid), the target's read returned first,
+  // its bump was transferred before that read returned, and the bump was
+  // written after the other line's bump, so it was applied behind the older
+  // waiters. The fill operation has no effect at the ports, so a round that
+  // passes may still have had its bump applied just before the fill.
+  function automatic bit spoiled_fill_race(int bank, int tag, int first_free, longint release_cycle, string round, output int target_entry);
+    longint unsigned target;
+    longint unsigned other;
+    longint free_cycle;
+    longint target_answer;
+    longint other_answer;
+    bit seen;
+    bit met;
+    target = model.word_address(word_at(bank, 140, tag));
+    other = model.word_address(word_at(bank, 100, tag));
+    target_entry = -1;
+    free_cycle = -1;
+    for (int i = first_free; i < model.all_frees.size(); i++)
+      if (model.all_frees[i].first_granule == granule_at(bank, 140, tag, 7)) free_cycle = model.all_frees[i].transfer_cycle;
+    target_answer = model.last_answer.exists(granule_at(bank, 140, tag, 7)) ? model.last_answer[granule_at(bank, 140, tag, 7)] : -1;
+    other_answer = -1;
+    for (int n = 0; n < 3; n++)
+      if (model.last_answer.exists(granule_at(bank, 100, tag, n)) && model.last_answer[granule_at(bank, 100, tag, n)] > other_answer)
+        other_answer = model.last_answer[granule_at(bank, 100, tag, n)];
+    seen = model.read_address_id.exists(target) && model.read_data_cycle.exists(target) && model.write_address_cycle.exists(target) &&
+           model.read_address_id.exists(other) && model.read_data_cycle.exists(other) && model.write_address_cycle.exists(other) &&
+           free_cycle >= 0 && target_answer >= 0 && other_answer >= 0;
+    if (!seen) begin
+      model.fail($sformatf("misses_spoiled_fill_entries: bank %0d, %s: a read, write, free or answer of the round was never seen", bank, round));
+      return 0;
+    end
+    target_entry = int'(model.read_address_id[target][2:0]);
+    met = target_entry != int'(model.read_address_id[other][2:0]) &&
+          model.read_data_cycle[target] < model.read_data_cycle[other] &&
+          free_cycle < model.read_data_cycle[target] &&
+          model.write_address_cycle[other] < model.write_address_cycle[target];
+    if ($test$plusargs("trace_race"))
+      $display("spoiled fill: bank %0d %s, release in cycle %0d: entries %0d %0d, from release: free %0d, data %0d %0d, answers %0d %0d, writes %0d %0d, met %0d",
+               bank, round, release_cycle, target_entry, int'(model.read_address_id[other][2:0]), free_cycle - release_cycle,
+               model.read_data_cycle[target] - release_cycle, model.read_data_cycle[other] - release_cycle,
+               target_answer - release_cycle, other_answer - release_cycle,
+               model.write_address_cycle[target] - release_cycle, model.write_address_cycle[other] - release_cycle, met);
+    return met;
+  endfunction
 
   // A bump on a slow line waits in each place of the waiting list while lines
   // in the other miss entries are answered. Their fills wait only for bumps on
@@ -834,12 +913,20 @@
   // On each port a request held by a free that is soon acknowledged is
   // followed by one held by a slow free and one to three that nothing holds,
   // so that the second waits in the queue while later requests arrive. The
-  // rounds move it through every place of the queue.
+  // rounds move it through every place of the queue. +queue_delay=N sends the
+  // later requests N cycles after the held ones, to show that the
+  // confirmation below fails when they arrive after the second is granted.
   task automatic hazards_queued();
     longint unsigned quick[8];
     longint unsigned slow[8];
     longint unsigned warm_list[$];
+    int delay;
+    int first[HAZARD_PORTS];
+    int queued;
     memory_speed(6, 12, 6, 12);
+    delay = 0;
+    void'($value$plusargs("queue_delay=%d", delay));
+    queued = 0;
     for (int round = 0; round < 8; round++) begin
       quick[round] = word_at(round % BANKS, 150 + round, 5);
       slow[round] = word_at((round + 3) % BANKS, 170 + round, 5);
@@ -854,12 +941,34 @@
       wait_frees_sent();
       clocks(4);
       for (int h = 0; h < HAZARD_PORTS; h++) begin
+        first[h] = model.hazard_transfer_cycles[h].size();
         traffic.push_hazard(h, 40'(quick[round] << 9) + 40'(64 * h + 5));
         traffic.push_hazard(h, 40'(slow[round] << 9) + 40'(64 * h + 9));
-        for (int n = 0; n <= round % 3; n++) traffic.push_hazard(h, 40'(slow[round] << 9) + 40'(256 + 64 * n));
       end
+      if (delay > 0) clocks(delay);
+      for (int h = 0; h < HAZARD_PORTS; h++)
+        for (int n = 0; n <= round % 3; n++) traffic.push_hazard(h, 40'(slow[round] << 9) + 40'(256 + 64 * n));
       drain();
+
+      // every later request must have been taken before the held one was granted
+      for (int h = 0; h < HAZARD_PORTS; h++) begin
+        int held;
+        int later;
+        held = first[h] + 1;
+        later = 0;
+        if (model.hazard_transfer_cycles[h].size() != held + 2 + round % 3 || model.hazard_grant_cycles[h].size() != held + 2 + round % 3) begin
+          model.fail($sformatf("hazards_queued: round %0d port %0d saw %0d transfers and %0d grants, expected %0d", round, h,
+                               model.hazard_transfer_cycles[h].size() - first[h], model.hazard_grant_cycles[h].size() - first[h], 3 + round % 3));
+          continue;
+        end
+        for (int n = held + 1; n < held + 2 + round % 3; n++)
+          if (model.hazard_transfer_cycles[h][n] < model.hazard_grant_cycles[h][held]) later++;
+        if (later == 1 + round % 3) queued++;
+        else model.fail($sformatf("hazards_queued: round %0d port %0d took %0d of %0d later requests before granting the held one (cycle %0d)", round, h,
+                                  later, 1 + round % 3, model.hazard_grant_cycles[h][held]));
+      end
     end
+    $display("hazards_queued: %0d of %0d rounds and ports took every later request while the held one waited", queued, 8 * HAZARD_PORTS);
   endtask
 
   // every register, PSLVERR cases and counters
