@@ -93,14 +93,15 @@ First review
      - medium
      - Every port has 3.0 ns in ``shift``.
      - whole sign-off run of the top in both modes (signoff-top-1, and
-       signoff-4 at commit 8213f05, SIGNOFF PASS in both revisions)
+       signoff-4 at commit 8213f05, SIGNOFF PASS in both revisions, and
+       release-1 with the release bars)
    * - B1
      - Pending match and bank grant in series in one cycle.
      - high
      - The grant is computed from the decode-stage-2 registers without the
        hold, which then gates only the output valid and the credit.
      - setup of ``cru_order`` at SS in its whole sign-off run
-       (signoff-order-5; +6.5 ps in signoff-3 and signoff-4) and in flat
+       (signoff-order-5; +6.5 ps in signoff-3, signoff-4 and release-1) and in flat
        timing of both revisions
    * - B2
      - The B0 slice cannot stay under 66%.
@@ -109,7 +110,8 @@ First review
        slice is rebuilt 150.672 um tall, 65.0% utilized after placement
        (run b0-4).
      - floorplan check on the B0 slice (runs b0-2 and b0-4) and its whole
-       sign-off runs (signoff-b0-2, signoff-3 and signoff-4, SIGNOFF PASS)
+       sign-off runs (signoff-b0-2, signoff-3, signoff-4 and release-1,
+       SIGNOFF PASS)
    * - B3
      - The floorplan was 1 um wider than the die.
      - medium

@@ -588,9 +588,10 @@ Open items
 whole sign-off run in SIGNOFF PASS in signoff-4 (``make signoff`` at
 commit 8213f05), and the project's own checks passed in it. The B0 top's
 run in it was repeated after an out-of-memory kill, so the command itself
-exited with status 1. No release has been made: ``make release``, which
-applies the release bars to every level, has not been run to its end, so
-the block is handed over as signed off but not released.
+exited with status 1. In release-1, ``make release`` on the same layouts
+and record, every level of both revisions passed its whole run with the
+release bars, so the block is handed over as release 1.0 of commit
+8213f05.
 
 Known weaknesses of the views and checks:
 

@@ -127,7 +127,8 @@ Runs a0-13 and b0-3 are the layouts of commit 592c88a (``make signoff`` run
 signoff-2), and a0-14 and b0-4 those of commit 447f5c3 (signoff-3), each
 made by ``make -j3 signoff`` in a clean clone at 6 threads a level.
 signoff-4 made them again at commit 8213f05 with final DEFs equal byte
-for byte, so they have no rows of their own. Their
+for byte, so they have no rows of their own, and release-1 (``make
+release``) ran the release bars on those layouts. Their
 figures are those of the last report (``6_report``), which times the final
 layout on OpenROAD's extraction of its DEF at the slow and fast corners.
 The a0-13 top row is before the SLVT port buffers of A0 closure; with them

@@ -378,3 +378,39 @@ sign-off's own mutants check (``--only mutants``) on the later bench, which
 is not part of signoff-4. The testbench's notes give the cause and result
 for each, with the SBY proofs of the survivors that cannot be seen at the
 ports.
+
+
+release-1
+---------
+
+release-1 is ``make release`` at commit 8213f05 in the clone and build
+folder of signoff-4, begun at 07:33 the same day with nothing else
+heavy on the machine. It repeats the whole run of every level with
+``--release``, so that nothing may be open and every figure must equal the
+record of signoff-4, and writes its reports apart from signoff-4's. The
+partitions ran side by side at 4 threads and ended at 08:50, the tops at 7
+threads and ended at 10:59 (B0) and 11:03 (A0). The command exited 0.
+
+.. code-block:: text
+
+   cru_slice: SIGNOFF PASS cru_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   cru_order: SIGNOFF PASS cru_order: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   cru_slice_b0: SIGNOFF PASS cru_slice_b0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   cru: SIGNOFF PASS cru: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   cru_b0: SIGNOFF PASS cru_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=265.85 period_ns=0.714 setup_slack_ns=0.001384 hold_slack_ns=0.012392 ...
+   PASS  drc          3 of 3 items passed, 7982 s
+           note: the deck ran on 282 of the die's 1410 windows; --seed draws others
+
+Every figure of the table above came out the same, since the layouts and
+the bench were those of signoff-4. The tops' DRC decks took 7,982 s (A0)
+and 7,740 s (B0) on the same number of windows as in signoff-4, faster
+than there because nothing else ran beside them. The mutants checks drew
+the same mutants on the bench of commit 8213f05 and left the same
+survivors, so the release's mutant figures are those of the table
+(control mutants 15 of 20 at the slices, 16 of 20 at ``cru_order`` and the
+tops). The cases and proofs added after 8213f05 are not part of the
+release. Release 1.0 is this pair of runs: ``make signoff`` (signoff-4,
+with the B0 top's run repeated) and ``make release`` (release-1), both at
+commit 8213f05.
