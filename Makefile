@@ -124,10 +124,11 @@ floorplan-check: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/3_place.odb $(c
 
 # The check must fail on a top layout with the clock pin moved into the
 # southern band, on a B0 slice with its first AXI4 pin moved to the east end
-# of the row, and on a B0 slice with buffers of 2% of its area added.
+# of the row, on a B0 slice with buffers of 2% of its area added, and on a
+# B0 slice with one spare input off its tie net.
 test-floorplan-check: build/cru/3_place.odb build/cru_slice_b0/3_place.odb build/cru_slice/2_floorplan.odb \
     tests/cases/floorplan_pin_in_band.tcl tests/cases/floorplan_pin_reordered.tcl tests/cases/floorplan_cells_added.tcl \
-    scripts/check_floorplan.tcl
+    tests/cases/floorplan_spare_untied.tcl scripts/check_floorplan.tcl
 	mkdir -p build/cru/cases
 	$(call run_case,tests/cases/floorplan_pin_in_band.tcl,build/cru/3_place.def,build/cru/cases/pin_in_band.def,build/cru/cases/pin_in_band_edit.log)
 	if $(call run_floorplan_check,cru,build/cru/cases/pin_in_band.def,build/cru/cases/pin_in_band.log); then \
@@ -145,7 +146,12 @@ test-floorplan-check: build/cru/3_place.odb build/cru_slice_b0/3_place.odb build
 	  echo "the floorplan check passed a B0 slice over 66%"; exit 1; fi
 	grep '^FAIL utilization: .* B0 allows at most 66%' build/cru_slice_b0/cases/cells_added.log
 	grep -c '^FAIL' build/cru_slice_b0/cases/cells_added.log | grep -qx 1 || { echo "the case failed for other reasons too"; exit 1; }
-	echo "floorplan check failed on the pin in the band, the B0 pin out of order and the B0 slice over 66%, as it must"
+	$(call run_case,tests/cases/floorplan_spare_untied.tcl,build/cru_slice_b0/3_place.def,build/cru_slice_b0/cases/spare_untied.def,build/cru_slice_b0/cases/spare_untied_edit.log)
+	if $(call run_floorplan_check,cru_slice_b0,build/cru_slice_b0/cases/spare_untied.def,build/cru_slice_b0/cases/spare_untied.log); then \
+	  echo "the floorplan check passed a spare input off its tie net"; exit 1; fi
+	grep '^FAIL spares: 1 problems, such as spare_axi_nand2_0/A is on spare_axi_high' build/cru_slice_b0/cases/spare_untied.log
+	grep -c '^FAIL' build/cru_slice_b0/cases/spare_untied.log | grep -qx 1 || { echo "the case failed for other reasons too"; exit 1; }
+	echo "floorplan check failed on the pin in the band, the B0 pin out of order, the B0 slice over 66% and the untied spare, as it must"
 
 # The last report must stop on parasitics that leave out one routed net of
 # cru_order.

@@ -367,6 +367,88 @@ layer and x, and the north pins keep their distance from the north edge, so
 the bank ports of the north row stay where A0 had them in the chip and the
 AXI4 pins keep their order along the south edge.
 
+Spare cells
+-----------
+
+B0's own levels, ``cru_b0`` and ``cru_slice_b0``, carry spare cells in
+their base layout, so that a late fix in B0 can be made in metal only. A0 is
+left as released and holds none. ``cru_order`` holds none either, because
+both revisions share its A0 layout and views, and spare cells there would
+change A0. A fix inside ``cru_order`` therefore needs new base layers.
+
+The spare cells stand in small islands of four rows, each beside the
+registers or port buffers whose logic it serves, so that a fix is wired over
+a few micrometres. Each island holds enough for one typical late fix: a
+wrong decode term (two to four two-input gates), a wrong read field or
+constant (an XOR per bit and a select), a missed enable or a changed select
+(a 2:1 multiplexer, made of AO22x1 and an inverter, since the library has no
+multiplexer cell), an inverted sense (an inverter) or a lost cycle (a
+flip-flop and a multiplexer). Register islands take two flip-flops and two
+XORs, since their fixes are bitwise; datapath islands take three XORs and
+three AO22x1, since the compare and select logic of the lookup, bump and
+crossbar paths is wide; port islands take four buffers, since a port path
+most often needs buffering or an inverted sense.
+
+=========  ====  ===  ======  ======  =====  =====  ====  ====  ===========
+Mix        INV   BUF  NAND2   NOR2    AOI21  OAI21  XOR2  AO22  DFF (reset)
+=========  ====  ===  ======  ======  =====  =====  ====  ====  ===========
+register   3     2    3       3       2      2      2     2     2
+datapath   3     2    3       3       2      2      3     3     1
+port       2     4    2       2       1      1      1     1     1
+=========  ====  ===  ======  ======  =====  =====  ====  ====  ===========
+
+The cells are the LVT INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1,
+XOR2x1, AO22x1 and DFFASRHQNx1, and each island adds one TIEHIx1 and one
+TIELOx1.
+
+=================  ========  =====================================================
+Island             Mix       Beside
+=================  ========  =====================================================
+``cru_b0``
+config             register  the configuration registers (``u_config``)
+apb                register  the APB bridge (``u_apb_bridge``)
+crossbar_0, _1     datapath  the crossbar's request registers, in two halves
+check_ports_0, _1  port      the check ports' buffers in the west margin, in two
+                             halves
+free_ports         port      the free port's buffers under the north edge
+axi_ports_0, _1    port      the AXI4 and write-hazard port buffers in the south
+                             strip, in two halves
+``cru_slice_b0``
+bankN_lookup       datapath  bank N's lookup and stage registers
+bankN_bump         datapath  bank N's write registers, which the version bump
+                             and the fill load
+bankN_miss         register  bank N's miss buffer
+bankN_writeback    register  bank N's writeback buffer
+axi                register  the AXI4 logic
+=================  ========  =====================================================
+
+The B0 top holds 179 spare cells in 9 islands and the B0 slice 211 in 9
+islands, 24.6 um2 or 0.1% of its outline, so the slice is placed at 65.1%
+against the specification's 66% (run b0-5).
+
+Every input of a spare gate is tied low through its island's TIELOx1. A
+spare flip-flop has its D, CLK and RESETN pins tied low and SETN tied high,
+so it is held in reset with its output defined, and its output is left open
+like every spare output. The islands are placed after the scan chains are
+stitched and the cells are not scan flip-flops, so they are in no chain.
+The gates, the tie cells and the tie nets are marked dont-touch, so timing
+repair neither sizes, buffers nor removes them. The flip-flops are left
+free, because the tree builder stops on a dont-touch flip-flop, and they
+are not clock sinks, because their clock pins are on the tie net. A fix
+that needs a clocked spare flip-flop moves its CLK pin from the tie net to
+the nearest leaf net of the clock tree (``clknet_leaf_*``) with the other
+new wires, which adds one load to that leaf's buffer.
+
+The islands are placed by a script that finds them by query, after the
+incremental global placement with the scan chains and before detailed
+placement. An island's target is the median position of the cells that it
+names, and the island takes the nearest window of four rows that no fixed
+cell, tap, port buffer, blockage or other island occupies. Its cells are
+fixed (``FIRM``), with one free site between neighbours for pin access,
+and detailed placement moves the logic around them. The floorplan check
+verifies each island's mix, placement status and tie-offs, and counts the
+spare cells into the utilization.
+
 Power
 -----
 

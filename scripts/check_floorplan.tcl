@@ -692,6 +692,76 @@ if {[llength $plain]} {
   pass chains "every flip-flop but the synchronizers' is a scan flop"
 }
 
+# spare cells
+# Every island holds its planned mix, fixed in place, with each input on the
+# island's own tie nets and each output open.
+checked
+set spares {}
+set spare_area 0.0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+if {![info exists spare_islands]} {
+  if {[llength $spares]} {
+    fail spares "[llength $spares] spare cells, such as [[lindex $spares 0] getName], in a level that plans none"
+  } else {
+    pass spares "none in this level, as planned"
+  }
+} else {
+  source $root/flow/lib/spare.tcl
+  set problems {}
+  set planned 0
+  foreach island $spare_islands {
+    lassign $island name rows anchor mix
+    lappend mix tiehi 1 tielo 1
+    foreach {kind count} $mix {
+      incr planned $count
+      for {set index 0} {$index < $count} {incr index} {
+        set inst_name [expr {$kind in {tiehi tielo} ? "spare_${name}_$kind" : "spare_${name}_${kind}_$index"}]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          lappend problems "$inst_name is missing"
+          continue
+        }
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+          lappend problems "$inst_name is not fixed"
+        }
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set net [$iterm getNet]
+          set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+          if {$kind in {tiehi tielo}} {
+            set wanted spare_${name}_[expr {$kind eq "tiehi" ? "high" : "low"}]
+          } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            set wanted ""
+          } else {
+            set wanted spare_${name}_[expr {[$mterm getName] in [lindex [spare_kind $kind] 1] ? "high" : "low"}]
+          }
+          if {$net_name ne $wanted} {
+            lappend problems "$inst_name/[$mterm getName] is on [expr {$net_name eq "" ? "no net" : $net_name}]"
+          }
+        }
+      }
+    }
+  }
+  if {[llength $spares] != $planned} {
+    lappend problems "[llength $spares] spare cells where the islands plan $planned"
+  }
+  if {[llength $problems]} {
+    fail spares "[llength $problems] problems, such as [join [lrange $problems 0 2] {, }]"
+  } else {
+    pass spares [format "%d cells in %d islands as planned, %.1f um2, inputs tied and outputs open" \
+      [llength $spares] [llength $spare_islands] $spare_area]
+  }
+}
+
 puts "checked $checks rules on $def_file: $failures failed"
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL"

@@ -25,4 +25,10 @@ stitch_scan_chains $scan_chains $scan_chain_limit
 # placement with the chains
 global_placement -timing_driven -incremental -density $place_density
 
+# spare cells of a B0 level
+if {[info exists spare_islands]} {
+  source $flow_dir/lib/spare.tcl
+  place_spare_islands $spare_islands
+}
+
 save_stage 3_1_place_global

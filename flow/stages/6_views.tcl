@@ -44,12 +44,19 @@ proc split_supply_pins {lef piece} {
 # balances its own registers to max_clock_tree_path, so the tables are
 # shifted to the flip-flops' clock arrival, measured without derates at the
 # ideal pin slew of index 0: min to the earliest and max to the latest.
+# Spare flip-flops have their clock pins on their island's tie net and are
+# left out.
 proc register_clocks {} {
   set pins {}
   foreach inst [[block] getInsts] {
-    if {[master_is_register [$inst getMaster]]} {
-      lappend pins [get_pins [$inst getName]/CLK]
+    if {![master_is_register [$inst getMaster]]} {
+      continue
     }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [string match spare_*_low [$clock_net getName]]} {
+      continue
+    }
+    lappend pins [get_pins [$inst getName]/CLK]
   }
   return $pins
 }
