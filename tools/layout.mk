@@ -33,3 +33,8 @@ run_floorplan_check = LEVEL=$(1) CHECK_DEF=$(2) \
 
 # run_case SCRIPT,IN,OUT,LOG: a test case that edits a layout, in OpenROAD
 run_case = CASE_IN=$(2) CASE_OUT=$(3) openroad -no_splash -exit $(1) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+
+# run_eco LEVEL,SCRIPT: a metal-only change, a script of the level's patch
+# folder, in the router
+run_eco = LEVEL=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(2) \
+  > build/$(1)/6_eco.log 2>&1 || { tail -30 build/$(1)/6_eco.log; exit 1; }
