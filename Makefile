@@ -6,16 +6,20 @@ B0_TOP := cru_b0
 B0_LEVELS := cru_slice_b0 $(B0_TOP)
 LAYOUT_LEVELS := $(A0_LEVELS) $(B0_LEVELS)
 PARTITIONS := cru_slice cru_order
+# B0 as delivered: its base top changed in metal by the revision-ID ECO
+B0_ECO := cru_b0_eco
+ECO_PATCH := eco/b0_revision_id
 
 # A B0 level is laid out from the netlist, constraints and module of its A0
 # level.
-level_design = $(patsubst %_b0,%,$(1))
+level_design = $(patsubst %_b0,%,$(patsubst %_b0_eco,%,$(1)))
 
 -include tools/synth.mk tools/sim.mk tools/equiv.mk tools/scan.mk tools/flat.mk model/model.mk tests/mutants/mutants.mk
 include tools/layout.mk tools/handoff.mk
 
 .PHONY: all FORCE floorplan place floorplan-check test-floorplan-check test-final-report
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco $(level)-final $(level)-check)
+.PHONY: $(B0_ECO)-eco $(B0_ECO)-final
 
 all: place floorplan-check test-floorplan-check
 
@@ -33,11 +37,38 @@ flow_library := $(wildcard flow/lib/*.tcl)
 level_flow = $(call level_script,$(1),setup) constraints/$(call level_design,$(1)).sdc $(flow_library) $(call block_views,$(1))
 level_script = $(sort flow/$(1)/$(2).tcl flow/$(call level_design,$(1))/$(2).tcl)
 # the partitions' levels of a top
-top_blocks = $(if $(filter cru,$(1)),$(PARTITIONS),$(if $(filter $(B0_TOP),$(1)),cru_order cru_slice_b0))
+top_blocks = $(if $(filter cru,$(1)),$(PARTITIONS),$(if $(filter $(B0_TOP) $(B0_ECO),$(1)),cru_order cru_slice_b0))
 block_layouts = $(foreach block,$(call top_blocks,$(1)),build/$(block)/6_final.gds)
 # a B0 level's pins are compared with the floorplan of its A0 level
 a0_floorplan = $(if $(filter $(1),$(B0_LEVELS)),build/$(call level_design,$(1))/2_floorplan.odb)
 block_views = $(foreach block,$(call top_blocks,$(1)),$(addprefix build/$(block)/views/$(call level_design,$(block)),.lef .slow.lib .typical.lib .fast.lib))
+
+# The last stage of a level, on its 6_eco database: fill, the GDS, the
+# final extraction and report, and a partition's views.
+define final_stages
+build/$(1)/6_final.sums: build/$(1)/6_eco.odb flow/stages/6_final.tcl $(call level_flow,$(1)) FORCE
+	@$$(call update_sums,$$(filter-out FORCE,$$^))
+
+build/$(1)/6_final.odb: build/$(1)/6_final.sums
+	$$(call run_layout,$(1),6_final)
+
+# The DEF is written beside the database by the stage's recipe. The GDS
+# names the database too, because on the DEF alone a rebuilt layout kept
+# the GDS of the run before.
+build/$(1)/6_final.def: build/$(1)/6_final.odb
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/6_final.def flow/stages/6_gds.tcl flow/stages/gds.py $(call block_layouts,$(1))
+	$$(call run_gds,$(1))
+
+# The last report times the final layout on the parasitics of its DEF.
+build/$(1)/6_final.spef: build/$(1)/6_final.odb build/$(1)/6_final.def flow/stages/6_extract.tcl
+	$$(call run_extraction,$(1))
+
+build/$(1)/reports/6_report.summary: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/stages/6_report.tcl $(call level_flow,$(1))
+	$$(call run_layout,$(1),6_report)
+
+$(1)-final: build/$(1)/6_final.gds build/$(1)/reports/6_report.summary $(if $(filter $(call level_design,$(1)),$(PARTITIONS)),build/$(1)/views/$(call level_design,$(1)).lef)
+endef
 
 define layout_stages
 build/$(1)/2_floorplan.sums: build/$(call level_design,$(1))/1_synth.v $(call level_script,$(1),floorplan) flow/stages/2_floorplan.tcl $(call level_flow,$(1)) $(call block_views,$(1)) FORCE
@@ -61,28 +92,10 @@ build/$(1)/5_2_route.sums: build/$(1)/5_1_grt.odb flow/stages/5_2_route.tcl $(ca
 build/$(1)/6_eco.sums: build/$(1)/5_2_route.odb $(call level_script,$(1),eco) flow/stages/6_eco.tcl $(call level_flow,$(1)) FORCE
 	@$$(call update_sums,$$(filter-out FORCE,$$^))
 
-build/$(1)/6_final.sums: build/$(1)/6_eco.odb flow/stages/6_final.tcl $(call level_flow,$(1)) FORCE
-	@$$(call update_sums,$$(filter-out FORCE,$$^))
-
 build/$(1)/%.odb: build/$(1)/%.sums
 	$$(call run_layout,$(1),$$*)
 
-# The DEF is written beside the database by the stage's recipe. The GDS
-# names the database too, because on the DEF alone a rebuilt layout kept
-# the GDS of the run before.
-build/$(1)/6_final.def: build/$(1)/6_final.odb
-
-build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/6_final.def flow/stages/6_gds.tcl flow/stages/gds.py $(call block_layouts,$(1))
-	$$(call run_gds,$(1))
-
 build/$(1)/3_place.def: build/$(1)/3_place.odb
-
-# The last report times the final layout on the parasitics of its DEF.
-build/$(1)/6_final.spef: build/$(1)/6_final.odb build/$(1)/6_final.def flow/stages/6_extract.tcl
-	$$(call run_extraction,$(1))
-
-build/$(1)/reports/6_report.summary: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/stages/6_report.tcl $(call level_flow,$(1))
-	$$(call run_layout,$(1),6_report)
 
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb runs/$(1)_place.png
@@ -90,7 +103,6 @@ $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_2_route.odb
 $(1)-eco: build/$(1)/6_eco.odb
-$(1)-final: build/$(1)/6_final.gds build/$(1)/reports/6_report.summary $(if $(filter $(call level_design,$(1)),$(PARTITIONS)),build/$(1)/views/$(call level_design,$(1)).lef)
 
 runs/$(1)_place.png: build/$(1)/3_place.odb flow/stages/picture.tcl
 	BLOCK_LEFS="$(filter %.lef,$(call block_views,$(1)))" $$(call run_picture,build/$(1)/3_place.def,$$@,build/$(1)/picture.log)
@@ -110,6 +122,16 @@ $(1)-check: build/$(1)/3_place.odb scripts/check_floorplan.tcl $(call a0_floorpl
 	  status=$$$$?; grep -v '^\[INFO' build/$(1)/check_floorplan.log | grep -v '^read '; exit $$$$status
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stages,$(level))))
+$(foreach level,$(LAYOUT_LEVELS) $(B0_ECO),$(eval $(call final_stages,$(level))))
+
+# B0's revision-ID ECO: spare cells of the routed B0 top rewired in metal
+build/$(B0_ECO)/6_eco.sums: build/$(B0_TOP)/6_final.odb $(ECO_PATCH)/eco.tcl flow/$(B0_TOP)/setup.tcl $(call level_flow,$(B0_ECO)) FORCE
+	@$(call update_sums,$(filter-out FORCE,$^))
+
+build/$(B0_ECO)/6_eco.odb: build/$(B0_ECO)/6_eco.sums
+	$(call run_eco,$(B0_ECO),$(ECO_PATCH)/eco.tcl)
+
+$(B0_ECO)-eco: build/$(B0_ECO)/6_eco.odb
 
 .PRECIOUS: build/%.odb build/%.sums
 
