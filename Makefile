@@ -13,6 +13,7 @@ level_design = $(patsubst %_b0,%,$(1))
 
 -include tools/synth.mk tools/sim.mk tools/equiv.mk tools/scan.mk tools/flat.mk model/model.mk tests/mutants/mutants.mk
 include tools/layout.mk tools/handoff.mk
+-include eco/eco.mk tools/eco.mk
 
 .PHONY: all FORCE floorplan place floorplan-check test-floorplan-check test-final-report
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),$(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-eco $(level)-final $(level)-check)
