@@ -264,8 +264,11 @@ Offset  Name             Acc  Contents
 0x034   FREES            RO   frees acknowledged
 0x038   READ_ERRORS      RO   AXI4 read responses other than OKAY
 0x03C   WRITE_ERRORS     RO   AXI4 write responses other than OKAY
-0x0FC   ID               RO   0x4352_5501
+0x0FC   ID               RO   0x4352_5501 in A0, 0x4352_5502 in B0
 ======  ===============  ===  ====================================================
+
+Bits 7:0 of ID give the stepping, which is 0x01 in A0 and 0x02 in B0. Bits
+31:8 are the same in both revisions.
 
 Low bits below the alignment read as zero and are not stored. Counters count
 modulo 2^32. A write to any of REGION_BASE, REGION_LIMIT or TAG_BASE makes
