@@ -1,0 +1,126 @@
+include = ["signoff/cru_b0_eco.limits.toml", "signoff/cru_b0_bumps.toml"]
+# the patched copy of the RTL and bench that make eco-source writes
+design = "build/eco/b0_revision_id/src/design.json"
+
+[files]
+synth = "build/cru_b0_eco/1_synth.v"
+def = "build/cru_b0_eco/6_final.def"
+gds = "build/cru_b0_eco/6_final.gds"
+
+# The ECO rewires spare cells of the routed B0 top in metal. Its 13 spare
+# gates have their inputs moved from the tie nets to 11 register outputs and
+# to 11 new nets between them, and two register inputs move to the new XORs,
+# so 28 nets are routed again: the 11 register outputs, the two old next-state
+# nets, the 13 new nets and the two islands' tie-low nets.
+# The layers named here are held unchanged, so that the ECO's wires keep to
+# M1 to M4 and the vias between them.
+[frozen]
+start = "build/cru_b0/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a metal-only change on the B0 base: the spare cells stand in the base and are rewired on M1 to M4, which the configuration logic and the spare islands share"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cru.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cru.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "cru_order"
+lef = "build/cru_order/views/cru_order.lef"
+gds = "build/cru_order/6_final.gds"
+lib = { slow = "build/cru_order/views/cru_order.slow.lib", typical = "build/cru_order/views/cru_order.typical.lib", fast = "build/cru_order/views/cru_order.fast.lib" }
+
+[[macro]]
+name = "cru_slice"
+lef = "build/cru_slice_b0/views/cru_slice.lef"
+gds = "build/cru_slice_b0/6_final.gds"
+report = "build/signoff/cru_slice_b0/report.json"
+lib = { slow = "build/cru_slice_b0/views/cru_slice.slow.lib", typical = "build/cru_slice_b0/views/cru_slice.typical.lib", fast = "build/cru_slice_b0/views/cru_slice.fast.lib" }
+
+# apb bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request"]
+to = ["u_apb_bridge.u_request_sync.*"]
+reason = "the APB request level, pclk to clk, through cru_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge"]
+to = ["u_apb_bridge.u_acknowledge_sync.*"]
+reason = "the acknowledge level, clk to pclk, through cru_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.rst"]
+to = ["u_apb_bridge.u_main_reset_sync.*"]
+reason = "the main domain's reset state, clk to pclk, through cru_sync; while it is set each APB access ends with PSLVERR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_write_data"]
+reason = "held in pclk from the start of a request until its acknowledge; clk loads them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "held in clk while the acknowledge is high; pclk loads them only after the synchronized acknowledge rises"
+
+# scan
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_order.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "in func scan_en is held at 0, so every scan multiplexer in the partitions takes its functional input and scan_in is never sampled; the chains are timed in shift, where scan_in has the budget of the clock that shifts it"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through cru_sync in each domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "layout swaps the flip-flops for scan flip-flops and stitches the chains by location after global placement"
+
+# apb bridge
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts an access in the APB setup phase, when PSEL is sampled high, and holds PREADY low until the access ends, so PENABLE, which the protocol raises one cycle after PSEL, carries nothing that the bridge needs"
