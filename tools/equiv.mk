@@ -26,9 +26,9 @@ EQUIV_STAGE ?= 6_eco
 EQUIV_SOURCE ?= .
 EQUIV_WORK := build/equiv_work
 
-.PHONY: equiv-final $(addprefix equiv-final-,$(SYNTH_LEVELS) $(B0_LEVELS)) test-equiv-final
+.PHONY: equiv-final $(addprefix equiv-final-,$(SYNTH_LEVELS) $(B0_LEVELS) $(B0_ECO)) test-equiv-final
 
-equiv-final: $(addprefix equiv-final-,$(SYNTH_LEVELS) $(B0_LEVELS))
+equiv-final: $(addprefix equiv-final-,$(SYNTH_LEVELS) $(B0_LEVELS) $(B0_ECO))
 
 # The router wrote the database, and OpenROAD cannot read it. The sum of the
 # database read goes beside the netlist, so that the check can follow the
@@ -41,9 +41,9 @@ build/%/$(EQUIV_STAGE).v: build/%/$(EQUIV_STAGE).odb flow/stages/netlist.tcl
 
 equiv_files = $(addprefix $(EQUIV_SOURCE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_SOURCE)/$(call level_json,$(1))))
 
-# run_final_equiv LEVEL,NETLIST,DIR: the reference without scan_out, the
-# netlist copy without scan_out, and the job in DIR; leaves the exit status
-# in DIR/status
+# run_final_equiv LEVEL,NETLIST,DIR[,RTL]: the reference without scan_out,
+# the netlist copy without scan_out, and the job in DIR; leaves the exit
+# status in DIR/status. RTL replaces the level's own files.
 define run_final_equiv
 rm -rf $(3)
 mkdir -p $(3)/in/lib
@@ -52,7 +52,7 @@ tclsh tools/drop_ports.tcl $(2) $(3)/in/net.v scan_out
 cp -r build/$(1)/1_synth_stages $(3)/in/stages
 cp tools/eqcheck/$(1)_final.yaml $(3)/job.yaml
 gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
-  --remove-port scan_out --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(call equiv_files,$(1)) \
+  --remove-port scan_out --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(or $(4),$(call equiv_files,$(1))) \
   > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
 cd $$(realpath $(3)) && start=$$(date +%s) && \
   { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; } && \
@@ -72,6 +72,14 @@ $(addprefix equiv-final-,$(B0_LEVELS)): equiv-final-%: build/%/$(EQUIV_STAGE).v 
 	python3 tools/netlist_source.py $* build/$*/$(EQUIV_STAGE).v $(EQUIV_SOURCE) $(call level_design,$*)
 	$(call run_final_equiv,$(call level_design,$*),build/$*/$(EQUIV_STAGE).v,$(EQUIV_WORK)/$*_final)
 	test "$$(cat $(EQUIV_WORK)/$*_final/status)" -eq 0
+
+# The B0 ECO's netlist is proved against the patched copy of the RTL. It
+# follows from the B0 top's database, so from the frozen RTL's synthesis.
+equiv-final-$(B0_ECO): build/$(B0_ECO)/$(EQUIV_STAGE).v build/eco/b0_revision_id/src/design.json tools/eqcheck/cru_final.yaml \
+    tools/drop_ports.tcl tools/netlist_source.py
+	python3 tools/netlist_source.py $(B0_ECO) build/$(B0_ECO)/$(EQUIV_STAGE).v $(EQUIV_SOURCE) cru $(B0_TOP)
+	$(call run_final_equiv,cru,build/$(B0_ECO)/$(EQUIV_STAGE).v,$(EQUIV_WORK)/$(B0_ECO)_final,$(call eco_rtl,build/eco/b0_revision_id/src))
+	test "$$(cat $(EQUIV_WORK)/$(B0_ECO)_final/status)" -eq 0
 
 # The check must find a slice netlist with one gate changed unequal (exit 1),
 # and not merely give no answer.

@@ -4,9 +4,11 @@ import os
 import sys
 
 level, netlist, source = sys.argv[1], sys.argv[2], sys.argv[3]
-build = f"build/{level}/"
 # a B0 level is laid out from the synthesized netlist of its A0 level
 design = sys.argv[4] if len(sys.argv) > 4 else level
+# an ECO level starts from the final database of its base level
+bases = sys.argv[5:]
+builds = [f"build/{name}/" for name in [level] + bases]
 synthesized = f"build/{design}/1_synth.v"
 
 
@@ -23,10 +25,10 @@ def recorded_input(sums):
     with open(sums) as file:
         for line in file:
             digest, path = line.split()
-            if (path.startswith(build) and path.endswith(".odb")) or path == synthesized:
+            if (any(path.startswith(build) for build in builds) and path.endswith(".odb")) or path == synthesized:
                 found.append((path, digest))
     if len(found) != 1:
-        sys.exit(f"{sums} names {len(found)} inputs from {build} or {synthesized}, not one")
+        sys.exit(f"{sums} names {len(found)} inputs from {' or '.join(builds)} or {synthesized}, not one")
     return found[0]
 
 
