@@ -9,8 +9,12 @@ FLAT_LAYOUT_SUMS := $(foreach level,$(A0_LEVELS),$(FLAT_DIR)/$(level).layout.sum
 FLAT_B0_DIR := build/flat_b0
 FLAT_B0_LEVELS := $(B0_TOP) cru_order $(filter-out $(B0_TOP),$(B0_LEVELS))
 FLAT_B0_NETLISTS := $(foreach level,$(FLAT_B0_LEVELS),build/$(level)/6_final.v)
+# B0 as delivered: the ECO's top with the B0 slice and cru_order
+FLAT_ECO_DIR := build/flat_b0_eco
+FLAT_ECO_LEVELS := $(B0_ECO) cru_order $(filter-out $(B0_TOP),$(B0_LEVELS))
+FLAT_ECO_NETLISTS := $(foreach level,$(FLAT_ECO_LEVELS),build/$(level)/6_final.v)
 
-.PHONY: flat-parasitics flat-timing flat-timing-b0 test-flat-timing slvt-share slvt-share-b0 test-slvt-share
+.PHONY: flat-parasitics flat-timing flat-timing-b0 flat-timing-b0-eco test-flat-timing slvt-share slvt-share-b0 slvt-share-b0-eco test-slvt-share
 
 # The final netlist and SPEF files of a level are written again when the sum
 # of its final database or of the stage script changes. The database is
@@ -58,6 +62,16 @@ flat-timing-b0: $(FLAT_B0_NETLISTS)
 	echo "flat timing runs: $$(( $$(date +%s) - start )) s"
 	python3 scripts/flat_timing_summary.py $(FLAT_B0_DIR)/summary.txt $(addprefix $(FLAT_B0_DIR)/runs/,$(flat_runs)) \
 	  $(foreach level,$(FLAT_B0_LEVELS),--layout $(FLAT_DIR)/$(level).layout.sums) --top-sums build/$(B0_TOP)/2_floorplan.sums \
+	  --view-sums build/cru_order/views/cru_order.sums --view-sums build/$(filter-out $(B0_TOP),$(B0_LEVELS))/views/cru_slice.sums
+
+# The ECO's top was not laid out again, so its views are those of the B0
+# top's floorplan.
+flat-timing-b0-eco: $(FLAT_ECO_NETLISTS)
+	@start=$$(date +%s); \
+	$(foreach run,$(flat_runs),$(call run_flat_timing,$(basename $(run)),$(subst .,,$(suffix $(run))),$(FLAT_ECO_DIR)/runs/$(run),FLAT_TOP=$(B0_ECO) FLAT_SLICE=$(filter-out $(B0_TOP),$(B0_LEVELS))); echo "$(run) exit $$(cat $(FLAT_ECO_DIR)/runs/$(run)/status)";) \
+	echo "flat timing runs: $$(( $$(date +%s) - start )) s"
+	python3 scripts/flat_timing_summary.py $(FLAT_ECO_DIR)/summary.txt $(addprefix $(FLAT_ECO_DIR)/runs/,$(flat_runs)) \
+	  $(foreach level,$(FLAT_ECO_LEVELS),--layout $(FLAT_DIR)/$(level).layout.sums) --top-sums build/$(B0_TOP)/2_floorplan.sums \
 	  --view-sums build/cru_order/views/cru_order.sums --view-sums build/$(filter-out $(B0_TOP),$(B0_LEVELS))/views/cru_slice.sums
 
 # The check must fail on six bad inputs: the parasitics of u_slice2 left
@@ -117,6 +131,10 @@ slvt-share: $(FLAT_NETLISTS)
 slvt-share-b0: $(FLAT_B0_NETLISTS)
 	python3 scripts/slvt_share.py $(FLAT_DIR)/slvt_share_b0.txt cru build/$(filter-out $(B0_TOP),$(B0_LEVELS))/6_final.v \
 	  build/cru_order/6_final.v build/$(B0_TOP)/6_final.v
+
+slvt-share-b0-eco: $(FLAT_ECO_NETLISTS)
+	python3 scripts/slvt_share.py $(FLAT_DIR)/slvt_share_b0_eco.txt cru build/$(filter-out $(B0_TOP),$(B0_LEVELS))/6_final.v \
+	  build/cru_order/6_final.v build/$(B0_ECO)/6_final.v
 
 # The check must fail on a copy of the slice netlist with every LVT cell
 # renamed to its SLVT twin.

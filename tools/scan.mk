@@ -1,4 +1,4 @@
-SCAN_LEVELS := cru_slice cru_order cru cru_slice_b0 cru_b0
+SCAN_LEVELS := cru_slice cru_order cru cru_slice_b0 cru_b0 cru_b0_eco
 SCAN_DIR := build/scan
 SCAN_THREADS ?= 2
 SCAN_TIMEOUT ?= 900
@@ -8,7 +8,9 @@ SCAN_BENCH_MODELS := tb/models/asap7_icg.sv tb/models/fakeram_256x128.sv tb/mode
 SCAN_BENCH := tests/scan/scan_chain_check.sv tests/scan/scan_shift_tb.sv tests/scan/scan_bench.py
 
 # netlists and stitch logs that each level's check reads
-scan_levels_of = $(if $(filter cru,$(1)),cru cru_order cru_slice,$(if $(filter cru_b0,$(1)),cru_b0 cru_order cru_slice_b0,$(1)))
+scan_levels_of = $(if $(filter cru,$(1)),cru cru_order cru_slice,$(if $(filter cru_b0 cru_b0_eco,$(1)),$(1) cru_order cru_slice_b0,$(1)))
+# The ECO keeps the chains that the B0 top stitched.
+stitch_level = $(if $(filter cru_b0_eco,$(1)),cru_b0,$(1))
 scan_netlists = $(foreach level,$(call scan_levels_of,$(1)),$(SCAN_DIR)/$(level)/netlist.v)
 scan_logs = $(foreach level,$(call scan_levels_of,$(1)),$(SCAN_DIR)/$(level)/stitch.log)
 
@@ -29,9 +31,9 @@ $(SCAN_MODELS) &: tests/scan/cell_models.py $(SCAN_BENCH_MODELS)
 define scan_copy
 $(SCAN_DIR)/$(1)/netlist.v: build/$(1)/6_eco.v
 	mkdir -p $$(@D)
-	test build/$(1)/3_1_place_global.log -ot build/$(1)/6_eco.v || \
-	  { echo "build/$(1)/3_1_place_global.log is newer than build/$(1)/6_eco.v"; exit 1; }
-	cp build/$(1)/3_1_place_global.log $(SCAN_DIR)/$(1)/stitch.log
+	test build/$(call stitch_level,$(1))/3_1_place_global.log -ot build/$(1)/6_eco.v || \
+	  { echo "build/$(call stitch_level,$(1))/3_1_place_global.log is newer than build/$(1)/6_eco.v"; exit 1; }
+	cp build/$(call stitch_level,$(1))/3_1_place_global.log $(SCAN_DIR)/$(1)/stitch.log
 	cp build/$(1)/6_eco.v $$@
 
 $(SCAN_DIR)/$(1)/stitch.log: $(SCAN_DIR)/$(1)/netlist.v
