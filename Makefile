@@ -8,7 +8,7 @@ LAYOUT_LEVELS := $(A0_LEVELS) $(B0_LEVELS)
 PARTITIONS := cru_slice cru_order
 # B0 as delivered: its base top changed in metal by the revision-ID ECO
 B0_ECO := cru_b0_eco
-ECO_PATCH := eco/b0_revision_id
+ECO_FOLDER := eco/b0_revision_id
 
 # A B0 level is laid out from the netlist, constraints and module of its A0
 # level.
@@ -126,11 +126,11 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stages,$(level))))
 $(foreach level,$(LAYOUT_LEVELS) $(B0_ECO),$(eval $(call final_stages,$(level))))
 
 # B0's revision-ID ECO: spare cells of the routed B0 top rewired in metal
-build/$(B0_ECO)/6_eco.sums: build/$(B0_TOP)/6_final.odb $(ECO_PATCH)/eco.tcl flow/$(B0_TOP)/setup.tcl $(call level_flow,$(B0_ECO)) FORCE
+build/$(B0_ECO)/6_eco.sums: build/$(B0_TOP)/6_final.odb $(ECO_FOLDER)/eco.tcl flow/$(B0_TOP)/setup.tcl $(call level_flow,$(B0_ECO)) FORCE
 	@$(call update_sums,$(filter-out FORCE,$^))
 
 build/$(B0_ECO)/6_eco.odb: build/$(B0_ECO)/6_eco.sums
-	$(call run_eco,$(B0_ECO),$(ECO_PATCH)/eco.tcl)
+	$(call run_eco,$(B0_ECO),$(ECO_FOLDER)/eco.tcl)
 
 $(B0_ECO)-eco: build/$(B0_ECO)/6_eco.odb
 
@@ -189,37 +189,45 @@ test-final-report: build/cru_order/6_final.odb build/cru_order/6_final.spef test
 
 # Sign-off: every level rebuilt to its GDS, the whole sign-off run of each
 # level, recorded in runs/signoff.csv, and then the project's own checks.
-# The partitions of both revisions run side by side, then both tops, whose
-# runs read their partitions' verdicts. Every part runs, and the target fails
-# if any part fails or a level's verdict is other than SIGNOFF PASS.
+# A0, the B0 base and B0's ECO are signed off. The partitions of both
+# revisions run side by side, then the three tops, whose runs read their
+# partitions' verdicts. Every part runs, and the target fails if any part
+# fails or a level's verdict is other than SIGNOFF PASS. Each run's peak
+# memory is written beside its log.
 SIGNOFF_THREADS ?= 4
-# The tops' runs come after the partitions' and are drc-bound: in signoff-3
-# the A0 top's deck ran 282 windows of about 2.6 minutes each, which at 4
-# threads takes about three hours, so the two tops take 7 threads each.
-SIGNOFF_TOP_THREADS ?= 7
+# The tops' runs are drc-bound and take most of the time. Their threads and
+# the grouping are set from the peak memory measured in the runs of the
+# release 1.1 record (runs/signoff_1_1.rst).
+SIGNOFF_TOP_THREADS ?= 5
 # flags of every whole run; the release bars need a run of their own
 # (make release), since a release compares its figures with the record
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_PARTITIONS := $(PARTITIONS) $(filter-out $(B0_TOP),$(B0_LEVELS))
-SIGNOFF_TOPS := cru $(B0_TOP)
+SIGNOFF_TOPS := cru $(B0_TOP) $(B0_ECO)
 OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift reset-x test-reset-x \
-  flat-timing flat-timing-b0 test-flat-timing slvt-share slvt-share-b0 test-slvt-share compare-pins test-compare-pins
+  flat-timing flat-timing-b0 flat-timing-b0-eco test-flat-timing slvt-share slvt-share-b0 slvt-share-b0-eco \
+  test-slvt-share equiv-final-$(B0_ECO) eco test-eco compare-pins test-compare-pins
 
-# run_signoff_group LEVELS,FLAGS,LOGS: whole sign-off runs side by side;
-# each leaves its log and exit status in the folder LOGS
+# run_signoff_group LEVELS,FLAGS,LOGS[,THREADS]: whole sign-off runs side by
+# side; each leaves its log, exit status and peak memory in the folder LOGS
 run_signoff_group = for level in $(1); do \
-	  { signoff run signoff/$$level.toml -j $(or $(4),$(SIGNOFF_THREADS)) $(2) > $(3)/$$level.log 2>&1; \
+	  { scripts/peak_memory.sh $(3)/$$level.memory signoff run signoff/$$level.toml -j $(or $(4),$(SIGNOFF_THREADS)) $(2) \
+	      > $(3)/$$level.log 2>&1; \
 	    echo $$? > $(3)/$$level.status; } & \
 	done; wait; \
 	for level in $(1); do \
-	  echo "$$level: $$(tail -1 $(3)/$$level.log)"; \
+	  echo "$$level: $$(tail -1 $(3)/$$level.log) ($$(cat $(3)/$$level.memory 2>/dev/null))"; \
 	  [ "$$(cat $(3)/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	  tail -1 $(3)/$$level.log | grep -q 'SIGNOFF PASS' || status=1; \
 	done
 
+# what the sign-off configurations read besides the layouts: the ECO's
+# patched copy and its synthesized netlist
+SIGNOFF_INPUTS := $(foreach level,$(LAYOUT_LEVELS) $(B0_ECO),$(level)-final) eco-source eco-synth
+
 .PHONY: signoff
-signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
-	@mkdir -p build/signoff_logs; rm -f build/signoff_logs/*.status; status=0; \
+signoff: $(SIGNOFF_INPUTS)
+	@mkdir -p build/signoff_logs; rm -f build/signoff_logs/*.status build/signoff_logs/*.memory; status=0; \
 	$(call run_signoff_group,$(SIGNOFF_PARTITIONS),$(SIGNOFF_FLAGS),build/signoff_logs); \
 	$(call run_signoff_group,$(SIGNOFF_TOPS),$(SIGNOFF_FLAGS),build/signoff_logs,$(SIGNOFF_TOP_THREADS)); \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -231,7 +239,7 @@ signoff: $(foreach level,$(LAYOUT_LEVELS),$(level)-final)
 # partitions' verdicts of make signoff.
 .PHONY: release
 release:
-	@mkdir -p build/release_logs; rm -f build/release_logs/*.status; status=0; \
+	@mkdir -p build/release_logs; rm -f build/release_logs/*.status build/release_logs/*.memory; status=0; \
 	$(call run_signoff_group,$(SIGNOFF_PARTITIONS),--release --out build/release/$$level,build/release_logs); \
 	$(call run_signoff_group,$(SIGNOFF_TOPS),--release --out build/release/$$level,build/release_logs,$(SIGNOFF_TOP_THREADS)); \
 	exit $$status
@@ -244,8 +252,11 @@ release:
 REVISIONS := A0 B0
 revision_top_A0 := cru
 revision_partitions_A0 := cru_order cru_slice
-revision_top_B0 := cru_b0
+# B0 is delivered as its ECO, a metal-only change on the B0 top's base
+revision_top_B0 := $(B0_ECO)
 revision_partitions_B0 := cru_order cru_slice_b0
+revision_base_B0 := $(B0_TOP)
+revision_eco_B0 := $(ECO_FOLDER)
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -322,6 +333,7 @@ $(HANDOFF_DIR)/$(1)/manifest.rst: $(foreach level,$(call revision_levels,$(1)),b
 	  > $$$$work/gds.log 2>&1 || { tail -30 $$$$work/gds.log; exit 1; }; \
 	sha256sum --quiet -c $$$$work/databases.sums || { echo "a database changed while the hand-off was written"; exit 1; }; \
 	python3 scripts/handoff_manifest.py $$$$folder --revision $(1) --design $$$$design --top-level $(revision_top_$(1)) \
+	  $(if $(revision_eco_$(1)),--eco $(revision_eco_$(1)) --base build/$(revision_base_$(1))/6_final.odb) \
 	  $(foreach level,$(revision_partitions_$(1)),--partition $(level):$(call level_design,$(level))) \
 	  --databases $$$$work/databases.sums \
 	  $$$$(for log in $$$$work/sdc_*.check $$$$work/block_*.log $$$$work/flat_*.log $$$$work/gds.log; do echo --readback $$$$log; done) \

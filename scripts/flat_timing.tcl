@@ -9,8 +9,9 @@ if {[info exists ::env(FLAT_SDC)]} {
   set sdc_file $::env(FLAT_SDC)
 }
 set left_out {}
-# The levels of the revision: A0 by default, B0 with FLAT_TOP=cru_b0 and
-# FLAT_SLICE=cru_slice_b0. Every level keeps its module's name.
+# The levels of the revision: A0 by default, B0 with FLAT_TOP=cru_b0 (or its
+# ECO, cru_b0_eco) and FLAT_SLICE=cru_slice_b0. Every level keeps its
+# module's name.
 set top_level cru
 set slice_level cru_slice
 if {[info exists ::env(FLAT_TOP)]} {

@@ -13,6 +13,8 @@ parser.add_argument("--top-level", required=True, help="build folder name of the
 parser.add_argument("--partition", action="append", default=[], help="LEVEL:MODULE of a partition")
 parser.add_argument("--databases", required=True, help="sha256sum list of the databases read")
 parser.add_argument("--readback", action="append", default=[], help="log whose PASS lines are quoted")
+parser.add_argument("--eco", help="patch folder of the ECO that made the top's database")
+parser.add_argument("--base", help="routed database that the ECO started from")
 args = parser.parse_args()
 
 corners = ["slow", "typical", "fast"]
@@ -73,6 +75,13 @@ lines = [title, "=" * len(title), ""]
 lines += [f"Written by ``make handoff-{args.revision}`` from commit {commit}"
           + (" with uncommitted changes" if changed else "") + ", on the routed databases below.", ""]
 lines += table(["Database", "SHA-256", "Written"], databases) + [""]
+if args.eco:
+    if not args.base or not os.path.isfile(args.base):
+        sys.exit(f"FAIL the ECO's base database {args.base} is missing")
+    stamp = datetime.datetime.fromtimestamp(os.path.getmtime(args.base), datetime.timezone.utc)
+    lines += [f"The top's database is the ECO of {args.eco}, a change in metal only on the routed base",
+              f"{args.base} (SHA-256 {sha256(args.base)}, written {stamp.strftime('%Y-%m-%d %H:%M UTC')}).",
+              "Its cells, their places, the fill and the base layers are those of the base.", ""]
 lines += table(["File", "Content", "SHA-256"],
                [(name, text, sha256(os.path.join(args.folder, name))) for name, text in files]) + [""]
 lines += [

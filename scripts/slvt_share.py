@@ -13,12 +13,13 @@ class Unreadable(Exception):
 
 
 def read_netlist(path):
-    """The module's name and the number of instances of each master."""
+    """The module's name, the number of instances of each master and the number of spare cells."""
     if not path.is_file():
         raise Unreadable(f"no netlist {path}")
     module = None
     ended = False
     masters = {}
+    spares = 0
     for line in path.open():
         if line.startswith("module "):
             if module is not None:
@@ -31,11 +32,12 @@ def read_netlist(path):
         match = re.match(r"^ (\S+) (\\\S+ |\S+)\s*\(", line)
         if match and match.group(1) not in KEYWORDS:
             masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+            spares += match.group(2).startswith("spare_")
     if module is None or not ended:
         raise Unreadable(f"{path} is not a whole module")
     if not masters:
         raise Unreadable(f"{path} has no instance")
-    return module, masters
+    return module, masters, spares
 
 
 def vt_of(master):
@@ -45,14 +47,14 @@ def vt_of(master):
     return None
 
 
-def count(module, netlists, counted):
-    """Cells of a module by Vt, with the modules that it places counted once per instance."""
+def count(module, netlists, spares, counted):
+    """Cells of a module by Vt and its spare cells, with the modules that it places counted once per instance."""
     if module in counted:
         return counted[module]
-    totals = {}
+    totals = {"spare": spares[module]}
     for master, number in netlists[module].items():
         if master in netlists:
-            for vt, cells in count(master, netlists, counted).items():
+            for vt, cells in count(master, netlists, spares, counted).items():
                 totals[vt] = totals.get(vt, 0) + number * cells
         elif vt_of(master):
             totals[vt_of(master)] = totals.get(vt_of(master), 0) + number
@@ -62,8 +64,8 @@ def count(module, netlists, counted):
     return totals
 
 
-def own_cells(module, netlists):
-    totals = {}
+def own_cells(module, netlists, spares):
+    totals = {"spare": spares[module]}
     for master, number in netlists[module].items():
         if vt_of(master):
             totals[vt_of(master)] = totals.get(vt_of(master), 0) + number
@@ -79,22 +81,25 @@ def main():
     lines = []
     failed = False
     netlists = {}
+    spares = {}
     try:
         for path in sys.argv[3:]:
-            module, masters = read_netlist(Path(path))
+            module, masters, spare_cells = read_netlist(Path(path))
             netlists[module] = masters
+            spares[module] = spare_cells
         if top not in netlists:
             raise Unreadable(f"no netlist of {top}")
-        rows = [(module, own_cells(module, netlists), "") for module in netlists]
-        rows.append((f"{top} whole", count(top, netlists, {}), "each partition counted once per placement"))
+        rows = [(module, own_cells(module, netlists, spares), "") for module in netlists]
+        rows.append((f"{top} whole", count(top, netlists, spares, {}), "each partition counted once per placement"))
     except Unreadable as error:
         lines.append(f"FAIL cannot read: {error}")
         rows = []
         failed = True
 
     if rows:
-        lines.append(f"{'level':<16} {'cells':>8} {'SLVT':>8} {'LVT':>8} {'RVT':>8} {'SLVT share':>10}  verdict")
+        lines.append(f"{'level':<16} {'cells':>8} {'spare':>6} {'SLVT':>8} {'LVT':>8} {'RVT':>8} {'SLVT share':>10}  verdict")
     for name, totals, note in rows:
+        spare = totals.pop("spare")
         cells = sum(totals.values())
         slvt = totals.get("SLVT", 0)
         if cells == 0:
@@ -104,10 +109,11 @@ def main():
         share = slvt / cells
         verdict = "PASS" if share <= LIMIT else "FAIL"
         failed |= verdict == "FAIL"
-        lines.append(f"{name:<16} {cells:>8} {slvt:>8} {totals.get('LVT', 0):>8} {totals.get('RVT', 0):>8} "
+        lines.append(f"{name:<16} {cells:>8} {spare:>6} {slvt:>8} {totals.get('LVT', 0):>8} {totals.get('RVT', 0):>8} "
                      f"{100 * share:>9.1f}%  {verdict}")
         if note:
             lines.append(f"  ({note})")
+    lines.append("  (cells counts every placed cell with a signal pin; spare counts the spare cells among them)")
     lines.append(f"slvt share: {'FAIL' if failed else 'PASS'} against at most {100 * LIMIT:.0f}% at every level and overall")
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(lines) + "\n")
