@@ -99,6 +99,13 @@ done
 for level in cru_slice_b0 cru_b0; do
   start_step "lock_$level" signoff run "signoff/$level.toml" --only lock,design -j "$jobs_threads" --out "$log_dir/signoff_${level}_lock"
 done
+# B0's ECO: its patched copy, whose bench sign-off runs, and its checks on
+# the patched RTL (logic difference, equivalence, bench on both RTLs, reset)
+step eco_source make eco-source eco-synth
+start_step lock_cru_b0_eco signoff run signoff/cru_b0_eco.toml --only lock,design,bench -j "$jobs_threads" --out "$log_dir/signoff_cru_b0_eco_bench"
+start_step eco_checks make eco
+start_step eco_fails make test-eco
+
 # the reset check runs on the RTL, so it goes beside the layout too
 start_step reset_x make reset-x
 start_step reset_x_fails make test-reset-x
@@ -109,11 +116,14 @@ start_step reset_tests make -j3 -k reset-tests
 # the flow pins its own thread count, so CI lays out what sign-off signs
 step layout_partitions make -j3 cru_slice-final cru_order-final cru_slice_b0-final
 step layout_tops make -j2 cru-final cru_b0-final
+step layout_eco make cru_b0_eco-final
 
 # constraints and taps on each placed level, beside the rest
 for level in cru_slice cru_order cru cru_slice_b0 cru_b0; do
   start_step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/3_place.def" -j 2 --out "$log_dir/signoff_${level}_early"
 done
+# the ECO has no placement of its own, so its early run reads its routed DEF
+start_step early_cru_b0_eco signoff run signoff/cru_b0_eco.toml --early build/cru_b0_eco/6_eco.def -j 2 --out "$log_dir/signoff_cru_b0_eco_early"
 
 # the bump sites that sign-off feeds the top's grid at are those of the layout
 step bump_sites diff <(grep -v '^#' signoff/cru_bumps.toml) build/cru/bumps.toml
@@ -121,14 +131,14 @@ step bump_sites_b0 diff <(grep -v '^#' signoff/cru_b0_bumps.toml) build/cru_b0/b
 
 # slack, router DRC, routed nets and macros of each final layout, and the
 # check's own failing case
-for level in cru_slice cru_order cru cru_slice_b0 cru_b0; do
+for level in cru_slice cru_order cru cru_slice_b0 cru_b0 cru_b0_eco; do
   step "routed_$level" python3 scripts/check_routed.py "$level" "build/$level"
 done
 step routed_check_fails bash scripts/check_routed_fails.sh
 
 # equivalence of the last layout netlist of each level with the RTL, and the
 # check's own failing case
-for level in cru_slice cru_order cru cru_slice_b0 cru_b0; do
+for level in cru_slice cru_order cru cru_slice_b0 cru_b0 cru_b0_eco; do
   step "equiv_$level" make "equiv-final-$level"
 done
 step equiv_fails make test-equiv-final
@@ -139,9 +149,11 @@ step scan_shift make scan-shift
 step scan_shift_fails make test-scan-shift
 step flat_timing make flat-timing
 step flat_timing_b0 make flat-timing-b0
+step flat_timing_b0_eco make flat-timing-b0-eco
 step flat_timing_fails make test-flat-timing
 step slvt_share make slvt-share
 step slvt_share_b0 make slvt-share-b0
+step slvt_share_b0_eco make slvt-share-b0-eco
 step slvt_share_fails make test-slvt-share
 
 # floorplan and scan targets, and the check's own failing case
