@@ -196,8 +196,8 @@ test-final-report: build/cru_order/6_final.odb build/cru_order/6_final.spef test
 # memory is written beside its log.
 SIGNOFF_THREADS ?= 4
 # The tops' runs are drc-bound and take most of the time. Their threads and
-# the grouping are set from the peak memory measured in the runs of the
-# release 1.1 record (runs/signoff_1_1.rst).
+# the grouping follow the peak memory measured in the runs that B0 spare
+# cells and revision-ID ECO records.
 SIGNOFF_TOP_THREADS ?= 5
 # flags of every whole run; the release bars need a run of their own
 # (make release), since a release compares its figures with the record

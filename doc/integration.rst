@@ -12,6 +12,12 @@ processor's bump array. Every port and register is given in the interface
 document, and the port budgets in the constraints document, section "Top
 port budgets".
 
+Release 1.1 replaces B0's layouts by the base with spare cells (run b0-5)
+and its revision-ID ECO (run eco-1), as the section Revision ID and spare
+cells describes. Where a B0 figure below names b0-4 or signoff-4, it is
+release 1.0's, and the figures of b0-5 and eco-1 are given in the run
+record B0 spare cells and revision-ID ECO.
+
 Each figure names the run that made it. Layout runs are rows of the table
 in Layout runs, whole sign-off runs are listed in A0 outline and second
 sign-off round and in A0 closure, with their figures in
@@ -372,6 +378,53 @@ power and drop        as in Power                               as in Power
 ====================  ========================================  ========================================
 
 Every other target of the specification is the same for both revisions.
+
+Revision ID and spare cells
+---------------------------
+
+``ID`` (byte address 0x0FC) reads 0x4352_5501 in A0 and 0x4352_5502 in B0,
+so that software and production test can tell the steppings apart. Bits
+7:0 give the stepping, and the upper bits are the same in both. A0 is the
+frozen RTL as released in 1.0. B0 is delivered as the ECO of
+``eco/b0_revision_id`` (level ``cru_b0_eco``), a change in metal only on
+the routed B0 top with spare cells (run b0-5), made as run eco-1. Its
+cells, their places, the fill and every layer from V4 up are those of the
+base, and its ports and pins are the base's.
+
+B0's own levels hold spare cells for later changes of the same kind. A0
+and ``cru_order``, which both revisions share, hold none.
+
+==================  =======  =====  ==========================================
+Level               Islands  Cells  Placed beside
+==================  =======  =====  ==========================================
+``cru_b0``          9        179    the configuration registers, the APB
+                                    bridge, the crossbar (two), the check
+                                    ports' buffers (two), the free port's
+                                    buffers and the AXI4 port buffers (two)
+``cru_slice_b0``    9        211    each bank's lookup, bump, miss buffer and
+                                    writeback buffer registers, and the AXI4
+                                    logic; in each of the four slices
+==================  =======  =====  ==========================================
+
+An island holds INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1,
+AO22x1 and DFFASRHQNx1 cells and one TIEHIx1 and TIELOx1, in the mixes of
+the plan's section "Spare cells". Every spare cell is named
+``spare_ISLAND_KIND_N`` and fixed in place. Its inputs are on the island's
+tie-low net (``spare_ISLAND_low``), except a flip-flop's SETN, which is on
+the tie-high net, and its outputs are open. The spare flip-flops are held
+in reset with their clock pins on the tie-low net.
+
+A metal-only change is made as ``eco/b0_revision_id/eco.tcl`` makes it: on
+the routed database of the level, each spare gate that the change needs is
+taken nearest to the logic that it joins, its inputs are moved from the tie
+net to their new nets, its output gets a new net, and the nets whose pins
+changed lose their wires. The incremental global route gives them guides on
+M2 to M4, and the router routes them while every other routed net is held
+as a special net, so that nothing else moves. A spare flip-flop that must be
+clocked has its CLK pin moved from the tie net to the nearest leaf net of
+the clock tree (``clknet_leaf_*``). The change is proved by the equivalence
+of the new netlist with the patched RTL, and sign-off's frozen check holds
+the base's cells, places, fill and upper layers.
 
 Hand-off views
 --------------

@@ -80,6 +80,9 @@ a0-14    cru_order     d85061965e1c  6_report   0.0     0.0        +9.6     0   
 a0-14    cru           c423a476c63a  6_report   0.0     0.0        +12.3    1         0        1,759     a0_closure
 b0-4     cru_slice_b0  4135152d24ef  6_report   0.0     0.0        +11.6    0         0        14,017    a0_closure
 b0-4     cru_b0        c423a476c63a  6_report   0.0     0.0        +13.4    0         0        1,822     a0_closure
+b0-5     cru_slice_b0  4135152d24ef  6_report   0.0     0.0        +11.5    0         0        14,034    b0_eco
+b0-5     cru_b0        c423a476c63a  6_report   0.0     0.0        +12.5    0         0        1,884     b0_eco
+eco-1    cru_b0_eco    c423a476c63a  6_report   0.0     0.0        +12.5    0         0        1,884     b0_eco
 =======  ============  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -136,6 +139,13 @@ it read +3.3 ps. From a0-13 on, the slice's netlist is synthesized with the
 340 ps AXI4 budget, so its sum changed, and the B0 slice is laid out from
 the same netlist as the A0 slice.
 
+Run b0-5 lays out B0's own levels again with their spare cells, from the
+netlists of a0-14, and eco-1 is the revision-ID ECO on the routed B0 top of
+b0-5, whose netlist it shares, as B0 spare cells and revision-ID ECO
+records. Both were made in one build folder with the flow of this
+release, where A0 and ``cru_order`` were rebuilt with final DEFs equal to
+those of release 1.0. The area of b0-5 and eco-1 counts the spare cells.
+
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not
 counted. The netlist of place-0 was an earlier slice netlist of 33,768 cells
@@ -146,7 +156,7 @@ Pictures
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
 committed pictures are those of run a0-14 (the slice, cru_order and the
-top) and b0-4 (the B0 slice and the B0 top).
+top) and b0-5 (the B0 slice and the B0 top, with their spare islands).
 
 ============================  ===========================================
 Picture                       Content
@@ -154,6 +164,6 @@ Picture                       Content
 ``cru_slice_place.png``       the slice master, run a0-14
 ``cru_order_place.png``       cru_order, run a0-14
 ``cru_place.png``             the top with its five partitions, run a0-14
-``cru_slice_b0_place.png``    the B0 slice master, run b0-4
-``cru_b0_place.png``          the B0 top with its five partitions, run b0-4
+``cru_slice_b0_place.png``    the B0 slice master, run b0-5
+``cru_b0_place.png``          the B0 top with its five partitions, run b0-5
 ============================  ===========================================

@@ -89,4 +89,4 @@ reason = "layout swaps the flip-flops for scan flip-flops and stitches the chain
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the bridge starts an access in the APB setup phase, when PSEL is sampled high, and holds PREADY low until the access ends, so PENABLE, which the protocol raises one cycle after PSEL, carries nothing that the bridge needs"
+reason = "the bridge starts an access from PSEL and its own registered PREADY, in the setup phase after an idle cycle or in the first access-phase cycle of a back-to-back transfer, and holds PREADY low until the access ends, so PENABLE, which an APB3 manager raises one cycle after PSEL, carries nothing that the bridge needs"

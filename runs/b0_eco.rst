@@ -1,0 +1,135 @@
+B0 spare cells and revision-ID ECO
+==================================
+
+B0's own levels were laid out again with spare cells (run b0-5), and B0's
+first late change, the stepping in bits 7:0 of ``ID``, was then made in
+metal on the routed B0 top (run eco-1). A0 and ``cru_order`` were rebuilt
+in the same build folder, and their final DEFs equal those of release 1.0
+byte for byte.
+
+Spare cells
+-----------
+
+The islands are placed as the plan's section "Spare cells" describes. The
+B0 slice holds 211 spare cells in nine islands (24.6 um2) and the B0 top 179
+in nine islands (19.8 um2). The floorplan check passes on both levels with
+the spare cells counted, the slice at 65.1% against the 66% bar::
+
+    pass utilization: 65.1% (cells 6310 um2, macros 7022 um2, outline 20491 um2); B0 allows at most 66%
+    pass spares: 211 cells in 9 islands as planned, 24.6 um2, inputs tied and outputs open
+    pass spares: 179 cells in 9 islands as planned, 19.8 um2, inputs tied and outputs open
+
+The views of the B0 slice first failed to read at the top (a clock tree path
+of ``-inf``), because the script that measures the flip-flops' clock
+arrivals took the spare flip-flops, whose clock pins are tied, as
+registers. Flip-flops on a spare tie net are now left out of that
+measurement.
+
+==============================  ============  ============  ============  ============
+Final report (``6_report``)     slice b0-4    slice b0-5    top b0-4      top b0-5
+==============================  ============  ============  ============  ============
+setup at SS, ps                 +17.2         +24.8         +15.0         +18.4
+hold, ps                        +11.6         +11.5         +13.4         +12.5
+cell area, um2                  6,995         7,012         1,822         1,884
+DRC after routing               0             0             0             0
+==============================  ============  ============  ============  ============
+
+The placed cells of B0 as a whole are 277,094, of which 1,023 are spare
+cells (179 in the top and 211 in each of the four slices), by the SLVT
+share check on the final netlists. The SLVT share is 4.8% in the slice,
+10.5% in the top and 10.9% overall.
+
+Logic difference
+----------------
+
+The patch of ``eco/b0_revision_id`` changes ``ID_VALUE`` from 0x4352_5501
+to 0x4352_5502 in a copy of the RTL and the bench. The copy was synthesized
+with the top's own script and settings, and the equivalence of the base
+netlist with the patched netlist was tried register by register. Of 6,853
+compare points, all were decided, and exactly two differ::
+
+    Points whose function differs (2):
+      register u_apb_bridge.response_data[0]
+      register u_apb_bridge.response_data[1]
+
+The ID register has no state of its own. The read multiplexer of the
+configuration registers drives the bridge's response register, which
+loads it while ``access_valid`` is high, and the synthesized netlist merges
+the ID decode into the multiplexer's other terms, so no existing net gives
+the ID read alone. The change is therefore made on the response register's
+next state: bits 0 and 1 are inverted when ``access_valid`` is high and the
+word address is 0x03F.
+
+Spare cells used
+----------------
+
+The ECO script builds the strobe from the inverted outputs of the address
+and ``access_valid`` registers and puts an XOR in front of each of the two
+response register bits. Each gate takes the free spare of its kind nearest
+to its inputs' drivers. Each XOR is taken beside the read multiplexer's
+last gate and the register instead, since that input arrives late; with
+the strobe's island chosen first, the XOR of bit 1 lay 32 um away in the
+configuration island and its path missed setup by 0.1 ps.
+
+========================  ===========  ==============================================
+Spare cell                Island       Function
+========================  ===========  ==============================================
+``spare_apb_nor2_2``      apb          address bits 2 and 3 both high
+``spare_apb_nor2_0``      apb          address bits 4 and 5 both high
+``spare_apb_nor2_1``      apb          address bits 6 and 7 both high
+``spare_apb_nand2_0``     apb          address bit 8 or 9 high
+``spare_apb_nand2_1``     apb          address bit 10 or 11 high
+``spare_apb_nand2_2``     apb          not all of address bits 2 to 5 high
+``spare_config_nor2_1``   config       address bits 8 to 11 low
+``spare_config_nor2_0``   config       address bits 2 to 5 high and ``access_valid``
+``spare_config_nand2_2``  config       not (bits 6 and 7 high and bits 8 to 11 low)
+``spare_config_inv_2``    config       inverse of the ``access_valid`` term
+``spare_config_nor2_2``   config       the ID read strobe
+``spare_apb_xor2_1``      apb          next state of ``response_data[0]``
+``spare_apb_xor2_0``      apb          next state of ``response_data[1]``
+========================  ===========  ==============================================
+
+Routing
+-------
+
+Only the 28 touched nets were routed again: the 11 register outputs, the
+two old next-state nets, the 13 new nets and the two islands' tie-low nets.
+Three ways were tried on the routed base.
+
+========================================  =============================  ===============
+Router setting                            Nets changed                   DRC
+========================================  =============================  ===============
+ECO layers M2 to M4, nothing held         10,410, every net above M4     10,488
+level's layers M2 to M7                   28, 13 of them on M5 or M6     0
+ECO layers, every other net held special  28, all on M1 to M4            0
+========================================  =============================  ===============
+
+The script holds every other routed net as a special net while the router
+runs, so that it treats their wires as fixed, and clears the flag before the
+database is saved. Sign-off's frozen check compares the ECO's final DEF
+with the base's::
+
+    PASS  frozen       18 of 18 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=28
+
+Ports, pins, pin order, outline, clock tree and base layers are unchanged,
+and so is every layer from V4 up. The new wires lie on M1 to M4 and V1 to
+V3, which the configuration logic and the spare islands share.
+
+Timing
+------
+
+===================================  ============  ============
+Final report (``6_report``)          base b0-5     ECO eco-1
+===================================  ============  ============
+setup at SS, ps                      +18.4         +18.4
+hold, ps                             +12.5         +12.5
+``response_data[0]`` setup, ps       +114.3        +53.7
+``response_data[1]`` setup, ps       +119.4        +42.7
+``response_data[0]`` hold, ps        +35.4         +41.3
+``response_data[1]`` hold, ps        +35.4         +50.8
+===================================  ============  ============
+
+The two changed endpoints lose up to 77 ps to the strobe's seven gates and
+the XOR, and stay far from the top's worst path (the crossbar's request
+valid bits).
