@@ -291,7 +291,7 @@ $(HANDOFF_DIR)/$(1)/manifest.rst: $(foreach level,$(call revision_levels,$(1)),b
 	echo "hand-off $(1): GDS, netlists and SPEF"; \
 	cp build/$(revision_top_$(1))/6_final.gds $$$$folder/$$$$design.gds || exit 1; \
 	for level in $(call revision_levels,$(1)); do \
-	  module=$$$${level%_b0}; \
+	  module=$$$${level%_b0_eco}; module=$$$${module%_b0}; \
 	  cp build/$$$$level/6_final.v $$$$folder/$$$$module.v || exit 1; \
 	  for corner in $(HANDOFF_CORNERS); do cp build/$$$$level/6_final.$$$$corner.spef $$$$folder/$$$$module.$$$$corner.spef || exit 1; done; \
 	done; \

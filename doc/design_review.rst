@@ -84,7 +84,8 @@ First review
      - The main domain's reset state reaches ``pclk`` through a synchronizer
        and accesses end at once with PSLVERR; after either reset each side
        waits for the other's handshake to be idle.
-     - ``apb`` and ``resets`` (access during a main reset, ``presetn``
+     - ``apb`` (back-to-back transfers with PSEL held high, counted at
+       the ports) and ``resets`` (access during a main reset, ``presetn``
        alone in each cycle of a transfer); ``reset_domains`` and
        ``reset_sweep`` (each reset alone and both together, and a reset in
        every ``clk`` cycle of an APB read and write)
@@ -108,10 +109,10 @@ First review
      - high
      - In B0 the row channel between the slice rows narrows to 6 um, and the
        slice is rebuilt 150.672 um tall, 65.0% utilized after placement
-       (run b0-4).
-     - floorplan check on the B0 slice (runs b0-2 and b0-4) and its whole
-       sign-off runs (signoff-b0-2, signoff-3, signoff-4 and release-1,
-       SIGNOFF PASS)
+       (run b0-4) and 65.1% with its spare cells (run b0-5).
+     - floorplan check on the B0 slice (runs b0-2, b0-4 and b0-5) and its
+       whole sign-off runs (signoff-b0-2, signoff-3, signoff-4, release-1
+       and signoff-5, SIGNOFF PASS)
    * - B3
      - The floorplan was 1 um wider than the die.
      - medium
@@ -176,3 +177,35 @@ Second review
      - The bump sequencer holds four writeback credits per bank, spends one
        on each bump grant and gets it back with the bump's ``done``.
      - ``frees`` (a 20 KB free of cached words with slow write responses)
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - ``make signoff`` exited 1 in signoff-4 because a B0 top's run was
+       killed for memory while release runs shared the machine.
+     - medium
+     - The tops run after the partitions, with nothing else heavy beside
+       them, and each run's peak memory is written beside its log
+       (slice 14.5 GB at 8 threads, an ECO top 18.1 GB at 7 threads before
+       its DRC, signoff-5).
+     - one ``make signoff`` over A0, the B0 base and the ECO from a clean
+       checkout with an empty build folder; not yet run for release 1.1
+   * - R2
+     - Flat timing lists ``apb_penable`` as an input that drives nothing,
+       and neither the interface nor the flat timing script says why.
+     - low
+     - The interface document (section "APB port") states what the bridge
+       assumes of the manager and why PENABLE is not read, and the comment
+       of the flat timing script names it.
+     - ``apb`` (two chains of back-to-back transfers with PSEL held high,
+       every transfer after the first counted at the ports)

@@ -43,5 +43,9 @@ tops = [cell.name for cell in layout.top_cells()]
 if tops != [top_cell]:
     raise RuntimeError(f"gds: top cells {tops}, not {top_cell} alone")
 
-layout.write(layout_gds)
+# Without dates in the library and cell headers, a layout rebuilt from the
+# same DEF gives the same GDS, byte for byte.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(layout_gds, save_options)
 print(f"gds: {layout_gds}, top cell {top_cell}, {len(masters)} masters, black boxes {black_boxes}")
