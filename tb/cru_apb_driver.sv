@@ -15,12 +15,18 @@ module cru_apb_driver (
 
   localparam int ACCESS_LIMIT = 64;
 
+  // +apb_psel_drop puts an idle cycle between the transfers of a chain. It
+  // exists only to show that the bench's back-to-back count fails without
+  // back-to-back transfers.
+  bit psel_drop;
+
   initial begin
     psel = 0;
     penable = 0;
     pwrite = 0;
     paddr = '0;
     pwdata = '0;
+    psel_drop = $test$plusargs("apb_psel_drop");
   end
 
   // a manager reset ends the transfer at once
@@ -29,15 +35,25 @@ module cru_apb_driver (
     penable = 0;
   end
 
-  // wait_cycles counts the access-phase cycles without PREADY
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output bit error, output apb_outcome_t outcome,
-                        output int wait_cycles);
+  task automatic idle();
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = 10'($urandom());
+    pwdata = $urandom();
+  endtask
+
+  // Setup and access phases of one transfer, from the falling edge that
+  // starts its setup phase to the falling edge after its completion. An
+  // aborted transfer returns at once. wait_cycles counts the access-phase
+  // cycles without PREADY.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, output apb_outcome_t outcome,
+                          output int wait_cycles);
     read_data = '0;
     error = 0;
     wait_cycles = 0;
     outcome = APB_ABORTED;
-    @(negedge pclk);
     if (!presetn) return;
     psel = 1;
     penable = 0;
@@ -66,11 +82,40 @@ module cru_apb_driver (
       end
     end
     @(negedge pclk);
-    psel = 0;
-    penable = 0;
-    pwrite = 0;
-    paddr = 10'($urandom());
-    pwdata = $urandom();
+  endtask
+
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output bit error, output apb_outcome_t outcome,
+                        output int wait_cycles);
+    @(negedge pclk);
+    transfer(write, address, data, read_data, error, outcome, wait_cycles);
+    if (outcome != APB_ABORTED) idle();
+  endtask
+
+  // Each transfer after the first starts its setup phase on the falling edge
+  // after the completion of the one before, so PSEL stays high between them.
+  // The chain stops at the first transfer that does not complete.
+  task automatic chain(inout apb_transfer_t transfers[$]);
+    logic [31:0] read_data;
+    bit error;
+    apb_outcome_t outcome;
+    int wait_cycles;
+    foreach (transfers[i]) transfers[i].outcome = APB_ABORTED;
+    @(negedge pclk);
+    foreach (transfers[i]) begin
+      if (i > 0 && psel_drop) begin
+        idle();
+        @(negedge pclk);
+      end
+      transfer(transfers[i].write, transfers[i].address, transfers[i].data, read_data, error, outcome, wait_cycles);
+      transfers[i].read_data = read_data;
+      transfers[i].error = error;
+      transfers[i].outcome = outcome;
+      transfers[i].wait_cycles = wait_cycles;
+      if (outcome == APB_ABORTED) return;
+      if (outcome == APB_HUNG) break;
+    end
+    idle();
   endtask
 
 endmodule

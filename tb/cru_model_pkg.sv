@@ -35,6 +35,19 @@ package cru_model_pkg;
     APB_HUNG
   } apb_outcome_t;
 
+  // one transfer of a back-to-back chain, with the outcome it must have
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit expect_error;
+    logic [31:0] read_data;
+    bit error;
+    apb_outcome_t outcome;
+    int wait_cycles;
+  } apb_transfer_t;
+
   typedef enum int {
     FREE_PENDING,
     FREE_ACKED,

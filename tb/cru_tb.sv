@@ -248,6 +248,22 @@ module cru_tb;
     .pslverr(apb_pslverr)
   );
 
+  // back-to-back APB transfers at the ports: a completion, then one setup
+  // cycle, then an access phase, with PSEL never low in between
+  int apb_back_to_back = 0;
+  bit apb_completed = 0;
+  bit apb_setup_after_completion = 0;
+  bit apb_psel_fell = 0;
+
+  always @(negedge apb_psel) apb_psel_fell = 1;
+
+  always @(posedge pclk) begin
+    if (apb_setup_after_completion && apb_psel === 1'b1 && apb_penable === 1'b1 && !apb_psel_fell) apb_back_to_back++;
+    apb_setup_after_completion = apb_completed && apb_psel === 1'b1 && apb_penable === 1'b0 && !apb_psel_fell;
+    apb_completed = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+    apb_psel_fell = 0;
+  end
+
   // monitor: answers first, then acknowledges, then new requests, so that a
   // request never counts as earlier than an answer given in its own cycle
   function automatic string active_outputs();
@@ -517,6 +533,49 @@ module cru_tb;
     bit error;
     apb_access(write, address, 32'hFFFF_FFFF, data, error);
     if (!error) model.fail($sformatf("APB %s of 'h%03h completed without PSLVERR", write ? "write" : "read", address));
+  endtask
+
+  function automatic apb_transfer_t apb_step(bit write, logic [11:0] address, logic [31:0] value, bit expect_error = 0);
+    apb_transfer_t step;
+    step.write = write;
+    step.address = address;
+    step.data = write ? value : 32'h0;
+    step.expected = write ? 32'h0 : value;
+    step.expect_error = expect_error;
+    return step;
+  endfunction
+
+  // Runs the transfers back to back and judges each one. Every transfer after
+  // the first must be seen at the ports as back to back.
+  task automatic apb_chain(apb_transfer_t transfers[$], string name);
+    int count_before;
+    int back_to_back;
+    int least_wait;
+    int most_wait;
+    count_before = apb_back_to_back;
+    u_apb.chain(transfers);
+    back_to_back = apb_back_to_back - count_before;
+    least_wait = 0;
+    most_wait = 0;
+    foreach (transfers[i]) begin
+      apb_transfer_t step;
+      step = transfers[i];
+      if (step.outcome == APB_HUNG) model.fail($sformatf("%s: APB access %0d to 'h%03h never completed", name, i, step.address));
+      if (step.outcome == APB_ABORTED) model.fail($sformatf("%s: APB access %0d to 'h%03h was cut by the APB reset", name, i, step.address));
+      if (step.outcome != APB_DONE) break;
+      if (step.error !== step.expect_error)
+        model.fail($sformatf("%s: APB %s %0d of 'h%03h completed with PSLVERR %0b, expected %0b", name, step.write ? "write" : "read", i, step.address, step.error, step.expect_error));
+      else if (!step.write && !step.error && step.read_data !== step.expected)
+        model.fail($sformatf("%s: read %0d of 'h%03h gave 'h%08h, expected 'h%08h", name, i, step.address, step.read_data, step.expected));
+      if (i > 0) begin
+        if (i == 1 || step.wait_cycles < least_wait) least_wait = step.wait_cycles;
+        if (i == 1 || step.wait_cycles > most_wait) most_wait = step.wait_cycles;
+      end
+    end
+    if (back_to_back != transfers.size() - 1)
+      model.fail($sformatf("%s: %0d of %0d transfers after the first were back to back at the APB port", name, back_to_back, transfers.size() - 1));
+    $display("%s: %0d APB transfers, %0d of %0d back to back at the port, %0d to %0d wait cycles after the first, %0d in the first",
+             name, transfers.size(), back_to_back, transfers.size() - 1, least_wait, most_wait, transfers[0].wait_cycles);
   endtask
 
   // after a main reset the bridge answers PSLVERR until it has seen the reset end

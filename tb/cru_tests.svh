@@ -1057,6 +1057,61 @@
     apb_status_busy();
     check_registers();
     check_registers();
+    apb_back_to_back_chains();
+  endtask
+
+  // Back-to-back transfers, reads and writes mixed, with the unit drained.
+  // The first chain ends with the enable cleared, and the second rewrites the
+  // configuration, which is allowed only then.
+  task automatic apb_back_to_back_chains();
+    apb_transfer_t steps[$];
+
+    // counters and status
+    steps = '{apb_step(1, REG_STATUS, 32'hC),
+              apb_step(0, REG_ID, ID_VALUE),
+              apb_step(0, REG_CHECKS, 32'(model.count_checks)),
+              apb_step(0, REG_REVOKES, 32'(model.count_revokes)),
+              apb_step(0, REG_UNCHECKED, 32'(model.count_unchecked)),
+              apb_step(0, REG_FREES, 32'(model.count_frees)),
+              apb_step(0, REG_READ_ERRORS, 32'(model.count_read_errors)),
+              apb_step(0, REG_WRITE_ERRORS, 32'(model.count_write_errors)),
+              apb_step(0, REG_STATUS, 32'h3),
+              apb_step(1, REG_CHECKS, 32'hFFFF_FFFF, 1),
+              apb_step(0, REG_CHECKS, 32'(model.count_checks)),
+              apb_step(0, REG_CTRL, 32'h1),
+              apb_step(1, REG_CTRL, 32'h0),
+              apb_step(0, REG_CTRL, 32'h0),
+              apb_step(0, REG_ID, ID_VALUE)};
+    apb_chain(steps, "apb_back_to_back counters");
+    model.sticky_read_error = 0;
+    model.sticky_write_error = 0;
+    model.enable = 0;
+    model.traffic_blocked = 1;
+    model.blocked_from = cycle;
+
+    // configuration, each register read right after its own write
+    steps = '{apb_step(1, REG_TAG_BASE_LO, 32'h5A5A_5A5F),
+              apb_step(0, REG_ID, ID_VALUE),
+              apb_step(0, REG_TAG_BASE_LO, 32'h5A5A_5A50),
+              apb_step(1, REG_TAG_BASE_LO, TAG_BASE[31:0]),
+              apb_step(0, REG_TAG_BASE_LO, TAG_BASE[31:0]),
+              apb_step(1, REG_REGION_BASE_HI, 32'h0000_00A5),
+              apb_step(0, REG_REGION_BASE_HI, 32'h0000_00A5),
+              apb_step(1, 12'h040, 32'hFFFF_FFFF, 1),
+              apb_step(1, REG_REGION_BASE_HI, {24'h0, REGION_BASE[39:32]}),
+              apb_step(1, REG_ID, 32'h0, 1),
+              apb_step(0, REG_ID, ID_VALUE),
+              apb_step(0, REG_REGION_BASE_LO, REGION_BASE[31:0]),
+              apb_step(0, REG_REGION_BASE_HI, {24'h0, REGION_BASE[39:32]}),
+              apb_step(0, REG_REGION_LIMIT_LO, REGION_LIMIT[31:0]),
+              apb_step(0, REG_REGION_LIMIT_HI, {24'h0, REGION_LIMIT[39:32]}),
+              apb_step(0, REG_TAG_BASE_HI, {24'h0, TAG_BASE[39:32]}),
+              apb_step(0, 12'h044, 32'h0, 1),
+              apb_step(0, REG_TAG_BASE_LO, TAG_BASE[31:0])};
+    apb_chain(steps, "apb_back_to_back configuration");
+    model.tags_invalidated();
+    wait_banks_ready();
+    set_enable(1);
   endtask
 
   // One check at a time on each port in turn, each sent 9 cycles after the
