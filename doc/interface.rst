@@ -232,6 +232,52 @@ apb_pready      out  1
 apb_pslverr     out  1
 ==============  ===  =====  ==============================================
 
+The manager must follow the APB3 protocol. PSEL rises with PADDR, PWRITE and
+PWDATA in the setup phase, PENABLE rises one cycle later, and all of them
+stay stable until the access phase ends with PREADY high. Every transfer
+begins with a setup phase. Transfers may follow each other back to back,
+with PSEL held high and PENABLE low for the one setup cycle between them.
+
+The bridge does not read PENABLE. Outside a main reset it starts an access
+at the first rising edge of ``pclk`` at which PSEL is high, PREADY is low and
+its own handshake with the ``clk`` domain is idle, and it samples PADDR,
+PWRITE and PWDATA at that edge. PREADY stays low until the access has crossed to the ``clk``
+domain and back, so PENABLE carries nothing that the bridge needs. PREADY is
+registered and high for exactly one cycle, the last of the access phase.
+PSEL is still high in that cycle, but a start needs PREADY low, so the
+bridge does not start the same transfer again. PREADY is low again from the
+next cycle on, so it never ends the following transfer early.
+
+With the clock periods above, the access starts in the setup phase when an
+idle cycle precedes the transfer. In a back-to-back transfer the handshake
+of the previous access is still returning to idle during the setup phase,
+so the access starts in the first cycle of the access phase and the
+transfer has one more wait state.
+
+The bridge does not check the protocol. A manager that breaks it meets the
+following outcomes.
+
+=====================================  ===========================================
+Manager                                Outcome
+=====================================  ===========================================
+raises PENABLE together with PSEL, or  the transfer runs as under the protocol,
+never raises it                        since the bridge reads only PSEL
+keeps PSEL high after PREADY without   a further access starts once the handshake
+a new setup phase                      is idle, with the PADDR, PWRITE and PWDATA
+                                       present then, so a write is repeated
+changes PADDR, PWRITE or PWDATA        the values at the start are used, which are
+during the access phase                those of the setup phase after an idle
+                                       cycle and those of the first access-phase
+                                       cycle in a back-to-back transfer
+drops PSEL before PREADY               the access is completed all the same, and a
+                                       write takes effect. PREADY is high for one
+                                       cycle when it returns, whatever PSEL is
+                                       then. A transfer started meanwhile that is
+                                       in its access phase in that cycle completes
+                                       with the PRDATA and PSLVERR of the dropped
+                                       access and is never performed
+=====================================  ===========================================
+
 Registers
 ~~~~~~~~~
 
