@@ -181,9 +181,11 @@ close $output
 
 # unconstrained endpoints
 # Two kinds are expected and counted apart: an input that drives nothing
-# (the capability bits that the unit ignores), and a register input whose
-# setup is timed but whose hold the SDC leaves out (the first scan flip-flop
-# of each chain in func). Every other one is a gap in the constraints.
+# (the capability bits that the unit ignores, and apb_penable), and a
+# register input whose setup is timed but whose hold the SDC leaves out (the
+# first scan flip-flop of each chain in func). The APB bridge starts each
+# access from PSEL and its own registered PREADY, so it never reads PENABLE.
+# Every other one is a gap in the constraints.
 check_setup -verbose > $out_dir/check_setup
 check_setup -verbose -unconstrained_endpoints > $out_dir/unconstrained
 set unread_inputs {}
