@@ -145,11 +145,11 @@ step equiv_fails make test-equiv-final
 
 # scan shift through every chain of the last layout netlists, flat timing
 # across the hierarchy and the SLVT share, each with its failing case
-step scan_shift make scan-shift
+step scan_shift make -j3 scan-shift
 step scan_shift_fails make test-scan-shift
-step flat_timing make flat-timing
-step flat_timing_b0 make flat-timing-b0
-step flat_timing_b0_eco make flat-timing-b0-eco
+# the three revisions' flat timing side by side, in one make so that the
+# netlists and parasitics that they share are written once
+step flat_timing make -j3 flat-timing flat-timing-b0 flat-timing-b0-eco
 step flat_timing_fails make test-flat-timing
 step slvt_share make slvt-share
 step slvt_share_b0 make slvt-share-b0
