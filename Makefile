@@ -190,20 +190,24 @@ test-final-report: build/cru_order/6_final.odb build/cru_order/6_final.spef test
 # Sign-off: every level rebuilt to its GDS, the whole sign-off run of each
 # level, recorded in runs/signoff.csv, and then the project's own checks.
 # A0, the B0 base and B0's ECO are signed off. The partitions of both
-# revisions run side by side, then the three tops, whose runs read their
+# revisions run side by side, then the tops, whose runs read their
 # partitions' verdicts. Every part runs, and the target fails if any part
 # fails or a level's verdict is other than SIGNOFF PASS. Each run's peak
 # memory is written beside its log.
 SIGNOFF_THREADS ?= 4
-# The tops' runs are drc-bound and take most of the time. Their threads and
-# the grouping follow the peak memory measured in the runs that B0 spare
-# cells and revision-ID ECO records.
-SIGNOFF_TOP_THREADS ?= 5
+# The tops' runs are drc-bound and take most of the time. Two of them at 7
+# threads peaked at 22.5 and 21.5 GB side by side, as B0 spare cells and
+# revision-ID ECO records, so a third cannot join them on this machine: the
+# A0 top and the B0 base run first, and the ECO after them with the threads
+# of both.
+SIGNOFF_TOP_THREADS ?= 7
+SIGNOFF_LAST_TOP_THREADS ?= 14
 # flags of every whole run; the release bars need a run of their own
 # (make release), since a release compares its figures with the record
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_PARTITIONS := $(PARTITIONS) $(filter-out $(B0_TOP),$(B0_LEVELS))
-SIGNOFF_TOPS := cru $(B0_TOP) $(B0_ECO)
+SIGNOFF_TOPS := cru $(B0_TOP)
+SIGNOFF_LAST_TOPS := $(B0_ECO)
 OWN_CHECKS := floorplan-check test-floorplan-check scan-shift test-scan-shift reset-x test-reset-x \
   flat-timing flat-timing-b0 flat-timing-b0-eco test-flat-timing slvt-share slvt-share-b0 slvt-share-b0-eco \
   test-slvt-share equiv-final-$(B0_ECO) eco test-eco compare-pins test-compare-pins
@@ -230,6 +234,7 @@ signoff: $(SIGNOFF_INPUTS)
 	@mkdir -p build/signoff_logs; rm -f build/signoff_logs/*.status build/signoff_logs/*.memory; status=0; \
 	$(call run_signoff_group,$(SIGNOFF_PARTITIONS),$(SIGNOFF_FLAGS),build/signoff_logs); \
 	$(call run_signoff_group,$(SIGNOFF_TOPS),$(SIGNOFF_FLAGS),build/signoff_logs,$(SIGNOFF_TOP_THREADS)); \
+	$(call run_signoff_group,$(SIGNOFF_LAST_TOPS),$(SIGNOFF_FLAGS),build/signoff_logs,$(SIGNOFF_LAST_TOP_THREADS)); \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -242,6 +247,7 @@ release:
 	@mkdir -p build/release_logs; rm -f build/release_logs/*.status build/release_logs/*.memory; status=0; \
 	$(call run_signoff_group,$(SIGNOFF_PARTITIONS),--release --out build/release/$$level,build/release_logs); \
 	$(call run_signoff_group,$(SIGNOFF_TOPS),--release --out build/release/$$level,build/release_logs,$(SIGNOFF_TOP_THREADS)); \
+	$(call run_signoff_group,$(SIGNOFF_LAST_TOPS),--release --out build/release/$$level,build/release_logs,$(SIGNOFF_LAST_TOP_THREADS)); \
 	exit $$status
 
 # Hand-off

@@ -194,10 +194,11 @@ Review of release 1.0
      - ``make signoff`` exited 1 in signoff-4 because a B0 top's run was
        killed for memory while release runs shared the machine.
      - medium
-     - The tops run after the partitions, with nothing else heavy beside
-       them, and each run's peak memory is written beside its log
-       (slice 14.5 GB at 8 threads, an ECO top 18.1 GB at 7 threads before
-       its DRC, signoff-5).
+     - The tops run after the partitions with nothing else heavy beside
+       them, in two groups, since the two B0 tops peaked at 22.5 and
+       21.5 GB side by side at 7 threads (signoff-5): the A0 top and the B0
+       base first, then the ECO. Each run's peak memory is written beside
+       its log.
      - one ``make signoff`` over A0, the B0 base and the ECO from a clean
        checkout with an empty build folder; not yet run for release 1.1
    * - R2

@@ -133,3 +133,90 @@ hold, ps                             +12.5         +12.5
 The two changed endpoints lose up to 77 ps to the strobe's seven gates and
 the XOR, and stay far from the top's worst path (the crossbar's request
 valid bits).
+
+Checks of the ECO
+-----------------
+
+Each was run on the layouts of b0-5 and eco-1. The project's own checks were
+run at commit 471dca5 and its successors, which change no layout script.
+
+==========================================  ====================================================
+Check                                       Result
+==========================================  ====================================================
+equivalence, ECO netlist to patched RTL     equivalent in 11 s (``make equiv-final-cru_b0_eco``)
+sign-off's equiv and rtl on the ECO         PASS (signoff-5)
+register run, patched RTL and bench         BENCH PASS, ID 0x4352_5502 (``make eco-bench``)
+register run, frozen RTL and bench          BENCH PASS, ID 0x4352_5501; each bench fails on the
+                                            other RTL on its four ID reads alone
+sign-off's bench and gate simulation        PASS on the patched copy (signoff-5)
+scan shift through every chain              29 of 29 chains pass on the ECO netlist
+four-state reset check, patched RTL         RESET X PASS (``make eco-reset-x``)
+flat timing of B0 with the ECO top          setup +15.0 ps at SS, hold +11.5 ps at FF, ``clk``
+                                            skew 31.8 ps at SS against 60
+pin comparison, A0 against the B0 ECO       PINS MATCH, 2,962 pins; the B0 base's DEF matches
+                                            too
+hand-off of B0 from the ECO's database      every read-back passes; the manifest names the ECO
+                                            and its base
+==========================================  ====================================================
+
+Whole sign-off runs (signoff-5)
+-------------------------------
+
+signoff-5 is the whole sign-off run of ``cru_slice_b0`` (8 threads, 15:26
+to 16:17 UTC) and of ``cru_b0`` and ``cru_b0_eco`` side by side (7 threads
+each, 16:17 to 18:50), in the development build folder, on the layouts of
+b0-5 and eco-1 with the bench of commit 432af3a. It is not one ``make
+signoff`` invocation.
+
+The slice ended in SIGNOFF PASS. Both tops passed every check but
+``levels``, which failed on ``cru_order`` alone::
+
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail cru_order: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL cru_b0_eco (not signed off): 29 passed; failed: levels
+
+``cru_order``'s layout is A0's, and its release 1.0 run (signoff-4) had
+judged that GDS, whose report had been placed in the build folder. A
+``make signoff`` started there by mistake at 15:45 began a new run of
+``cru_order``, which emptied its report folder, and was stopped. With
+signoff-4's report of ``cru_order`` put back, ``levels`` run alone passes on
+both tops (``pass cru_order: build/signoff/cru_order/report.json says
+PASS``). The tops' whole runs are therefore not signed off, and the power
+figure of both tops (227.7 mW) lacks ``cru_order``'s own run, which the
+power check adds to a top's figure (266.15 mW in signoff-4).
+With that start's runs beside the B0 slice's run and the ECO top's first
+run, the machine ran out of memory, and the kernel ended the ECO top's first
+run, which was then run again.
+
+================================  ============  ============  ============
+Figure (signoff-5)                slice b0      top b0        ECO
+================================  ============  ============  ============
+verdict                           PASS          FAIL, levels  FAIL, levels
+setup at SS, ps                   +24.5         +18.9         +18.9
+hold, ps                          +11.6         +12.5         +12.5
+static IR drop                    0.62%         1.25%         1.25%
+clock slew at TT, ps              26.4          22.2          22.2
+mutants caught                    100%          96.7%         96.7%
+line and branch coverage          100%          100%          100%
+DRC, LVS                          pass          pass          pass
+frozen                            \-            \-            18 of 18
+run time                          51 min        2 h 33 min    2 h 33 min
+peak memory, GB                   14.5          22.5          21.5
+================================  ============  ============  ============
+
+Peak memory is the summed resident memory of the run's process tree,
+sampled every 5 to 10 seconds. The slice's figure was sampled from 12
+minutes into its run, so an earlier peak may have been missed. Two tops at
+7 threads take about 44 GB of the machine's 47 GB together, so a third run
+cannot go beside them, and ``make signoff`` must run the three tops in two
+groups.
+
+Not done
+--------
+
+* One ``make signoff`` over A0, the B0 base and the ECO from a clean
+  checkout, and ``make release``, have not been run for this release.
+* The ECO's spare flip-flops and their path to a clock net were not used by
+  this change, so that path is described but untried.
+* The XOR of each changed bit takes the read multiplexer's late output on
+  the pin that the script finds first. The other pin was not tried.
