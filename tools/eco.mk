@@ -132,10 +132,11 @@ endef
 bench_passed = test "$$(cat $(ECO_DIR)/bench/$(1).status)" -eq 0 && test "$$(tail -1 $(ECO_DIR)/bench/$(1).log)" = "BENCH PASS"
 
 # bench_failed_on_id NAME,READ,EXPECTED: the run failed, and every error that
-# the bench gave is an ID read of READ, one of them against EXPECTED
+# the bench gave is an ID read of READ (by name, or by its byte address 0x0fc
+# in the back-to-back chains), one of them against EXPECTED
 bench_failed_on_id = log=$(ECO_DIR)/bench/$(1).log; \
   errors=$$(grep -c '^BENCH ERROR ' $$log); \
-  reads=$$(grep -c "^BENCH ERROR cycle [0-9]*: ID.* reads 'h$(2)\b" $$log); \
+  reads=$$(grep -c -E "^BENCH ERROR cycle [0-9]+: (ID.* reads|.*: read [0-9]+ of 'h0fc gave) 'h$(2)\b" $$log); \
   test "$$(cat $(ECO_DIR)/bench/$(1).status)" -eq 1 && test $$errors -gt 0 && test $$errors -eq $$reads \
     && grep -q "^BENCH FAIL: $$errors errors in test $(ECO_BENCH_TEST)$$" $$log \
     && grep -q "^BENCH ERROR cycle [0-9]*: ID reads 'h$(2), expected 'h$(3)$$" $$log
