@@ -5,7 +5,9 @@ B0's own levels were laid out again with spare cells (run b0-5), and B0's
 first late change, the stepping in bits 7:0 of ``ID``, was then made in
 metal on the routed B0 top (run eco-1). A0 and ``cru_order`` were rebuilt
 in the same build folder, and their final DEFs equal those of release 1.0
-byte for byte.
+byte for byte. The landing checks' dry run of commit bbb9020, from an empty
+build folder, made the same final DEFs at all six levels: A0's three equal
+to release 1.0's, and those of b0-5 and eco-1.
 
 Spare cells
 -----------
@@ -147,7 +149,7 @@ equivalence, ECO netlist to patched RTL     equivalent in 11 s (``make equiv-fin
 sign-off's equiv and rtl on the ECO         PASS (signoff-5)
 register run, patched RTL and bench         BENCH PASS, ID 0x4352_5502 (``make eco-bench``)
 register run, frozen RTL and bench          BENCH PASS, ID 0x4352_5501; each bench fails on the
-                                            other RTL on its four ID reads alone
+                                            other RTL on its eight ID reads alone
 sign-off's bench and gate simulation        PASS on the patched copy (signoff-5)
 scan shift through every chain              29 of 29 chains pass on the ECO netlist
 four-state reset check, patched RTL         RESET X PASS (``make eco-reset-x``)
