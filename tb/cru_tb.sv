@@ -546,17 +546,21 @@ module cru_tb;
   endfunction
 
   // Runs the transfers back to back and judges each one. Every transfer after
-  // the first must be seen at the ports as back to back.
+  // the first must be seen at the ports as back to back, and must take one
+  // wait cycle more than the first, which follows an idle cycle, because its
+  // access starts only in the first cycle of its access phase.
   task automatic apb_chain(apb_transfer_t transfers[$], string name);
     int count_before;
     int back_to_back;
     int least_wait;
     int most_wait;
+    int one_more;
     count_before = apb_back_to_back;
     u_apb.chain(transfers);
     back_to_back = apb_back_to_back - count_before;
     least_wait = 0;
     most_wait = 0;
+    one_more = 0;
     foreach (transfers[i]) begin
       apb_transfer_t step;
       step = transfers[i];
@@ -570,12 +574,19 @@ module cru_tb;
       if (i > 0) begin
         if (i == 1 || step.wait_cycles < least_wait) least_wait = step.wait_cycles;
         if (i == 1 || step.wait_cycles > most_wait) most_wait = step.wait_cycles;
+        if (step.wait_cycles == transfers[0].wait_cycles + 1)
+          one_more++;
+        else
+          model.fail($sformatf("%s: APB %s %0d of 'h%03h took %0d wait cycles, expected %0d, one more than the %0d of the first transfer",
+                               name, step.write ? "write" : "read", i, step.address, step.wait_cycles, transfers[0].wait_cycles + 1,
+                               transfers[0].wait_cycles));
       end
     end
     if (back_to_back != transfers.size() - 1)
       model.fail($sformatf("%s: %0d of %0d transfers after the first were back to back at the APB port", name, back_to_back, transfers.size() - 1));
-    $display("%s: %0d APB transfers, %0d of %0d back to back at the port, %0d to %0d wait cycles after the first, %0d in the first",
-             name, transfers.size(), back_to_back, transfers.size() - 1, least_wait, most_wait, transfers[0].wait_cycles);
+    $display("%s: %0d APB transfers, %0d of %0d back to back at the port, %0d to %0d wait cycles after the first, %0d in the first, %0d of %0d with one more",
+             name, transfers.size(), back_to_back, transfers.size() - 1, least_wait, most_wait, transfers[0].wait_cycles,
+             one_more, transfers.size() - 1);
   endtask
 
   // after a main reset the bridge answers PSLVERR until it has seen the reset end
