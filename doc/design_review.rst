@@ -209,4 +209,5 @@ Review of release 1.0
        assumes of the manager and why PENABLE is not read, and the comment
        of the flat timing script names it.
      - ``apb`` (two chains of back-to-back transfers with PSEL held high,
-       every transfer after the first counted at the ports)
+       every transfer after the first counted at the ports and taking
+       exactly one wait cycle more than the chain's first)
