@@ -95,7 +95,8 @@ First review
      - Every port has 3.0 ns in ``shift``.
      - whole sign-off run of the top in both modes (signoff-top-1, and
        signoff-4 at commit 8213f05, SIGNOFF PASS in both revisions, and
-       release-1 with the release bars)
+       release-1 with the release bars, and signoff-6 at commit fa42143 for
+       A0, the B0 base and the ECO)
    * - B1
      - Pending match and bank grant in series in one cycle.
      - high
@@ -111,8 +112,8 @@ First review
        slice is rebuilt 150.672 um tall, 65.0% utilized after placement
        (run b0-4) and 65.1% with its spare cells (run b0-5).
      - floorplan check on the B0 slice (runs b0-2, b0-4 and b0-5) and its
-       whole sign-off runs (signoff-b0-2, signoff-3, signoff-4, release-1
-       and signoff-5, SIGNOFF PASS)
+       whole sign-off runs (signoff-b0-2, signoff-3, signoff-4, release-1,
+       signoff-5 and signoff-6, SIGNOFF PASS)
    * - B3
      - The floorplan was 1 um wider than the die.
      - medium
@@ -199,8 +200,10 @@ Review of release 1.0
        21.5 GB side by side at 7 threads (signoff-5): the A0 top and the B0
        base first, then the ECO. Each run's peak memory is written beside
        its log.
-     - one ``make signoff`` over A0, the B0 base and the ECO from a clean
-       checkout with an empty build folder; not yet run for release 1.1
+     - one ``make -j3 signoff`` over A0, the B0 base and the ECO from a
+       clean checkout with an empty build folder (signoff-6 at commit
+       fa42143: status 0 after 6 hours 8 minutes, peaks 22.3 and 20.6 GB
+       for the two tops, 26.4 GB for the ECO at 14 threads)
    * - R2
      - Flat timing lists ``apb_penable`` as an input that drives nothing,
        and neither the interface nor the flat timing script says why.

@@ -14,9 +14,12 @@ port budgets".
 
 Release 1.1 replaces B0's layouts by the base with spare cells (run b0-5)
 and its revision-ID ECO (run eco-1), as the section Revision ID and spare
-cells describes. Where a B0 figure below names b0-4 or signoff-4, it is
-release 1.0's, and the figures of b0-5 and eco-1 are given in the run
-record B0 spare cells and revision-ID ECO.
+cells describes. Every level of A0, the B0 base and the ECO ended its whole
+sign-off run in SIGNOFF PASS in signoff-6, ``make signoff`` at commit
+fa42143, which made A0's layouts again equal to release 1.0's. The drop and
+power figures of B0 below are those of signoff-6. Where another B0 figure
+names b0-4 or signoff-4, it is release 1.0's, and the figures of b0-5 and
+eco-1 are given in the run record B0 spare cells and revision-ID ECO.
 
 Each figure names the run that made it. Layout runs are rows of the table
 in Layout runs, whole sign-off runs are listed in A0 outline and second
@@ -276,12 +279,13 @@ Level             Limit   VDD     VSS     Run
 ``cru_slice``     1%      0.49%   0.53%   signoff-4
 ``cru_order``     1%      0.39%   0.42%   signoff-4
 ``cru``           2%      1.07%   1.35%   signoff-4
-``cru_slice_b0``  1%      0.66%   0.56%   signoff-4
-``cru_b0``        2%      1.24%   1.34%   signoff-4
+``cru_slice_b0``  1%      0.62%   0.51%   signoff-6
+``cru_b0_eco``    2%      1.14%   1.27%   signoff-6
 ================  ======  ======  ======  =========
 
-The worst sum of a top's drop and a slice's on one rail is 1.90% of the
-3%, in B0 on both rails (VDD 1.24% and 0.66%, VSS 1.34% and 0.56%).
+The worst sum of a top's drop and a slice's on one rail is 1.88% of the
+3%, in A0 on VSS (1.35% and 0.53%). In B0 it is 1.78%, on VSS (1.27% and
+0.51%).
 
 The power of the block is taken by sign-off on the bench's workload run
 (``+test=workload``, 4,993 ns with ``clk`` at 714 ps), in ``func`` at the
@@ -289,15 +293,18 @@ typical corner, with the activity of a simulation without cell delays, so
 glitch power is left out. The top's figure counts each partition instance
 at the power of its own level's run.
 
-=======================  ========  ========  =========
+=======================  ========  ========  ======================
 Part                     A0 mW     B0 mW     Run
-=======================  ========  ========  =========
-each slice               54.39     54.45     signoff-4
-of which its six SRAMs   39.11     39.12     signoff-4
-``cru_order``            39.21     39.21     signoff-4
-the top's own cells      9.09      9.13      signoff-4
-the block                265.85    266.15    signoff-4
-=======================  ========  ========  =========
+=======================  ========  ========  ======================
+each slice               54.39     54.38     signoff-4, signoff-6
+of which its six SRAMs   39.11     39.12     signoff-4, signoff-6
+``cru_order``            39.21     39.21     signoff-4, signoff-6
+the top's own cells      9.09      10.19     signoff-4, signoff-6
+the block                265.85    266.91    signoff-4, signoff-6
+=======================  ========  ========  ======================
+
+A0's figures are signoff-4's, which signoff-6 repeated, and B0's are those
+of the ECO in signoff-6.
 
 Test
 ----
@@ -372,8 +379,8 @@ bump sites            54 VDD and 45 VSS, as in Power            the A0 sites tha
                                                                 the chip's frame: 54 VDD and 45 VSS,
                                                                 each 18.624 um lower in B0's frame
 SLVT port buffers     26                                        16
-sign-off              SIGNOFF PASS at all three levels in       SIGNOFF PASS at both levels in
-                      signoff-4                                 signoff-4
+sign-off              SIGNOFF PASS at all three levels in       SIGNOFF PASS at both levels and the
+                      signoff-4 and signoff-6                   ECO in signoff-6
 power and drop        as in Power                               as in Power
 ====================  ========================================  ========================================
 
@@ -645,6 +652,12 @@ exited with status 1. In release-1, ``make release`` on the same layouts
 and record, every level of both revisions passed its whole run with the
 release bars, so the block is handed over as release 1.0 of commit
 8213f05.
+
+For release 1.1, ``make signoff`` at commit fa42143 (signoff-6) exited
+with status 0, with SIGNOFF PASS at every level of A0, the B0 base and the
+ECO and every own check passing. ``make release`` has not yet been run on
+it, so release 1.1 is not yet declared and B0 as the ECO is signed off
+but not released.
 
 Known weaknesses of the views and checks:
 

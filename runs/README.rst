@@ -145,6 +145,9 @@ b0-5, whose netlist it shares, as B0 spare cells and revision-ID ECO
 records. Both were made in one build folder with the flow of this
 release, where A0 and ``cru_order`` were rebuilt with final DEFs equal to
 those of release 1.0. The area of b0-5 and eco-1 counts the spare cells.
+signoff-6 (``make -j3 signoff`` at commit fa42143 in a clean clone) made
+every level again, with final DEFs equal byte for byte to those of a0-14
+for A0 and ``cru_order`` and of b0-5 and eco-1 for B0.
 
 Area is the placed standard cells, taps and end caps left out, plus the
 SRAM macros. At the top the partitions themselves (103,360 um2) are not

@@ -7,7 +7,9 @@ metal on the routed B0 top (run eco-1). A0 and ``cru_order`` were rebuilt
 in the same build folder, and their final DEFs equal those of release 1.0
 byte for byte. The landing checks' dry run of commit bbb9020, from an empty
 build folder, made the same final DEFs at all six levels: A0's three equal
-to release 1.0's, and those of b0-5 and eco-1.
+to release 1.0's, and those of b0-5 and eco-1. So did ``make signoff`` at
+commit fa42143 (signoff-6), in which every level of A0, the B0 base and the
+ECO ended its whole sign-off run in SIGNOFF PASS.
 
 Spare cells
 -----------
@@ -213,11 +215,65 @@ minutes into its run, so an earlier peak may have been missed. Two tops at
 cannot go beside them, and ``make signoff`` must run the three tops in two
 groups.
 
+One make signoff (signoff-6)
+----------------------------
+
+signoff-6 is ``make -j3 signoff`` at commit fa42143 in a clean clone with an
+empty build folder, run as one invocation with no other heavy run on the
+machine. It started at 20:21 UTC and exited with status 0 at 02:29, after 6
+hours 8 minutes. The layouts of every level took 14 minutes. Their final
+DEFs equal those of release 1.0 for A0 and ``cru_order`` and those of b0-5
+and eco-1 for B0, byte for byte. The partitions then ran side by side at 4
+threads, the A0 top and the B0 base top side by side at 7, and the ECO alone
+at 14, and the project's own checks took the last 10 minutes::
+
+    SIGNOFF PASS cru_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cru_slice_b0: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS cru_order: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cru: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cru_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cru_b0_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================  ============  ============  ============
+Figure (signoff-6)                slice b0      top b0        ECO
+================================  ============  ============  ============
+verdict                           PASS          PASS          PASS
+setup at SS, ps                   +24.5         +18.9         +18.9
+hold, ps                          +11.6         +12.5         +12.5
+static IR drop, VDD and VSS       0.62%, 0.51%  1.14%, 1.27%  1.14%, 1.27%
+clock slew at TT, ps              26.4          22.2          22.2
+power on the workload, mW         54.38         266.91        266.91
+mutants caught                    100%          96.7%         96.7%
+line and branch coverage          100%          100%          100%
+DRC, LVS                          pass          pass          pass
+frozen and goals                  \-            \-            18 of 18, 8 of 8
+run time                          1 h 6 min     2 h 35 min    1 h 42 min
+peak memory, GB                   12.7          20.6          26.4
+================================  ============  ============  ============
+
+The ECO's hold figure is 12.489 ps against the base's 12.485 ps, and its
+other figures equal the base's. The A0 levels' figures in the record equal
+those of signoff-4. Their runs took 1 h 5 min (``cru_slice``), 1 h 21 min
+(``cru_order``) and 2 h 40 min (``cru``), with peaks of 13.6, 18.0 and
+22.3 GB. The tops' DRC ended 5,160 s (B0) and 5,340 s (A0) after their LVS at 7
+threads, and the ECO's 1,890 s after its LVS at 14. LVS itself ended after
+about 4,200 s in all three top runs, at 7 threads and at 14 alike, so more
+threads shorten a top's run only in DRC.
+
+The own checks passed on every level: scan shift through all 29 chains of
+both revisions and the ECO, the four-state reset check on the frozen and
+the patched RTL, flat timing of A0 (+7.3 ps setup at SS, +10.9 ps hold at
+FF, ``clk`` skew 25.7 ps), of the B0 base and of B0 with the ECO top
+(+15.0 and +11.5 ps, skew 31.8 ps), the SLVT share (B0 10.9% overall), the
+floorplan check (B0 slice 65.1%), the ECO's equivalence, difference,
+register runs and failing cases, and the pin comparison of A0 against the
+ECO (PINS MATCH, 2,962 pins).
+
 Not done
 --------
 
-* One ``make signoff`` over A0, the B0 base and the ECO from a clean
-  checkout, and ``make release``, have not been run for this release.
+* ``make release`` has not been run on the layouts and record of
+  signoff-6, so release 1.1 is not declared.
 * The ECO's spare flip-flops and their path to a clock net were not used by
   this change, so that path is described but untried.
 * The XOR of each changed bit takes the read multiplexer's late output on

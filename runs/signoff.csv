@@ -16,19 +16,34 @@ cru,timed_endpoints,12424
 cru,wire_length_um,386544
 cru_b0,bench_hit_latency_cycles,9
 cru_b0,bench_hits_per_bank_cycle,1
-cru_b0,cell_area_um2,1821.84
+cru_b0,cell_area_um2,1883.81
 cru_b0,core_area_um2,128994
 cru_b0,die_area_um2,129719
 cru_b0,excepted_endpoints,452
 cru_b0,exceptions,16
-cru_b0,hold_slack_ns,0.013403
+cru_b0,hold_slack_ns,0.012485
 cru_b0,max_delays_ns,10.714
 cru_b0,period_ns,0.714
-cru_b0,power_mw,266.151
-cru_b0,setup_slack_ns,0.014856
+cru_b0,power_mw,266.911
+cru_b0,setup_slack_ns,0.01887
 cru_b0,synth_cells,5650
 cru_b0,timed_endpoints,12424
-cru_b0,wire_length_um,371088
+cru_b0,wire_length_um,373069
+cru_b0_eco,bench_hit_latency_cycles,9
+cru_b0_eco,bench_hits_per_bank_cycle,1
+cru_b0_eco,cell_area_um2,1883.81
+cru_b0_eco,core_area_um2,128994
+cru_b0_eco,die_area_um2,129719
+cru_b0_eco,excepted_endpoints,452
+cru_b0_eco,exceptions,16
+cru_b0_eco,hold_slack_ns,0.012489
+cru_b0_eco,max_delays_ns,10.714
+cru_b0_eco,period_ns,0.714
+cru_b0_eco,power_mw,266.911
+cru_b0_eco,setup_slack_ns,0.01887
+cru_b0_eco,synth_cells,5557
+cru_b0_eco,timed_endpoints,12424
+cru_b0_eco,wire_length_um,373473
 cru_order,bench_hit_latency_cycles,9
 cru_order,bench_hits_per_bank_cycle,1
 cru_order,cell_area_um2,10919.7
@@ -61,16 +76,16 @@ cru_slice,timed_endpoints,36777
 cru_slice,wire_length_um,378185
 cru_slice_b0,bench_hit_latency_cycles,9
 cru_slice_b0,bench_hits_per_bank_cycle,1
-cru_slice_b0,cell_area_um2,6995.03
+cru_slice_b0,cell_area_um2,7011.49
 cru_slice_b0,core_area_um2,19915.2
 cru_slice_b0,die_area_um2,20491.4
 cru_slice_b0,excepted_endpoints,20
 cru_slice_b0,exceptions,7
-cru_slice_b0,hold_slack_ns,0.011572
+cru_slice_b0,hold_slack_ns,0.011554
 cru_slice_b0,max_delays_ns,0.714
 cru_slice_b0,period_ns,0.714
-cru_slice_b0,power_mw,54.4523
-cru_slice_b0,setup_slack_ns,0.017285
+cru_slice_b0,power_mw,54.3778
+cru_slice_b0,setup_slack_ns,0.024518
 cru_slice_b0,synth_cells,33867
 cru_slice_b0,timed_endpoints,36777
-cru_slice_b0,wire_length_um,381043
+cru_slice_b0,wire_length_um,381127
