@@ -123,8 +123,8 @@ module cru_lane (
   assign high_down = high + upper_mask;
 
   // a correction of -1 adds the upper mask, which is -2^(E+14) modulo 2^40
-  assign correct_up = middle_below && !base_below;
-  assign correct_down = !middle_below && base_below;
+  assign correct_up = base_below && !middle_below;
+  assign correct_down = !base_below && middle_below;
 
   assign bottom = 36'((40'(s0_base_mantissa) << exponent_bottom) >> 4);
 

@@ -207,7 +207,9 @@ module cru_miss_buffer
   // An installed entry that still has waiters is never joined, because a bump
   // hit may have changed the cached word since the fill. A miss after its
   // fill means the line was evicted again, so it takes a new entry that
-  // reads the newest copy.
+  // reads the newest copy. An entry loaded with an error answers only the
+  // waiters that it already has, so a later miss on its line takes a new
+  // entry and reads the word again.
   logic [MISS_ENTRIES-1:0] miss_match;
   logic                    miss_matched;
   logic [ENTRY_BITS-1:0]   miss_match_entry;
@@ -215,7 +217,8 @@ module cru_miss_buffer
   always_comb begin
     miss_match_entry = '0;
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      miss_match[entry] = entry_valid[entry] && !entry_installed[entry] && entry_line[entry] == miss_line;
+      miss_match[entry] = entry_valid[entry] && !entry_installed[entry] && !entry_error[entry]
+          && entry_line[entry] == miss_line;
       miss_match_entry = miss_match_entry | ({ENTRY_BITS{miss_match[entry]}} & ENTRY_BITS'(entry));
     end
   end
