@@ -93,7 +93,7 @@ The allocation base is rebuilt as follows, with all arithmetic unsigned.
 
 1. ``amid = (A >> E) mod 2^14``.
 2. ``R = (B[13:11] - 1) mod 8``.
-3. ``c = (amid[13:11] < R) - (B[13:11] < R)``, which is -1, 0 or 1.
+3. ``c = (B[13:11] < R) - (amid[13:11] < R)``, which is -1, 0 or 1.
 4. ``base = ((((A >> (E + 14)) + c) << (E + 14)) + (B << E)) mod 2^40``.
 
 The granule of the base is ``base[39:4]``, its version word is
@@ -106,7 +106,9 @@ A check with ``tag`` = 0, or with ``word`` outside the colored region
 (``region_base <= word < region_limit`` fails), is answered keep without a
 lookup. Any other check reads the version of its granule and is answered
 keep if the version equals C and revoke otherwise. A check whose version word
-cannot be read (AXI4 read response other than OKAY) is answered revoke.
+cannot be read (AXI4 read response other than OKAY) is answered revoke. A
+failed read answers only the checks and bumps that wait for it when it
+arrives, and a later miss on the word reads it again.
 
 A check whose granule lies inside a pending range is held until that range
 is acknowledged, and is then looked up. A check transferred in the cycle

@@ -167,6 +167,9 @@ fill      Reads the tags, picks the victim (an invalid way, else the bank's
 ========  ===================================================================
 
 A waiter attaches to the miss entry of its word, or allocates a free entry.
+An entry whose read failed takes no new waiter, so it answers only the checks
+and bumps that wait for it when the response arrives, and a later miss on the
+word allocates an entry that reads it again.
 A new entry takes the newest copy of its word from the writeback buffer if
 the word is there, because AXI4 does not order a read after a write, and
 reads DRAM otherwise. Once an entry has its data, its waiters are resolved one
