@@ -45,9 +45,13 @@ asserted at any time, alone or together.
 A reset of the main domain alone clears every check, free, pending range,
 cache line, miss, writeback, counter and configuration register, and the AXI4
 interfaces (``rst_n`` is their ARESETn). During it and until the bridge has
-seen it end, every APB access completes in its access phase with PSLVERR.
-A reset of the APB domain alone clears only the APB side of the bridge. The
-configuration and traffic in the main domain are not affected.
+seen it end, which takes up to three ``clk`` cycles and two ``pclk`` cycles
+after ``rst_n`` rises, every APB access completes in its access phase with
+PSLVERR. After ``rst_n`` falls, the traffic ports' readies and response
+valids and the AXI4 valids can stay high for up to three ``clk`` cycles. A
+transfer in those cycles is cleared with the other work. A reset of the APB
+domain alone clears only the APB side of the bridge. The configuration and
+traffic in the main domain are not affected.
 
 Check ports
 -----------
@@ -110,10 +114,13 @@ cannot be read (AXI4 read response other than OKAY) is answered revoke. A
 failed read answers only the checks and bumps that wait for it when it
 arrives, and a later miss on the word reads it again.
 
-A check whose granule lies inside a pending range is held until that range
-is acknowledged, and is then looked up. A check transferred in the cycle
-before a free becomes pending, or later, is compared with that free. A held check blocks the checks behind
-it on the same port, so ``chk<p>_ready`` falls once the skid buffer is full.
+A check whose granule lies inside a pending range is held while any pending
+range covers it, including a free that becomes pending while it waits, and is
+then looked up. A check transferred in the cycle before a free becomes
+pending, or later, is compared with that free. An earlier check may be
+compared too. A check with ``tag`` = 0 is never held and is not counted in
+HOLDS. A held check blocks the checks behind it on the same port, so
+``chk<p>_ready`` falls once the skid buffer is full.
 
 A hit is answered 9 cycles after it enters the input port register, as is a
 check answered without lookup: with the transfer in cycle 0, when
@@ -153,7 +160,8 @@ was looked up before the free became pending has been answered. The
 acknowledge sets ``free_ack_error`` if a write response or the read of one
 of its words was not OKAY; the versions of that word are then not known to
 have changed. Up to 24 frees can be pending. Acknowledges carry the ID and
-may return out of order. There is no back-pressure on acknowledges.
+may return out of order. There is no back-pressure on acknowledges. Free IDs
+need not be unique. Each free is acknowledged exactly once.
 
 Write-hazard ports
 ------------------
@@ -169,9 +177,10 @@ whz<h>_addr     in   40     an address in the line; bits 5:0 are ignored
 whz<h>_grant    out  1      the oldest accepted request may write
 ==============  ===  =====  ==============================================
 
-A request whose line overlaps a pending range waits until every such range
-is acknowledged. Grants return in request order on each port, so a waiting
-request also delays every later request on its port. A request that overlaps
+A request whose line overlaps a pending range waits while any pending range
+overlaps its line, including a free that becomes pending while it waits.
+Grants return in request order on each port, so a waiting request also delays
+every later request on its port. A request that overlaps
 no pending range is granted four cycles after its transfer at the earliest.
 A request transferred in the cycle in which a free becomes pending, or later,
 is compared with that free.
@@ -289,15 +298,18 @@ any access while the main domain is in reset complete with PSLVERR and no
 effect. An access during a main reset completes in its first access-phase
 cycle, without wait states, once the bridge has seen the reset, which takes
 at most three ``pclk`` cycles after ``rst_n`` falls. An access already in
-flight then ends with PSLVERR too. All registers reset with ``rst_n``.
+flight then ends with PSLVERR too. Every stored field resets to 0 with
+``rst_n``. Bits that the table does not list read as zero, and writes to them
+are ignored.
 
 ======  ===============  ===  ====================================================
 Offset  Name             Acc  Contents
 ======  ===============  ===  ====================================================
 0x000   CTRL             RW   bit 0: enable
-0x004   STATUS           RW   bit 0: idle (RO), bit 1: banks ready (RO), bit 2:
-                              read error, bit 3: write error (sticky, write 1 to
-                              clear)
+0x004   STATUS           RW   bit 0: idle (RO): no check, free or write-hazard
+                              request is outstanding, and no AXI4 transaction;
+                              bit 1: banks ready (RO); bit 2: read error, bit 3:
+                              write error (sticky, write 1 to clear)
 0x008   REGION_BASE_LO   RW   bits 31:9 of the region's first byte
 0x00C   REGION_BASE_HI   RW   bits 7:0: bits 39:32 of the region's first byte
 0x010   REGION_LIMIT_LO  RW   bits 31:9 of the byte after the region
@@ -325,8 +337,9 @@ until that is done (STATUS bit 1). Configuration may change only while the
 unit is idle (STATUS bit 0) and the enable bit is clear. The enable bit
 resets to 0, so after a main reset the traffic ports stay not ready until
 software has programmed the region and the tag storage and set the enable.
-The APB manager that configures the unit must therefore not depend on
-any check, free or write-hazard port.
+The APB manager that configures the unit must therefore not depend on any
+check, free or write-hazard port. Clearing the enable bit stops the traffic
+ports from accepting, and work already accepted completes.
 
 Meeting requests
 ----------------
