@@ -38,3 +38,7 @@ set setup_margin 3.5
 
 # global routing
 set routing_adjustment 0.10
+# The global route can end one track over the adjusted capacity on a single
+# M6 edge that still has free tracks, which the detailed router clears. The
+# routed layout is still held to no DRC violation.
+set overflow_allowed 1
