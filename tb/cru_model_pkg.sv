@@ -70,7 +70,7 @@ package cru_model_pkg;
     mantissa = cap[87:74];
     middle = 14'(address >> exponent);
     reference = mantissa[13:11] - 3'd1;
-    correction = int'(middle[13:11] < reference) - int'(mantissa[13:11] < reference);
+    correction = int'(mantissa[13:11] < reference) - int'(middle[13:11] < reference);
     top = longint'(address >> (exponent + 14)) + longint'(correction);
     result = (top << (exponent + 14)) + (longint'(mantissa) << exponent);
     return result[39:0];

@@ -1217,6 +1217,7 @@
     for (int b = 0; b < BANKS; b++) check_word(word_at(b, 17, 7), b, 2);
     drain();
     errors_failed_bump_places();
+    errors_read_under_load();
 
     // a free over several words, one of which fails once with DECERR
     model.write_error_count[model.word_address(write_decerr)] = 1;
@@ -1264,6 +1265,59 @@
       for (int b = 0; b < BANKS; b++) check_word(failing[b], b, 2);
       drain();
     end
+  endtask
+
+  // The first read of a word fails while every port offers a check on it in
+  // 8% of cycles, and a free of the whole word follows 1000 cycles later. Only
+  // the checks waiting for that read may be revoked for it, so a later miss
+  // must read the word again before the free, and the free must bump the
+  // word and be acknowledged without error.
+  task automatic errors_read_under_load();
+    longint unsigned word;
+    longint unsigned address;
+    int first_event;
+    longint failed;
+    longint reread;
+    int later_checks;
+    cru_free free;
+    word = word_at(6, 40, 12);
+    address = model.word_address(word);
+    model.read_error_count[address] = 1;
+    model.read_error_code[address] = RESP_SLVERR;
+    model.watch_word(address);
+    first_event = model.error_events.size();
+    failed = 0;
+    reread = 0;
+    later_checks = 0;
+
+    for (int t = 0; t < 1100; t++) begin
+      @(posedge clk);
+      if (t == 1000) traffic.push_free(40'(word << 9), 40'(512));
+      for (int p = 0; p < PORTS; p++)
+        if (traffic.checks[p].size() < 2 && random_below(100) < 8) begin
+          check_any(p, (word << 5) | longint'(random_below(32)));
+          if (failed != 0) later_checks++;
+        end
+      for (int i = first_event; i < model.error_events.size(); i++)
+        if (failed == 0 && model.error_events[i].word_address == address && !model.error_events[i].write) failed = model.error_events[i].cycle;
+      if (failed != 0 && reread == 0 && model.read_address_cycle.exists(address) && model.read_address_cycle[address] > failed)
+        reread = model.read_address_cycle[address];
+    end
+    drain();
+
+    free = model.all_frees[$];
+    if (failed == 0) begin
+      model.fail($sformatf("read under load: no read of word 'h%0h failed", word));
+      return;
+    end
+    if (reread == 0 || reread > free.transfer_cycle)
+      model.fail($sformatf("read under load: word 'h%0h, whose read failed in cycle %0d, was not read again before its free was transferred in cycle %0d", word, failed, free.transfer_cycle));
+    if (free.error)
+      model.fail($sformatf("read under load: the free of word 'h%0h was acknowledged with an error", word));
+    if (!model.write_address_cycle.exists(address) || model.write_address_cycle[address] < free.transfer_cycle)
+      model.fail($sformatf("read under load: word 'h%0h was not written after its free", word));
+    model.note($sformatf("read under load: word 'h%0h failed in cycle %0d, read again in cycle %0d, %0d checks offered after the failure, free transferred in cycle %0d and acknowledged in cycle %0d with error %0d",
+                         word, failed, reread, later_checks, free.transfer_cycle, free.ack_cycle, free.error));
   endtask
 
   // resets of each domain, alone and together, at their minimum length
@@ -1417,7 +1471,52 @@
 
     reconfigure(WIDE_BASE, WIDE_LIMIT, WIDE_TAG_BASE);
     checks_corrected_bases();
+    checks_correction_sign(40'h00_0000_4100, 14'h3800, 40'h00_0000_3800, 40'h00_0000_B800);
+    checks_correction_sign(40'h00_0000_F900, 14'h0100, 40'h00_0001_0100, 40'h00_0000_8100);
     reconfigure(REGION_BASE, REGION_LIMIT, TAG_BASE);
+    checks_correction_sign(REGION_LIMIT + 40'h0100, 14'h3800, REGION_LIMIT - 40'h0800, REGION_LIMIT + 40'h7800);
+    checks_correction_sign(REGION_BASE + 40'h3900, 14'h0100, REGION_BASE + 40'h4100, REGION_BASE - 40'h3F00);
+  endtask
+
+  // Capabilities at exponent 0 whose address lies one 16 KB block above its
+  // base (correction -1) or below it (+1). A correction of the wrong sign
+  // rebuilds the other base given, two blocks away. The true granule is
+  // bumped once if its version equals the other's, and every revoke carries
+  // the other granule's version, so a wrong sign changes the answer of both
+  // checks, or of the revoke alone where the other base lies outside the
+  // region.
+  task automatic checks_correction_sign(logic [39:0] address, logic [13:0] mantissa, logic [39:0] base, logic [39:0] wrong_base);
+    longint unsigned granule;
+    longint unsigned wrong_granule;
+    bit wrong_in_region;
+    logic [3:0] wrong_version;
+    logic [127:0] cap;
+    granule = longint'(base >> 4);
+    wrong_granule = longint'(wrong_base >> 4);
+    wrong_in_region = model.in_region(wrong_granule >> 5);
+    cap = {$urandom(), $urandom(), $urandom(), $urandom()};
+    cap[39:0] = address;
+    cap[73:68] = 6'd0;
+    cap[87:74] = mantissa;
+    if (capability_base(cap) != base)
+      model.fail($sformatf("model rebuilds base 'h%0h from address 'h%0h and mantissa 'h%0h, not 'h%0h", capability_base(cap), address, mantissa, base));
+    if (!model.in_region(granule >> 5))
+      model.fail($sformatf("base 'h%0h of the correction case lies outside the region", base));
+
+    wrong_version = wrong_in_region ? model.settled_version(wrong_granule) : 4'($urandom());
+    if (model.settled_version(granule) == wrong_version) begin
+      traffic.push_free(base, 40'(16));
+      drain();
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      cap[127:88] = {$urandom(), 8'($urandom())};
+      cap[67:64] = model.settled_version(granule);
+      traffic.push_check(p, cap, 1);
+      cap[67:64] = wrong_version;
+      traffic.push_check(p, cap, 1);
+    end
+    drain();
   endtask
 
   // checks whose base needs the correction of its upper address bits, from
@@ -1434,7 +1533,7 @@
           do begin
             base = 40'({$urandom(), $urandom()}) & 40'h7F_FFFF_FFFF;
             base &= ~((40'd1 << (exponent > 4 ? exponent : 4)) - 1);
-            base[exponent + 11 +: 3] = correction > 0 ? 3'(2 + random_below(exponent == 26 ? 2 : 6)) : 3'd0;
+            base[exponent + 11 +: 3] = correction < 0 ? 3'(2 + random_below(exponent == 26 ? 2 : 6)) : 3'd0;
           end while (longint'(base >> 9) >= model.region_limit);
           granule = longint'(base >> 4);
           version = model.settled_version(granule);
