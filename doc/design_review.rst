@@ -214,3 +214,27 @@ Review of release 1.0
      - ``apb`` (two chains of back-to-back transfers with PSEL held high,
        every transfer after the first counted at the ports and taking
        exactly one wait cycle more than the chain's first)
+   * - R3
+     - A pointer 0x900 bytes into an allocation at 0x3800 (E = 0, A =
+       0x4100) is checked against granule 0xB80 instead of 0x380, because
+       the decode lane rebuilt the base with the correction's sign inverted.
+       Every pointer that has crossed a 2^(E+14) boundary from its base was
+       kept or revoked by another granule's version.
+     - high
+     - The lane and the interface document's formula use
+       ``c = (B[13:11] < R) - (amid[13:11] < R)``, and so does the
+       reference model.
+     - ``config`` (``checks_correction_sign``: c = -1 and c = +1 at every
+       port, each against the true base's version, with the other sign's
+       granule holding another version or lying outside the region)
+   * - R4
+     - After a failed read of a word under a steady load of checks on it, the
+       miss entry loaded with the error keeps taking new waiters and is never
+       released, so later checks are answered revoke without a read and a
+       free of the word is acknowledged with an error and never written.
+     - high
+     - A miss entry whose read failed takes no new waiter. It answers only
+       the checks and bumps that wait for it when the response arrives, and
+       a later miss on the word allocates an entry that reads it again.
+     - ``errors`` (``errors_read_under_load``: the word read again before
+       its free, the free acknowledged without error and the word written)
