@@ -12,24 +12,22 @@ processor's bump array. Every port and register is given in the interface
 document, and the port budgets in the constraints document, section "Top
 port budgets".
 
-Release 1.1 replaces B0's layouts by the base with spare cells (run b0-5)
-and its revision-ID ECO (run eco-1), as the section Revision ID and spare
-cells describes. Every level of A0, the B0 base and the ECO ended its whole
-sign-off run in SIGNOFF PASS in signoff-6, ``make signoff`` at commit
-fa42143, which made A0's layouts again equal to release 1.0's. The drop and
-power figures of B0 below are those of signoff-6. Where another B0 figure
-names b0-4 or signoff-4, it is release 1.0's, and the figures of b0-5 and
-eco-1 are given in the run record B0 spare cells and revision-ID ECO.
+The delivered layouts are those of three runs on the RTL frozen at commit
+355c4ab. Run a0-15 holds A0's levels ``cru_slice``, ``cru_order`` and
+``cru``, and B0 places the same ``cru_order``. Run b0-6 is the B0 base with
+spare cells (``cru_slice_b0`` and ``cru_b0``), and run eco-2 is its
+revision-ID ECO (``cru_b0_eco``), which is B0 as delivered. They were laid
+out by ``make signoff`` at commit 5ede853 (signoff-7), whose whole sign-off
+runs are reported in the README. Sign-off's slack and electrical checks
+alone were run on the same layouts as timing-7.
 
 Each figure names the run that made it. Layout runs are rows of the table
 in Layout runs, whole sign-off runs are listed in A0 outline and second
 sign-off round and in A0 closure, with their figures in
 ``runs/signoff.csv``, and flat timing is the check described in Flat timing
-and SLVT share. Runs a0-14 (A0: ``cru_slice``, ``cru_order`` and ``cru``)
-and b0-4 (B0: ``cru_slice_b0`` and ``cru_b0``, with the ``cru_order`` of
-a0-14) are the delivered layouts, made at commit 447f5c3 and made again
-with equal final DEFs at commit 8213f05 by signoff-4, the ``make signoff``
-run that signed them off.
+and SLVT share. The static drop and power figures in Power and Estimates
+are still those of signoff-4 and signoff-6, which were made on the
+superseded layouts of runs a0-14, b0-4, b0-5 and eco-1.
 
 Outlines
 --------
@@ -52,7 +50,7 @@ B0        290.615 x 446.360  129,719     0, 18.624           ``cru_b0``
 
 The partitions are placed as follows, each revision in its own frame, as
 the floorplans in ``flow/lib/die_plan.tcl`` and ``flow/lib/die_plan_b0.tcl``
-place them in runs a0-14 and b0-4.
+place them in runs a0-15 and b0-6.
 
 ============  ===========================  ===============================  ===========
 Instance      A0 size, lower left (um)     B0 size, lower left (um)         Orientation
@@ -74,7 +72,7 @@ Pins
 
 The block has 2,962 pins: 179 on the north edge, 1,192 on the west edge,
 63 on the east edge, 1,526 on the south edge and the two supply pins.
-They were counted on the final DEFs of runs a0-14 and b0-4 by the pin
+They were counted on the final DEFs of runs a0-15 and eco-2 by the pin
 comparison, and equal those of both hand-off abstracts. Spans
 are given in the chip's frame for A0. Signal pins are 0.024 x 0.084 um on M5, 0.084 x
 0.024 um on M4, 0.070 x 0.032 um on M6 and 0.032 x 0.070 um on M7.
@@ -114,7 +112,7 @@ Port buffers
 ~~~~~~~~~~~~
 
 The top's ports are buffered ahead of global placement (``buffer_ports``
-inserted 1,916 input and 1,035 output BUFx4 buffers in runs a0-14 and b0-4).
+inserted 1,916 input and 1,035 output BUFx4 buffers in runs a0-15 and b0-6).
 The 2,784
 buffers that stand between a die pin and a partition pin are placed in the
 margin between the pin and the partition edge that it faces, in pin order,
@@ -131,8 +129,8 @@ east   52        by the east edge
 
 The other port buffers are placed with the top's logic. After routing,
 the ECO gives a port buffer the SLVT cell of the same footprint where its
-path lies within 22 ps of zero setup: 26 in A0 and 16 in B0, on check
-ports and ``free_valid``.
+path lies within 22 ps of zero setup: 8 in A0 (run a0-15) and 15 in B0
+(run b0-6), all on check ports.
 
 Clocks and resets
 -----------------
@@ -145,12 +143,12 @@ Clock      ``func``    ``shift``   Pin       Sinks
 =========  ==========  ==========  ========  =====================================
 
 The clocks are asynchronous to each other. The sinks are counted by flat
-timing on runs a0-14 and b0-4.
+timing on runs a0-15 and eco-2.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Flat timing on runs a0-14 (A0) and b0-4 (B0) gives the insertion delay from
+Flat timing on runs a0-15 (A0) and eco-2 (B0) gives the insertion delay from
 the die's clock pin through the trees of all three levels to every register
 and SRAM clock pin, at the midpoint of its early and late arrival, so the 5%
 derates cancel. The modes give the same figures. Delays are in ps; each
@@ -161,21 +159,21 @@ the least and largest of the four means.
 Revision  Corner  ``clk`` registers, mean    Skew   Top    ``u_order``  Slices       SRAMs,   ``pclk``,
                   (least to largest)                                                 mean     mean
 ========  ======  =========================  =====  =====  ===========  ===========  =======  ========
-A0        SS      419.5 (405.0 to 430.8)     25.7   422.1  414.6        419.7 to     433.9    105.2
-                                                                        422.0
-A0        TT      317.1 (302.5 to 328.4)     26.0   317.5  310.2        314.9 to     329.3    78.8
-                                                                        322.3
-A0        FF      258.8 (243.5 to 271.3)     27.8   257.6  250.5        255.2 to     269.7    63.8
-                                                                        266.0
-B0        SS      437.0 (425.0 to 450.3)     25.4   433.8  434.6        436.9 to     450.7    102.8
-                                                                        438.9
-B0        TT      331.5 (318.2 to 340.3)     22.1   325.2  325.9        330.4 to     343.9    76.7
-                                                                        335.5
-B0        FF      271.1 (256.5 to 283.1)     26.6   262.5  263.5        269.2 to     282.7    61.8
-                                                                        277.2
+A0        SS      419.2 (408.2 to 446.8)     38.6   421.8  427.4        416.2 to     425.6    103.5
+                                                                        418.5
+A0        TT      318.0 (307.0 to 335.6)     28.5   315.6  320.8        313.7 to     325.0    77.1
+                                                                        320.0
+A0        FF      260.1 (247.5 to 274.1)     26.6   254.1  260.1        255.0 to     267.6    62.1
+                                                                        264.6
+B0        SS      441.3 (413.8 to 458.4)     44.6   419.4  439.0        440.5 to     455.3    90.2
+                                                                        446.2
+B0        TT      332.2 (312.6 to 344.0)     31.5   319.3  325.8        332.4 to     344.2    67.0
+                                                                        335.3
+B0        FF      270.0 (255.4 to 283.7)     28.2   262.4  261.7        269.6 to     280.9    54.3
+                                                                        274.7
 ========  ======  =========================  =====  =====  ===========  ===========  =======  ========
 
-The skew of ``pclk`` over its 85 registers is 1.7 ps or less in both
+The skew of ``pclk`` over its 85 registers is 1.5 ps or less in both
 revisions.
 
 The top's clock tree drives its own registers and the partitions' clock
@@ -183,11 +181,22 @@ pins. The tree builder balances the top's registers against the
 partitions' measured clock arrival, and each partition's clock pin is then
 delayed by a chain of BUFx12f buffers until the mean of its flip-flops lies
 within half a buffer (about 9 ps at SS) of the top's mean; where a partition
-is clocked later than the top's registers, those are delayed first. In
-runs a0-14 and b0-4 the tree builder left every partition within 7.3 ps of
-the top's registers in A0, and within 10 ps in B0, where each partition
-then took one delay buffer. The scheme and
-its bounds are given in the design specification, section "Clock balance".
+is clocked later than the top's registers, those are delayed first. The
+scheme and its bounds are given in the design specification, section
+"Clock balance".
+
+In run a0-15 the tree builder left every partition within 10.1 ps of the
+top's registers, and ``u_order`` then took one delay buffer and the slices
+none. In run b0-6 it left the partitions 9.4 to 55.6 ps early, and they
+took four delay buffers (``u_order``), three (``u_slice0`` and
+``u_slice1``) or one (``u_slice2`` and ``u_slice3``), which placed every
+partition within 7.5 ps of the top's mean by the clock stage's timing. That
+timing takes each partition's insertion delay from its view. Neither top
+had its registers delayed. Flat timing on the final layouts agrees in A0,
+where every partition's mean lies within 5.6 ps of the top's at SS, but
+not in B0, where the partitions' means lie 19.6 to 26.8 ps after the top's
+(see Open items).
+
 ``make signoff`` fails when the skew of ``clk`` over all registers in
 ``func`` exceeds 60 ps. The timing models carry the insertion delay as the
 clock tree path of each clock pin, so the chip's tree builder can balance
@@ -224,13 +233,13 @@ Timing budgets and models
 The top's port budgets are those of the constraints document, section "Top
 port budgets", with every input driven by BUFx4_ASAP7_75t_L and every
 output loaded with 5 fF. Each budget counts from the mean clock arrival at
-the block's registers, not from the clock pin, so at SS it lies 420 ps
-(A0) or 437 ps (B0) after the edge at the ``clk`` pin (flat timing on runs
-a0-14 and b0-4). A check input
-may thus change at most 330 ps after the clock edge as the registers see
-it. The minimum input and output delays are 0 ps against the same
-reference. Inside the block the cycle is shared between the levels as the
-design specification, section "Timing budgets", gives.
+the block's registers, not from the clock pin, so at SS it lies 419 ps
+(A0) or 441 ps (B0) after the edge at the ``clk`` pin (flat timing on runs
+a0-15 and eco-2). A check input may thus change at most 330 ps after the
+clock edge as the registers see it. The minimum input and output delays
+are 0 ps against the same reference. Inside the block the cycle is shared
+between the levels as the design specification, section "Timing budgets",
+gives.
 
 The timing models are written from the block timed flat, with the three
 netlists linked and each level's extracted parasitics read, one session for
@@ -240,8 +249,23 @@ partitions' own views are not used for them (see Hand-off views). The
 hand-off SDC sets the port budgets against the register whose clock arrival
 lies nearest the mean over all registers of the block at SS, and that
 register serves every corner. Flat timing passes every mode and corner:
-setup +7.3 ps at SS and hold +10.9 ps at FF in A0 (run a0-14), and +8.9 ps
-and +11.5 ps in B0 (run b0-4), all in ``func``.
+setup +6.6 ps at SS and hold +11.6 ps at FF in A0 (run a0-15), and +3.2 ps
+and +10.5 ps in B0 (run eco-2), all in ``func``.
+
+Sign-off's slack check passes at every level in timing-7, with the worst
+slacks below. It times each top on the partitions' views rather than flat,
+so the tops' figures differ from those of flat timing.
+
+================  ==========  =========
+Level             Setup ps    Hold ps
+================  ==========  =========
+``cru_slice``     +30.6       +13.0
+``cru_order``     +7.9        +11.5
+``cru``           +12.6       +12.8
+``cru_slice_b0``  +20.5       +10.3
+``cru_b0``        +4.2        +13.7
+``cru_b0_eco``    +4.7        +13.7
+================  ==========  =========
 
 Power
 -----
@@ -331,13 +355,14 @@ Bits        Level            Clock    Flip-flops in each chain
 ==========  ===============  =======  ============================
 
 The lengths are those of the floorplan check (``make floorplan-check``) on
-the placed layouts of runs a0-14 and b0-4, and both revisions have the same
+the placed layouts of runs a0-15 and b0-6, and both revisions have the same
 chains. Every flip-flop except the synchronizers' is in a chain, 45,321 in
 all. A chain may invert between ``scan_in`` and ``scan_out``, so pattern
 generation must take each chain's polarity from the netlist. The scan shift
 check (``make scan-shift``) drives a pattern through every chain of the
 final netlists of each level and of both tops; it passed all 29 chains of
-A0 and of B0 on runs a0-14 and b0-4.
+A0 (run a0-15) and of B0, on the base (run b0-6) and on the ECO (run
+eco-2).
 
 Estimates
 ---------
@@ -361,11 +386,11 @@ Item                  A0                                        B0
 ====================  ========================================  ========================================
 die                   290.615 x 464.984 um                      290.615 x 446.360 um, origin 18.624 um
                                                                 north of A0's
-levels                ``cru``, ``cru_order``, ``cru_slice``     ``cru_b0``, ``cru_order``,
-                                                                ``cru_slice_b0``
+levels                ``cru``, ``cru_order``, ``cru_slice``     ``cru_b0_eco`` (the ECO on ``cru_b0``),
+                                                                ``cru_order``, ``cru_slice_b0``
 slice outline         136 x 158 um                              136 x 150.672 um
-slice utilization     61.9% placed (run a0-14), target 62%      65.0% placed (run b0-4), at most 66%
-``cru_order``         61.0% placed (run a0-14)                  the same layout at the same place in the
+slice utilization     61.9% placed (run a0-15), target 62%      65.1% placed (run b0-6), at most 66%
+``cru_order``         61.0% placed (run a0-15)                  the same layout at the same place in the
                                                                 chip
 row channel between   10 um                                     6 um
 the slice rows
@@ -378,9 +403,15 @@ supply straps         y 0.531 to 464.679 um                     the same x and w
 bump sites            54 VDD and 45 VSS, as in Power            the A0 sites that lie on B0's die, in
                                                                 the chip's frame: 54 VDD and 45 VSS,
                                                                 each 18.624 um lower in B0's frame
-SLVT port buffers     26                                        16
-sign-off              SIGNOFF PASS at all three levels in       SIGNOFF PASS at both levels and the
-                      signoff-4 and signoff-6                   ECO in signoff-6
+placed cells          272,228 with signal pins (run a0-15)      274,842 with signal pins, 1,023 of them
+                                                                spare cells (run eco-2)
+SLVT share            7.6% in all, 2.1% in the slice, 19.1%     7.7% in all, 2.4% in the slice, 19.1%
+                      in ``cru_order`` and 11.7% in the top     in ``cru_order`` and 10.9% in the top
+                      (run a0-15), at most 25%                  (run eco-2), at most 25%
+SLVT port buffers     8 (run a0-15)                             15 (run b0-6)
+sign-off              slack and electrical checks pass at all   slack and electrical checks pass at
+                      three levels (timing-7), whole runs in    both levels and the ECO (timing-7),
+                      signoff-7                                 whole runs in signoff-7
 power and drop        as in Power                               as in Power
 ====================  ========================================  ========================================
 
@@ -392,11 +423,12 @@ Revision ID and spare cells
 ``ID`` (byte address 0x0FC) reads 0x4352_5501 in A0 and 0x4352_5502 in B0,
 so that software and production test can tell the steppings apart. Bits
 7:0 give the stepping, and the upper bits are the same in both. A0 is the
-frozen RTL as released in 1.0. B0 is delivered as the ECO of
+RTL frozen at commit 355c4ab. B0 is delivered as the ECO of
 ``eco/b0_revision_id`` (level ``cru_b0_eco``), a change in metal only on
-the routed B0 top with spare cells (run b0-5), made as run eco-1. Its
+the routed B0 top with spare cells (run b0-6), made as run eco-2. Its
 cells, their places, the fill and every layer from V4 up are those of the
-base, and its ports and pins are the base's.
+base, and its ports and pins are the base's. In run eco-2 the change took
+13 spare cells of the top and routed 28 nets again.
 
 B0's own levels hold spare cells for later changes of the same kind. A0
 and ``cru_order``, which both revisions share, hold none.
@@ -449,8 +481,7 @@ Folder
 its top level and its partition levels, and a B0 level keeps the module of
 its A0 level, so both folders hold the same file names. The prerequisites
 of the target are the final databases of the three levels, and the target
-fails while one of them is missing, as the B0 databases are now. No
-hand-off file is committed.
+fails while one of them is missing. No hand-off file is committed.
 
 ======================  ================================================  ===============================
 File                    Content                                           Written by
@@ -530,31 +561,37 @@ SDC                     the same runs at the slow corner    the written SDC give
                                                             as the level's own SDC
 ======================  ==================================  ==================================================
 
-Both hand-offs were made by ``make handoff`` from the databases of runs
-a0-14 and b0-4 (commit 447f5c3), in 357 s (A0) and 306 s (B0) beside other
+Both hand-offs were made by ``make handoff`` from the final databases of
+run a0-15 (A0) and of runs b0-6 and eco-2 (B0), in 167 s each beside other
 runs. Every read-back passed. The abstracts are 290.615 x 464.984 um and
 290.615 x 446.360 um, each with 2,960 signal pins, the same as its model's
 at every corner and as its final DEF's. Each GDS has the top cell ``cru``
-alone, with one ``cru_order`` and four ``cru_slice``. In the flat runs 149
-(A0) and 153 (B0) drivers without a load have no wire and no parasitics,
-and every other driver has both.
+alone, with one ``cru_order`` and four ``cru_slice``. In the flat runs 141
+(A0) and 1,061 (B0) drivers without a load have no wire and no parasitics,
+and every other driver has both. B0's count includes the open outputs of
+its unused spare cells.
 
 ==========  ==========  ===========  ==========  ===========  ==========
 Mode        Corner      A0 setup ps  A0 hold ps  B0 setup ps  B0 hold ps
 ==========  ==========  ===========  ==========  ===========  ==========
-``func``    slow        +7.3         +30.5       +8.9         +30.2
-``func``    typical     +99.4        +17.9       +99.5        +19.1
-``func``    fast        +147.2       +10.9       +146.7       +11.5
-``shift``   slow        +6,523.6     +30.5       +6,475.5     +30.2
-``shift``   fast        +6,705.5     +10.9       +6,705.3     +11.5
+``func``    slow        +6.6         +30.6       +3.2         +30.6
+``func``    typical     +104.9       +19.3       +100.5       +17.9
+``func``    fast        +156.3       +11.6       +153.7       +10.5
+``shift``   slow        +6,448.8     +30.6       +6,468.4     +30.6
+``shift``   fast        +6,677.4     +11.6       +6,686.2     +10.5
 ==========  ==========  ===========  ==========  ===========  ==========
 
-These equal the figures of flat timing on the same databases, except setup
-in ``func`` at the typical and fast corners, where flat timing reads up to
-8 ps more because it takes the reference register at each corner.
+These equal the figures of flat timing on the same databases at the slow
+corner and for hold. Setup at the typical and fast corners differs, because
+flat timing takes the reference register at each corner. In A0 flat timing
+reads 5.5 ps more in ``func`` at the typical corner, 6.0 ps more at the
+fast corner and 11.2 ps more in ``shift`` at the fast corner, and in B0 it
+differs by 0.3 ps at most.
 
 ``make test-handoff`` (30 s) passes only when the checks fail on four copies
-of the A0 folder with one file broken.
+of the A0 folder with one file broken. The lines below were printed on an
+earlier A0 folder, and the target has not yet been run on the folder of
+run a0-15.
 
 ==================================  ===================================================================
 Copy                                What the check printed
@@ -596,7 +633,7 @@ ends with ``PINS MATCH`` (exit 0) or ``PINS DIFFER`` (exit 1). A file that
 is missing or holds a pin statement that it does not read ends it with
 exit 2.
 
-``make compare-pins`` compares the two revisions. On runs a0-14 and b0-4
+``make compare-pins`` compares the two revisions. On runs a0-15 and eco-2
 it printed, for the DEFs and again for the abstracts:
 
 .. code-block:: text
@@ -644,20 +681,15 @@ Copy              Change and result
 Open items
 ----------
 
-``signoff/pending`` holds no row. Every level of both revisions ended its
-whole sign-off run in SIGNOFF PASS in signoff-4 (``make signoff`` at
-commit 8213f05), and the project's own checks passed in it. The B0 top's
-run in it was repeated after an out-of-memory kill, so the command itself
-exited with status 1. In release-1, ``make release`` on the same layouts
-and record, every level of both revisions passed its whole run with the
-release bars, so the block is handed over as release 1.0 of commit
-8213f05.
-
-For release 1.1, ``make signoff`` at commit fa42143 (signoff-6) exited
-with status 0, with SIGNOFF PASS at every level of A0, the B0 base and the
-ECO and every own check passing. ``make release`` has not yet been run on
-it, so release 1.1 is not yet declared and B0 as the ECO is signed off
-but not released.
+``signoff/pending`` holds no row. The whole sign-off runs of signoff-7 on
+the delivered layouts are reported in the README. In timing-7 sign-off's
+slack and electrical checks passed at every level of A0, the B0 base and
+the ECO. On the same layouts the project's own checks passed: flat timing,
+the SLVT share, the floorplan check, the scan shifts, the hand-off
+read-back and the pin comparison. ``make release`` has not been run on
+these layouts. Release 1.0 (signoff-4) and the layouts of signoff-6, which
+were meant for a release 1.1 that was never declared, were laid out from
+RTL older than commit 355c4ab and are superseded.
 
 Known weaknesses of the views and checks:
 
@@ -671,14 +703,19 @@ Known weaknesses of the views and checks:
   the SDC on the top with the partitions' views, and so took that register.
   Timed flat, that SDC missed hold by 11.1 ps at the fast corner at
   ``u_slice2/u_axi.r_data[52]`` in both modes.
-* The A0 top's worst setup path, ``axi1_rdata[36]`` into ``u_slice1``,
-  keeps 1.0 ps in the final report: its port buffer drives a BUFx3 that the
-  repair added, whose long wire to the north row the router's extraction
-  reads faster than the final one, so the SLVT swap did not reach it.
-* ``cru_order``'s SLVT share is 24.9% against the limit of 25% (run
-  a0-14), so a repair that adds SLVT cells there would cross it.
 * The tree builder balanced the two revisions' tops differently from runs
   with small changes to their inputs: one B0 top left its south slices
   60 ps after its registers. The clock stage now delays the top's
   registers where that happens, but this step has not yet had to act on a
   delivered layout.
+* In B0 the clock balance of the clock stage does not hold on the final
+  layout. Flat timing on runs b0-6 and eco-2 clocks the partitions'
+  flip-flops 19.6 to 26.8 ps after the top's registers at SS on the mean,
+  where the design specification, section "Clock balance", leaves at most
+  half a buffer (about 9 ps). The clock stage had placed them within
+  7.5 ps by the partitions' views, after 12 delay buffers. The skew of
+  ``clk`` stays within the 60 ps bound (44.6 ps) and every mode and corner
+  meets timing, but the cause has not been found.
+* B0's setup margin is small. Flat timing leaves 3.2 ps at SS (run eco-2,
+  at ``u_order/lane_count[1][2]``), and sign-off's slack check leaves
+  4.2 ps on the B0 base's top and 4.7 ps on the ECO's (timing-7).
