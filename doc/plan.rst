@@ -427,7 +427,7 @@ axi                register  the AXI4 logic
 
 The B0 top holds 179 spare cells in 9 islands and the B0 slice 211 in 9
 islands, 24.6 um2 or 0.1% of its outline, so the slice is placed at 65.1%
-against the specification's 66% (run b0-5).
+against the specification's 66% (run b0-6).
 
 Every input of a spare gate is tied low through its island's TIELOx1. A
 spare flip-flop has its D, CLK and RESETN pins tied low and SETN tied high,
@@ -534,7 +534,8 @@ bounded at twice that, 60 ps, and ``make signoff`` fails above it. The
 RTL freeze
 ----------
 
-The RTL is frozen at commit 367becd, the last RTL change (one tag-base
-register for each slice), with 100% of lines and branches reached at every
-level. Since then an RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+The RTL is frozen at commit 355c4ab, with 100% of lines and branches reached
+at every level. An RTL change needs a reason from a report, a review or a
+failing test, written in its commit. The last one mends the decode lane's
+correction of the allocation base and the miss entries of failed reads
+(review rows R3 and R4).

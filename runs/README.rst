@@ -83,6 +83,12 @@ b0-4     cru_b0        c423a476c63a  6_report   0.0     0.0        +13.4    0   
 b0-5     cru_slice_b0  4135152d24ef  6_report   0.0     0.0        +11.5    0         0        14,034    b0_eco
 b0-5     cru_b0        c423a476c63a  6_report   0.0     0.0        +12.5    0         0        1,884     b0_eco
 eco-1    cru_b0_eco    c423a476c63a  6_report   0.0     0.0        +12.5    0         0        1,884     b0_eco
+a0-15    cru_slice     2077e579817d  6_report   0.0     0.0        +13.0    1         0        13,978    decode_mend
+a0-15    cru_order     caf844a33be7  6_report   0.0     0.0        +11.5    0         0        10,795    decode_mend
+a0-15    cru           c423a476c63a  6_report   0.0     0.0        +12.8    0         0        1,729     decode_mend
+b0-6     cru_slice_b0  2077e579817d  6_report   0.0     0.0        +10.3    0         0        14,025    decode_mend
+b0-6     cru_b0        c423a476c63a  6_report   0.0     0.0        +13.8    0         0        1,802     decode_mend
+eco-2    cru_b0_eco    c423a476c63a  6_report   0.0     0.0        +13.8    0         0        1,802     decode_mend
 =======  ============  ============  =========  ======  =========  =======  ========  =======  ========  ===============
 
 Run place-2 is ``make place`` in a fresh clone of commit ac95efe with an
@@ -154,19 +160,26 @@ SRAM macros. At the top the partitions themselves (103,360 um2) are not
 counted. The netlist of place-0 was an earlier slice netlist of 33,768 cells
 and 8,240 flip-flops, whose sum was not kept.
 
+Runs a0-15, b0-6 and eco-2 lay out every level again from the RTL frozen
+at commit 355c4ab, whose partitions' netlists are new and whose tops'
+netlists are unchanged, as Base correction and failed-read mend records.
+They were made by ``make`` in the working build folder and again by
+signoff-7 (``make -j3 signoff`` at commit 5ede853 in a clean clone with an
+empty build folder), with final DEFs equal byte for byte.
+
 Pictures
 --------
 
 ``make LEVEL-place`` draws ``runs/LEVEL_place.png`` from the placed DEF. The
-committed pictures are those of run a0-14 (the slice, cru_order and the
-top) and b0-5 (the B0 slice and the B0 top, with their spare islands).
+committed pictures are those of run a0-15 (the slice, cru_order and the
+top) and b0-6 (the B0 slice and the B0 top, with their spare islands).
 
 ============================  ===========================================
 Picture                       Content
 ============================  ===========================================
-``cru_slice_place.png``       the slice master, run a0-14
-``cru_order_place.png``       cru_order, run a0-14
-``cru_place.png``             the top with its five partitions, run a0-14
-``cru_slice_b0_place.png``    the B0 slice master, run b0-5
-``cru_b0_place.png``          the B0 top with its five partitions, run b0-5
+``cru_slice_place.png``       the slice master, run a0-15
+``cru_order_place.png``       cru_order, run a0-15
+``cru_place.png``             the top with its five partitions, run a0-15
+``cru_slice_b0_place.png``    the B0 slice master, run b0-6
+``cru_b0_place.png``          the B0 top with its five partitions, run b0-6
 ============================  ===========================================
