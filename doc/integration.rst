@@ -17,17 +17,14 @@ The delivered layouts are those of three runs on the RTL frozen at commit
 ``cru``, and B0 places the same ``cru_order``. Run b0-6 is the B0 base with
 spare cells (``cru_slice_b0`` and ``cru_b0``), and run eco-2 is its
 revision-ID ECO (``cru_b0_eco``), which is B0 as delivered. They were laid
-out by ``make signoff`` at commit 5ede853 (signoff-7), whose whole sign-off
-runs are reported in the README. Sign-off's slack and electrical checks
-alone were run on the same layouts as timing-7.
+out by ``make signoff`` at commit 5ede853 (signoff-7), in which every level
+ended its whole sign-off run in SIGNOFF PASS.
 
 Each figure names the run that made it. Layout runs are rows of the table
 in Layout runs, whole sign-off runs are listed in A0 outline and second
 sign-off round and in A0 closure, with their figures in
 ``runs/signoff.csv``, and flat timing is the check described in Flat timing
-and SLVT share. The static drop and power figures in Power and Estimates
-are still those of signoff-4 and signoff-6, which were made on the
-superseded layouts of runs a0-14, b0-4, b0-5 and eco-1.
+and SLVT share.
 
 Outlines
 --------
@@ -252,7 +249,7 @@ register serves every corner. Flat timing passes every mode and corner:
 setup +6.6 ps at SS and hold +11.6 ps at FF in A0 (run a0-15), and +3.2 ps
 and +10.5 ps in B0 (run eco-2), all in ``func``.
 
-Sign-off's slack check passes at every level in timing-7, with the worst
+Sign-off's slack check passes at every level in signoff-7, with the worst
 slacks below. It times each top on the partitions' views rather than flat,
 so the tops' figures differ from those of flat timing.
 
@@ -300,16 +297,16 @@ the specification assumes (Power grid and slice clock slew).
 ================  ======  ======  ======  =========
 Level             Limit   VDD     VSS     Run
 ================  ======  ======  ======  =========
-``cru_slice``     1%      0.49%   0.53%   signoff-4
-``cru_order``     1%      0.39%   0.42%   signoff-4
-``cru``           2%      1.07%   1.35%   signoff-4
-``cru_slice_b0``  1%      0.62%   0.51%   signoff-6
-``cru_b0_eco``    2%      1.14%   1.27%   signoff-6
+``cru_slice``     1%      0.80%   0.55%   signoff-7
+``cru_order``     1%      0.45%   0.44%   signoff-7
+``cru``           2%      1.13%   1.28%   signoff-7
+``cru_slice_b0``  1%      0.55%   0.65%   signoff-7
+``cru_b0_eco``    2%      1.23%   1.18%   signoff-7
 ================  ======  ======  ======  =========
 
-The worst sum of a top's drop and a slice's on one rail is 1.88% of the
-3%, in A0 on VSS (1.35% and 0.53%). In B0 it is 1.78%, on VSS (1.27% and
-0.51%).
+The worst sum of a top's drop and a slice's on one rail is 1.93% of the
+3%, in A0 on VDD (1.13% and 0.80%). In B0 it is 1.83%, on VSS (1.18% and
+0.65%).
 
 The power of the block is taken by sign-off on the bench's workload run
 (``+test=workload``, 4,993 ns with ``clk`` at 714 ps), in ``func`` at the
@@ -320,15 +317,14 @@ at the power of its own level's run.
 =======================  ========  ========  ======================
 Part                     A0 mW     B0 mW     Run
 =======================  ========  ========  ======================
-each slice               54.39     54.38     signoff-4, signoff-6
-of which its six SRAMs   39.11     39.12     signoff-4, signoff-6
-``cru_order``            39.21     39.21     signoff-4, signoff-6
-the top's own cells      9.09      10.19     signoff-4, signoff-6
-the block                265.85    266.91    signoff-4, signoff-6
+each slice               54.42     54.30     signoff-7
+of which its six SRAMs   39.12     39.11     signoff-7
+``cru_order``            38.92     38.92     signoff-7
+the top's own cells      8.88      9.11      signoff-7
+the block                265.47    265.22    signoff-7
 =======================  ========  ========  ======================
 
-A0's figures are signoff-4's, which signoff-6 repeated, and B0's are those
-of the ECO in signoff-6.
+B0's figures are those of the ECO.
 
 Test
 ----
@@ -375,7 +371,7 @@ following figures rest on that view and are estimates:
   time the SRAMs from the typical view with a 10% derate at every corner,
   and the SRAM clock pins' insertion delay above.
 * every power figure of the slice and the block, of which the SRAMs make
-  156.4 mW of the partitions' 256.8 mW (signoff-4),
+  156.5 mW of the partitions' 256.6 mW in A0 (signoff-7),
   and the drop figures of the slice and the top.
 
 A0 and B0
@@ -409,9 +405,8 @@ SLVT share            7.6% in all, 2.1% in the slice, 19.1%     7.7% in all, 2.4
                       in ``cru_order`` and 11.7% in the top     in ``cru_order`` and 10.9% in the top
                       (run a0-15), at most 25%                  (run eco-2), at most 25%
 SLVT port buffers     8 (run a0-15)                             15 (run b0-6)
-sign-off              slack and electrical checks pass at all   slack and electrical checks pass at
-                      three levels (timing-7), whole runs in    both levels and the ECO (timing-7),
-                      signoff-7                                 whole runs in signoff-7
+sign-off              SIGNOFF PASS at all three levels          SIGNOFF PASS at both levels and the
+                      (signoff-7)                               ECO (signoff-7)
 power and drop        as in Power                               as in Power
 ====================  ========================================  ========================================
 
@@ -681,13 +676,12 @@ Copy              Change and result
 Open items
 ----------
 
-``signoff/pending`` holds no row. The whole sign-off runs of signoff-7 on
-the delivered layouts are reported in the README. In timing-7 sign-off's
-slack and electrical checks passed at every level of A0, the B0 base and
-the ECO. On the same layouts the project's own checks passed: flat timing,
-the SLVT share, the floorplan check, the scan shifts, the hand-off
-read-back and the pin comparison. ``make release`` has not been run on
-these layouts. Release 1.0 (signoff-4) and the layouts of signoff-6, which
+``signoff/pending`` holds no row. In signoff-7 every level of A0, the B0
+base and the ECO ended its whole sign-off run in SIGNOFF PASS on the
+delivered layouts, and the project's own checks passed: flat timing, the
+SLVT share, the floorplan check, the scan shifts, the hand-off read-back
+and the pin comparison. ``make release`` has not been run on these
+layouts. Release 1.0 (signoff-4) and the layouts of signoff-6, which
 were meant for a release 1.1 that was never declared, were laid out from
 RTL older than commit 355c4ab and are superseded.
 
@@ -713,9 +707,13 @@ Known weaknesses of the views and checks:
   flip-flops 19.6 to 26.8 ps after the top's registers at SS on the mean,
   where the design specification, section "Clock balance", leaves at most
   half a buffer (about 9 ps). The clock stage had placed them within
-  7.5 ps by the partitions' views, after 12 delay buffers. The skew of
-  ``clk`` stays within the 60 ps bound (44.6 ps) and every mode and corner
-  meets timing, but the cause has not been found.
+  7.5 ps by the partitions' views, after 12 delay buffers, on wires
+  estimated from placement. Routed, the B0 top's registers are clocked
+  57 ps earlier than that estimate and the partitions' flip-flops only 38
+  to 42 ps earlier (in A0 every level 32 to 40 ps), so the estimate of the B0 top's
+  longer register tree (3,009 um of wire against 2,610 um in A0) misleads
+  the balance. The skew of ``clk`` stays within the 60 ps bound (44.6 ps)
+  and every mode and corner meets timing.
 * B0's setup margin is small. Flat timing leaves 3.2 ps at SS (run eco-2,
   at ``u_order/lane_count[1][2]``), and sign-off's slack check leaves
-  4.2 ps on the B0 base's top and 4.7 ps on the ECO's (timing-7).
+  4.2 ps on the B0 base's top and 4.7 ps on the ECO's (signoff-7).
