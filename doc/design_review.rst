@@ -95,25 +95,25 @@ First review
      - Every port has 3.0 ns in ``shift``.
      - whole sign-off run of the top in both modes (signoff-top-1, and
        signoff-4 at commit 8213f05, SIGNOFF PASS in both revisions, and
-       release-1 with the release bars, and signoff-6 at commit fa42143 for
-       A0, the B0 base and the ECO)
+       release-1 with the release bars, and signoff-6 at commit fa42143 and
+       signoff-7 at commit 5ede853 for A0, the B0 base and the ECO)
    * - B1
      - Pending match and bank grant in series in one cycle.
      - high
      - The grant is computed from the decode-stage-2 registers without the
        hold, which then gates only the output valid and the credit.
      - setup of ``cru_order`` at SS in its whole sign-off run
-       (signoff-order-5; +6.5 ps in signoff-3, signoff-4 and release-1) and in flat
-       timing of both revisions
+       (signoff-order-5; +6.5 ps in signoff-3, signoff-4 and release-1,
+       +7.9 ps in signoff-7) and in flat timing of both revisions
    * - B2
      - The B0 slice cannot stay under 66%.
      - high
      - In B0 the row channel between the slice rows narrows to 6 um, and the
        slice is rebuilt 150.672 um tall, 65.0% utilized after placement
-       (run b0-4) and 65.1% with its spare cells (run b0-5).
-     - floorplan check on the B0 slice (runs b0-2, b0-4 and b0-5) and its
-       whole sign-off runs (signoff-b0-2, signoff-3, signoff-4, release-1,
-       signoff-5 and signoff-6, SIGNOFF PASS)
+       (run b0-4) and 65.1% with its spare cells (runs b0-5 and b0-6).
+     - floorplan check on the B0 slice (runs b0-2, b0-4, b0-5 and b0-6) and
+       its whole sign-off runs (signoff-b0-2, signoff-3, signoff-4,
+       release-1, signoff-5, signoff-6 and signoff-7, SIGNOFF PASS)
    * - B3
      - The floorplan was 1 um wider than the die.
      - medium
@@ -203,7 +203,9 @@ Review of release 1.0
      - one ``make -j3 signoff`` over A0, the B0 base and the ECO from a
        clean checkout with an empty build folder (signoff-6 at commit
        fa42143: status 0 after 6 hours 8 minutes, peaks 22.3 and 20.6 GB
-       for the two tops, 26.4 GB for the ECO at 14 threads)
+       for the two tops, 26.4 GB for the ECO at 14 threads; signoff-7 at
+       commit 5ede853: status 0 after 2 hours 58 minutes, peaks 21.7 and
+       20.7 GB for the two tops, 26.9 GB for the ECO)
    * - R2
      - Flat timing lists ``apb_penable`` as an input that drives nothing,
        and neither the interface nor the flat timing script says why.
